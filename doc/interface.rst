@@ -96,8 +96,8 @@ read from the FIFO is decided in one core cycle, with ``d = (seq - E) mod 256``:
    1 <= d <= 15, bit set           dropped as a duplicate (DROP_STALE)
    16 <= d <= 127                  dropped as too far ahead (DROP_FAR); arms the gap timer
    128 <= d <= 255                 dropped as stale (DROP_STALE)
-   held or draining, no slot       held: dropped (DROP_NO_SLOT); draining in-order: the FIFO
-                                   read stalls until a slot is offered
+   early arrival, no slot          dropped (DROP_NO_SLOT)
+   in order, draining, no slot     the FIFO read stalls until a slot is offered
    stream not in sync              taken as d = 0 and the stream is in sync again
    ==============================  =============================================================
 
@@ -291,7 +291,8 @@ Resets
 Each domain has its own reset pin, asserted asynchronously and released
 through a synchronizer in its domain. In every domain the synchronized reset
 passes through further plain flops before it reaches any logic, so that its
-assertion is synchronous too.
+assertion is synchronous too. A reset pin must therefore stay asserted while its
+clock runs for at least eight cycles.
 
 .. table:: A reset of one domain alone
 
@@ -349,4 +350,7 @@ Requests that meet
    cycle
    a read of a slot whose beats are not all        not granted until the last beat is written
    written
+   an in-order arrival stalled for a slot and a    expiries of other streams are taken during
+   gap-timer expiry                                the stall; the stalled stream's own expiry
+                                                   waits until the arrival is decided
    ==============================================  ===============================================

@@ -1,0 +1,194 @@
+Kobellite-ROB design review
+===========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below gives the failing case that
+they showed, and the plan was fixed as stated. Findings DR-14 to DR-18 came
+from a second review of the plan. DR-14 is still open.
+
+The bench runs are those of ``kobellite_rob_tb``, selected by ``+test=NAME``.
+The protocol models are run by ``make model``.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A five-beat message commits on its last beat and moves the committed
+       write pointer from 3 to 8 in one link edge. Three Gray bits change,
+       and the core can capture a pointer such as 11 and read uncommitted
+       entries.
+     - serious
+     - A published pointer follows the committed pointer by one entry per
+       link cycle, so its Gray value changes one bit per source cycle.
+     - FIFO Gray-step assertion in every bench run, with a random link phase
+       from the seed, and ``workload`` and ``reset_link``
+   * - DR-2
+     - A header-only early arrival is read one cycle before its filler. A read
+       for another channel delays its pool write by a cycle, the drain read of
+       the same row wins, and the slot's previous occupant is released in its
+       place.
+     - serious
+     - A written flag for each slot. A read is granted only after every beat
+       of the slot is written, and a waiting write is granted at least one
+       cycle in four.
+     - ``pool_race``, the pool assertion that no read is granted on an
+       unwritten slot, the pipeline model
+   * - DR-3
+     - The drain engine does not know a held message's length. Reading five
+       beats for every message needs 8.3 bank reads per cycle with
+       header-only traffic, and waiting for the header drains at 5/7 beat per
+       cycle or less.
+     - serious
+     - A has-data flag for each slot, written with the header, expands a
+       drain request into one or five reads.
+     - ``drain``
+   * - DR-4
+     - A run of stream A waits behind a long run of stream B. A new early
+       arrival of A reuses a window position and overwrites a pointer that
+       has not been read, so one slot leaks and another is freed twice.
+     - serious
+     - Both pointer words of a stream are read into a bounded run queue in the
+       cycle after its run is decided. Stream updates stall while the queue
+       is full, and a write to a word in the cycle it is read is forwarded.
+     - ``window_reuse``, the run-queue and forwarding assertions, the pipeline
+       model
+   * - DR-5
+     - With one release order per port, an in-order message of stream B
+       decided behind a run of stream A leaves 10 to 13 cycles after its FIFO
+       read, against a limit of 9. Behind a long run the port would need
+       about 70 beats of buffer.
+     - serious
+     - Order is kept per stream. A draining stream's in-order arrivals go
+       through the pool, and the channel takes a pool message only when no
+       earlier message of its stream waits in the bypass lane.
+     - ``latency`` (bypass latency of other streams during a drain), the
+       scoreboard's order check in every run, both models
+   * - DR-6
+     - Eighteen streams of one port each receive sequence numbers 1 to 15
+       before 0, which is 270 held messages against 256 slots. The next early
+       arrival stalls the FIFO with all the fillers behind it until gap timers
+       expire and the fillers are dropped as stale. Channel credit withheld
+       past the gap timeout does the same.
+     - serious
+     - The FIFO never stalls for an early arrival. Each port has 16
+       guaranteed slots and shares 128, and an early arrival that finds none
+       is dropped and counted. Gap timers pause while the channel is held
+       back by credit.
+     - ``exhaustion``, ``credit_stall``, the messages model
+   * - DR-7
+     - Sequence number 5 is lost to a CRC error, 6 to 20 are held and later
+       arrivals are dropped as too far ahead. After the skip the stream
+       expects 21 while the sender is past 36, and every arrival is dropped
+       until the numbers wrap.
+     - serious
+     - An arrival 16 or more ahead arms the gap timer, and an expiry that
+       finds nothing present resynchronizes the stream to its next arrival.
+       The core-reset part of the finding is settled by DR-15.
+     - ``resync``, ``errors``
+   * - DR-8
+     - A core reset alone sets the read pointer to 0 with the write pointer
+       at 45. Old beats are released again and the link side sees 45 entries
+       in a 32-entry FIFO. A link reset alone moves the Gray pointer from 45
+       to 0, five bits at once.
+     - serious
+     - Neither pointer is reset by one domain alone. A link reset drops the
+       uncommitted beats and restarts credit, and a core reset discards the
+       committed entries. Both pointers are cleared only while both domains
+       are in reset.
+     - ``reset_core``, ``reset_link``, ``reset_ring``, each with a transfer in
+       the first cycle after the reset, and the FIFO assertions
+   * - DR-9
+     - About 950 pool macro input pins each need 50 ps of hold. Five hold
+       cells a pin take 280 to 350 um2, most of the top's 6% hold-cell budget
+       before scan shift adds its own.
+     - serious
+     - The registers that drive the macro inputs are placed beside the macro
+       and clocked about 60 ps after its clock pin, as listed in the skew
+       schedule.
+     - the hold-cell area script at each level, hold timing at FF in both
+       modes with the skew schedule applied
+   * - DR-10
+     - The partition area left out its two 234 um2 pointer macros. The
+       planned 118 x 66 um outline is then at 70% utilization, and at 64% it
+       no longer fits.
+     - serious
+     - Each partition is sized as (cells + macros + halos) / 0.64, about
+       122 x 72 um, which makes the die about 205 x 615 um.
+     - the floorplan check after the first placement
+   * - DR-11
+     - ``lnkN_credit`` leaves 470 ps from the clock pin to the credit pin.
+       After clock-to-output, the wire to the pin and derate, the link tree
+       can have about 310 ps of insertion at SS, not 380 ps.
+     - serious
+     - The link tree is budgeted at 300 ps at SS, and the hold repair of the
+       link inputs is derived from it.
+     - timing of ``lnkN_credit`` in func at SS at the top, link clock
+       insertion after the clock tree
+   * - DR-12
+     - A stage has about 620 ps after clock-to-output, setup, uncertainty and
+       derate, not 690 ps. A far port's request crossing of about 370 um and
+       the bank arbitration do not fit one stage.
+     - minor
+     - Stages are planned with 620 ps, and the pool request registers stand
+       beside the banks so that the crossing is a pure wire stage.
+     - placed timing at SS at both levels
+   * - DR-13
+     - The plan's own registers count to about 10,800 scan flops, so the top
+       has about 6,100 um2 of cells, not 4,500.
+     - minor
+     - The top is estimated from its register count, and the hold and IR
+       budgets follow the first synthesis.
+     - cell count and area of the first synthesis, recorded in runs/
+   * - DR-14
+     - A stream that receives back-to-back five-beat messages after one early
+       arrival never stops draining, so all its traffic goes through the
+       pool. One such stream on every port needs 13.3 bank accesses per cycle
+       against five.
+     - serious
+     - Open. Full link rate holds while under about 37% of the beats pass
+       through the pool. The planned fix is a small ordered buffer beside the
+       bypass lane for a draining stream's in-order arrivals.
+     - not covered. The ``workload`` run stays inside the limit.
+   * - DR-15
+     - After a core reset each stream took its first arrival as in order. When
+       the first messages after the reset arrived out of order, the earlier
+       ones were then dropped as stale.
+     - serious
+     - Every stream expects 0 after a core reset, and the senders restart at
+       0. Taking the next arrival as in order is kept only for gap-timer
+       recovery.
+     - ``reset_core`` (out-of-order arrivals right after the reset),
+       ``resync`` (a sender that did not restart)
+   * - DR-16
+     - An in-order arrival of a draining stream finds no free slot, and the
+       plan gives no outcome for it.
+     - serious
+     - The FIFO read stalls until a slot is offered, and nothing is dropped.
+       The stall ends because the stalled stream holds at most 15 early
+       messages and every other slot of the port is freed by the channel, a
+       filler or a gap timer, which keeps running during the stall.
+     - ``exhaustion``, the messages model
+   * - DR-17
+     - The link reset asserts asynchronously and reaches the FIFO write
+       pointer at any time in the cycle, so some of its bits take the reset
+       and others do not.
+     - serious
+     - Every synchronized reset passes two further plain flops in
+       ``rob_reset_sync``, so it asserts on a clock edge. The same holds for
+       the core and ring resets.
+     - ``reset_link`` with the FIFO assertions, the crossings check of
+       sign-off
+   * - DR-18
+     - A short core reset ends in the middle of a message, and the reader
+       takes a data beat at the FIFO head as a header.
+     - serious
+     - Each FIFO entry carries a start-of-message bit, and after a core reset
+       the reader discards entries until one with the bit set is at the head.
+     - ``reset_core``, the link FIFO unit testbench, which ends a core reset
+       at every beat position
