@@ -313,7 +313,13 @@ clock runs for at least eight cycles.
    ==========  ==============================================================================
 
 Both FIFO pointers are set to zero only while both the core and that link are
-in reset. A port accepts an access in the first cycle after its reset ends:
+in reset, and each side learns of the other's reset through a synchronizer, so
+the two resets must overlap by at least eight cycles of the slower clock for
+the pointers to be cleared. After a core reset alone, GAP_TICK and GAP_LIMIT
+hold their reset values in the core for up to eight ring cycles, until the
+ring's values are copied again. Data beats of a message that a core reset cut
+short, arriving after the reset ends, are counted in CRC_ERRORS as framing
+errors. A port accepts an access in the first cycle after its reset ends:
 the link accepts a beat on a credit returned after the reset, the channel
 counts a credit returned in that cycle, and the ring forwards a packet.
 

@@ -1,0 +1,240 @@
+module rob_link_fifo
+  import rob_pkg::*;
+(
+  input  logic         lnk_clk,
+  input  logic         lnk_srst_n,
+  input  logic         core_clk,
+  input  logic         core_srst_n,
+  input  logic         scan_en,
+
+  input  logic         write_valid,
+  input  logic         write_sop,
+  input  logic [127:0] write_data,
+  input  logic         write_flush,
+  input  logic         write_commit,
+  input  logic         write_drop,
+  input  logic         beat_done,
+  output logic         core_reset_seen,
+  output logic         lnk_credit,
+
+  output logic         head_valid,
+  output logic         head_sop,
+  output logic [127:0] head_data,
+  input  logic         head_pop
+);
+
+  localparam int INDEX_W = $clog2(FIFO_DEPTH);
+  localparam int POINTER_W = INDEX_W + 1;
+
+  typedef logic [POINTER_W-1:0] pointer_t;
+
+  function automatic pointer_t to_gray(input pointer_t value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic pointer_t from_gray(input pointer_t gray);
+    pointer_t value;
+    value[POINTER_W-1] = gray[POINTER_W-1];
+    for (int i = POINTER_W - 2; i >= 0; i--) begin
+      value[i] = value[i+1] ^ gray[i];
+    end
+    return value;
+  endfunction
+
+  // each side sees the reset of the other
+  logic core_srst_lnk;
+  logic lnk_srst_core;
+  logic both_reset_lnk;
+  logic both_reset_core;
+
+  rob_sync u_core_reset_sync (
+    .clk (lnk_clk),
+    .d   (core_srst_n),
+    .q   (core_srst_lnk)
+  );
+
+  rob_sync u_lnk_reset_sync (
+    .clk (core_clk),
+    .d   (lnk_srst_n),
+    .q   (lnk_srst_core)
+  );
+
+  assign core_reset_seen = !core_srst_lnk;
+  assign both_reset_lnk = !lnk_srst_n && !core_srst_lnk;
+  assign both_reset_core = !core_srst_n && !lnk_srst_core;
+
+  // write and commit pointers
+  pointer_t write_ptr;
+  pointer_t commit_ptr;
+  pointer_t write_base;
+  pointer_t write_next;
+
+  assign write_base = write_flush ? commit_ptr : write_ptr;
+  assign write_next = write_base + pointer_t'(write_valid);
+
+  always_ff @(posedge lnk_clk) begin
+    if (both_reset_lnk) begin
+      write_ptr <= '0;
+      commit_ptr <= '0;
+    end else if (!lnk_srst_n) begin
+      write_ptr <= commit_ptr;
+    end else if (write_commit) begin
+      write_ptr <= write_next;
+      commit_ptr <= write_next;
+    end else if (write_drop) begin
+      write_ptr <= commit_ptr;
+    end else begin
+      write_ptr <= write_next;
+    end
+  end
+
+  // publish one entry per link cycle toward the commit point. a commit can
+  // move by five entries at once, and its gray code would then change in
+  // several bits at the synchronizer input.
+  pointer_t publish_ptr;
+  pointer_t publish_gray;
+
+  always_ff @(posedge lnk_clk) begin
+    if (both_reset_lnk) begin
+      publish_ptr <= '0;
+      publish_gray <= '0;
+    end else if (publish_ptr != commit_ptr) begin
+      publish_ptr <= publish_ptr + 1'b1;
+      publish_gray <= to_gray(publish_ptr + 1'b1);
+    end
+  end
+
+  // storage
+  logic [FIFO_DEPTH-1:0] entry_write;
+  logic [128:0]          entry [FIFO_DEPTH];
+
+  always_comb begin
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      entry_write[i] = write_valid && write_base[INDEX_W-1:0] == INDEX_W'(i);
+    end
+  end
+
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
+    logic         gated_clk;
+    logic [128:0] word;
+
+    rob_clock_gate u_clock_gate (
+      .clk         (lnk_clk),
+      .enable      (entry_write[i]),
+      .test_enable (scan_en),
+      .gclk        (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      word <= {write_sop, write_data};
+    end
+
+    assign entry[i] = word;
+  end
+
+  // read pointer in the link domain
+  pointer_t read_gray_lnk;
+  pointer_t read_ptr_lnk;
+  pointer_t read_gray;
+
+  rob_sync #(.WIDTH(POINTER_W)) u_read_sync (
+    .clk (lnk_clk),
+    .d   (read_gray),
+    .q   (read_gray_lnk)
+  );
+
+  always_ff @(posedge lnk_clk) begin
+    read_ptr_lnk <= from_gray(read_gray_lnk);
+  end
+
+  // credit return
+  logic [INDEX_W:0]   outstanding;
+  logic [INDEX_W+1:0] reserved;
+  logic               grant;
+
+  assign reserved = {1'b0, write_ptr - read_ptr_lnk} + {1'b0, outstanding};
+  assign grant = !core_reset_seen && reserved < (INDEX_W + 2)'(FIFO_DEPTH);
+
+  always_ff @(posedge lnk_clk) begin
+    if (!lnk_srst_n) begin
+      outstanding <= '0;
+      lnk_credit <= 1'b0;
+    end else begin
+      outstanding <= outstanding + (INDEX_W + 1)'(grant) - (INDEX_W + 1)'(beat_done);
+      lnk_credit <= grant;
+    end
+  end
+
+  // read side
+  pointer_t publish_gray_core;
+  pointer_t read_ptr;
+  logic     resync;
+  logic     available;
+  logic     read_take;
+
+  rob_sync #(.WIDTH(POINTER_W)) u_publish_sync (
+    .clk (core_clk),
+    .d   (publish_gray),
+    .q   (publish_gray_core)
+  );
+
+  assign available = read_gray != publish_gray_core;
+  assign {head_sop, head_data} = entry[read_ptr[INDEX_W-1:0]];
+  assign head_valid = core_srst_n && available && (!resync || head_sop);
+
+  // during a core reset every published entry is discarded, and after it the
+  // reader skips to the next message start.
+  always_comb begin
+    if (!core_srst_n) begin
+      read_take = available;
+    end else if (resync) begin
+      read_take = available && (!head_sop || head_pop);
+    end else begin
+      read_take = available && head_pop;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (both_reset_core) begin
+      read_ptr <= '0;
+      read_gray <= '0;
+    end else if (read_take) begin
+      read_ptr <= read_ptr + 1'b1;
+      read_gray <= to_gray(read_ptr + 1'b1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      resync <= 1'b1;
+    end else if (available && head_sop) begin
+      resync <= 1'b0;
+    end
+  end
+
+  // crossing checks
+  gray_publish_step: assert property (@(posedge lnk_clk)
+    !$isunknown($past(publish_gray)) && !$past(both_reset_lnk)
+    |-> $countones(publish_gray ^ $past(publish_gray)) <= 1);
+
+  gray_read_step: assert property (@(posedge core_clk)
+    !$isunknown($past(read_gray)) && !$past(both_reset_core)
+    |-> $countones(read_gray ^ $past(read_gray)) <= 1);
+
+  no_overflow: assert property (@(posedge lnk_clk) disable iff (lnk_srst_n !== 1'b1)
+    write_valid |-> pointer_t'(write_base - read_ptr_lnk) < pointer_t'(FIFO_DEPTH));
+
+  credit_bound: assert property (@(posedge lnk_clk) disable iff (lnk_srst_n !== 1'b1 || core_reset_seen !== 1'b0)
+    reserved <= (INDEX_W + 2)'(FIFO_DEPTH));
+
+  pop_published: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1)
+    head_pop |-> head_valid);
+
+  // the link-domain pointer is read directly here. it only moves ahead of the
+  // value that the reader has seen, which makes the check safe to sample.
+  take_published: assert property (@(posedge core_clk)
+    disable iff (lnk_srst_n !== 1'b1 || lnk_srst_core !== 1'b1 || both_reset_core !== 1'b0)
+    read_take |-> pointer_t'(publish_ptr - read_ptr) != '0
+               && pointer_t'(publish_ptr - read_ptr) <= pointer_t'(FIFO_DEPTH));
+
+endmodule

@@ -1,0 +1,83 @@
+module rob_ring_counters #(
+  parameter int COUNT = 1
+) (
+  input  logic                   clk,
+  input  logic                   srst_n,
+  input  logic [COUNT-1:0]       events,
+
+  input  logic                   ring_clk,
+  input  logic                   ring_srst_n,
+  output logic [COUNT-1:0][15:0] values
+);
+
+  // counters
+  logic [COUNT-1:0][15:0] counters;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < COUNT; k++) begin
+      if (!srst_n) begin
+        counters[k] <= '0;
+      end else if (events[k]) begin
+        counters[k] <= counters[k] + 1'b1;
+      end
+    end
+  end
+
+  // snapshot on request
+  logic                   request;
+  logic                   request_seen;
+  logic                   acknowledge;
+  logic [COUNT-1:0][15:0] snapshot;
+
+  rob_sync u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_seen)
+  );
+
+  // the acknowledge has no reset. it only follows the request, and a reset of
+  // this domain then cannot reload the snapshot while the ring samples it.
+  always_ff @(posedge clk) begin
+    acknowledge <= request_seen;
+    if (request_seen && !acknowledge) begin
+      snapshot <= counters;
+    end
+  end
+
+  // ring side, four-phase handshake
+  logic acknowledge_ring;
+  logic srst_n_ring;
+
+  rob_sync u_acknowledge_sync (
+    .clk (ring_clk),
+    .d   (acknowledge),
+    .q   (acknowledge_ring)
+  );
+
+  rob_sync u_reset_sync (
+    .clk (ring_clk),
+    .d   (srst_n),
+    .q   (srst_n_ring)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_srst_n) begin
+      request <= 1'b0;
+    end else if (!request && !acknowledge_ring) begin
+      request <= 1'b1;
+    end else if (request && acknowledge_ring) begin
+      request <= 1'b0;
+    end
+  end
+
+  // the copy is cleared while the counters are held in reset. this also gives
+  // it a known value at power-up, before the first snapshot arrives.
+  always_ff @(posedge ring_clk) begin
+    if (!srst_n_ring) begin
+      values <= '0;
+    end else if (request && acknowledge_ring) begin
+      values <= snapshot;
+    end
+  end
+
+endmodule
