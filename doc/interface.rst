@@ -98,12 +98,16 @@ read from the FIFO is decided in one core cycle, with ``d = (seq - E) mod 256``:
    128 <= d <= 255                 dropped as stale (DROP_STALE)
    early arrival, no slot          dropped (DROP_NO_SLOT)
    in order, draining, no slot     the FIFO read stalls until a slot is offered
-   stream not in sync              taken as d = 0 and the stream is in sync again
+   stream not in sync              taken as d = 0 and the stream is in sync again, unless
+                                   128 <= d <= 255: dropped as stale, and the stream stays
+                                   out of sync
    ==============================  =============================================================
 
 After a core reset every stream expects sequence number 0 and is in sync. The
 system restarts the senders' sequence numbers with the core reset. A stream
-whose sender did not restart is recovered by its gap timer, as below.
+whose sender did not restart is recovered by its gap timer, as below, once
+the sender's numbers are 16 to 127 ahead of E (numbers 128 to 255 ahead are
+taken as stale until they wrap).
 
 A stream is draining from the cycle that it first sends a message to the pool
 for release until the last such message has left the release channel. While
@@ -345,15 +349,17 @@ Requests that meet
    a read and a write on one bank in one cycle     the read is granted, but a write that has
                                                    waited three cycles is granted in the fourth
    a drain and a new early arrival on one stream   the arrival is decided against the state that
-                                                   the drain left in the previous cycle; its
-                                                   pointer write to a word read in the same cycle
-                                                   is forwarded to the run queue
+                                                   the drain left in the previous cycle; the run
+                                                   takes the pointers of earlier decisions only,
+                                                   never the new arrival's, even where both use
+                                                   one window position
    a gap-timer expiry and an arrival on one        the arrival is decided first; the expiry is
    stream in one cycle                             taken in a later cycle if the timer still runs
    a slot freed and allocated in one cycle         the slot is free from the next cycle; the
                                                    allocation takes another free slot
-   a pointer written and its word read in one      the read returns the new pointer
-   cycle
+   a pointer written and its word read in one      a write of an earlier decision is forwarded
+   cycle                                           to the read; a write of a later decision is
+                                                   not
    a read of a slot whose beats are not all        not granted until the last beat is written
    written
    an in-order arrival stalled for a slot and a    expiries of other streams are taken during
