@@ -205,8 +205,15 @@ a pipeline of equal depth for every partition.
    =====================  =====  ===============================================================
 
 A message's pool write beats go to the top before any drain request of that
-message, and a drain request of a stream is sent only after the last beat of
-every earlier bypass message of that stream has been sent.
+message, and a drain request of a stream is sent no earlier than the header of
+every earlier bypass message of that stream. The top takes every beat into its
+bypass lane within two cycles, while a drain request needs at least five more
+to reach the pool lane, so the bypass message is always in the lane first and
+the channel's merge rule keeps the order.
+
+A slot offer stands until it is taken. The port takes the offer that it sees
+in its input register, so ``slot_take`` is seen by the top two cycles after
+the offer, and the top offers the port's next slot only after that.
 
 Pool and channel
 ----------------
