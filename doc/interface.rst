@@ -192,9 +192,9 @@ a pipeline of equal depth for every partition.
    beat_data[127:0]       out    the beat
    beat_hold              in     the top can take at most four more beats; the port sends
                                  none from the second cycle after this is seen high
-   slot_valid             in     a free slot is offered to the port
-   slot_id[7:0]           in     the offered slot
-   slot_take              out    the port takes the offered slot in this cycle
+   slot_valid             in     a free slot is given to the port in this cycle
+   slot_id[7:0]           in     the given slot
+   slot_take              out    the port has used one of its given slots
    read_valid             out    drain request: read the message in slot read_slot
    read_slot[7:0]         out    slot to read
    read_stream[5:0]       out    its stream
@@ -211,9 +211,13 @@ bypass lane within two cycles, while a drain request needs at least five more
 to reach the pool lane, so the bypass message is always in the lane first and
 the channel's merge rule keeps the order.
 
-A slot offer stands until it is taken. The port takes the offer that it sees
-in its input register, so ``slot_take`` is seen by the top two cycles after
-the offer, and the top offers the port's next slot only after that.
+The top gives each port free slots ahead of need, at most one a cycle, and
+the port keeps them in a queue of four and uses them in the order given. A
+given slot counts against the port's quota from the cycle it is given. The
+top counts a slot as held by the port from the cycle it gives it until it
+sees the matching ``slot_take``, and never lets the port hold more than four,
+so the port's queue cannot overflow however late ``slot_take`` arrives. A
+core reset empties the queue together with the pool.
 
 Pool and channel
 ----------------
@@ -227,7 +231,7 @@ is reported as uncorrectable.
 
 Each port owns 16 slots of the 256, and the other 128 are shared. A port
 whose own slots are all in use takes a shared one while any is free. The top
-offers each port its next slot ahead of need. A slot is free again once the
+gives each port up to four slots ahead of need. A slot is free again once the
 last beat of its message has been read.
 
 Register ring
