@@ -1,0 +1,1755 @@
+module kobellite_rob_tb;
+  import rob_reference::*;
+
+  localparam int PORTS = PORT_COUNT;
+  localparam real LINK_PERIOD_PS = 999.7;
+  localparam real RING_PERIOD_PS = 4000.0;
+
+  // The pins do not show when a domain leaves reset, so every access that must be taken in the
+  // first cycle after a reset is made this many cycles after the pin rises.
+  localparam int RESET_RELEASE_CYCLES = 16;
+
+  // Link pin to FIFO read: input register, CRC check, FIFO write with commit and the published
+  // pointer (four link edges, one more per data beat behind the header), then two synchronizer
+  // flops and the read register (three core edges).
+  localparam int LINK_PIPE_EDGES = 4;
+  localparam int SYNC_READ_EDGES = 3;
+  localparam int BYPASS_CYCLES = 9;
+  localparam int HELD_CYCLES = 13;
+
+  localparam int RX_IDLE = 0;
+  localparam int RX_FULL = 1;
+  localparam int RX_NONE = 2;
+  localparam int RX_ONE = 3;
+
+  // run control
+  string test_name;
+  int seed;
+  real period_ns;
+  longint core_period_ps = 0;
+  bit clocks_go = 0;
+  bit checks_on;
+  bit finishing;
+  int unsigned next_id;
+  rob_model model;
+  rob_random bench_random;
+
+  // dut pins
+  logic core_clk;
+  logic core_rst_n;
+  logic [PORTS-1:0] lnk_clk;
+  logic lnk_rst_n [PORTS];
+  logic lnk_rx_valid [PORTS];
+  logic lnk_rx_sop [PORTS];
+  logic [127:0] lnk_rx_data [PORTS];
+  wire lnk_credit [PORTS];
+  wire rel_valid [PORTS];
+  wire [127:0] rel_data [PORTS];
+  wire [39:0] rel_sideband [PORTS];
+  logic rel_credit [PORTS];
+  logic ring_clk;
+  logic ring_rst_n;
+  logic ring_in_valid;
+  logic ring_in_write;
+  logic ring_in_ack;
+  logic [11:0] ring_in_addr;
+  logic [31:0] ring_in_data;
+  wire ring_out_valid;
+  wire ring_out_write;
+  wire ring_out_ack;
+  wire [11:0] ring_out_addr;
+  wire [31:0] ring_out_data;
+  logic scan_en;
+  logic test_mode;
+  logic [71:0] scan_in;
+  wire [71:0] scan_out;
+
+  kobellite_rob dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .lnk0_clk(lnk_clk[0]),
+    .lnk0_rst_n(lnk_rst_n[0]),
+    .lnk0_rx_valid(lnk_rx_valid[0]),
+    .lnk0_rx_sop(lnk_rx_sop[0]),
+    .lnk0_rx_data(lnk_rx_data[0]),
+    .lnk0_credit(lnk_credit[0]),
+    .lnk1_clk(lnk_clk[1]),
+    .lnk1_rst_n(lnk_rst_n[1]),
+    .lnk1_rx_valid(lnk_rx_valid[1]),
+    .lnk1_rx_sop(lnk_rx_sop[1]),
+    .lnk1_rx_data(lnk_rx_data[1]),
+    .lnk1_credit(lnk_credit[1]),
+    .lnk2_clk(lnk_clk[2]),
+    .lnk2_rst_n(lnk_rst_n[2]),
+    .lnk2_rx_valid(lnk_rx_valid[2]),
+    .lnk2_rx_sop(lnk_rx_sop[2]),
+    .lnk2_rx_data(lnk_rx_data[2]),
+    .lnk2_credit(lnk_credit[2]),
+    .lnk3_clk(lnk_clk[3]),
+    .lnk3_rst_n(lnk_rst_n[3]),
+    .lnk3_rx_valid(lnk_rx_valid[3]),
+    .lnk3_rx_sop(lnk_rx_sop[3]),
+    .lnk3_rx_data(lnk_rx_data[3]),
+    .lnk3_credit(lnk_credit[3]),
+    .lnk4_clk(lnk_clk[4]),
+    .lnk4_rst_n(lnk_rst_n[4]),
+    .lnk4_rx_valid(lnk_rx_valid[4]),
+    .lnk4_rx_sop(lnk_rx_sop[4]),
+    .lnk4_rx_data(lnk_rx_data[4]),
+    .lnk4_credit(lnk_credit[4]),
+    .lnk5_clk(lnk_clk[5]),
+    .lnk5_rst_n(lnk_rst_n[5]),
+    .lnk5_rx_valid(lnk_rx_valid[5]),
+    .lnk5_rx_sop(lnk_rx_sop[5]),
+    .lnk5_rx_data(lnk_rx_data[5]),
+    .lnk5_credit(lnk_credit[5]),
+    .lnk6_clk(lnk_clk[6]),
+    .lnk6_rst_n(lnk_rst_n[6]),
+    .lnk6_rx_valid(lnk_rx_valid[6]),
+    .lnk6_rx_sop(lnk_rx_sop[6]),
+    .lnk6_rx_data(lnk_rx_data[6]),
+    .lnk6_credit(lnk_credit[6]),
+    .lnk7_clk(lnk_clk[7]),
+    .lnk7_rst_n(lnk_rst_n[7]),
+    .lnk7_rx_valid(lnk_rx_valid[7]),
+    .lnk7_rx_sop(lnk_rx_sop[7]),
+    .lnk7_rx_data(lnk_rx_data[7]),
+    .lnk7_credit(lnk_credit[7]),
+    .rel0_valid(rel_valid[0]),
+    .rel0_data(rel_data[0]),
+    .rel0_sideband(rel_sideband[0]),
+    .rel0_credit(rel_credit[0]),
+    .rel1_valid(rel_valid[1]),
+    .rel1_data(rel_data[1]),
+    .rel1_sideband(rel_sideband[1]),
+    .rel1_credit(rel_credit[1]),
+    .rel2_valid(rel_valid[2]),
+    .rel2_data(rel_data[2]),
+    .rel2_sideband(rel_sideband[2]),
+    .rel2_credit(rel_credit[2]),
+    .rel3_valid(rel_valid[3]),
+    .rel3_data(rel_data[3]),
+    .rel3_sideband(rel_sideband[3]),
+    .rel3_credit(rel_credit[3]),
+    .rel4_valid(rel_valid[4]),
+    .rel4_data(rel_data[4]),
+    .rel4_sideband(rel_sideband[4]),
+    .rel4_credit(rel_credit[4]),
+    .rel5_valid(rel_valid[5]),
+    .rel5_data(rel_data[5]),
+    .rel5_sideband(rel_sideband[5]),
+    .rel5_credit(rel_credit[5]),
+    .rel6_valid(rel_valid[6]),
+    .rel6_data(rel_data[6]),
+    .rel6_sideband(rel_sideband[6]),
+    .rel6_credit(rel_credit[6]),
+    .rel7_valid(rel_valid[7]),
+    .rel7_data(rel_data[7]),
+    .rel7_sideband(rel_sideband[7]),
+    .rel7_credit(rel_credit[7]),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_write(ring_in_write),
+    .ring_in_ack(ring_in_ack),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_write(ring_out_write),
+    .ring_out_ack(ring_out_ack),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  function automatic longint now_ps();
+    return longint'($realtime / 1ps);
+  endfunction
+
+  function automatic longint core_cycle();
+    return (now_ps() + core_period_ps / 2) / core_period_ps;
+  endfunction
+
+  task automatic wait_ns(real delay);
+    #(delay * 1ns);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ring(int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  // clocks
+  initial begin
+    longint high_ps;
+    core_clk = 0;
+    wait (clocks_go);
+    high_ps = core_period_ps / 2;
+    forever begin
+      #(high_ps * 1ps);
+      core_clk = 1;
+      #((core_period_ps - high_ps) * 1ps);
+      core_clk = 0;
+    end
+  end
+
+  real link_phase_ps [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : link_clock
+    initial begin
+      real ideal_ps;
+      real step;
+      lnk_clk[p] = 0;
+      wait (clocks_go);
+      ideal_ps = link_phase_ps[p];
+      forever begin
+        step = real'(longint'(ideal_ps + 0.5) - now_ps());
+        #(step * 1ps);
+        lnk_clk[p] = ~lnk_clk[p];
+        ideal_ps = ideal_ps + LINK_PERIOD_PS / 2.0;
+      end
+    end
+  end
+
+  initial begin
+    real half;
+    ring_clk = 0;
+    half = RING_PERIOD_PS / 2.0;
+    wait (clocks_go);
+    #(1300 * 1ps);
+    forever begin
+      ring_clk = 1;
+      #(half * 1ps);
+      ring_clk = 0;
+      #(half * 1ps);
+    end
+  end
+
+  // reset state seen by the environment
+  int core_zone;
+  longint core_assert_ps;
+  bit core_in_reset;
+  longint link_assert_ps [PORTS];
+  longint ring_assert_ps;
+
+  // link senders
+  rob_message tx_queue [PORTS][$];
+  rob_message tx_current [PORTS];
+  int tx_beat [PORTS];
+  int tx_idle [PORTS];
+  int tx_zone [PORTS];
+  rob_message tx_driven [PORTS];
+  int tx_driven_beat [PORTS];
+  int tx_credits [PORTS];
+  bit tx_pause [PORTS];
+  bit tx_await_credit [PORTS];
+  longint tx_last_beat_ps [PORTS];
+  int stall_cycles [PORTS];
+  bit measuring;
+
+  // traffic generator
+  rob_random gen_random [PORTS];
+  bit gen_enable [PORTS];
+  int gen_hold_pct [PORTS];
+  int gen_response_pct [PORTS];
+  int gen_data_pct [PORTS];
+  int gen_group_min [PORTS];
+  int gen_group_max [PORTS];
+  int gen_defer_max [PORTS];
+  int gen_idle_pct [PORTS];
+  int gen_idle_max [PORTS];
+  int gen_source_low [PORTS];
+  int gen_source_high [PORTS];
+  bit [7:0] next_seq [PORTS][STREAM_COUNT];
+  bit stream_open [PORTS][STREAM_COUNT];
+  rob_message deferred [PORTS][$];
+  int deferred_wait [PORTS][$];
+
+  function automatic rob_message make_message(int port, bit [1:0] message_class, int source, bit [7:0] seq, bit has_data,
+                                              rob_random random);
+    rob_message message;
+    message = new();
+    message.id = next_id;
+    next_id++;
+    message.port = port;
+    message.message_class = message_class;
+    message.source = 5'(source);
+    message.seq = seq;
+    message.has_data = has_data;
+    message.tag = 16'(random.next());
+    message.build(random);
+    return message;
+  endfunction
+
+  // next message of a stream, numbered by the sender
+  function automatic rob_message stream_message(int port, bit [1:0] message_class, int source, bit has_data);
+    rob_message message;
+    int stream;
+    stream = 2 * source + int'(message_class[0]);
+    message = make_message(port, message_class, source, next_seq[port][stream], has_data, bench_random);
+    next_seq[port][stream] = next_seq[port][stream] + 1;
+    return message;
+  endfunction
+
+  function automatic rob_message response_message(int port, bit has_data, rob_random random);
+    return make_message(port, RESPONSE, random.below(32), 8'(random.next()), has_data, random);
+  endfunction
+
+  function automatic void send(rob_message message, int idle = 0);
+    message.idle_before = idle;
+    tx_queue[message.port].push_back(message);
+  endfunction
+
+  function automatic void generate_traffic(int port);
+    rob_random random;
+    int source;
+    int message_class;
+    int stream;
+    int group;
+    int wait_messages;
+    bit [7:0] base;
+    rob_message message;
+    rob_message messages [$];
+
+    random = gen_random[port];
+
+    // fillers that have waited long enough
+    for (int i = 0; i < deferred[port].size(); i++) deferred_wait[port][i]--;
+    while (deferred[port].size() > 0 && deferred_wait[port][0] <= 0) begin
+      message = deferred[port].pop_front();
+      void'(deferred_wait[port].pop_front());
+      stream_open[port][message.stream()] = 0;
+      messages.push_back(message);
+    end
+
+    stream = -1;
+    if (!random.chance(gen_response_pct[port])) begin
+      for (int tries = 0; tries < 8 && stream < 0; tries++) begin
+        source = gen_source_low[port] + random.below(gen_source_high[port] - gen_source_low[port] + 1);
+        message_class = random.below(2);
+        if (!stream_open[port][2 * source + message_class]) stream = 2 * source + message_class;
+      end
+    end
+
+    if (stream < 0) begin
+      messages.push_back(response_message(port, random.chance(gen_data_pct[port]), random));
+    end else begin
+      group = gen_group_min[port] + random.below(gen_group_max[port] - gen_group_min[port] + 1);
+      base = next_seq[port][stream];
+      next_seq[port][stream] = base + 8'(group);
+      if (group >= 2 && random.chance(gen_hold_pct[port])) begin
+        for (int i = 1; i < group; i++) begin
+          messages.push_back(make_message(port, 2'(message_class), source, base + 8'(i), random.chance(gen_data_pct[port]),
+                                          random));
+        end
+        message = make_message(port, 2'(message_class), source, base, random.chance(gen_data_pct[port]), random);
+        wait_messages = random.below(gen_defer_max[port] + 1);
+        if (wait_messages == 0) begin
+          messages.push_back(message);
+        end else begin
+          stream_open[port][stream] = 1;
+          deferred[port].push_back(message);
+          deferred_wait[port].push_back(wait_messages);
+        end
+      end else begin
+        for (int i = 0; i < group; i++) begin
+          messages.push_back(make_message(port, 2'(message_class), source, base + 8'(i), random.chance(gen_data_pct[port]),
+                                          random));
+        end
+      end
+    end
+
+    foreach (messages[i]) begin
+      int idle;
+      idle = random.chance(gen_idle_pct[port]) ? 1 + random.below(gen_idle_max[port]) : 0;
+      send(messages[i], idle);
+    end
+  endfunction
+
+  function automatic void flush_generator(int port);
+    while (deferred[port].size() > 0) begin
+      rob_message message;
+      message = deferred[port].pop_front();
+      void'(deferred_wait[port].pop_front());
+      stream_open[port][message.stream()] = 0;
+      send(message);
+    end
+  endfunction
+
+  function automatic void restart_senders(int port);
+    tx_queue[port].delete();
+    deferred[port].delete();
+    deferred_wait[port].delete();
+    for (int s = 0; s < STREAM_COUNT; s++) begin
+      next_seq[port][s] = 0;
+      stream_open[port][s] = 0;
+    end
+  endfunction
+
+  function automatic void traffic(int port, int hold_pct, int response_pct, int data_pct, int idle_pct);
+    gen_hold_pct[port] = hold_pct;
+    gen_response_pct[port] = response_pct;
+    gen_data_pct[port] = data_pct;
+    gen_idle_pct[port] = idle_pct;
+    gen_idle_max[port] = 8;
+    gen_group_min[port] = 1;
+    gen_group_max[port] = 4;
+    gen_defer_max[port] = 4;
+    gen_source_low[port] = 0;
+    gen_source_high[port] = model.streams_per_port / 2 - 1;
+  endfunction
+
+  // a message has crossed the pins in full
+  function automatic void message_sent(int port, rob_message message);
+    if (message.stray || message.cut_after > 0) begin
+      message.outcome = DISCARDED;
+      if (tx_zone[port] == 0) model.count(port, CRC_ERRORS, 1, 1);
+      else model.count(port, CRC_ERRORS, 0, 1);
+      return;
+    end
+    if (tx_zone[port] == 2) begin
+      message.outcome = DISCARDED;
+      return;
+    end
+    if (tx_zone[port] == 1) begin
+      if (message.bad_crc) begin
+        message.outcome = DISCARDED;
+        model.count(port, CRC_ERRORS, 0, 1);
+      end else begin
+        model.arrive_uncertain(message);
+      end
+      return;
+    end
+    if (message.bad_crc) begin
+      message.outcome = DISCARDED;
+      model.count(port, CRC_ERRORS, 1, 1);
+      return;
+    end
+    model.arrive(message);
+  endfunction
+
+  for (genvar p = 0; p < PORTS; p++) begin : sender
+    always @(posedge lnk_clk[p]) begin
+      lnk_rx_valid[p] <= 1'b0;
+      lnk_rx_sop[p] <= 1'b0;
+
+      if (!lnk_rst_n[p]) begin
+        // beats not yet committed are lost: send the whole message again
+        if (tx_current[p] != null && tx_beat[p] > 0) begin
+          tx_queue[p].push_front(tx_current[p]);
+          tx_current[p] = null;
+        end
+        if (tx_driven[p] != null && tx_current[p] == null && tx_driven_beat[p] == tx_driven[p].beats_on_link() - 1) begin
+          fail($sformatf("bench: link %0d reset while the last beat of %s was on the pins", p, tx_driven[p].name()));
+        end
+        tx_driven[p] = null;
+        tx_credits[p] = 0;
+        tx_idle[p] = 0;
+        if (checks_on && now_ps() > link_assert_ps[p] + 40000 && lnk_credit[p] !== 1'b0) begin
+          fail($sformatf("link %0d returned a credit while its link reset was asserted", p));
+        end
+      end else begin
+        // the beat that the port samples at this edge
+        if (tx_driven[p] != null) begin
+          rob_message message;
+          int beat;
+          message = tx_driven[p];
+          beat = tx_driven_beat[p];
+          message.pin_ps[beat] = now_ps();
+          tx_last_beat_ps[p] = now_ps();
+          if (core_zone == 2) model.count(p, RESET_DISCARDS, 1, 1);
+          if (core_zone == 1) model.count(p, RESET_DISCARDS, 0, 1);
+          if (core_zone > tx_zone[p]) tx_zone[p] = core_zone;
+          if (beat == message.beats_on_link() - 1) message_sent(p, message);
+          tx_driven[p] = null;
+        end
+
+        // credit returned in the cycle before this edge
+        if (checks_on && lnk_credit[p] !== 1'b0 && lnk_credit[p] !== 1'b1) begin
+          fail($sformatf("link %0d credit is unknown", p));
+        end
+        if (lnk_credit[p] === 1'b1) begin
+          if (checks_on && core_in_reset && now_ps() > core_assert_ps + 40000) begin
+            fail($sformatf("link %0d returned a credit while the core was in reset", p));
+          end
+          tx_credits[p]++;
+          if (tx_await_credit[p]) begin
+            tx_await_credit[p] = 0;
+          end
+          if (tx_credits[p] > FIFO_ENTRIES) begin
+            fail($sformatf("link %0d granted %0d credits, more than its %0d FIFO entries", p, tx_credits[p], FIFO_ENTRIES));
+          end
+        end
+
+        // next beat
+        if (tx_current[p] == null && !tx_pause[p] && !tx_await_credit[p]) begin
+          if (gen_enable[p] && tx_queue[p].size() < 4) generate_traffic(p);
+          if (tx_queue[p].size() > 0) begin
+            tx_current[p] = tx_queue[p].pop_front();
+            tx_beat[p] = 0;
+            tx_idle[p] = tx_current[p].idle_before;
+            tx_zone[p] = core_zone;
+          end
+        end
+        if (tx_current[p] != null) begin
+          if (tx_idle[p] > 0) begin
+            tx_idle[p]--;
+          end else if (tx_credits[p] > 0) begin
+            lnk_rx_valid[p] <= 1'b1;
+            lnk_rx_sop[p] <= tx_current[p].is_sop(tx_beat[p]);
+            lnk_rx_data[p] <= tx_current[p].beat[tx_beat[p]];
+            tx_credits[p]--;
+            tx_driven[p] = tx_current[p];
+            tx_driven_beat[p] = tx_beat[p];
+            tx_beat[p]++;
+            if (tx_beat[p] == tx_current[p].beats_on_link()) tx_current[p] = null;
+          end else if (measuring) begin
+            stall_cycles[p]++;
+          end
+        end
+      end
+    end
+  end
+
+  function automatic bit sender_idle(int port);
+    return tx_queue[port].size() == 0 && tx_current[port] == null && tx_driven[port] == null && deferred[port].size() == 0;
+  endfunction
+
+  // release channel receivers
+  int rx_mode [PORTS];
+  int rx_outstanding [PORTS];
+  bit rx_open [PORTS];
+  bit [127:0] rx_data [PORTS][$];
+  bit [39:0] rx_sideband [PORTS][$];
+  longint rx_time [PORTS][$];
+  longint rx_cycles [PORTS][$];
+  longint rx_single_ps [PORTS];
+  longint rx_start_ps [PORTS];
+  longint latency_worst_ps [2];
+  rob_message latency_worst [2];
+
+  function automatic void check_latency(rob_message message);
+    longint bound;
+    longint over;
+    longint link_ps;
+    link_ps = longint'(LINK_PERIOD_PS + 0.5);
+    if (message.check_latency == 1) begin
+      for (int k = 0; k < message.length; k++) begin
+        bound = message.pin_ps[message.length - 1] + (LINK_PIPE_EDGES + k) * link_ps
+              + (SYNC_READ_EDGES + BYPASS_CYCLES) * core_period_ps;
+        over = message.release_ps[k] - bound;
+        if (over > latency_worst_ps[0] || latency_worst[0] == null) begin
+          latency_worst_ps[0] = over;
+          latency_worst[0] = message;
+        end
+        if (over > 0) begin
+          fail($sformatf("%s beat %0d left %0d ps after its last beat's pin edge, bypass bound %0d ps", message.name(), k,
+                         message.release_ps[k] - message.pin_ps[message.length - 1], bound - message.pin_ps[message.length - 1]));
+        end
+      end
+    end
+    if (message.check_latency == 2) begin
+      if (message.filler == null) begin
+        fail($sformatf("%s has no filler to measure from", message.name()));
+        return;
+      end
+      bound = message.filler.pin_ps[message.filler.length - 1] + LINK_PIPE_EDGES * link_ps
+            + (SYNC_READ_EDGES + HELD_CYCLES) * core_period_ps;
+      over = message.release_ps[0] - bound;
+      if (over > latency_worst_ps[1] || latency_worst[1] == null) begin
+        latency_worst_ps[1] = over;
+        latency_worst[1] = message;
+      end
+      if (over > 0) begin
+        fail($sformatf("held %s left %0d ps after the pin edge of its filler's last beat, bound %0d ps", message.name(),
+                       message.release_ps[0] - message.filler.pin_ps[message.filler.length - 1],
+                       bound - message.filler.pin_ps[message.filler.length - 1]));
+      end
+    end
+  endfunction
+
+  function automatic void message_received(int port);
+    rob_message message;
+    message = model.release_message(port, rx_data[port], rx_sideband[port]);
+    if (message != null) begin
+      for (int k = 0; k < rx_time[port].size() && k < 5; k++) begin
+        message.release_ps[k] = rx_time[port][k];
+        message.release_cycle[k] = rx_cycles[port][k];
+      end
+      if (message.check_latency != 0) check_latency(message);
+    end
+    rx_data[port].delete();
+    rx_sideband[port].delete();
+    rx_time[port].delete();
+    rx_cycles[port].delete();
+    rx_open[port] = 0;
+  endfunction
+
+  for (genvar p = 0; p < PORTS; p++) begin : receiver
+    always @(posedge core_clk) begin
+      bit give;
+      if (checks_on && rel_valid[p] !== 1'b0 && rel_valid[p] !== 1'b1) begin
+        fail($sformatf("channel %0d valid is unknown", p));
+      end
+      if (checks_on && rel_valid[p] === 1'b1) begin
+        if (core_in_reset && now_ps() > core_assert_ps + RESET_RELEASE_CYCLES * core_period_ps) begin
+          fail($sformatf("channel %0d sent a beat while the core was in reset", p));
+        end
+        if (rx_outstanding[p] < 1) begin
+          fail($sformatf("channel %0d sent a beat without credit", p));
+        end else begin
+          rx_outstanding[p]--;
+        end
+        if (rx_mode[p] == RX_ONE) rx_mode[p] = RX_FULL;
+        if (rel_sideband[p][0]) begin
+          if (rx_open[p] && !core_in_reset) begin
+            fail($sformatf("channel %0d started a message before the last one ended (%0d beats)", p, rx_data[p].size()));
+          end
+          rx_data[p].delete();
+          rx_sideband[p].delete();
+          rx_time[p].delete();
+          rx_cycles[p].delete();
+          rx_open[p] = 1;
+        end
+        if (!rx_open[p]) begin
+          fail($sformatf("channel %0d sent a beat outside a message: sideband %h", p, rel_sideband[p]));
+        end else begin
+          rx_data[p].push_back(rel_data[p]);
+          rx_sideband[p].push_back(rel_sideband[p]);
+          rx_time[p].push_back(now_ps() - core_period_ps);
+          rx_cycles[p].push_back(core_cycle());
+          if (rel_sideband[p][1] || rx_data[p].size() == 5) message_received(p);
+        end
+      end
+
+      give = 0;
+      case (rx_mode[p])
+        RX_FULL: give = rx_outstanding[p] < CHANNEL_CREDIT_MAX && now_ps() >= rx_start_ps[p];
+        RX_ONE: begin
+          give = rx_single_ps[p] != 0 && now_ps() >= rx_single_ps[p];
+          if (give) rx_single_ps[p] = 0;
+        end
+        default: give = 0;
+      endcase
+      if (core_in_reset) give = 0;
+      if (give) rx_outstanding[p]++;
+      rel_credit[p] <= give;
+    end
+  end
+
+  // ring master
+  typedef struct packed {
+    bit write;
+    bit [11:0] addr;
+    bit [31:0] data;
+  } ring_request_t;
+
+  ring_request_t ring_waiting [$];
+  int ring_waiting_ticket [$];
+  ring_request_t ring_flight [$];
+  int ring_flight_ticket [$];
+  longint ring_flight_ps [$];
+  bit [31:0] ring_result [int];
+  bit ring_done [int];
+  int ring_next_ticket;
+  longint ring_packets;
+
+  always @(posedge ring_clk) begin
+    ring_in_valid <= 1'b0;
+    ring_in_write <= 1'b0;
+    ring_in_ack <= 1'b0;
+    ring_in_addr <= '0;
+    ring_in_data <= '0;
+    if (!ring_rst_n) begin
+      // packets inside the ring are lost with the reset
+      while (ring_flight.size() > 0) begin
+        ring_done[ring_flight_ticket[0]] = 1;
+        ring_result[ring_flight_ticket[0]] = 32'hdead_0000;
+        void'(ring_flight.pop_front());
+        void'(ring_flight_ticket.pop_front());
+        void'(ring_flight_ps.pop_front());
+      end
+      if (checks_on && now_ps() > ring_assert_ps + RESET_RELEASE_CYCLES * 4000 && ring_out_valid !== 1'b0) begin
+        fail("ring forwarded a packet while in reset");
+      end
+    end else begin
+      if (checks_on && ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1) fail("ring_out_valid is unknown");
+      if (checks_on && ring_out_valid === 1'b1) begin
+        if (ring_flight.size() == 0) begin
+          fail($sformatf("ring returned a packet that was not sent: addr %h data %h", ring_out_addr, ring_out_data));
+        end else begin
+          ring_request_t sent;
+          int ticket;
+          bit served;
+          sent = ring_flight.pop_front();
+          ticket = ring_flight_ticket.pop_front();
+          void'(ring_flight_ps.pop_front());
+          served = sent.addr[11:8] <= 4'd8;
+          if (ring_out_addr !== sent.addr || ring_out_write !== sent.write) begin
+            fail($sformatf("ring packet came back as addr %h write %b, sent as addr %h write %b", ring_out_addr, ring_out_write,
+                           sent.addr, sent.write));
+          end
+          if (ring_out_ack !== served) begin
+            fail($sformatf("ring packet to %h came back with ack %b", sent.addr, ring_out_ack));
+          end
+          if ((sent.write || !served) && ring_out_data !== sent.data) begin
+            fail($sformatf("ring packet to %h changed its data from %h to %h", sent.addr, sent.data, ring_out_data));
+          end
+          ring_result[ticket] = ring_out_data;
+          ring_done[ticket] = 1;
+          ring_packets++;
+        end
+      end
+      if (ring_flight.size() > 0 && now_ps() - ring_flight_ps[0] > 40 * 4000) begin
+        fail($sformatf("ring packet to %h did not come back within 40 ring cycles", ring_flight[0].addr));
+        ring_done[ring_flight_ticket[0]] = 1;
+        ring_result[ring_flight_ticket[0]] = 32'hdead_0000;
+        void'(ring_flight.pop_front());
+        void'(ring_flight_ticket.pop_front());
+        void'(ring_flight_ps.pop_front());
+      end
+      if (ring_waiting.size() > 0) begin
+        ring_request_t next;
+        next = ring_waiting.pop_front();
+        ring_in_valid <= 1'b1;
+        ring_in_write <= next.write;
+        ring_in_addr <= next.addr;
+        ring_in_data <= next.data;
+        ring_flight.push_back(next);
+        ring_flight_ticket.push_back(ring_waiting_ticket.pop_front());
+        ring_flight_ps.push_back(now_ps());
+      end
+    end
+  end
+
+  function automatic int ring_post(bit write, int station, bit [7:0] register, bit [31:0] data);
+    ring_request_t request;
+    int ticket;
+    request.write = write;
+    request.addr = {4'(station), register};
+    request.data = data;
+    ticket = ring_next_ticket;
+    ring_next_ticket++;
+    ring_done[ticket] = 0;
+    ring_waiting.push_back(request);
+    ring_waiting_ticket.push_back(ticket);
+    return ticket;
+  endfunction
+
+  task automatic ring_wait(int ticket, output bit [31:0] data);
+    while (!ring_done[ticket]) @(posedge ring_clk);
+    data = ring_result[ticket];
+    ring_done.delete(ticket);
+    ring_result.delete(ticket);
+  endtask
+
+  task automatic ring_read(int station, bit [7:0] register, output bit [31:0] data);
+    ring_wait(ring_post(0, station, register, 0), data);
+  endtask
+
+  task automatic ring_write(int station, bit [7:0] register, bit [31:0] data);
+    bit [31:0] ignored;
+    ring_wait(ring_post(1, station, register, data), ignored);
+  endtask
+
+  int expect_ticket [$];
+  int expect_station [$];
+  bit [7:0] expect_address [$];
+  bit [31:0] expect_mask [$];
+  bit [31:0] expect_value [$];
+
+  function automatic void expect_register(int station, bit [7:0] register, bit [31:0] mask, bit [31:0] value);
+    expect_ticket.push_back(ring_post(0, station, register, 0));
+    expect_station.push_back(station);
+    expect_address.push_back(register);
+    expect_mask.push_back(mask);
+    expect_value.push_back(value);
+  endfunction
+
+  task automatic check_registers();
+    bit [31:0] data;
+    while (expect_ticket.size() > 0) begin
+      ring_wait(expect_ticket[0], data);
+      if ((data & expect_mask[0]) !== expect_value[0]) begin
+        fail($sformatf("station %0d register %h reads %h, expected %h under mask %h", expect_station[0], expect_address[0], data,
+                       expect_value[0], expect_mask[0]));
+      end
+      void'(expect_ticket.pop_front());
+      void'(expect_station.pop_front());
+      void'(expect_address.pop_front());
+      void'(expect_mask.pop_front());
+      void'(expect_value.pop_front());
+    end
+  endtask
+
+  task automatic set_gap_timer(int tick, int limit);
+    int tickets [$];
+    bit [31:0] ignored;
+    for (int p = 0; p < PORTS; p++) begin
+      tickets.push_back(ring_post(1, p, REG_GAP_TICK, tick));
+      tickets.push_back(ring_post(1, p, REG_GAP_LIMIT, limit));
+    end
+    foreach (tickets[i]) ring_wait(tickets[i], ignored);
+    wait_ring(24);
+  endtask
+
+  function automatic longint gap_timeout_ps(int tick, int limit);
+    return longint'(limit + 1) * longint'(tick + 1) * core_period_ps;
+  endfunction
+
+  // identity, reset values and the ring's pass-through
+  task automatic ring_identify();
+    bit [31:0] data;
+    int streams;
+    ring_read(0, REG_PORT_ID, data);
+    streams = int'(data[15:8]);
+    if (streams < 16 || streams > 64 || streams % 2 != 0) begin
+      fail($sformatf("PORT_ID of station 0 reads %h: STREAMS out of range", data));
+      streams = 64;
+    end
+    model.streams_per_port = streams;
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(p, REG_PORT_ID, 32'h0000_ff0f, {16'd0, 8'(streams), 4'd0, 4'(p)});
+      expect_register(p, REG_GAP_TICK, 32'h0000_ffff, 32'h0000_00ff);
+      expect_register(p, REG_GAP_LIMIT, 32'h0000_003f, 32'h0000_0010);
+    end
+    expect_register(8, REG_TOP_ID, 32'h0000_000f, 32'h0000_0008);
+    expect_register(8, REG_FREE_SLOTS, 32'h0000_01ff, 32'd256);
+    expect_register(3, 8'h3f, 32'hffff_ffff, 32'h0);
+    expect_register(8, 8'h3f, 32'hffff_ffff, 32'h0);
+    expect_register(12, REG_PORT_ID, 32'hffff_ffff, 32'h0);
+    check_registers();
+  endtask
+
+  // every counter against the model; traffic must be quiet
+  task automatic check_counters();
+    int tickets [PORTS][PORT_COUNTERS];
+    int top_tickets [3];
+    bit [31:0] data;
+    wait_ring(24);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < PORT_COUNTERS; c++) tickets[p][c] = ring_post(0, p, REG_FIRST_COUNTER + 8'(c), 0);
+    end
+    top_tickets[0] = ring_post(0, 8, REG_ECC_CORRECTED, 0);
+    top_tickets[1] = ring_post(0, 8, REG_ECC_UNCORRECTABLE, 0);
+    top_tickets[2] = ring_post(0, 8, REG_FREE_SLOTS, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < PORT_COUNTERS; c++) begin
+        ring_wait(tickets[p][c], data);
+        model.check_counter(p, c, int'(data[15:0]));
+      end
+    end
+    ring_wait(top_tickets[0], data);
+    model.check_top_counter(ECC_CORRECTED, int'(data[15:0]));
+    ring_wait(top_tickets[1], data);
+    model.check_top_counter(ECC_UNCORRECTABLE, int'(data[15:0]));
+    ring_wait(top_tickets[2], data);
+    if (data[8:0] != 9'd256) fail($sformatf("FREE_SLOTS reads %0d with the pool empty", data[8:0]));
+  endtask
+
+  // wait until everything sent has left or been dropped
+  task automatic wait_quiet(real limit_ns);
+    longint deadline;
+    bit quiet;
+    deadline = now_ps() + longint'(limit_ns * 1000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      gen_enable[p] = 0;
+      flush_generator(p);
+    end
+    forever begin
+      wait_core(8);
+      quiet = 1;
+      for (int p = 0; p < PORTS; p++) if (!sender_idle(p)) quiet = 0;
+      if (quiet) break;
+      if (now_ps() > deadline) break;
+    end
+    wait_ns(40);
+    while (model.outstanding() > 0 && now_ps() < deadline) wait_core(16);
+    if (!quiet || model.outstanding() > 0) begin
+      fail($sformatf("traffic did not drain within %0.0f ns: %0d messages outstanding", limit_ns, model.outstanding()));
+      for (int p = 0; p < PORTS; p++) begin
+        if (!sender_idle(p)) fail($sformatf("link %0d still has %0d messages to send, %0d credits", p, tx_queue[p].size(),
+                                            tx_credits[p]));
+      end
+      model.final_check();
+      finish_run();
+    end
+    wait_core(32);
+  endtask
+
+  task automatic wait_sent(int port);
+    while (!sender_idle(port)) @(posedge lnk_clk[port]);
+    repeat (4) @(posedge lnk_clk[port]);
+  endtask
+
+  // the time a committed message needs to reach its stream decision
+  task automatic wait_decided();
+    wait_ns(40);
+  endtask
+
+  // resets
+  task automatic release_receivers_after_reset(int mode);
+    for (int p = 0; p < PORTS; p++) begin
+      rx_outstanding[p] = 0;
+      rx_open[p] = 0;
+      rx_data[p].delete();
+      rx_sideband[p].delete();
+      rx_time[p].delete();
+      rx_cycles[p].delete();
+      rx_single_ps[p] = now_ps() + RESET_RELEASE_CYCLES * core_period_ps - core_period_ps / 2;
+      rx_start_ps[p] = rx_single_ps[p];
+      if (rx_mode[p] != RX_NONE) rx_mode[p] = mode;
+    end
+  endtask
+
+  task automatic core_reset(real length_ns, bit restart);
+    longint release_at;
+    @(posedge core_clk);
+    #(core_period_ps / 3 * 1ps);
+    core_rst_n = 0;
+    core_in_reset = 1;
+    core_assert_ps = now_ps();
+    core_zone = 1;
+    model.core_reset();
+    for (int p = 0; p < PORTS; p++) model.count(p, CRC_ERRORS, 0, 1);
+    wait_ns(40);
+    core_zone = 2;
+    wait_ns(length_ns - 80);
+    for (int p = 0; p < PORTS; p++) tx_pause[p] = 1;
+    wait_ns(40);
+    @(posedge core_clk);
+    #(core_period_ps / 3 * 1ps);
+    core_rst_n = 1;
+    core_in_reset = 0;
+    model.close_uncertain();
+    release_receivers_after_reset(RX_ONE);
+    core_zone = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      tx_current[p] = null;
+      if (restart) restart_senders(p);
+      tx_await_credit[p] = 1;
+      tx_pause[p] = 0;
+    end
+    release_at = now_ps();
+    $display("core reset from %0d to %0d ps", core_assert_ps, release_at);
+  endtask
+
+  task automatic check_after_core_reset();
+    longint deadline;
+    deadline = now_ps() + 3000000;
+    for (int p = 0; p < PORTS; p++) begin
+      while (tx_await_credit[p] && now_ps() < deadline) wait_core(8);
+      if (tx_await_credit[p]) fail($sformatf("link %0d returned no credit after the core reset", p));
+    end
+  endtask
+
+  // called between two link edges, with no message's last beat on the pins
+  task automatic link_reset(int port, int cycles);
+    lnk_rst_n[port] = 0;
+    link_assert_ps[port] = now_ps();
+    model.counter_low[port][RX_MESSAGES] = 0;
+    model.counter_high[port][RX_MESSAGES] = 0;
+    model.counter_low[port][CRC_ERRORS] = 0;
+    model.counter_high[port][CRC_ERRORS] = 0;
+    model.counter_low[port][RESET_DISCARDS] = 0;
+    model.counter_high[port][RESET_DISCARDS] = 0;
+    repeat (cycles) @(posedge lnk_clk[port]);
+    #(300 * 1ps);
+    lnk_rst_n[port] = 1;
+    tx_await_credit[port] = 1;
+    $display("link %0d reset from %0d to %0d ps", port, link_assert_ps[port], now_ps());
+  endtask
+
+  task automatic ring_reset(int cycles);
+    @(posedge ring_clk);
+    #(1000 * 1ps);
+    ring_rst_n = 0;
+    ring_assert_ps = now_ps();
+    wait_ring(cycles);
+    #(1000 * 1ps);
+    ring_rst_n = 1;
+    $display("ring reset from %0d to %0d ps", ring_assert_ps, now_ps());
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int total;
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 45, 10, 40, 0);
+      gen_enable[p] = 1;
+    end
+    wait_ns(200);
+    for (int p = 0; p < PORTS; p++) stall_cycles[p] = 0;
+    measuring = 1;
+    wait_ns(1500);
+    measuring = 0;
+    total = 0;
+    for (int p = 0; p < PORTS; p++) total += stall_cycles[p];
+    wait_quiet(2500);
+    $display("workload: %0d messages, %0d of %0d beats arrived early, %0d of %0d released beats came from the pool",
+             model.released_messages, model.held_beats, model.total_beats, model.pool_beats, model.released_beats);
+    $display("FIGURE link_stall_cycles %0d", total);
+    check_counters();
+  endtask
+
+  task automatic run_latency();
+    rob_message message;
+    rob_message early;
+    rob_message filler;
+
+    // in order and responses, one at a time
+    for (int i = 0; i < 8; i++) begin
+      message = stream_message(0, 2'(i % 2), 1, i % 3 == 1);
+      message.check_latency = 1;
+      send(message, 30);
+    end
+    for (int i = 0; i < 4; i++) begin
+      message = response_message(0, i % 2, bench_random);
+      message.check_latency = 1;
+      send(message, 30);
+    end
+    wait_sent(0);
+
+    // held, measured from the filler's last beat
+    for (int i = 0; i < 6; i++) begin
+      filler = stream_message(0, REQUEST, 2, i >= 3);
+      early = stream_message(0, REQUEST, 2, i % 2 == 1);
+      early.check_latency = 2;
+      filler.check_latency = 1;
+      send(early, 30);
+      send(filler, 30);
+    end
+    wait_quiet(2500);
+
+    // other streams and responses during a long drain
+    filler = stream_message(0, REQUEST, 3, 0);
+    for (int i = 0; i < 15; i++) send(stream_message(0, REQUEST, 3, 1));
+    wait_sent(0);
+    wait_decided();
+    filler.check_latency = 1;
+    send(filler);
+    for (int i = 0; i < 10; i++) begin
+      if (i % 3 == 2) message = response_message(0, i % 2, bench_random);
+      else message = stream_message(0, 2'(i % 2), 4, i % 4 == 1);
+      message.check_latency = 1;
+      send(message, 7);
+    end
+    wait_quiet(2500);
+    if (latency_worst[0] != null) begin
+      $display("latency: worst bypass beat %0d ps inside its bound (%s)", -latency_worst_ps[0], latency_worst[0].name());
+    end
+    if (latency_worst[1] != null) begin
+      $display("latency: worst held first beat %0d ps inside its bound (%s)", -latency_worst_ps[1], latency_worst[1].name());
+    end
+    check_counters();
+  endtask
+
+  // one beat per core cycle from the first to the last beat of a drained run
+  function automatic void check_no_bubble(rob_message run [$], string label);
+    longint previous;
+    int bubbles;
+    string first;
+    previous = -1;
+    bubbles = 0;
+    first = "";
+    foreach (run[i]) begin
+      for (int k = 0; k < run[i].length; k++) begin
+        if (!run[i].released) continue;
+        if (previous >= 0 && run[i].release_cycle[k] != previous + 1) begin
+          if (bubbles == 0) first = $sformatf(", first before beat %0d of %s (%0d idle cycles)", k, run[i].name(),
+                                              run[i].release_cycle[k] - previous - 1);
+          bubbles++;
+        end
+        previous = run[i].release_cycle[k];
+      end
+    end
+    if (bubbles > 0) fail($sformatf("drain of %s had %0d bubbles on the channel%s", label, bubbles, first));
+    else $display("drain: %s left at one beat per core cycle", label);
+  endfunction
+
+  task automatic run_drain();
+    rob_message run [$];
+    rob_message second [$];
+    rob_message filler;
+    rob_message second_filler;
+
+    // header-only, four-data, then mixed
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      run.delete();
+      filler = stream_message(0, REQUEST, 5 + pattern, 0);
+      for (int i = 0; i < 15; i++) begin
+        bit has_data;
+        has_data = pattern == 1 || (pattern == 2 && (i % 3 != 1));
+        run.push_back(stream_message(0, REQUEST, 5 + pattern, has_data));
+      end
+      foreach (run[i]) send(run[i]);
+      wait_sent(0);
+      wait_decided();
+      send(filler);
+      wait_quiet(2500);
+      check_no_bubble(run, pattern == 0 ? "15 header-only messages" : pattern == 1 ? "15 four-data messages" : "15 mixed messages");
+    end
+
+    // two streams filled back to back
+    run.delete();
+    second.delete();
+    filler = stream_message(0, SNOOP, 9, 1);
+    second_filler = stream_message(0, SNOOP, 10, 0);
+    for (int i = 0; i < 15; i++) run.push_back(stream_message(0, SNOOP, 9, i % 2 == 0));
+    for (int i = 0; i < 15; i++) second.push_back(stream_message(0, SNOOP, 10, i % 2 == 1));
+    foreach (run[i]) send(run[i]);
+    foreach (second[i]) send(second[i]);
+    wait_sent(0);
+    wait_decided();
+    send(filler);
+    send(second_filler);
+    wait_quiet(2500);
+    check_no_bubble(run, "the first of two runs");
+    check_no_bubble(second, "the second of two runs");
+    check_counters();
+  endtask
+
+  task automatic inject_ecc(int kind, int bit_index);
+    bit [31:0] value;
+    value = 32'(bit_index & 63);
+    value[6] = kind == ECC_SINGLE;
+    value[7] = kind == ECC_DOUBLE;
+    ring_write(8, REG_ECC_INJECT, value);
+    wait_ring(24);
+  endtask
+
+  task automatic run_errors();
+    rob_message message;
+    rob_message early;
+    rob_message filler;
+    int far_stream;
+    longint far_ps;
+    bit [7:0] base;
+
+    for (int p = 1; p < PORTS; p++) begin
+      traffic(p, 25, 10, 40, 30);
+      gen_enable[p] = 1;
+    end
+
+    // crc error, then the same message again
+    message = stream_message(0, REQUEST, 1, 1);
+    message.bad_crc = 1;
+    message.build(bench_random);
+    send(message);
+    next_seq[0][2] = message.seq;
+    send(stream_message(0, REQUEST, 1, 1));
+
+    // framing: a header before the last data beat, then a data beat with no message open
+    message = stream_message(0, REQUEST, 1, 1);
+    message.cut_after = 3;
+    send(message);
+    next_seq[0][2] = message.seq;
+    send(stream_message(0, REQUEST, 1, 0));
+    message = stream_message(0, REQUEST, 1, 1);
+    message.stray = 1;
+    send(message, 2);
+    next_seq[0][2] = message.seq;
+    send(stream_message(0, REQUEST, 1, 0), 2);
+
+    // duplicate of a held message, then its fillers
+    base = next_seq[0][2];
+    send(make_message(0, REQUEST, 1, base + 2, 1, bench_random));
+    send(make_message(0, REQUEST, 1, base + 2, 0, bench_random));
+    send(make_message(0, REQUEST, 1, base, 0, bench_random));
+    send(make_message(0, REQUEST, 1, base + 1, 1, bench_random));
+    next_seq[0][2] = base + 3;
+
+    // stale
+    send(make_message(0, REQUEST, 1, base - 1, 0, bench_random));
+    send(make_message(0, REQUEST, 1, base - 100, 1, bench_random));
+
+    // class 3, and a source beyond STREAMS / 2
+    send(make_message(0, RESERVED, 3, 0, 1, bench_random));
+    if (model.streams_per_port < 64) send(make_message(0, REQUEST, model.streams_per_port / 2, 0, 0, bench_random));
+    send(response_message(0, 1, bench_random));
+    wait_sent(0);
+
+    // pool ecc: nothing else may write the pool between the injection and the held header
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      wait_quiet(2500);
+      inject_ecc(pattern == 0 ? ECC_SINGLE : ECC_DOUBLE, 40 + 7 * pattern);
+      filler = stream_message(0, REQUEST, 4, 1);
+      early = stream_message(0, REQUEST, 4, 0);
+      early.ecc_expect = pattern == 0 ? ECC_SINGLE : ECC_DOUBLE;
+      model.count_top(pattern == 0 ? ECC_CORRECTED : ECC_UNCORRECTABLE, 1, 1);
+      send(early);
+      wait_sent(0);
+      wait_decided();
+      send(filler);
+      wait_quiet(2000);
+    end
+
+    // no free slot: 150 early arrivals against 16 own and 128 shared slots
+    model.slot_tracking = 1;
+    for (int s = 0; s < 10; s++) begin
+      for (int i = 1; i <= 15; i++) send(make_message(0, REQUEST, 10 + s, next_seq[0][2 * (10 + s)] + 8'(i), 0, bench_random));
+    end
+    wait_sent(0);
+    wait_decided();
+    model.slot_tracking = 0;
+    for (int s = 0; s < 10; s++) send(make_message(0, REQUEST, 10 + s, next_seq[0][2 * (10 + s)], 0, bench_random));
+    for (int s = 0; s < 10; s++) next_seq[0][2 * (10 + s)] = model.expected(0, 2 * (10 + s));
+    wait_quiet(2500);
+
+    // far ahead on a stream of its own, left for a short timer, after which any number is in order
+    set_gap_timer(31, 4);
+    far_stream = 2 * 2 + 1;
+    send(make_message(0, SNOOP, 2, next_seq[0][far_stream] + 20, 0, bench_random));
+    wait_sent(0);
+    far_ps = now_ps();
+    while (now_ps() < far_ps + 2 * gap_timeout_ps(31, 4)) wait_core(16);
+    model.settle_timers(0);
+    send(make_message(0, SNOOP, 2, 8'd77, 1, bench_random));
+    send(make_message(0, SNOOP, 2, 8'd78, 0, bench_random));
+    wait_quiet(2000);
+    check_counters();
+  endtask
+
+  task automatic run_reset_core();
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 35, 10, 40, 10);
+      gen_enable[p] = 1;
+    end
+    wait_ns(500 + bench_random.below(200));
+    core_reset(200, 1);
+    check_after_core_reset();
+    wait_ns(500);
+    wait_quiet(2500);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_mode[p] == RX_ONE) fail($sformatf("channel %0d never used the credit returned in the first cycle after reset", p));
+    end
+    check_counters();
+  endtask
+
+  task automatic run_reset_link();
+    rob_message message;
+    longint stall_deadline;
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 30, 10, 50, 0);
+      gen_enable[p] = 1;
+    end
+    wait_ns(200);
+
+    // link 3 with its FIFO full behind a stalled channel, in order so that nothing waits in the pool
+    gen_hold_pct[3] = 0;
+    flush_generator(3);
+    wait_ns(200);
+    rx_mode[3] = RX_NONE;
+    wait_ns(300);
+    stall_deadline = now_ps() + 3000000;
+    while (now_ps() - tx_last_beat_ps[3] < 16 * 1000 && now_ps() < stall_deadline) @(posedge lnk_clk[3]);
+    if (now_ps() - tx_last_beat_ps[3] < 16 * 1000) fail("link 3 kept sending with its channel stalled");
+    #(300 * 1ps);
+    link_reset(3, 20);
+    wait_ns(100);
+    rx_mode[3] = RX_FULL;
+    wait_ns(200);
+    if (tx_await_credit[3]) fail("link 3 returned no credit after its reset");
+
+    // link 5 with a message half sent
+    tx_pause[5] = 1;
+    while (tx_current[5] != null) @(posedge lnk_clk[5]);
+    repeat (16) @(posedge lnk_clk[5]);
+    message = stream_message(5, SNOOP, 30 % (model.streams_per_port / 2), 1);
+    tx_queue[5].push_front(message);
+    tx_pause[5] = 0;
+    do begin
+      @(posedge lnk_clk[5]);
+      #(300 * 1ps);
+    end while (!(tx_current[5] == message && tx_beat[5] == 3));
+    link_reset(5, 20);
+    wait_ns(200);
+    if (tx_await_credit[5]) fail("link 5 returned no credit after its reset");
+    wait_quiet(2500);
+    check_counters();
+  endtask
+
+  task automatic run_reset_ring();
+    int ticket;
+    bit [31:0] data;
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 30, 10, 40, 0);
+      gen_enable[p] = 1;
+    end
+    set_gap_timer(511, 32);
+    expect_register(6, REG_GAP_TICK, 32'hffff, 32'd511);
+    check_registers();
+    wait_ns(300);
+    ring_reset(12);
+
+    // a packet in the first cycle after the reset, to the last station on the ring
+    wait_ring(RESET_RELEASE_CYCLES - 1);
+    ticket = ring_post(0, 7, REG_PORT_ID, 0);
+    ring_wait(ticket, data);
+    if (data[3:0] != 4'd7) fail($sformatf("first packet after the ring reset read PORT_ID %h", data));
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(p, REG_GAP_TICK, 32'hffff, 32'h00ff);
+      expect_register(p, REG_GAP_LIMIT, 32'h3f, 32'h10);
+    end
+    check_registers();
+    wait_ns(300);
+    wait_quiet(2500);
+    check_counters();
+  endtask
+
+  task automatic run_pool_race();
+    rob_message early;
+    rob_message filler;
+    for (int p = 1; p < PORTS; p++) begin
+      traffic(p, 100, 0, 100, 0);
+      gen_group_min[p] = 9;
+      gen_group_max[p] = 9;
+      gen_defer_max[p] = 0;
+      gen_enable[p] = 1;
+    end
+    wait_ns(300);
+    for (int i = 0; i < 32; i++) begin
+      int source;
+      source = i % 8;
+      filler = stream_message(0, REQUEST, source, i % 4 >= 2);
+      early = stream_message(0, REQUEST, source, i % 3 == 2);
+      send(early, bench_random.below(12));
+      send(filler);
+    end
+    wait_sent(0);
+    wait_quiet(2500);
+    check_counters();
+  endtask
+
+  task automatic run_window_reuse();
+    for (int p = 1; p < PORTS; p++) begin
+      traffic(p, 20, 10, 40, 20);
+      gen_enable[p] = 1;
+    end
+    for (int round = 0; round < 3; round++) begin
+      int waiting_source;
+      int reuse_source;
+      rob_message waiting_filler;
+      rob_message reuse_filler;
+      rob_message second_filler;
+      waiting_source = 2 * round;
+      reuse_source = 2 * round + 1;
+      waiting_filler = stream_message(0, REQUEST, waiting_source, 0);
+      for (int i = 0; i < 15; i++) send(stream_message(0, REQUEST, waiting_source, 1));
+      reuse_filler = stream_message(0, REQUEST, reuse_source, round == 2);
+      for (int i = 0; i < 15; i++) send(stream_message(0, REQUEST, reuse_source, round == 1 && i % 2 == 0));
+      wait_sent(0);
+      wait_decided();
+
+      // the second stream's new early arrivals take positions its queued run still points through
+      send(waiting_filler);
+      send(reuse_filler);
+      second_filler = stream_message(0, REQUEST, reuse_source, 0);
+      for (int i = 0; i < 14; i++) send(stream_message(0, REQUEST, reuse_source, i % 3 == 0));
+      send(second_filler, 20);
+      wait_quiet(2500);
+    end
+    check_counters();
+  endtask
+
+  task automatic run_exhaustion();
+    int others;
+    longint wait_until;
+    for (int p = 1; p < PORTS; p++) begin
+      traffic(p, 0, 10, 50, 0);
+      gen_enable[p] = 1;
+    end
+    wait_ns(300);
+    for (int p = 0; p < PORTS; p++) stall_cycles[p] = 0;
+    measuring = 1;
+
+    // ten streams of port 0 each send 1 to 15 ahead of 0
+    model.slot_tracking = 1;
+    for (int s = 0; s < 10; s++) begin
+      for (int i = 1; i <= 15; i++) send(make_message(0, REQUEST, s, 8'(i), 0, bench_random));
+    end
+    wait_sent(0);
+    wait_decided();
+    model.slot_tracking = 0;
+    if (model.counter_low[0][DROP_NO_SLOT] != 6) fail("bench: exhaustion did not predict six drops");
+
+    // the first filler's stream is draining when its next message finds no slot
+    send(make_message(0, REQUEST, 0, 8'd0, 0, bench_random));
+    send(make_message(0, REQUEST, 0, 8'd16, 1, bench_random));
+    for (int s = 1; s < 10; s++) send(make_message(0, REQUEST, s, 8'd0, 0, bench_random));
+    wait_sent(0);
+    wait_until = now_ps() + 1500000;
+    while (model.outstanding_port(0) > 0 && now_ps() < wait_until) wait_core(16);
+
+    // the dropped ones again, now in order
+    for (int i = 10; i <= 15; i++) send(make_message(0, REQUEST, 9, 8'(i), 0, bench_random));
+    wait_sent(0);
+    measuring = 0;
+    others = 0;
+    for (int p = 1; p < PORTS; p++) others += stall_cycles[p];
+    if (others > 0) fail($sformatf("other links stalled %0d cycles while port 0 exhausted the pool", others));
+    wait_quiet(2500);
+    check_counters();
+  endtask
+
+  task automatic run_credit_stall();
+    rob_message blocked;
+    rob_message early;
+    rob_message filler;
+    longint wait_until;
+    set_gap_timer(7, 4);
+    model.expiry_allowed[6] = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 2 && p != 6) begin
+        traffic(p, 0, 20, 40, 40);
+        gen_enable[p] = 1;
+      end
+    end
+
+    // channel 2 has had no credit since reset and now has a beat waiting
+    blocked = stream_message(2, REQUEST, 1, 1);
+    send(blocked);
+    filler = stream_message(2, REQUEST, 2, 0);
+    early = stream_message(2, REQUEST, 2, 1);
+    send(early, 8);
+
+    // port 6 has credit, so its timer runs out
+    send(stream_message(6, SNOOP, 3, 0));
+    begin
+      rob_message lost;
+      lost = stream_message(6, SNOOP, 3, 0);
+      send(stream_message(6, SNOOP, 3, 1), 4);
+      wait_sent(6);
+      wait_sent(2);
+      wait_until = now_ps() + 12 * gap_timeout_ps(7, 4);
+      while (now_ps() < wait_until) wait_core(32);
+      model.settle_timers(6);
+      send(lost);
+    end
+    send(filler);
+    wait_sent(2);
+    wait_ns(200);
+    rx_mode[2] = RX_FULL;
+    wait_quiet(2500);
+    check_counters();
+  endtask
+
+  task automatic run_resync();
+    rob_message lost;
+    longint resume_ps;
+
+    set_gap_timer(15, 4);
+    for (int p = 0; p < PORTS; p++) model.expiry_allowed[p] = 1;
+
+    // seq 5 lost to a crc error, then a burst of 20
+    for (int i = 0; i < 5; i++) send(stream_message(0, REQUEST, 4, i % 2));
+    lost = stream_message(0, REQUEST, 4, 1);
+    lost.bad_crc = 1;
+    lost.build(bench_random);
+    send(lost);
+    for (int i = 0; i < 20; i++) send(stream_message(0, REQUEST, 4, i % 3 == 0));
+    wait_sent(0);
+    resume_ps = now_ps() + 3 * gap_timeout_ps(15, 4);
+    while (now_ps() < resume_ps) wait_core(32);
+    model.settle_timers(0);
+    for (int i = 0; i < 5; i++) send(stream_message(0, REQUEST, 4, i % 2));
+    wait_quiet(2500);
+    check_counters();
+
+    // a core reset that the senders do not follow
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 5; i++) send(stream_message(p, REQUEST, 5, 0));
+      for (int i = 0; i < 40; i++) send(stream_message(p, SNOOP, 6, i % 4 == 0));
+    end
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 0, 100, 50, 0);
+      gen_enable[p] = 1;
+    end
+    wait_ns(100 + bench_random.below(50));
+    core_reset(200, 0);
+    for (int p = 0; p < PORTS; p++) gen_enable[p] = 0;
+    check_after_core_reset();
+    wait_quiet(2000);
+    set_gap_timer(15, 4);
+    for (int p = 0; p < PORTS; p++) begin
+      send(stream_message(p, REQUEST, 5, 0));
+      send(stream_message(p, REQUEST, 5, 1));
+      send(stream_message(p, SNOOP, 6, 0));
+    end
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    resume_ps = now_ps() + 4 * gap_timeout_ps(15, 4);
+    while (now_ps() < resume_ps) wait_core(32);
+    for (int p = 0; p < PORTS; p++) model.settle_timers(p);
+    for (int p = 0; p < PORTS; p++) begin
+      send(stream_message(p, REQUEST, 5, 1));
+      send(stream_message(p, SNOOP, 6, 0));
+      send(stream_message(p, SNOOP, 6, 1));
+    end
+    wait_quiet(2500);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_mode[p] == RX_ONE) fail($sformatf("channel %0d never used the credit returned in the first cycle after reset", p));
+    end
+    check_counters();
+  endtask
+
+  // each run is a process of its own, which keeps the simulator's generated code in small pieces
+  bit run_started = 0;
+  bit run_finished = 0;
+
+  initial begin
+    wait (run_started);
+    if (test_name != "workload" && test_name != "latency" && test_name != "drain" && test_name != "errors"
+        && test_name != "reset_core" && test_name != "reset_link" && test_name != "reset_ring" && test_name != "pool_race"
+        && test_name != "window_reuse" && test_name != "exhaustion" && test_name != "credit_stall" && test_name != "resync") begin
+      fail($sformatf("unknown test %s", test_name));
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "latency") begin
+      run_latency();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "drain") begin
+      run_drain();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "errors") begin
+      run_errors();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_link") begin
+      run_reset_link();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_ring") begin
+      run_reset_ring();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "pool_race") begin
+      run_pool_race();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "window_reuse") begin
+      run_window_reuse();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "exhaustion") begin
+      run_exhaustion();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "credit_stall") begin
+      run_credit_stall();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resync") begin
+      run_resync();
+      run_finished = 1;
+    end
+  end
+
+  // the crc against the catalogue check value of "123456789", bit by bit and by table
+  function automatic void crc_self_test();
+    bit [7:0] text [$];
+    bit [31:0] by_bits;
+    bit [31:0] by_table;
+    bit [127:0] beat;
+    bit [7:0] bytes [$];
+    string digits;
+    digits = "123456789";
+    for (int i = 0; i < digits.len(); i++) text.push_back(digits[i]);
+    by_bits = 32'hffff_ffff;
+    foreach (text[i]) for (int b = 7; b >= 0; b--) by_bits = crc_bit(by_bits, text[i][b]);
+    by_table = crc_bytes(text);
+    if (by_bits != 32'h0376_e6e7 || by_table != 32'h0376_e6e7) begin
+      fail($sformatf("bench: CRC of \"123456789\" is %h by bits and %h by table, expected 0376e6e7", by_bits, by_table));
+    end
+    beat = bench_random.wide();
+    for (int i = 15; i >= 0; i--) bytes.push_back(beat[8 * i +: 8]);
+    if (crc_beat(32'hffff_ffff, beat) != crc_bytes(bytes)) fail("bench: CRC of a beat differs from its bytes' CRC");
+  endfunction
+
+  // watchdog
+  initial begin
+    wait (clocks_go);
+    #(12000 * 1ns);
+    fail("watchdog: the run did not finish within 12 us of simulated time");
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    if (finishing) return;
+    finishing = 1;
+    if (model.errors > 0) begin
+      $display("BENCH FAIL %0d errors in test %s", model.errors, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (model != null && model.errors >= model.error_limit) finish_run();
+  end
+
+  initial begin
+    longint phase;
+    test_name = "workload";
+    seed = 1;
+    period_ns = 0.833;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    $display("test %s seed %0d core period %0.3f ns", test_name, seed, period_ns);
+
+    model = new();
+    bench_random = new(64'(seed) * 64'd1000003 + 64'd7);
+    next_id = 1;
+    finishing = 0;
+    checks_on = 0;
+    measuring = 0;
+    core_zone = 0;
+    core_in_reset = 1;
+    ring_assert_ps = 0;
+    core_assert_ps = 0;
+    ring_next_ticket = 0;
+    ring_packets = 0;
+    latency_worst_ps[0] = 0;
+    latency_worst_ps[1] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      gen_random[p] = new(64'(seed) * 64'd7919 + 64'(p) * 64'd104729 + 64'd11);
+      gen_enable[p] = 0;
+      traffic(p, 0, 0, 0, 0);
+      restart_senders(p);
+      tx_current[p] = null;
+      tx_driven[p] = null;
+      tx_beat[p] = 0;
+      tx_idle[p] = 0;
+      tx_zone[p] = 0;
+      tx_driven_beat[p] = 0;
+      tx_credits[p] = 0;
+      tx_pause[p] = 0;
+      tx_await_credit[p] = 1;
+      tx_last_beat_ps[p] = 0;
+      stall_cycles[p] = 0;
+      rx_mode[p] = RX_IDLE;
+      rx_outstanding[p] = 0;
+      rx_open[p] = 0;
+      rx_single_ps[p] = 0;
+      rx_start_ps[p] = 0;
+      link_assert_ps[p] = 0;
+      lnk_rst_n[p] = 0;
+    end
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    ring_in_valid = 0;
+    ring_in_write = 0;
+    ring_in_ack = 0;
+    ring_in_addr = '0;
+    ring_in_data = '0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+
+    crc_self_test();
+
+    // each link clock gets its own phase against the core clock
+    for (int p = 0; p < PORTS; p++) begin
+      phase = 100 + bench_random.below(int'(LINK_PERIOD_PS));
+      link_phase_ps[p] = real'(phase);
+    end
+    core_period_ps = longint'(period_ns * 1000.0 + 0.5);
+    clocks_go = 1;
+
+    // every domain in reset together, so that the FIFO pointers start at zero
+    wait_ns(60);
+    @(posedge core_clk);
+    #(core_period_ps / 3 * 1ps);
+    core_rst_n = 1;
+    core_in_reset = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      lnk_rst_n[p] = 1;
+    end
+    ring_rst_n = 1;
+    for (int p = 0; p < PORTS; p++) rx_mode[p] = (test_name == "credit_stall" && p == 2) ? RX_NONE : RX_FULL;
+    release_receivers_after_reset(RX_FULL);
+    wait_ns(RESET_RELEASE_CYCLES * RING_PERIOD_PS / 1000.0);
+    checks_on = 1;
+    ring_identify();
+    check_after_core_reset();
+
+    run_started = 1;
+    while (!run_finished) wait_core(64);
+
+    model.final_check();
+    $display("%s: %0d messages released, %0d ring packets, %0.1f us simulated", test_name, model.released_messages,
+             ring_packets, real'(now_ps()) / 1.0e6);
+    finish_run();
+  end
+
+endmodule
