@@ -1,0 +1,109 @@
+include = "signoff/kobellite_rob.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/kobellite_rob/synth.v"
+def = "build/kobellite_rob/final.def"
+gds = "build/kobellite_rob/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kobellite_rob.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kobellite_rob.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "rob_port"
+lef = "build/rob_port/rob_port.lef"
+gds = "build/rob_port/final.gds"
+lib = { slow = "build/rob_port/rob_port_SS.lib", typical = "build/rob_port/rob_port_TT.lib", fast = "build/rob_port/rob_port_FF.lib" }
+
+# shift mode keeps the functional port environment
+[[timing.port]]
+name = "lnk*_rx_*"
+modes = ["shift"]
+input_ns = [0.120, 0.450]
+
+[[timing.port]]
+name = "lnk*_credit"
+modes = ["shift"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "rel*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+# scan, at the south edge
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+# ring handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.config_request", "*.config_ack", "*.status_request", "*.status_ack"]
+reason = "request and acknowledge toggles of the ECC_INJECT copy and the status counters"
+
+# held copies
+[[crossing]]
+scheme = "qualified"
+from = ["*.config_data*", "*.corrected_hold*", "*.uncorrectable_hold*", "*.free_hold*"]
+reason = "held still from the request toggle until the acknowledge returns"
+
+# core reset into the partitions
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset_pipe.stage*"]
+to = ["u_port*.core_srst_n"]
+reason = "the core reset enters each partition on core_clk and reaches its link and ring sides only through synchronizers that the partition's own sign-off checks"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous pins, released through the top's reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the same synchronizers in shift, whose first two stages are no scan cells"
+
+[[crossing]]
+scheme = "other"
+from = ["lnk*_rst_n"]
+reason = "each link reset pin goes straight to its partition, which releases it through its own reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
