@@ -227,7 +227,10 @@ Beat ``k`` of the message in slot ``s`` is stored in row ``s`` of bank
 and a 32-bit word with eight SEC-DED check bits for each half (bits 15:0) and
 16 metadata bits (bits 31:16: [2:0] port, [5:3] beat, [6] has_data, [7] even
 parity of [6:0], [15:8] slot). A read whose metadata differs from its request
-is reported as uncorrectable.
+is reported as uncorrectable. The decoder takes a syndrome of odd weight as
+one error and corrects it, and one of even weight as two, so three errors in
+one half can be miscorrected. Metadata is protected by its parity bit and the
+compare alone.
 
 Each port owns 16 slots of the 256, and the other 128 are shared. A port
 whose own slots are all in use takes a shared one while any is free. The top
@@ -240,7 +243,8 @@ Register ring
 The ring runs on ``ring_clk`` (250 MHz). A packet enters on ``ring_in_*``,
 passes the top's ring stop (station 8) and then the stops of ``u_port0`` to
 ``u_port7`` (stations 0 to 7), one ring cycle at each, and leaves on
-``ring_out_*``. A stop whose station number equals ``addr[11:8]`` of a valid
+``ring_out_*`` through one more register, so a packet takes ten ring cycles
+from pin to pin. A stop whose station number equals ``addr[11:8]`` of a valid
 packet with ``ack`` low serves it: a write stores ``data`` into the register
 ``addr[7:0]``, a read replaces ``data`` with the register's value, and both
 set ``ack``. Other packets pass unchanged. A packet to a register that does
@@ -295,9 +299,14 @@ Counters are 16 bits wide and wrap.
                                                        with bit 6 or 7 set corrupts the next pool
                                                        write beat once: bit [5:0] of its low half,
                                                        and bit [5:0] + 1 as well for a double
+                                                       (bit 0 with bit 63; both 6 and 7 set is a
+                                                       double); the write is to the lowest
+                                                       numbered bank written in that cycle; the
+                                                       register reads back what was written
    0x02   ECC_CORRECTED       RO      core    0        beats corrected
    0x03   ECC_UNCORRECTABLE   RO      core    0        beats with a double-bit error
-   0x04   FREE_SLOTS          RO      core    256      [8:0] free pool slots
+   0x04   FREE_SLOTS          RO      core    256      [8:0] free pool slots, counting slots given
+                                                       to a port but not yet used
    =====  ==================  ======  ======  =======  ===============================================
 
 Resets
