@@ -1,0 +1,140 @@
+set block [ord::get_db_block]
+
+proc inst_names {master} {
+  return [lsort -dictionary [lmap cell [get_cells -hierarchical -filter "ref_name == $master"] {get_full_name $cell}]]
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+# outline
+# the height is that of eight partitions in a column with channels between them, and the
+# width gives the outline its 3:1 unless the partition and the bank row need more
+set partitions [inst_names rob_port]
+lassign [master_size rob_port] partition_width partition_height
+lassign [master_size fakeram_256x64] data_width macro_height
+lassign [master_size fakeram7_256x32] meta_width -
+set height [expr {8 * $partition_height + 7 * $port_channel + 2 * $edge_margin}]
+set bank_row [expr {3 * $bank_channel + 2 * $data_width + $meta_width}]
+set width [expr {max($height / $aspect_ratio, $partition_width + $bank_channel + $bank_row + 10.0)}]
+set width [expr {ceil($width / 0.432) * 0.432}]
+puts [format "outline: %.2f x %.2f um, partitions %.2f x %.2f um" $width $height $partition_width $partition_height]
+initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+source $::platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# partitions
+# each abuts the west edge, u_port0 at the north, so that its link pins lie on the die edge.
+set y [expr {$height - $edge_margin - $partition_height}]
+foreach partition $partitions {
+  place_macro -macro_name $partition -location "0 $y" -orientation R0 -exact
+  set y [expr {$y - $partition_height - $port_channel}]
+}
+
+# pool banks
+# the banks form a column centred on the die, which is the boundary between ports 3 and 4.
+# macros are grouped into banks by the instance that holds them, and each macro faces its
+# pins west into a channel that holds its input registers.
+set banks {}
+foreach macro [concat [inst_names fakeram_256x64] [inst_names fakeram7_256x32]] {
+  dict lappend banks [join [lrange [split $macro .] 0 end-2] .] $macro
+}
+set column_height [expr {[dict size $banks] * $macro_height + ([dict size $banks] - 1) * $bank_gap}]
+set y [snap [expr {($height + $column_height) / 2 - $macro_height}] 2.16]
+foreach bank [lsort -dictionary [dict keys $banks]] {
+  set x [expr {$partition_width + $bank_channel}]
+  foreach macro [dict get $banks $bank] {
+    set x [snap [expr {$x + $bank_channel}] 0.432]
+    place_macro -macro_name $macro -location "$x $y" -orientation R0 -exact
+    set x [expr {$x + [lindex [master_size [get_property [get_cells $macro] ref_name]] 0]}]
+  }
+  set y [expr {$y - $macro_height - $bank_gap}]
+}
+
+# keep-outs
+# the channels between partitions carry only the ring and scan wires.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set halo [dbu $macro_halo]
+  if {[[$inst getMaster] getName] eq "rob_port"} {
+    set halo_y [dbu $port_channel]
+  } else {
+    set halo_y $halo
+  }
+  odb::dbBlockage_create $block [expr {max(0, [$box xMin] - $halo)}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo_y}]
+}
+
+# link pins
+# each top-level link port lies on the pin of its partition, which abuts the west edge.
+foreach partition $partitions {
+  set index [string range $partition end end]
+  foreach iterm [[$block findInst $partition] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match lnk_* $pin] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set port [string map [list lnk_ lnk${index}_] $pin]
+    set box [$iterm getBBox]
+    place_pin -pin_name $port -layer $pin_layer_horizontal \
+      -location "[microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]" \
+      -pin_size "[microns [$box dx]] [microns [$box dy]]"
+  }
+}
+
+# other pins
+proc port_names {patterns} {
+  return [lmap port [get_ports $patterns] {get_full_name $port}]
+}
+set y [expr {$height - $edge_margin}]
+foreach partition $partitions {
+  set index [string range $partition end end]
+  set_io_pin_constraint -region right:[expr {$y - $partition_height}]-$y -pin_names [port_names rel${index}_*]
+  set y [expr {$y - $partition_height - $port_channel}]
+}
+set middle [expr {$height / 2}]
+place_pin -pin_name core_clk -layer $pin_layer_horizontal -location "$width $middle" -force_to_die_boundary
+set_io_pin_constraint -region right:[expr {$middle - 4}]-[expr {$middle + 4}] -pin_names [port_names core_rst_n]
+set_io_pin_constraint -region top:* -pin_names [port_names ring_*]
+set_io_pin_constraint -region bottom:* -pin_names [port_names {scan_* test_mode}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
+
+# taps
+# rows are cut a whole channel above and below every macro, so that the channels between
+# partitions hold no row.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $port_channel
+
+# power grid
+# M6 and M7 run over the partitions and join their M5 supply pins, and M7 holds the pins.
+# vias between M6 and M7 are spread to 80 nm, because the default array breaks V6 spacing.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 8.64 -offset 2.16
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+define_pdn_grid -name pool_macros -macro -cells {fakeram_256x64 fakeram7_256x32} -voltage_domains CORE \
+  -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+add_pdn_connect -grid pool_macros -layers {M4 M5}
+define_pdn_grid -name partitions -macro -cells rob_port -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M5 M6}
+pdngen

@@ -1,0 +1,35 @@
+set design kobellite_rob
+set macros {fakeram_256x64 fakeram7_256x32}
+set blocks {rob_port}
+set expected_macros [concat [lmap n {0 1 2 3 4 5 6 7} {string cat u_port $n}] [lrepeat 15 pool]]
+
+# floorplan
+# the utilization is an upper bound for the region east of the partitions
+set utilization 0.64
+set aspect_ratio 3.0
+set edge_margin 6.48
+set port_channel 4.32
+set bank_channel 6.48
+set bank_gap 6.48
+set macro_halo 1.08
+set pin_sides {
+  lnk* left
+  rel* right
+  core_* right
+  ring_* top
+  scan_* bottom
+  test_mode bottom
+}
+
+# scan chains by clock domain
+set scan_chains {core_clk {64 65 66 67 68 69 70} ring_clk {71}}
+
+# routing
+set max_layer M7
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# placement
+set place_density 0.50
