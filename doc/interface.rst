@@ -182,6 +182,7 @@ a pipeline of equal depth for every partition.
    core_clk               in     core clock
    core_srst_n            in     core reset, synchronous
    ring_srst_n            in     ring reset, synchronous to ring_clk
+   station[3:0]           in     ring station number, tied to N for ``u_portN``
    beat_valid             out    a beat is sent to the top
    beat_pool              out    1: write the beat to pool slot beat_slot; 0: bypass lane
    beat_sop               out    header beat
