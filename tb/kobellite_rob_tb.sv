@@ -533,6 +533,7 @@ module kobellite_rob_tb;
   bit [39:0] rx_sideband [PORTS][$];
   longint rx_time [PORTS][$];
   longint rx_cycles [PORTS][$];
+  bit channel_busy [PORTS][longint];
   longint rx_single_ps [PORTS];
   longint rx_start_ps [PORTS];
   longint latency_worst_ps [2];
@@ -628,6 +629,7 @@ module kobellite_rob_tb;
           rx_sideband[p].push_back(rel_sideband[p]);
           rx_time[p].push_back(now_ps() - core_period_ps);
           rx_cycles[p].push_back(core_cycle());
+          channel_busy[p][core_cycle()] = 1'b1;
           if (rel_sideband[p][1] || rx_data[p].size() == 5) message_received(p);
         end
       end
@@ -1054,10 +1056,12 @@ module kobellite_rob_tb;
     check_counters();
   endtask
 
-  // one beat per core cycle from the first to the last beat of a drained run
+  // channel 0 sends a beat in every cycle from the first to the last beat of a drained run;
+  // beats of other messages in between are allowed, since lanes merge at message boundaries
   function automatic void check_no_bubble(rob_message run [$], string label);
     longint previous;
     int bubbles;
+    int idle;
     string first;
     previous = -1;
     bubbles = 0;
@@ -1065,10 +1069,15 @@ module kobellite_rob_tb;
     foreach (run[i]) begin
       for (int k = 0; k < run[i].length; k++) begin
         if (!run[i].released) continue;
-        if (previous >= 0 && run[i].release_cycle[k] != previous + 1) begin
-          if (bubbles == 0) first = $sformatf(", first before beat %0d of %s (%0d idle cycles)", k, run[i].name(),
-                                              run[i].release_cycle[k] - previous - 1);
-          bubbles++;
+        if (previous >= 0) begin
+          idle = 0;
+          for (longint cycle = previous + 1; cycle < run[i].release_cycle[k]; cycle++) begin
+            if (!channel_busy[0].exists(cycle)) idle++;
+          end
+          if (idle > 0) begin
+            if (bubbles == 0) first = $sformatf(", first before beat %0d of %s (%0d idle cycles)", k, run[i].name(), idle);
+            bubbles++;
+          end
         end
         previous = run[i].release_cycle[k];
       end
