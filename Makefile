@@ -12,7 +12,7 @@ LIB_SCRIPTS := flow/lib/setup.tcl flow/lib/report.tcl
 include tools/tools.mk
 
 .PHONY: flow equivalence-port equivalence-top synth-port floorplan-port scan-port place-port clock-port abstract-port \
-	synth-top floorplan-top scan-top place-top pictures check-floorplan
+	synth-top floorplan-top scan-top place-top pictures check-floorplan test
 
 flow: clock-port abstract-port place-top pictures check-floorplan
 
@@ -94,4 +94,9 @@ check-floorplan:
 	env LEVEL=rob_port openroad -no_splash -exit scripts/check_floorplan.tcl
 	env LEVEL=kobellite_rob openroad -no_splash -exit scripts/check_floorplan.tcl
 
+# unit benches
+test:
+	scripts/unit_benches.sh
+
 include model/model.mk
+include signoff/signoff.mk

@@ -11,10 +11,10 @@ SIGNOFF_FULL := $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 # lock, design.json and the testbench on the RTL
 $(SIGNOFF_SOURCES): signoff-sources-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out build/signoff/$*.sources
 
 $(SIGNOFF_MUTANTS): signoff-mutants-%:
-	$(SIGNOFF) signoff/$*.toml --only mutants
+	$(SIGNOFF) signoff/$*.toml --only mutants --out build/signoff/$*.mutants
 
 # constraints before routing, on the placed DEF or else the synthesized netlist
 $(SIGNOFF_EARLY): signoff-early-%:
