@@ -91,8 +91,7 @@ module rob_drain_engine #(
   assign head_length = empty ? run_length : queue_length[head];
   assign head_words = empty ? run_words : queue_words[head];
 
-  // a run waits for the last beat of the message that was on its way out when it was decided.
-  // Its first request may leave in the same cycle as that beat.
+  // a run that waits for pool beats may send its first request in the cycle of the last one
   assign issue = head_valid && (!head_wait || eop_sent) && !hold;
   assign position = head_start + offset;
   assign last = {1'b0, offset} + 5'd1 == head_length;

@@ -66,11 +66,13 @@ module rob_link_fifo
   // write and commit pointers
   pointer_t write_ptr;
   pointer_t commit_ptr;
+  pointer_t commit_next;
   pointer_t write_base;
   pointer_t write_next;
 
   assign write_base = write_flush ? commit_ptr : write_ptr;
   assign write_next = write_base + pointer_t'(write_valid);
+  assign commit_next = lnk_srst_n && write_commit ? write_next : commit_ptr;
 
   always_ff @(posedge lnk_clk) begin
     if (both_reset_lnk) begin
@@ -90,7 +92,8 @@ module rob_link_fifo
 
   // publish one entry per link cycle toward the commit point. a commit can
   // move by five entries at once, and its gray code would then change in
-  // several bits at the synchronizer input.
+  // several bits at the synchronizer input. the first entry is published
+  // with the commit itself, in the edge that writes the last word.
   pointer_t publish_ptr;
   pointer_t publish_gray;
 
@@ -98,7 +101,7 @@ module rob_link_fifo
     if (both_reset_lnk) begin
       publish_ptr <= '0;
       publish_gray <= '0;
-    end else if (publish_ptr != commit_ptr) begin
+    end else if (publish_ptr != commit_next) begin
       publish_ptr <= publish_ptr + 1'b1;
       publish_gray <= to_gray(publish_ptr + 1'b1);
     end
@@ -143,9 +146,8 @@ module rob_link_fifo
     .q   (read_gray_lnk)
   );
 
-  always_ff @(posedge lnk_clk) begin
-    read_ptr_lnk <= from_gray(read_gray_lnk);
-  end
+  // decoded without a register, which keeps the credit loop one link cycle shorter
+  assign read_ptr_lnk = from_gray(read_gray_lnk);
 
   // credit return
   logic [INDEX_W:0]   outstanding;
@@ -166,11 +168,16 @@ module rob_link_fifo
   end
 
   // read side
-  pointer_t publish_gray_core;
-  pointer_t read_ptr;
-  logic     resync;
-  logic     available;
-  logic     read_take;
+  pointer_t              publish_gray_core;
+  pointer_t              read_ptr;
+  logic [FIFO_DEPTH-1:0] read_select;
+  logic [128:0]          read_word;
+  logic                  available;
+  logic                  read_take;
+  logic                  resync;
+  logic                  head_full;
+  logic                  head_leaves;
+  logic                  head_clk;
 
   rob_sync #(.WIDTH(POINTER_W)) u_publish_sync (
     .clk (core_clk),
@@ -179,35 +186,68 @@ module rob_link_fifo
   );
 
   assign available = read_gray != publish_gray_core;
-  assign {head_sop, head_data} = entry[read_ptr[INDEX_W-1:0]];
-  assign head_valid = core_srst_n && available && (!resync || head_sop);
 
-  // during a core reset every published entry is discarded, and after it the
-  // reader skips to the next message start.
+  // a one-hot copy of the read index selects the entry, so the mux has no decoder in front
+  always_comb begin
+    read_word = '0;
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      read_word = read_word | ({129{read_select[i]}} & entry[i]);
+    end
+  end
+
+  // the entries cross into the head register through the mux alone, and the
+  // pop works on registered state only. after a core reset the head entries are
+  // discarded until one starts a message.
+  assign head_valid = core_srst_n && head_full && (!resync || head_sop);
+  assign head_leaves = head_full && (head_pop || (resync && !head_sop));
+
+  // a core reset empties the head register in its first cycle and then discards
+  // one published entry per cycle, so each reset cycle drops exactly one entry.
   always_comb begin
     if (!core_srst_n) begin
-      read_take = available;
-    end else if (resync) begin
-      read_take = available && (!head_sop || head_pop);
+      read_take = available && !head_full;
     end else begin
-      read_take = available && head_pop;
+      read_take = available && (!head_full || head_leaves);
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      head_full <= 1'b0;
+    end else if (read_take) begin
+      head_full <= 1'b1;
+    end else if (head_leaves) begin
+      head_full <= 1'b0;
+    end
+  end
+
+  rob_clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (read_take),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    {head_sop, head_data} <= read_word;
   end
 
   always_ff @(posedge core_clk) begin
     if (both_reset_core) begin
       read_ptr <= '0;
       read_gray <= '0;
+      read_select <= FIFO_DEPTH'(1);
     end else if (read_take) begin
       read_ptr <= read_ptr + 1'b1;
       read_gray <= to_gray(read_ptr + 1'b1);
+      read_select <= {read_select[FIFO_DEPTH-2:0], read_select[FIFO_DEPTH-1]};
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
       resync <= 1'b1;
-    end else if (available && head_sop) begin
+    end else if (head_full && head_sop) begin
       resync <= 1'b0;
     end
   end
@@ -229,6 +269,13 @@ module rob_link_fifo
 
   pop_published: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1)
     head_pop |-> head_valid);
+
+  read_select_index: assert property (@(posedge core_clk) disable iff (both_reset_core !== 1'b0)
+    read_select == FIFO_DEPTH'(1) << read_ptr[INDEX_W-1:0]);
+
+  // an entry read in cycle 0 is at the head in cycle 1
+  head_load: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1)
+    read_take |=> head_full && {head_sop, head_data} == $past(read_word));
 
   // the link-domain pointer is read directly here. it only moves ahead of the
   // value that the reader has seen, which makes the check safe to sample.

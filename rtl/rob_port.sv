@@ -159,6 +159,7 @@ module rob_port
   logic        eop_sent;
   logic        message_open;
   logic        slot_use;
+  logic [7:0]  slot_next;
 
   rob_port_out u_port_out (
     .clk           (core_clk),
@@ -175,7 +176,7 @@ module rob_port
     .decide_drop   (decide_drop),
     .decide_pool   (decide_pool),
     .decide_stream (decide_stream),
-    .decide_slot   (slot_id_q),
+    .decide_slot   (slot_next),
     .hold          (beat_hold_q),
     .beat_ready    (beat_ready),
     .eop_sent      (eop_sent),
@@ -190,8 +191,7 @@ module rob_port
     .beat_data     (beat_data)
   );
 
-  // an offer is good for the one cycle that it stands in the input register, and the top
-  // pairs the take with it two cycles after it left the top.
+  // one pulse for each given slot used
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
       slot_take <= 1'b0;
@@ -240,8 +240,9 @@ module rob_port
     .decide_drop      (decide_drop),
     .decide_pool      (decide_pool),
     .decide_stream    (decide_stream),
-    .slot_ready       (slot_valid_q),
-    .slot_next        (slot_id_q),
+    .slot_valid       (slot_valid_q),
+    .slot_id          (slot_id_q),
+    .slot_next        (slot_next),
     .slot_use         (slot_use),
     .run_space        (run_space),
     .run_valid        (run_valid),
@@ -339,7 +340,7 @@ module rob_port
   assign scan_out = 8'd0;
 
 `ifndef SYNTHESIS
-  // slot ownership: a slot taken by the port is not taken again before its drain request
+  // slot ownership: a given slot is not used again before its drain request
   logic [SLOTS-1:0] slot_owned;
 
   always_ff @(posedge core_clk) begin
@@ -350,13 +351,13 @@ module rob_port
         slot_owned[read_slot] <= 1'b0;
       end
       if (slot_use) begin
-        slot_owned[slot_id_q] <= 1'b1;
+        slot_owned[slot_next] <= 1'b1;
       end
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_srst_n) slot_use |-> !slot_owned[slot_id_q])
-    else $error("slot %0d taken twice without a drain request", slot_id_q);
+  assert property (@(posedge core_clk) disable iff (!core_srst_n) slot_use |-> !slot_owned[slot_next])
+    else $error("slot %0d used twice without a drain request", slot_next);
 
   assert property (@(posedge core_clk) disable iff (!core_srst_n) read_valid |-> slot_owned[read_slot])
     else $error("drain request for slot %0d that the port does not hold", read_slot);

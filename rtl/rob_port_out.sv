@@ -149,10 +149,11 @@ module rob_port_out
     beat_data <= stage_data;
   end
 
-  // bypass header latency
+  // a bypass header read from the link FIFO in cycle 0 is in the head register in cycle 1, in the
+  // stage in cycle 2 and in the partition output register in cycle 3
   assert property (@(posedge clk) disable iff (!srst_n)
     $past(head_pop && head_sop && stage_load && !skid_valid) && header_accept && !decide_drop && !decide_pool
     |=> beat_valid && beat_sop && !beat_pool && beat_data == $past(stage_data))
-    else $error("bypass header missed the output register at cycle 2");
+    else $error("bypass header missed the output register at cycle 3");
 
 endmodule

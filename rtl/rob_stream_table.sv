@@ -17,8 +17,9 @@ module rob_stream_table
   output logic        decide_pool,
   output logic [5:0]  decide_stream,
 
-  input  logic        slot_ready,
-  input  logic [7:0]  slot_next,
+  input  logic        slot_valid,
+  input  logic [7:0]  slot_id,
+  output logic [7:0]  slot_next,
   output logic        slot_use,
 
   input  logic        run_space,
@@ -52,6 +53,7 @@ module rob_stream_table
 );
 
   localparam int INDEX_W = $clog2(STREAMS);
+  localparam int SLOT_QUEUE = 4;
 
   typedef struct packed {
     logic [7:0]  expected;
@@ -127,6 +129,39 @@ module rob_stream_table
   assign is_response = message_class == CLASS_RESPONSE;
   assign is_ordered = message_class == CLASS_REQUEST || message_class == CLASS_SNOOP;
   assign supported = {1'b0, source} < 6'(STREAMS / 2);
+
+  // given slots
+  // the top gives slots ahead of need and holds at most four with the port, so the queue cannot
+  // overflow. a slot still in the input register can be used at once, which keeps the loop to the
+  // top and back at four cycles, so four slots sustain an early arrival in every cycle.
+  logic [7:0] slot_queue [SLOT_QUEUE];
+  logic [2:0] slot_count;
+  logic       slot_ready;
+  logic       slot_push;
+  logic       slot_pop;
+
+  assign slot_ready = slot_count != 3'd0 || slot_valid;
+  assign slot_next = slot_count != 3'd0 ? slot_queue[0] : slot_id;
+  assign slot_pop = slot_use && slot_count != 3'd0;
+  assign slot_push = slot_valid && !(slot_use && slot_count == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      slot_count <= '0;
+    end else begin
+      slot_count <= slot_count + 3'(slot_push) - 3'(slot_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOT_QUEUE; i++) begin
+      if (slot_push && slot_count - 3'(slot_pop) == 3'(i)) begin
+        slot_queue[i] <= slot_id;
+      end else if (slot_pop && i < SLOT_QUEUE - 1) begin
+        slot_queue[i] <= slot_queue[(i + 1) % SLOT_QUEUE];
+      end
+    end
+  end
 
   // the entry of the next decision is read one cycle ahead into a working register, and the
   // entry that the current decision writes is passed to it directly. A header that stays in
@@ -435,6 +470,9 @@ module rob_stream_table
   end
 
   // requests to the pointer store and the drain engine
+  // a run waits only for pool beats still on their way: the data beats of a draining arrival that
+  // opens its own run, or those of a held message at an expiry. the filler's header leaves in the
+  // cycle after its decision, before any drain request of its run.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       pointer_valid <= 1'b0;
@@ -445,19 +483,22 @@ module rob_stream_table
     end
   end
 
+  // the pointer fields drive the macro pins and are loaded in every cycle, qualified by
+  // pointer_valid, which keeps the wide fan-out to the macros out of an enable loop
   always_ff @(posedge clk) begin
-    if (held_commit) begin
-      pointer_stream <= header_stream;
-      pointer_position <= sequence_number[3:0];
-      pointer_slot <= slot_next;
-    end
+    pointer_stream <= header_stream;
+    pointer_position <= sequence_number[3:0];
+    pointer_slot <= slot_next;
+  end
+
+  always_ff @(posedge clk) begin
     if (run_commit) begin
       run_stream <= 6'(select);
       run_start <= next_run_start;
       run_length <= next_run_length;
       run_own <= header_turn && header_entry.draining;
       run_own_slot <= slot_next;
-      run_wait <= header_turn ? has_data : message_open;
+      run_wait <= header_turn ? has_data && header_entry.draining : message_open;
     end
   end
 
@@ -479,5 +520,9 @@ module rob_stream_table
       drop_unsupported <= header_turn && beat_ready && !is_response && !(is_ordered && supported);
     end
   end
+
+  slot_queue_overflow: assert property (@(posedge clk) disable iff (!srst_n)
+    slot_push |-> slot_count - 3'(slot_pop) < 3'(SLOT_QUEUE))
+    else $error("more than four given slots held by the port");
 
 endmodule

@@ -200,6 +200,7 @@ module rob_link_fifo_tb;
   endtask
 
   // link partner
+  time sample_time [int];
   int credits = 0;
   int stall_cycles = 0;
   int idle_percent = 0;
@@ -234,6 +235,7 @@ module rob_link_fifo_tb;
         lnk_rx_data <= beat.data;
         if (beat.last && beat.id != 0) begin
           messages[beat.id].sent = 1'b1;
+          sample_time[beat.id] = $time + 2 * LNK_HALF;
         end
       end else begin
         lnk_rx_valid <= 1'b0;
@@ -321,6 +323,16 @@ module rob_link_fifo_tb;
     end
   end
 
+  // the edge that loads a header into the head register
+  time head_time [int];
+
+  always @(posedge core_clk) begin
+    #1;
+    if (head_valid && head_sop && !head_time.exists(int'(head_data[63:32]))) begin
+      head_time[int'(head_data[63:32])] = $time - 1;
+    end
+  end
+
   // core cycles spent in reset
   int reset_cycles = 0;
 
@@ -353,6 +365,16 @@ module rob_link_fifo_tb;
     core_reset_age = core_srst_n ? 0 : core_reset_age + 1;
     if (core_reset_age > 4 && lnk_credit) begin
       fail("credit returned while the core is in reset");
+    end
+  end
+
+  // credits that the sender still holds while it sends at full rate; the rest are in the loop
+  bit track_credits = 1'b0;
+  int credits_least = 32;
+
+  always @(posedge lnk_clk) begin
+    if (track_credits && send_queue.size() > 0 && credits < credits_least) begin
+      credits_least = credits;
     end
   end
 
@@ -478,11 +500,41 @@ module rob_link_fifo_tb;
       inject_gray_jump();
     end
 
+    // an idle FIFO: the header reaches the head register three link edges after the edge that
+    // samples the last beat (commit and publish together), then two synchronizer edges and the head
+    // register edge of the core clock, at every phase
+    for (int n = 0; n < 24; n++) begin
+      int  id;
+      time latency;
+      time low;
+      time high;
+      low = 3 * 2 * LNK_HALF + 2 * 2 * CORE_HALF;
+      high = 3 * 2 * LNK_HALF + 3 * 2 * CORE_HALF;
+      id = next_id;
+      queue_message(0, n % 3 == 2);
+      wait_idle();
+      lnk_cycles($urandom_range(0, 7));
+      latency = head_time[id] - sample_time[id];
+      if (latency < low || latency > high) begin
+        fail($sformatf("message %0d at the head %0d ps after its last beat was sampled, expected %0d to %0d ps", id,
+                       latency, low, high));
+      end
+    end
+    check_settled("head latency");
+
     // full rate, reader always ready
+    track_credits = 1'b1;
     random_traffic(400, 0);
     wait_idle();
+    track_credits = 1'b0;
     if (stall_cycles != 0) begin
       fail($sformatf("%0d link stall cycles at full rate", stall_cycles));
+    end
+    // nine link cycles from the credit register to the publish of a five-beat message's header, up
+    // to three core cycles to its read, and up to three link cycles to the next credit
+    $display("credit loop: %0d of %0d credits in the loop at full rate", FIFO_DEPTH - credits_least, FIFO_DEPTH);
+    if (FIFO_DEPTH - credits_least > 14) begin
+      fail($sformatf("the credit loop holds %0d credits, more than its 14", FIFO_DEPTH - credits_least));
     end
     check_settled("full rate");
 

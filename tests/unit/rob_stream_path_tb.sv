@@ -84,6 +84,7 @@ module rob_stream_path_tb;
   logic         eop_sent;
   logic         message_open;
   logic         slot_use;
+  logic [7:0]   slot_next;
   logic         run_space;
   logic         run_valid;
   logic [5:0]   run_stream;
@@ -133,7 +134,7 @@ module rob_stream_path_tb;
     .decide_drop   (decide_drop),
     .decide_pool   (decide_pool),
     .decide_stream (decide_stream),
-    .decide_slot   (slot_id),
+    .decide_slot   (slot_next),
     .hold          (beat_hold),
     .beat_ready    (beat_ready),
     .eop_sent      (eop_sent),
@@ -163,8 +164,9 @@ module rob_stream_path_tb;
     .decide_drop      (decide_drop),
     .decide_pool      (decide_pool),
     .decide_stream    (decide_stream),
-    .slot_ready       (slot_valid),
-    .slot_next        (slot_id),
+    .slot_valid       (slot_valid),
+    .slot_id          (slot_id),
+    .slot_next        (slot_next),
     .slot_use         (slot_use),
     .run_space        (run_space),
     .run_valid        (run_valid),
@@ -222,49 +224,53 @@ module rob_stream_path_tb;
     .read_stream   (read_stream)
   );
 
-  // free list of the top: a new slot is offered in every cycle, and the take two cycles later
-  // belongs to it
+  // free list of the top: one slot given per cycle while the port holds fewer than four, counting
+  // the take seen in this cycle at the top's boundary register
   int         free_slots [$];
-  logic       offer_valid;
-  logic [7:0] offer_slot;
-  logic [1:0] offer_late_valid;
-  logic [7:0] offer_late_slot [2];
+  bit         give_enable = 1'b1;
+  int         held = 0;
+  int         given = 0;
+  int         taken = 0;
+  logic       give_valid;
+  logic [7:0] give_slot;
+  logic       take_seen;
   bit         owned [256];
 
-  assign slot_valid_pin = offer_valid;
-  assign slot_id_pin = offer_slot;
+  assign slot_valid_pin = give_valid;
+  assign slot_id_pin = give_slot;
 
   always @(posedge clk) begin
     if (!srst_n) begin
-      offer_valid <= 1'b0;
-      offer_late_valid <= '0;
+      give_valid <= 1'b0;
+      take_seen <= 1'b0;
+      held = 0;
     end else begin
-      if (slot_take && !offer_late_valid[1]) begin
-        $display("ERROR %0d: slot taken while none was offered", cycle);
+      take_seen <= slot_take;
+      held = held - int'(take_seen);
+      taken = taken + int'(take_seen);
+      if (held < 0 || taken > given) begin
+        $display("ERROR %0d: slot_take without a given slot", cycle);
         errors++;
+        held = 0;
       end
-      if (offer_late_valid[1] && !slot_take) begin
-        free_slots.push_front(int'(offer_late_slot[1]));
-      end
-      offer_late_valid <= {offer_late_valid[0], offer_valid};
-      offer_late_slot[1] <= offer_late_slot[0];
-      offer_late_slot[0] <= offer_slot;
-      if (free_slots.size() != 0) begin
-        offer_valid <= 1'b1;
-        offer_slot <= 8'(free_slots.pop_front());
+      if (give_enable && held < 4 && free_slots.size() != 0) begin
+        give_valid <= 1'b1;
+        give_slot <= 8'(free_slots.pop_front());
+        held++;
+        given++;
       end else begin
-        offer_valid <= 1'b0;
+        give_valid <= 1'b0;
       end
     end
   end
 
   always @(posedge clk) begin
     if (srst_n && slot_use) begin
-      if (owned[slot_id]) begin
-        $display("ERROR %0d: slot %0d taken twice", cycle, slot_id);
+      if (owned[slot_next]) begin
+        $display("ERROR %0d: slot %0d used twice", cycle, slot_next);
         errors++;
       end
-      owned[slot_id] = 1'b1;
+      owned[slot_next] = 1'b1;
     end
   end
 
@@ -301,7 +307,8 @@ module rob_stream_path_tb;
   int       open_index = 0;
   bit       open_pool = 0;
   int       open_slot = 0;
-  int       bypass_open [64];
+  int       bypass_decided [64];
+  int       bypass_sent [64];
   int       beat_data_errors = 0;
 
   function automatic int field_seq(logic [127:0] data);
@@ -313,7 +320,7 @@ module rob_stream_path_tb;
   endfunction
 
   // beat bus
-  always @(posedge clk) begin
+  task automatic watch_beats();
     if (srst_n && beat_valid) begin
       if (beat_sop) begin
         if (open_id >= 0) begin
@@ -342,7 +349,7 @@ module rob_stream_path_tb;
           pool[beat_slot].id = open_id;
         end else if (beat_data[1:0] != CLASS_RESPONSE) begin
           release_log[beat_stream].push_back(field_seq(beat_data));
-          bypass_open[beat_stream]++;
+          bypass_sent[beat_stream]++;
         end
       end else begin
         open_index++;
@@ -361,13 +368,10 @@ module rob_stream_path_tb;
           $display("ERROR %0d: eop on beat %0d", cycle, beat_index);
           errors++;
         end
-        if (!open_pool && beat_data[1:0] != CLASS_RESPONSE && open_stream >= 0) begin
-          bypass_open[open_stream]--;
-        end
         open_id = -1;
       end
     end
-  end
+  endtask
 
   // drain requests and the channel
   int request_slot [$];
@@ -375,7 +379,9 @@ module rob_stream_path_tb;
   int channel_busy = 0;
   int channel_slot = -1;
 
-  always @(posedge clk) begin
+  // a drain request may leave with the header of a bypass message of its stream decided before
+  // its run, but not ahead of it
+  task automatic watch_requests();
     pool_done_pin <= 1'b0;
     if (srst_n && read_valid) begin
       if (!pool_busy[read_slot]) begin
@@ -386,8 +392,8 @@ module rob_stream_path_tb;
           $display("ERROR %0d: drain request before the pool write of slot %0d", cycle, read_slot);
           errors++;
         end
-        if (bypass_open[read_stream] != 0) begin
-          $display("ERROR %0d: drain request of stream %0d ahead of a bypass beat", cycle, read_stream);
+        if (bypass_sent[read_stream] != bypass_decided[read_stream]) begin
+          $display("ERROR %0d: drain request of stream %0d ahead of a bypass header", cycle, read_stream);
           errors++;
         end
         if (int'(read_stream) != pool[read_slot].stream) begin
@@ -414,6 +420,17 @@ module rob_stream_path_tb;
       channel_slot = request_slot.pop_front();
       void'(request_due.pop_front());
       channel_busy = pool[channel_slot].has_data ? 5 : 1;
+    end
+  endtask
+
+  // the beat bus before the requests of the same cycle; the decisions of this cycle are on the bus
+  // in the next one
+  always @(posedge clk) begin
+    watch_beats();
+    watch_requests();
+    if (srst_n && header_valid && header_accept && !decide_drop && !decide_pool
+        && header_fields[HDR_CLASS_LSB +: 2] != CLASS_RESPONSE) begin
+      bypass_decided[decide_stream]++;
     end
   end
 
@@ -463,6 +480,7 @@ module rob_stream_path_tb;
   int count_resync = 0;
   int count_unsupported = 0;
   int stall_cycles = 0;
+  int slot_stall_cycles = 0;
 
   always @(posedge clk) begin
     count_stale <= count_stale + int'(drop_stale);
@@ -473,6 +491,9 @@ module rob_stream_path_tb;
     count_unsupported <= count_unsupported + int'(drop_unsupported);
     if (header_valid && beat_ready && !header_accept && !run_space) begin
       stall_cycles <= stall_cycles + 1;
+    end
+    if (header_valid && beat_ready && !header_accept && u_table.slot_stalled) begin
+      slot_stall_cycles <= slot_stall_cycles + 1;
     end
   end
 
@@ -565,6 +586,8 @@ module rob_stream_path_tb;
     int expected [$];
     int spacing;
     int skips_before;
+    int no_slot_before;
+    int stall_before;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("spacing=%d", spacing)) spacing = 0;
 
@@ -591,18 +614,19 @@ module rob_stream_path_tb;
     expect_log("held run pool", 2, '{1, 2, 3}, 1);
 
     // latency of a held message behind a header-only filler, and behind a filler with data beats
-    // that come at link rate
+    // that come at link rate: the drain request leaves three cycles after the filler left the head
+    // register, one cycle after the filler's header
     send(14, 1);
     settle();
     first_read_cycle = -1;
     send(14, 0);
     settle();
     if (first_read_cycle - pop_cycle[next_id - 1] != 3) begin
-      $display("ERROR latency: drain request %0d cycles after the filler's FIFO read, expected 3",
+      $display("ERROR latency: drain request %0d cycles after the filler's pop, expected 3",
         first_read_cycle - pop_cycle[next_id - 1]);
       errors++;
     end else begin
-      $display("ok    latency: drain request 3 cycles after the header-only filler's FIFO read");
+      $display("ok    latency: drain request 3 cycles after the header-only filler's pop");
     end
     beat_spacing = 1;
     send(16, 1);
@@ -611,14 +635,24 @@ module rob_stream_path_tb;
     send(16, 0, 1);
     settle();
     beat_spacing = 0;
-    if (first_read_cycle != last_eop_cycle) begin
-      $display("ERROR latency: drain request in cycle %0d, last filler beat in cycle %0d", first_read_cycle,
-        last_eop_cycle);
+    if (first_read_cycle - pop_cycle[next_id - 1] != 3 || first_read_cycle >= last_eop_cycle) begin
+      $display("ERROR latency: drain request %0d cycles after the data filler's pop, its last beat %0d cycles after",
+        first_read_cycle - pop_cycle[next_id - 1], last_eop_cycle - pop_cycle[next_id - 1]);
       errors++;
     end else begin
-      $display("ok    latency: drain request %0d cycles after the data filler's FIFO read, with its last beat",
-        first_read_cycle - pop_cycle[next_id - 1]);
+      $display("ok    latency: drain request 3 cycles after the data filler's pop, ahead of its last beat");
     end
+
+    // a draining arrival with data opens its own run, whose request waits for its last pool beat
+    beat_spacing = 2;
+    send(17, 1);
+    settle();
+    send(17, 0);
+    send(17, 2, 1);
+    settle();
+    beat_spacing = 0;
+    expect_log("own run", 17, '{0, 1, 2});
+    expect_log("own run pool", 17, '{1, 2}, 1);
 
     // window reuse: 17 takes the position of 1 on the FIFO read right after the filler
     send(18, 1);
@@ -777,6 +811,64 @@ module rob_stream_path_tb;
         + release_log[40].size() + release_log[42].size());
       errors++;
     end
+
+    // early arrivals use the four given slots and only the fifth finds the queue empty
+    give_enable = 1'b0;
+    repeat (8) @(posedge clk);
+    no_slot_before = count_no_slot;
+    for (int s = 1; s <= 9; s += 2) send(s, 1);
+    settle();
+    expect_count("empty queue", count_no_slot - no_slot_before, 1);
+    give_enable = 1'b1;
+    for (int s = 1; s <= 9; s += 2) send(s, 0);
+    settle();
+    for (int s = 1; s <= 7; s += 2) expect_log("given slots", s, '{0, 1});
+    expect_log("empty queue", 9, '{0});
+
+    // an in-order arrival of a draining stream waits for a given slot
+    read_hold_pin = 1'b1;
+    send(11, 1);
+    send(11, 0);
+    settle(20);
+    give_enable = 1'b0;
+    send(13, 1);
+    send(15, 1);
+    send(19, 1);
+    send(27, 1);
+    repeat (20) @(posedge clk);
+    stall_before = slot_stall_cycles;
+    no_slot_before = count_no_slot;
+    send(11, 2);
+    send(29, 0);
+    repeat (30) @(posedge clk);
+    expect_count("slot stall drops", count_no_slot - no_slot_before, 0);
+    if (slot_stall_cycles - stall_before < 25 || release_log[29].size() != 0) begin
+      $display("ERROR slot stall: %0d stall cycles, stream 29 released %p", slot_stall_cycles - stall_before,
+        release_log[29]);
+      errors++;
+    end
+    give_enable = 1'b1;
+    read_hold_pin = 1'b0;
+    send(13, 0);
+    send(15, 0);
+    send(19, 0);
+    send(27, 0);
+    settle();
+    expect_log("slot stall", 11, '{0, 1, 2});
+    expect_log("slot stall pool", 11, '{1, 2}, 1);
+    expect_log("slot stall behind", 29, '{0});
+    expect_log("slot stall other", 27, '{0, 1});
+
+    // fifteen early arrivals back to back: the given slots come back in time for one per cycle
+    no_slot_before = count_no_slot;
+    for (int q = 1; q <= 15; q++) send(31, q);
+    settle();
+    expect_count("slot rate", count_no_slot - no_slot_before, 0);
+    send(31, 0);
+    settle();
+    expected = {};
+    for (int q = 0; q <= 15; q++) expected.push_back(q);
+    expect_log("slot rate", 31, expected);
 
     // random traffic with holds from the top, with the full quota of a port
     for (int s = POOL_SLOTS; s < 144; s++) begin
