@@ -107,7 +107,3 @@ bound_crossing [get_clocks core_clk] [get_cells {*u_config_ack_sync.first_stage*
 # status counters stay still in their hold registers until the ring has sampled them
 bound_crossing [get_cells {*corrected_hold* *uncorrectable_hold* *free_hold*}] [get_clocks ring_clk]
 
-# partition core reset
-# inside each partition core_srst_n also feeds link and ring synchronizers, so its view times the pin against lnk_clk and ring_clk too.
-# those arcs are bounded as crossings, and the pin keeps its ordinary core_clk check.
-bound_crossing [get_cells u_core_reset_pipe.stage*] [get_clocks {lnk*_clk ring_clk}]

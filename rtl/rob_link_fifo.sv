@@ -47,9 +47,17 @@ module rob_link_fifo
   logic both_reset_lnk;
   logic both_reset_core;
 
+  // the reset pin is registered before it crosses, so the partition's timing view
+  // relates the pin to core_clk alone
+  logic core_srst_held;
+
+  always_ff @(posedge core_clk) begin
+    core_srst_held <= core_srst_n;
+  end
+
   rob_sync u_core_reset_sync (
     .clk (lnk_clk),
-    .d   (core_srst_n),
+    .d   (core_srst_held),
     .q   (core_srst_lnk)
   );
 

@@ -54,9 +54,16 @@ module rob_ring_counters #(
     .q   (acknowledge_ring)
   );
 
+  // registered before it crosses, since srst_n can come straight from a pin
+  logic srst_n_held;
+
+  always_ff @(posedge clk) begin
+    srst_n_held <= srst_n;
+  end
+
   rob_sync u_reset_sync (
     .clk (ring_clk),
-    .d   (srst_n),
+    .d   (srst_n_held),
     .q   (srst_n_ring)
   );
 

@@ -77,13 +77,6 @@ scheme = "qualified"
 from = ["*.config_data*", "*.corrected_hold*", "*.uncorrectable_hold*", "*.free_hold*"]
 reason = "held still from the request toggle until the acknowledge returns"
 
-# core reset into the partitions
-[[crossing]]
-scheme = "other"
-from = ["u_core_reset_pipe.stage*"]
-to = ["u_port*.core_srst_n"]
-reason = "the core reset enters each partition on core_clk and reaches its link and ring sides only through synchronizers that the partition's own sign-off checks"
-
 # reset pins
 [[crossing]]
 scheme = "reset"

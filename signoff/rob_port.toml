@@ -77,14 +77,13 @@ reason = "Gray-coded fifo pointers that move one step per source cycle"
 # reset indications
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.srst_n"]
+from = ["*.srst_n", "*u_link_counters.srst_n_held"]
 reason = "the link reset, once synchronized, is passed to the core side of the fifo and to the link counters' ring side"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_srst_n"]
-to = ["*.u_core_reset_sync.first_stage", "*u_core_counters.u_reset_sync.first_stage"]
-reason = "the core reset pin is synchronous to core_clk and reaches the link side of the fifo and the core counters' ring side through synchronizers"
+from = ["*.core_srst_held", "*u_core_counters.srst_n_held"]
+reason = "the core reset, registered on core_clk, reaches the link side of the fifo and the core counters' ring side through synchronizers"
 
 # ring handshakes
 [[crossing]]
