@@ -205,9 +205,10 @@ a pipeline of equal depth for every partition.
    channel_held           in     the channel has a beat to send and no credit
    =====================  =====  ===============================================================
 
-A message's pool write beats go to the top before any drain request of that
-message, and a drain request of a stream is sent no earlier than the header of
-every earlier bypass message of that stream. The top takes every beat into its
+A message's pool write beats go to the top no later than its drain request
+(the written flag holds the read back), and a drain request of a stream is
+sent no earlier than the header of every earlier bypass message of that
+stream. The top takes every beat into its
 bypass lane within two cycles, while a drain request needs at least five more
 to reach the pool lane, so the bypass message is always in the lane first and
 the channel's merge rule keeps the order.
