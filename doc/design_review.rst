@@ -4,10 +4,13 @@ Kobellite-ROB design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below gives the failing case that
 they showed, and the plan was fixed as stated. Findings DR-14 to DR-18 came
-from a second review of the plan. DR-14 is still open.
+from a second review of the plan, and DR-19 and DR-20 are the counterexamples
+of the protocol models. DR-14 is still open.
 
 The bench runs are those of ``kobellite_rob_tb``, selected by ``+test=NAME``.
-The protocol models are run by ``make model``.
+The protocol models are run by ``make model``. Runs named in the last column
+are those of the table of runs in ``runs/``. An item marked planned has no
+script or run yet.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -26,8 +29,8 @@ The protocol models are run by ``make model``.
      - serious
      - A published pointer follows the committed pointer by one entry per
        link cycle, so its Gray value changes one bit per source cycle.
-     - FIFO Gray-step assertion in every bench run, with a random link phase
-       from the seed, and ``workload`` and ``reset_link``
+     - the Gray-step assertions of ``rob_link_fifo`` in every bench run, with
+       a random link phase from the seed, ``workload`` and ``reset_link``
    * - DR-2
      - A header-only early arrival is read one cycle before its filler. A read
        for another channel delays its pool write by a cycle, the drain read of
@@ -37,8 +40,8 @@ The protocol models are run by ``make model``.
      - A written flag for each slot. A read is granted only after every beat
        of the slot is written, and a waiting write is granted at least one
        cycle in four.
-     - ``pool_race``, the pool assertion that no read is granted on an
-       unwritten slot, the pipeline model
+     - ``pool_race``, the assertion ``written_before_read`` of
+       ``kobellite_rob``, the pipeline model
    * - DR-3
      - The drain engine does not know a held message's length. Reading five
        beats for every message needs 8.3 bank reads per cycle with
@@ -56,8 +59,8 @@ The protocol models are run by ``make model``.
      - Both pointer words of a stream are read into a bounded run queue in the
        cycle after its run is decided. Stream updates stall while the queue
        is full, and a write to a word in the cycle it is read is forwarded.
-     - ``window_reuse``, the run-queue and forwarding assertions, the pipeline
-       model
+     - ``window_reuse``, the run-queue assertion of ``rob_drain_engine`` and
+       the forwarding assertion of ``rob_pointer_store``, the pipeline model
    * - DR-5
      - With one release order per port, an in-order message of stream B
        decided behind a run of stream A leaves 10 to 13 cycles after its FIFO
@@ -102,7 +105,8 @@ The protocol models are run by ``make model``.
        committed entries. Both pointers are cleared only while both domains
        are in reset.
      - ``reset_core``, ``reset_link``, ``reset_ring``, each with a transfer in
-       the first cycle after the reset, and the FIFO assertions
+       the first cycle after the reset, and the assertions of
+       ``rob_link_fifo``
    * - DR-9
      - About 950 pool macro input pins each need 50 ps of hold. Five hold
        cells a pin take 280 to 350 um2, most of the top's 6% hold-cell budget
@@ -111,25 +115,30 @@ The protocol models are run by ``make model``.
      - The registers that drive the macro inputs are placed beside the macro
        and clocked about 60 ps after its clock pin, as listed in the skew
        schedule.
-     - the hold-cell area script at each level, hold timing at FF in both
-       modes with the skew schedule applied
+     - the hold-cell area script at each level (planned), the skew-schedule
+       check (planned), hold timing at FF in both modes with the schedule
+       applied (planned)
    * - DR-10
      - The partition area left out its two 234 um2 pointer macros. The
        planned 118 x 66 um outline is then at 70% utilization, and at 64% it
        no longer fits.
      - serious
-     - Each partition is sized as (cells + macros + halos) / 0.64, about
-       122 x 72 um, which makes the die about 205 x 615 um.
-     - the floorplan check after the first placement
+     - Each partition is sized as (cells + macros + halos) / 0.64. From the
+       synthesized netlist this is 127.44 x 75.60 um, and the die is
+       216 x 648 um.
+     - ``scripts/check_floorplan.tcl`` on port-place-7 (64.1%) and
+       top-place-6, seen to fail on a bad layout (``floorplan_check.rst``)
    * - DR-11
      - ``lnkN_credit`` leaves 470 ps from the clock pin to the credit pin.
        After clock-to-output, the wire to the pin and derate, the link tree
        can have about 310 ps of insertion at SS, not 380 ps.
      - serious
-     - The link tree is budgeted at 300 ps at SS, and the hold repair of the
-       link inputs is derived from it.
-     - timing of ``lnkN_credit`` in func at SS at the top, link clock
-       insertion after the clock tree
+     - The link tree is budgeted from the partition's own budget. Its credit
+       must reach the pin 560 ps after ``lnk_clk`` at its pin, which leaves
+       410 ps and about 240 ps of insertion at SS. The link-input hold
+       repair is derived from it.
+     - link insertion of port-clock-1 and port-clock-2 (201 to 218 ps),
+       timing of ``lnkN_credit`` at the top after its clock tree (planned)
    * - DR-12
      - A stage has about 620 ps after clock-to-output, setup, uncertainty and
        derate, not 690 ps. A far port's request crossing of about 370 um and
@@ -137,14 +146,18 @@ The protocol models are run by ``make model``.
      - minor
      - Stages are planned with 620 ps, and the pool request registers stand
        beside the banks so that the crossing is a pure wire stage.
-     - placed timing at SS at both levels
+     - placed timing at SS, port-place-7 (+41.7 ps) and top-place-6
+       (-560 ps, open)
    * - DR-13
      - The plan's own registers count to about 10,800 scan flops, so the top
        has about 6,100 um2 of cells, not 4,500.
      - minor
      - The top is estimated from its register count, and the hold and IR
-       budgets follow the first synthesis.
-     - cell count and area of the first synthesis, recorded in runs/
+       budgets follow the first synthesis. The first synthesis gave far more
+       (29,256 registers and 92,145 cells by top-place-6), and the
+       specification now plans the top at about 92,000 cells.
+     - port-synth-1, top-synth-1 and top-synth-2 (``first_synthesis.rst``),
+       the hold and IR budgets from synthesis (planned)
    * - DR-14
      - A stream that receives back-to-back five-beat messages after one early
        arrival never stops draining, so all its traffic goes through the
@@ -190,5 +203,27 @@ The protocol models are run by ``make model``.
      - serious
      - Each FIFO entry carries a start-of-message bit, and after a core reset
        the reader discards entries until one with the bit set is at the head.
-     - ``reset_core``, the link FIFO unit testbench, which ends a core reset
-       at every beat position
+     - ``reset_core``, the link FIFO unit testbench
+       (``tests/unit/rob_link_fifo_tb.sv``), which ends a core reset at
+       every beat position
+   * - DR-19
+     - In the message model a stream is taken out of sync by a far drop after
+       a skip. A late copy of a message that it has already released is then
+       taken as in order and released a second time.
+     - serious
+     - A stream out of sync keeps its expected number and drops an arrival
+       128 to 255 behind it as stale, staying out of sync. Any other arrival
+       is taken as in order.
+     - ``resync`` (a late copy after a resynchronization, counted in
+       ``DROP_STALE``), the messages model
+   * - DR-20
+     - In the pipeline model a pointer written in the decision cycle was
+       forwarded into the run being read. A filler on 0 with 1 held, followed
+       on the next FIFO read by 17, releases 17 in place of 1 and leaks the
+       slot of 1.
+     - serious
+     - The read of a run takes the pointers of earlier decisions only. The
+       pointer of a held arrival is written in the cycle after its decision,
+       and only that earlier write is forwarded to a read of its row.
+     - ``window_reuse`` (1, then 0, then 17 on back-to-back FIFO reads), the
+       forwarding assertion of ``rob_pointer_store``, the pipeline model

@@ -58,8 +58,8 @@ and after that one credit for each entry that the core side frees.
 A message is committed to the link FIFO when its last beat arrives with a good
 CRC. The core side sees committed beats only. The port discards, and counts
 in ``CRC_ERRORS``, a message whose CRC is wrong, a header that arrives before
-the previous message's last beat (the previous message is discarded), and a
-data beat that arrives with no message open.
+the previous message's last beat (the previous message is discarded), and
+each data beat that arrives with no message open (one count a beat).
 
 .. table:: Link ports, for each link N = 0 to 7 (partition names in brackets)
 
@@ -328,9 +328,10 @@ clock runs for at least eight cycles.
    core        Stream, pool, channel and counter state is cleared. The link FIFO keeps both
                pointers; its read side discards committed entries one per cycle during the
                reset, and after it until an entry that starts a message is at the head.
-               Beats that arrive on credit granted before the reset, while the core is in
-               reset, are discarded and counted in RESET_DISCARDS. No credit is returned
-               while the core is in reset.
+               Beats that arrive while the link side sees the core in reset are discarded
+               and counted in RESET_DISCARDS, one count a beat. Entries discarded by the
+               read side are not counted. No credit is returned while the core is in
+               reset, and credits granted before it stay valid after it.
    lnkN        The port's uncommitted beats are dropped and its link counters cleared. Its
                credit restarts from the free FIFO entries once the reset ends. Stream state
                and committed beats survive.
@@ -343,11 +344,25 @@ in reset, and each side learns of the other's reset through a synchronizer, so
 the two resets must overlap by at least eight cycles of the slower clock for
 the pointers to be cleared. After a core reset alone, GAP_TICK and GAP_LIMIT
 hold their reset values in the core for up to eight ring cycles, until the
-ring's values are copied again. Data beats of a message that a core reset cut
-short, arriving after the reset ends, are counted in CRC_ERRORS as framing
-errors. A port accepts an access in the first cycle after its reset ends:
-the link accepts a beat on a credit returned after the reset, the channel
-counts a credit returned in that cycle, and the ring forwards a packet.
+ring's values are copied again. A message that a core reset cut short is not
+counted in CRC_ERRORS itself, but each of its data beats that arrives after
+the reset ends is counted there as a stray beat.
+
+A reset ends for a port a fixed number of its clock's edges after the pin
+rises, counted from the first edge after the rise. The port accepts an access
+from that edge on.
+
+.. table:: First access after a reset
+
+   ==============  ====================================================================
+   reset pin       first access
+   ==============  ====================================================================
+   core_rst_n      channels count ``relN_credit`` from core edge 7; each link accepts
+                   beats from its second link edge after that, and returns its first
+                   new credit on the third
+   lnkN_rst_n      ``lnkN_credit`` is first high after link edge 5
+   ring_rst_n      the packet on ``ring_in_*`` at ring edge 7 is the first taken
+   ==============  ====================================================================
 
 Test ports
 ----------

@@ -15,13 +15,17 @@ given in the Kobellite-ROB interface and are not repeated here.
 
 .. table:: Levels
 
-   =========  =================  ===============  ==============  ==========================================
-   level      module             instances        cells, planned  macros
-   =========  =================  ===============  ==============  ==========================================
-   top        ``kobellite_rob``  1                35,000          10 ``fakeram_256x64``, 5 ``fakeram7_256x32``
-   partition  ``rob_port``       ``u_port0`` to   32,000 each     2 ``fakeregfile_64x64``
+   =========  =================  ===============  ===========  ==============  ==========================================
+   level      module             instances        cells, plan  cells, latest   macros
+   =========  =================  ===============  ===========  ==============  ==========================================
+   top        ``kobellite_rob``  1                92,000       92,145          10 ``fakeram_256x64``, 5 ``fakeram7_256x32``
+   partition  ``rob_port``       ``u_port0`` to   29,600 each  29,563          2 ``fakeregfile_64x64``
                                  ``u_port7``
-   =========  =================  ===============  ==============  ==========================================
+   =========  =================  ===============  ===========  ==============  ==========================================
+
+The latest counts are those of runs top-place-6 and port-place-7. The plan
+figures replace the 35,000 and 32,000 cells of the Kobellite-ROB
+implementation requirements (item 5), as derived in "Size" below.
 
 The partition parameter ``STREAMS`` is the number of ordering streams of a
 port. It is 64, and 16 to 64 are accepted (Kobellite-ROB implementation
@@ -53,24 +57,27 @@ cycle while it holds receiver credit.
    link receive                partition  lnk          input registers, framing, CRC-32 in two stages, FIFO
                                                        write, commit or discard, credit return
    link FIFO                   partition  lnk, core    32 entries of 128 data bits and a start-of-message bit in
-                                                       flops, Gray pointers, two-flop synchronizers both ways
-   stream table                partition  core         expected number, presence window, gap timer, draining
-                                                       ticket, in-sync and far flags of each stream, in flops
+                                                       flops, Gray pointers, two-flop synchronizers both ways,
+                                                       head register on the core side
+   stream table                partition  core         expected number, presence window, gap timer, ticket,
+                                                       draining, in-sync and far flags of each stream, in flops
    pointer store               partition  core         two ``fakeregfile_64x64``, a row for each stream, window
                                                        positions 0 to 7 in one and 8 to 15 in the other
-   run queue, drain engine     partition  core         pointer words of decided runs, one pool read request for
-                                                       each message
+   run queue, drain engine     partition  core         four runs with both pointer words each, one pool read
+                                                       request for each message
    output stage                partition  core         beats toward the top in FIFO order, bypass or pool
    port ring stop              partition  ring         port registers, stations 0 to 7
    pool                        top        core         five banks of two ``fakeram_256x64`` and one
                                                        ``fakeram7_256x32``, SEC-DED for each 64 bits
-   write queues, bank arbiter  top        core         per-port write queues, SEC-DED encode, write crossbar
-   read scheduler              top        core         per-channel request queues, written-flag check, SEC-DED
-                                                       decode and correction, read crossbar
+   input queues, bank arbiter  top        core         two register stages from each partition, a ten-beat input
+                                                       queue per port, SEC-DED encode, write crossbar
+   read scheduler              top        core         two register stages from each partition, per-channel
+                                                       request queues, written-flag check, SEC-DED decode and
+                                                       correction, read crossbar
    free list                   top        core         256 slots, port quotas, written and has-data flags, slot
                                                        offers ahead of need
-   release channels            top        core         bypass and pool lanes, merge, credit counter, output
-                                                       registers
+   release channels            top        core         bypass lane, seven-beat pool lane, merge, credit counter,
+                                                       output registers
    top ring stop               top        ring         station 8 registers, ECC error injection
    ==========================  =========  ===========  ===========================================================
 
@@ -94,6 +101,9 @@ Each arrival is decided by the table in Kobellite-ROB interface, section
 * After a core reset every stream expects sequence number 0 and is in sync,
   and the senders restart at 0. Taking the next arrival as in order is used
   only after a gap-timer expiry that finds nothing present (``RESYNCS``).
+* A stream out of sync keeps its expected number ``E``. An arrival 128 to 255
+  behind ``E`` is dropped as stale (``DROP_STALE``) and the stream stays out
+  of sync. Any other arrival is taken as in order.
 * An early arrival that finds no slot is dropped and counted in
   ``DROP_NO_SLOT``. The FIFO read never waits for a slot on behalf of an
   early arrival, so a filler is not blocked behind one.
@@ -108,15 +118,39 @@ the same amount. Reading the stream entry, deciding and writing the entry back
 take one cycle, so back-to-back headers of one stream are decided in
 consecutive cycles.
 
-A stream is draining while the ticket of its last queued pool message has not
-been returned by ``pool_done``. The tickets are counted modulo 512, which is
-more than twice the 144 slots that a port can hold.
+Draining is tracked with 8-bit tickets. Every pool message queued for release
+takes the next ticket of the port, and ``pool_done`` returns the tickets in
+request order. A stream records the ticket of its last queued pool message and
+a draining bit, which clears when the returned ticket equals the recorded one.
+A port holds at most 144 slots (16 of its own and the 128 shared), so the live
+tickets stay within 256 of the returned count and an equality compare is
+exact. A new pool message and a ``pool_done`` in one cycle are both applied,
+and the decision of that cycle sees the draining bit of the previous cycle.
 
-In the cycle after a run is decided, both pointer words of its stream are read
-into the run queue. This is before any of the freed window positions can be
-written again. A pointer written to a word in the cycle that the word is read
-is forwarded into the run queue. Stream updates stall while the run queue is
-full.
+The gap timer runs while the stream has a present message or its far flag is
+set, and while the channel is not held back by credit. The far flag is set by
+an arrival 16 to 127 ahead and is cleared only by a resynchronization or a
+core reset. A skip leaves it set, so the timer runs on and can resynchronize
+a sender that is still far ahead. An expiry is taken only in a cycle without
+an arrival decision, and an expiry that would open a run waits while the run
+queue is full.
+
+Pointer reads
+~~~~~~~~~~~~~
+
+The read of a run returns every pointer written by an earlier decision and
+none written by a later one. A pointer that a later decision writes can sit at
+the same window position as a pointer of the run (a filler on 0 with 1 held,
+followed on the next FIFO read by 17), and taking it would release 17 in place
+of 1 and leak the slot of 1.
+
+The stream's pointer row is read with the address presented in the decision
+cycle, and a held arrival's pointer is written in the cycle after its
+decision. A read and a write of one row in one cycle therefore come from
+consecutive decisions, and the write, which is the earlier one, is forwarded
+into the read data because the macro returns undefined data in that case.
+Both pointer words reach the run queue in the cycle after the decision, before
+any freed window position can be written again.
 
 Pipeline and latency
 --------------------
@@ -125,36 +159,41 @@ A beat that passes on the bypass lane must leave within 9 core cycles of its
 FIFO read, and the first beat of a held message within 13 core cycles of the
 FIFO read of the arrival that fills its gap (Kobellite-ROB implementation
 requirements, item 13). Both limits apply without contention. In the table,
-cycle 0 is the FIFO read of the header.
+cycle 0 is the FIFO read of the header into the head register, and a row
+names the register that holds the beat or request during that cycle. The
+table follows the RTL as it stands.
 
 .. table:: Pipeline
 
-   ========  ======================================  =================================================
-   cycle     bypass beat                             first beat of a held message
-   ========  ======================================  =================================================
-   0         FIFO read into the header register      FIFO read of the filler
-   1         stream update                           the same update finds the run
-   2         partition output register               both pointer words read into the run queue
-   3         top input register, channel side        run queue head in the partition output register
-   4         bypass lane                             wire stage to the request register beside the banks
-   5         channel output register, beat leaves    bank arbitration and address register
-   6                                                 bank read (218 ps access)
-   7                                                 SEC-DED decode, registered
-   8                                                 read crossbar
-   9                                                 pool lane
-   10 to 12                                          leaves after the filler's last beat
-   ========  ======================================  =================================================
+   ========  ==========================================  ====================================================
+   cycle     bypass beat                                 first beat of a held message
+   ========  ==========================================  ====================================================
+   0         FIFO read into the head register            FIFO read of the filler
+   1         head register, moved into the stage         head register
+   2         stage, stream decision                      stream decision finds the run, pointer row read
+   3         partition output register                   run and pointer words at the drain engine, request
+                                                         issued
+   4         top register beside the partition           drain request in the partition output register
+   5         top register beside the input queue,        top register beside the partition
+             bypass lane and channel merge
+   6         channel output register, beat leaves        top register beside the banks
+   7                                                     read scheduler head, written flag, bank grant
+   8                                                     bank input registers
+   9                                                     macro read (218 ps access)
+   10                                                    read data register
+   11                                                    SEC-DED decode register, read crossbar into the
+                                                         pool lane
+   12                                                    pool lane head, channel merge
+   13                                                    channel output register, beat leaves
+   ========  ==========================================  ====================================================
 
-A bypass beat leaves at cycle 5 and has four cycles to spare. A held message
-may leave only after the last beat of its filler. After a header-only filler
-it leaves at cycle 10. A filler's data beats are published into the core
-domain one per link cycle, about 1.2 core cycles apart, so after a filler with
-data the held message leaves at cycle 11 or 12, depending on the link-to-core
-phase.
-
-The request path from a far partition (``u_port0`` or ``u_port7``) to the
-banks may need one more wire stage between cycles 3 and 5. That stage is the
-last spare cycle of the held path, and no other stage may be added to it.
+A bypass beat leaves at cycle 6 and has three cycles to spare. The first beat
+of a held message leaves at cycle 13, exactly at the limit, so no stage can be
+added anywhere on the held path, in the partition or at the top. The top's
+part of that path is 9 cycles from the drain request at the partition pins to
+the channel output. A filler with data leaves its last beat at about cycle 11,
+since its data beats cross from the link one per link cycle, so the held
+message is not delayed behind it.
 
 Sizes and margins
 -----------------
@@ -162,69 +201,64 @@ Sizes and margins
 Link FIFO depth
 ~~~~~~~~~~~~~~~
 
-At full link rate a credit must be returned for every beat within the credit
+At full link rate a credit must come back for every beat within the credit
 round trip, so the FIFO must hold at least one round trip of beats. The table
-counts each register stage of the loop. The sender is assumed to register a
-returned credit on its next edge and to launch a beat on the edge after that.
+counts each register stage of the loop for the header of a five-beat message,
+which waits longest before it can be read. The sender is assumed to register a
+returned credit and launch a beat on the next edge.
 
 .. table:: Credit round trip
 
-   =============================================================  ======  =======  =======
-   stage                                                          clock   cycles   ns
-   =============================================================  ======  =======  =======
-   credit register                                                lnk     1        1.0
-   output pin to the sender's credit register (500 ps budget)     lnk     1        1.0
-   sender turnaround (assumed)                                    lnk     1        1.0
-   input registers (450 ps input budget)                          lnk     1        1.0
-   CRC precompute and fold                                        lnk     2        2.0
-   FIFO write                                                     lnk     1        1.0
-   wait for the last beat, or published-pointer steps             lnk     4        4.0
-   commit                                                         lnk     1        1.0
-   published-pointer step                                         lnk     1        1.0
-   write-pointer synchronizer, two flops and phase                core    3        2.5
-   FIFO read                                                      core    1        0.83
-   read-pointer update                                            core    1        0.83
-   read-pointer synchronizer, two flops and phase                 lnk     3        3.0
-   total                                                                           20.2
-   =============================================================  ======  =======  =======
+   ====================================================================  ======  ===========
+   stage                                                                 clock   cycles
+   ====================================================================  ======  ===========
+   credit register                                                       lnk     1
+   sender                                                                lnk     1
+   input register                                                        lnk     1
+   CRC precompute and fold                                               lnk     2
+   FIFO write of the header                                              lnk     1
+   last beat written, commit, header published in the same edge          lnk     4
+   write-pointer synchronizer and read into the head register            core    up to 3
+   read-pointer synchronizer and the next credit                         lnk     up to 3
+   ====================================================================  ======  ===========
 
-Each synchronizer takes two cycles of its destination clock and up to one more
-for the phase between the clocks. The header of a five-beat message waits four
-cycles for its last beat before the commit. The last beat waits for the
-published pointer instead, which moves one entry per cycle from the commit.
-Every entry of such a message therefore spends the same four cycles. The round
-trip is 20.2 ns, or 21 beats at the fastest link clock (999.7 ps). The 32
-entries leave a margin of 11 entries, which covers a core-side read stall of
-up to 11 link cycles (13 core cycles) without a link stall. A full run queue,
-``beat_hold`` from the top and the stalled in-order arrival are the only
-causes of such a stall.
+The link part is 13 link cycles (13.0 ns at 999.7 ps) and the core part
+2.5 ns, so the round trip is at most 15.5 ns, or 16 credits. The 32 entries
+leave 16 entries of margin, which absorb a core-side read stall of about
+19 core cycles without stalling the link. A full run queue, ``beat_hold``
+from the top and the stalled in-order arrival are the only causes of such a
+stall.
 
-The same stages bound the forward path. The header of a committed message is
-at the FIFO head at most 5 link cycles after its last beat is registered, plus
-3 core cycles of synchronizer and phase.
+Note that the first entry of a commit is published in the same edge that
+writes it. This is safe only because the crossing from the FIFO words to the
+head register is bounded at 750 ps, while the published pointer needs more
+than one 833 ps core period in its synchronizer before the read can use it.
+Later entries of a commit are published one per link cycle, so the Gray value
+at the synchronizer changes in one bit per link cycle.
 
 Run queue depth
 ~~~~~~~~~~~~~~~
 
-The run queue holds four runs. An entry is taken when a run is decided and
-freed when the drain engine has sent the last read request of the run. Three
-entries cover the cycles from the decision to the queue head in the partition
-output register, so that back-to-back runs of one message each send one
-request per cycle. The fourth entry lets the next run be decided while the
-head run is still sending its requests. When the queue is full, stream updates
-stall and the link FIFO absorbs the stall as above. A long run at the head can
-hold its entry for up to 75 channel cycles (15 five-beat messages), so three
-more runs decided behind it stall the port. The link stall count of the
-sustained workload run is the check on this depth.
+The run queue holds four runs, each with both pointer words of its stream, so
+a run of any length (the filler of a draining stream and up to 15 held
+messages) takes one entry. A queue of single messages would need at least 16
+entries, since a run that cannot be entered whole stalls the stream table for
+good. An entry is taken when a run is decided and freed when the drain engine
+has sent the last read request of the run. An empty queue passes a new run
+straight to its head, so the first request is issued in the cycle after the
+decision. When the queue is full, stream updates stall and the link FIFO
+absorbs the stall as above. A long run at the head can hold its entry for up
+to 75 channel cycles (15 five-beat messages), so three more runs decided
+behind it stall the port.
 
 Slot quotas
 ~~~~~~~~~~~
 
 The pool has 256 slots. Each port has 16 guaranteed slots, and the other 128
 are shared (8 x 16 + 128 = 256). A port whose guaranteed slots are in use
-takes a shared slot while one is free. The free list offers each port its next
-slot ahead of need, and a slot is free again once the last beat of its
-message has been read.
+takes a shared slot while one is free. The top gives each port up to four
+slots ahead of need, and a slot is free again once the read of its last beat
+has been issued to its bank.
 
 The quotas cannot deadlock the ports. No early arrival waits for a slot, so a
 port that runs out of slots loses early arrivals, which are counted, and keeps
@@ -238,8 +272,9 @@ Stalled in-order arrival
 An in-order arrival of a draining stream must go through the pool to keep its
 stream's order. When no slot is offered, the FIFO read stalls and the arrival
 waits at the FIFO head until a slot is offered. Gap-timer expiries of other
-streams are taken during the stall. An expiry of the stalled stream itself
-waits, because skipping past the stalled arrival would make it stale.
+streams are taken during the stall, in every other cycle. An expiry of the
+stalled stream itself waits, because skipping past the stalled arrival would
+make it stale.
 
 The stall always ends. The stalled stream holds at most 15 early messages,
 because its window is 15 positions wide, and its queued pool messages leave
@@ -265,7 +300,7 @@ limit of one beat per cycle, and must drain a run at one beat per cycle.
 The bank load grows with the share of beats that pass through the pool. If a
 fraction ``f`` of all beats passes through it, the load is 13.3 ``f``
 accesses per cycle, so full rate holds only for ``f`` up to 0.375. This limit
-matters for draining streams (see "Busy draining streams" below).
+matters for draining streams (see "Open items").
 
 Stage budget
 ~~~~~~~~~~~~
@@ -278,11 +313,33 @@ with the 10% derate for its typical-only view, and leaves about 500 ps for the
 SEC-DED decode and its wire. The macros have typical timing views only, so
 every figure in this specification that rests on their access, setup or hold
 times is an estimate. A far port's request path of about 370 um and the bank
-arbitration do not fit one stage together, so the request registers are placed
-beside the banks and the crossing is a pure wire stage.
+arbitration do not fit one stage together, so the drain requests and beats
+are registered beside the partition and again beside the banks or the input
+queue, and the crossing between those registers is a pure wire stage.
 
 The stream loop (64-to-1 entry read, decision, write-back) is the critical
 path of the partition and must fit one stage.
+
+Size
+~~~~
+
+The first synthesis gave 27,569 cells for the partition and 135,680 cells for
+the top (runs port-synth-1 and top-synth-1). The partition has since stayed
+near 29,600 cells with ``STREAMS`` = 64. That value is the top of the
+accepted range and the one nearest the requirements' 32,000 cells, so
+``STREAMS`` stays at 64.
+
+The top was revised to 67,859 cells (top-synth-2) and has grown with the
+completed RTL to 92,145 cells and 29,256 registers (top-place-6), against the
+plan's 10,800 registers and the requirements' 35,000 cells. The planned size
+of the top is therefore about 92,000 cells. Most of its registers hold beats
+in flight: the pool lanes of the eight release channels (seven beats each),
+the eight input queues (ten beats each) and the register stages and skid
+entries between the partitions and the banks. The top stays under the 110,000
+cells that sign-off handles in one level.
+
+Counted flat, the design is 8 x 29,563 + 92,145 = 328,649 cells, about
+329,000 against the 290,000 of the requirements.
 
 Clocks and modes
 ----------------
@@ -294,17 +351,17 @@ whose timing views are typical only.
 
 .. table:: Clocks
 
-   =================  ==============  =========  ======  ===========  ===========  =========  ======
-   clock              source          func       shift   setup        hold         insertion  skew
+   =================  ==============  =========  ======  ===========  ===========  ==============  ======
+   clock              source          func       shift   setup        hold         insertion       skew
                                       period     period  uncertainty  uncertainty
-   =================  ==============  =========  ======  ===========  ===========  =========  ======
-   ``core_clk``       top pin, east   833 ps     10 ns   25 ps        10 ps        640 ps     120 ps
+   =================  ==============  =========  ======  ===========  ===========  ==============  ======
+   ``core_clk``       top pin, east   833 ps     10 ns   25 ps        10 ps        640 ps          120 ps
                       edge middle
-   ``lnkN_clk``       link adapter,   999.7 ps   10 ns   30 ps        10 ps        300 ps     60 ps
-                      one per port
+   ``lnkN_clk``       link adapter,   999.7 ps   10 ns   30 ps        10 ps        240 ps in the   60 ps
+                      one per port                                                 partition
    ``ring_clk``       ring pin,       4.0 ns     10 ns   100 ps       10 ps
                       north edge
-   =================  ==============  =========  ======  ===========  ===========  =========  ======
+   =================  ==============  =========  ======  ===========  ===========  ==============  ======
 
 .. table:: Modes
 
@@ -318,13 +375,14 @@ whose timing views are typical only.
    ======  ============================  ==============================================
 
 The requirements allow 380 ps of insertion on ``lnk_clk``, but the link credit
-caps it at about 300 ps at SS. ``lnkN_credit`` must reach its pin 500 ps
-after ``lnkN_clk`` at its pin, which with 30 ps of uncertainty leaves
-469.7 ps. After the 5% derate, about 110 ps of clock-to-output and 30 ps from
-the register to the pin, about 307 ps remain for insertion, and the link tree
-is budgeted at 300 ps. The link inputs arrive 120 ps to 450 ps after the clock
-at its pin, so the input registers, clocked through that tree, need hold
-repair of about three delay cells an input.
+caps it at about 240 ps at SS. The partition's ``lnk_credit`` must reach its
+pin 560 ps after ``lnk_clk`` at the partition's pin, which with 30 ps of
+uncertainty leaves 410 ps. After the 5% derate, about 110 ps of
+clock-to-output and about 40 ps from the register to the pin, about 240 ps
+remain for insertion. The link inputs arrive 120 ps to 510 ps after the clock
+at the partition's pin, so the input registers, clocked through that tree,
+need hold repair of about three delay cells an input. The partition clock
+tree run port-clock-2 reports 206 to 218 ps of link insertion.
 
 In the partition the link clock is ``lnk_clk``. The scheduled offsets on
 ``core_clk`` are not counted against its 120 ps skew limit (see "Skew
@@ -337,9 +395,37 @@ The top's port budgets are those of Kobellite-ROB implementation
 requirements, item 8, applied in ``func``. Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output carries 4 fF. Each core port of the
 partition is registered on both sides of the partition edge, so every
-boundary path is a register-to-register path with a wire. The partition's
-budgets follow from the top's floorplan and are set in the partition's
-constraints.
+boundary path is a register-to-register path with a wire.
+
+The partition's budgets are derived from the top's floorplan. Core budgets are
+taken against the mean ``core_clk`` arrival in the partition once its tree is
+built, and link budgets against ``lnk_clk`` at the partition's pin.
+
+.. table:: Partition port budgets (func)
+
+   ===========================  ======  ======  ================================================================
+   ports                        max     min     derivation
+   ===========================  ======  ======  ================================================================
+   core inputs                  200 ps  0 ps    top register clock-to-output (about 110 ps) and wire (about
+                                                40 ps), times 1.05, plus a 41 ps skew allowance between the
+                                                top's register and the partition's mean arrival
+   core outputs                 130 ps  -30 ps  wire (about 40 ps) and setup of the top's register (about
+                                                40 ps), times 1.05, plus the same skew allowance. The outputs
+                                                hold 30 ps past the mean arrival for the top's hold check
+   ``lnk_rx_*``                 510 ps  120 ps  the top's 450 ps with 60 ps kept as a margin between the top
+                                                pin and the partition pin, and the top's minimum
+   ``lnk_credit``               560 ps  0 ps    the top's 500 ps with the same 60 ps margin
+   ``ring_in_*``, station,      2.0 ns  0 ns    the top's ring input budget, since each stop registers the
+   ``ring_srst_n``                              ring
+   ``ring_out_*``               2.5 ns  0 ns    leaves 1.4 ns from the ring register to the pin, ample at
+                                                250 MHz
+   ``scan_in``, ``scan_out``    1.0 ns  0 ns    timed in shift at 10 ns, and false in func, where the scan
+                                                data does not move
+   ===========================  ======  ======  ================================================================
+
+The link budgets are tighter than the top's, and they are what caps the link
+insertion at about 240 ps in the partition rather than the 300 ps that the
+top's 500 ps credit budget would allow at the top pin.
 
 Skew schedule
 -------------
@@ -362,7 +448,8 @@ serves. An offset is added to this table before a clock script applies it.
    ===  ===================================================  ======  =========================================
 
 The offsets are measured from the macro's clock pin, which stays at balanced
-arrival. No offset on the stream loop is planned.
+arrival. No offset on the stream loop is planned. Neither offset is applied
+yet.
 
 Hold plan
 ---------
@@ -371,22 +458,24 @@ Hold must be met at FF and SS in both modes, with hold cells under 6% of cell
 area at each level (Kobellite-ROB implementation requirements, item 11). The
 SRAM input pins need 50 ps of hold (an estimate from typical-only views).
 There are about 950 such pins at the top, and buffering each with about five
-hold cells would take 280 to 350 um2, most of the top's 6% (about 370 um2)
-before scan shift adds its own. The registers that drive the macro inputs are
-therefore clocked about 60 ps after the macro's clock pin (S1 and S2). Their
-own input paths lose the same 60 ps of hold margin, but the shortest of them
-pass through the write crossbar's multiplexers and the SEC-DED encoder, so far
-fewer hold cells are expected there (an estimate, since the macros' views are
-typical only).
+hold cells would take 280 to 350 um2, most of the top's 6% before scan shift
+adds its own. The registers that drive the macro inputs are therefore clocked
+about 60 ps after the macro's clock pin (S1 and S2). Their own input paths
+lose the same 60 ps of hold margin, but the shortest of them pass through the
+write crossbar's multiplexers and the SEC-DED encoder, so far fewer hold cells
+are expected there (an estimate, since the macros' views are typical only).
 
 The link inputs take their hold repair as above. The crossings carry no hold
-check (see "Clock-domain crossings").
+check (see "Clock-domain crossings"). The partition's clock tree run
+port-clock-2 used 1.17% of its cell area for hold cells, without the skew
+schedule and in the functional mode only.
 
 Cell mix
 --------
 
 SLVT cells are at most 28% of the cells at each level (Kobellite-ROB
-implementation requirements, item 14).
+implementation requirements, item 14). Placement repairs use RVT and LVT
+cells only.
 
 Resets
 ------
@@ -403,12 +492,32 @@ asynchronous clear, since no ASAP7 scan flop has one. All other registers
 reset synchronously.
 
 ``core_rst_n`` and ``ring_rst_n`` are synchronized once at the top and
-distributed to the top's units and to every partition through plain flop
+distributed to the top's units and to every partition through two-flop
 pipelines of equal depth, so every register of a domain leaves reset in the
 same cycle. ``lnkN_rst_n`` is synchronized inside partition N. A reset takes
 effect only on clock edges, so the clock of a domain must run for at least
-four cycles plus the depth of its distribution pipeline after its reset pin
-asserts.
+eight cycles after its reset pin asserts.
+
+The table gives the first access that each domain takes after its reset pin
+rises. Edges are counted from the first rising edge of the domain's clock
+after the pin rises, which is edge 1.
+
+.. table:: First access after a reset
+
+   ==============  ==================================================================================
+   reset           first access taken
+   ==============  ==================================================================================
+   ``core_rst_n``  Every core register leaves reset after edge 6. A ``relN_credit`` sampled at
+                   edge 7 is the first that the channel counts. The partition's link side sees the
+                   core reset end at the second ``lnk_clk`` edge after core edge 7. A beat
+                   registered at the link input from that edge on is accepted, and the first
+                   new ``lnkN_credit`` is high from the third, which is at most 7 core cycles
+                   plus 3 link cycles (about 12 core cycles) after the pin rises.
+   ``lnkN_rst_n``  ``lnkN_credit`` is first high after ``lnkN_clk`` edge 5, so the sender sees its
+                   first credit at edge 6, provided that the core is not in reset.
+   ``ring_rst_n``  A packet on ``ring_in_*`` at ``ring_clk`` edge 7 is the first that station 8
+                   takes, and it is forwarded around the ring as usual.
+   ==============  ==================================================================================
 
 What a reset of one domain alone does is given in Kobellite-ROB interface,
 section "Resets". The points below depend on it.
@@ -419,14 +528,30 @@ section "Resets". The points below depend on it.
   short core reset can end in the middle of a message, leaving its data beats
   at the head. Each FIFO entry carries a start-of-message bit, and after the
   reset the reader discards entries until one with that bit set is at the
-  head, so a data beat is never taken as a header.
+  head, so a data beat is never taken as a header. The entries discarded by
+  the reader are not counted.
 * After a core reset every stream expects sequence number 0, and the senders
   restart at 0. Messages that arrive out of order straight after the reset
   are held and released as usual. A sender that did not restart is recovered
   by its stream's gap timer.
-* No credit is returned while the link or the core is in reset, and beats
-  that arrive during a core reset on credit granted before it are discarded
-  and counted.
+* No credit is returned while the link or the core is in reset.
+
+Link errors and discards
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link side judges a core reset by its own synchronized copy. The copy
+ends at the second ``lnk_clk`` edge after core edge 7, as above, and starts
+about 5 core cycles and 2 link cycles after the pin falls.
+While that copy is set, every beat that arrives is discarded and counted in
+``RESET_DISCARDS``, one count for each beat, and an open message is dropped
+without a count in ``CRC_ERRORS``. Credits granted before the core reset stay
+valid. A beat sent on such a credit that reaches the input register after the
+link side has seen the reset end is accepted like any other.
+
+``CRC_ERRORS`` counts a message with a bad CRC once, and a message cut by a
+later header once. A data beat that arrives with no message open is counted
+on its own, so the remaining data beats of a message cut by a core reset each
+add one.
 
 Clock-domain crossings
 ----------------------
@@ -446,10 +571,10 @@ one capture period of each other.
    lnk            core           published FIFO write pointer (Gray)   ``rob_sync``, one bit change per lnk cycle
    core           lnk            FIFO read pointer (Gray)              ``rob_sync``, one bit change per core cycle
    lnk            core           FIFO entries                          qualified by the synchronized write pointer
-   core           lnk            core reset state                      ``rob_sync``
+   core           lnk            core reset state                      registered, then ``rob_sync``
    lnk            core           link reset state                      ``rob_sync``
-   ring           core           ``GAP_TICK``, ``GAP_LIMIT``,          toggle request through ``rob_sync``, data
-                                 ``ECC_INJECT``                        held stable and qualified by it
+   ring           core           ``GAP_TICK``, ``GAP_LIMIT``,          request through ``rob_sync``, data held
+                                 ``ECC_INJECT``                        stable and qualified by it
    core, lnk      ring           counters                              request and acknowledge through
                                                                        ``rob_sync``, data in a holding register
    pins           every domain   resets                                ``rob_reset_sync``
@@ -465,7 +590,7 @@ Floorplan
 The partitions form a column along the west edge, ``u_port0`` at the north,
 each abutting the west die edge so that its link pins run straight in. The
 five pool banks stand in a column in the east region, centred between ports 3
-and 4 to halve the worst distance from a partition to a bank. The write
+and 4 to halve the worst distance from a partition to a bank. The input
 queues, free list and pool request registers lie beside the banks on the
 partition side, and the read crossbar and channels between the banks and the
 east edge. Links enter in port order on the west edge and channels leave in
@@ -476,38 +601,34 @@ The ring runs from the north edge through the top's ring stop and then through
 ``u_port0`` to ``u_port7``, crossing each channel from a partition's south
 edge to the next one's north edge, and returns to the north edge.
 
-.. table:: Outline, first estimate
+The floorplan scripts size the outline from the synthesized netlists. The
+figures below are those of runs port-place-7 and top-place-6.
 
-   ==========================================  ==================  =========================================
+.. table:: Outline
+
+   ==========================================  ==================  ==============================================
    item                                        value               derivation
-   ==========================================  ==================  =========================================
-   partition cells                             5,000 um2           32,000 cells
-   partition macros                            468 um2             2 x 8.36 x 28 um
-   partition halos                             154 um2             1 um around each macro
-   partition core                              8,784 um2           (cells + macros + halos) / 0.64
-   partition outline                           122 x 72 um         8,784 um2
-   column height                               611 um              8 x 72 um + 7 channels of 5 um
-   die                                         205 x 615 um        column and edge margins, outline 3:1
-   east region width                           78 um               205 - 122 - 5 um
-   top cells                                   6,100 um2           10,800 scan flops and 24,200 other cells
-   top macros                                  8,780 um2           10 x 16.72 x 42 um, 5 x 8.36 x 42 um
-   top macros with 1 um halos                  10,520 um2
-   east region use                             35%                 (cells + macros + halos) / 47,970 um2
-   ==========================================  ==================  =========================================
+   ==========================================  ==================  ==============================================
+   partition cells                             5,512 um2           flops counted at the area of their scan twins
+   partition macros with halos                 635 um2             2 x ``fakeregfile_64x64``, 1.08 um halos
+   partition core                              9,604 um2           (cells + macros + halos) / 0.64
+   partition outline                           127.44 x 75.60 um   64.1% utilization as placed
+   die height                                  648.00 um           8 x 75.60 + 7 x 4.32 + 2 x 6.48 um
+   die width                                   216.00 um           height / 3
+   east region width                           88.56 um            216.00 - 127.44 um
+   east region utilization                     50.4%               top-place-6
+   ==========================================  ==================  ==============================================
 
-Utilization counts cells and macros over the core. Cell areas use about
-0.09 um2 for a logic cell and 0.36 um2 for a scan flop. The partition is sized
-at 64% utilization. The die height is set by the partition column and its
-width by the 3:1 outline, which leaves the east region lightly filled. The
-spare area there holds the macros' pin channels, the wide crossbar buses and
-the hold cells. These figures are estimates, to be replaced by those of the
-first synthesis. The outline then joins the limits as a goal on the die area.
+Utilization counts cells and macros over the core. The die height is set by
+the partition column and its width by the 3:1 outline. The outline joins the
+limits as a goal on the die area at RTL freeze, which has not been reached.
 
 Partitions route on M1 to M5, and the top on M1 to M7. Partition pins are on
 M4 on the west and east edges and on M5 on the north and south edges. The
 partition's power grid ends in M5 straps with pins, which the top's M6 and M7
 straps join over the partitions. The macro pins lie on one edge on M4, which
-faces a pin channel holding the macro's input registers.
+faces a pin channel holding the macro's input registers. The Kobellite-ROB
+floorplan gives the details.
 
 Power and IR drop
 -----------------
@@ -528,8 +649,8 @@ crosses a domain and none ends on the first flop of a synchronizer. Clock
 gates are ICG cells whose test enable is ``scan_en``. The chain numbering is
 given in Kobellite-ROB interface, section "Test ports".
 
-Known limits
-------------
+Open items
+----------
 
 Busy draining streams
 ~~~~~~~~~~~~~~~~~~~~~
@@ -540,8 +661,7 @@ the previous one. All its later traffic then passes through the pool. With
 one such stream on every port, carrying back-to-back five-beat messages, the
 banks would need 13.3 accesses per cycle against five. The design keeps full
 link rate only while the beats that pass through the pool stay under about
-37% of all beats (see "Bandwidth"), which is to say while draining streams
-carry a minority of the traffic. Beyond that, the pool write queues fill, the
+37% of all beats (see "Bandwidth"). Beyond that, the input queues fill, the
 top asserts ``beat_hold`` and the links slow down. No message is lost or
 reordered.
 
@@ -550,16 +670,45 @@ channel. A draining stream's in-order arrivals would wait there, in order,
 behind the stream's pool messages, and would no longer use the banks. It is
 not part of this version.
 
+Link stalls in the workload run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sustained workload run has counted 73 to 99 link stall cycles in its
+measured window, against a goal of 0. The stalls come from ``beat_hold``,
+which the top's input queue asserts once six of its ten entries are in use.
+The partition's output stage then stops, its link FIFO fills and the link runs
+out of credit. Deeper input queues are the planned fix.
+
+Top timing
+~~~~~~~~~~
+
+The top misses ``core_clk`` at placement (-560 ps in top-place-6) on paths
+that crossed the die without their wire stages. The register stages beside
+the partitions and the banks in "Pipeline and latency" are the fix. They are
+being added, and the top has not been placed with them.
+
+Not yet in place
+~~~~~~~~~~~~~~~~
+
+The skew schedule is not applied, and the hold-cell area script and the
+skew-schedule check are planned. The top has no clock tree, and no level is
+routed.
+
 Verification
 ------------
 
 The stream protocol (window, drops, gap timer, slot allocation and release
 order) is checked in two Murphi models, one of the messages and one of the
 stream pipeline with its pointer store and drain engine, which ``make model``
-runs. The self-checking testbench (``kobellite_rob_tb``) is written from this
+runs. Their findings, the rules above for streams out of sync and for pointer
+reads, are each covered by a testbench run (``resync`` and ``window_reuse``).
+The Kobellite-ROB protocol models give their sizes and what they leave out.
+
+The self-checking testbench (``kobellite_rob_tb``) is written from this
 specification and the Kobellite-ROB interface, checks the release order of
 each stream, the data and the counters in every run, and measures the stall
 cycles of the links in its sustained workload run. The RTL carries
 assertions for the FIFO's Gray steps and occupancy, the written flag of a
-slot, the run queue and the latency bounds. The test or run that covers each
-finding of the design review is listed in the Kobellite-ROB design review.
+slot, the run queue, pointer forwarding and the bypass and pool read
+latencies. The test or run that covers each finding of the design review is
+listed in the Kobellite-ROB design review.
