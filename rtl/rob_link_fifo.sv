@@ -261,11 +261,13 @@ module rob_link_fifo
   end
 
   // crossing checks
-  gray_publish_step: assert property (@(posedge lnk_clk)
+  // both checks wait for their own domain's reset, before which the pointers hold
+  // whatever the flops powered up with
+  gray_publish_step: assert property (@(posedge lnk_clk) disable iff (lnk_srst_n !== 1'b1)
     !$isunknown($past(publish_gray)) && !$past(both_reset_lnk)
     |-> $countones(publish_gray ^ $past(publish_gray)) <= 1);
 
-  gray_read_step: assert property (@(posedge core_clk)
+  gray_read_step: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1)
     !$isunknown($past(read_gray)) && !$past(both_reset_core)
     |-> $countones(read_gray ^ $past(read_gray)) <= 1);
 

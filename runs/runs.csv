@@ -17,3 +17,5 @@ port-clock-1,rob_port,clock tree,29883,27.9,0.0,81.0,0.0,met,2.9,not routed,not 
 port-place-7,rob_port,placement,29563,41.7,0.0,52.5,0.0,met,-8.1,not routed,not routed,6175,0.8,latest RTL,
 port-clock-2,rob_port,clock tree,29563,28.7,0.0,89.2,0.0,met,0.7,not routed,not routed,6403,0.4,hold cells 1.17% of cell area; insertion core 227-242 ps and lnk 206-218 ps,
 top-place-6,kobellite_rob,placement,92145,-560.0,-289304.5,312.4,0.0,met,-7.4,not routed,not routed,105998,6.4,latest RTL; east of the partitions 50.4% utilization,
+port-place-8,rob_port,placement,29779,42.9,0.0,143.8,0.0,met,-8.4,not routed,not routed,,,registered FIFO head and slot queue (d565620 plus the Gray check guard),
+port-clock-3,rob_port,clock tree,29779,15.0,0.0,39.6,0.0,met,2.1,not routed,not routed,6400,,same netlist after the trial clock tree,
