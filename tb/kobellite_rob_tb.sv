@@ -1368,6 +1368,18 @@ module kobellite_rob_tb;
       send(second_filler, 20);
       wait_quiet(2500);
     end
+
+    // the pipeline model's counterexample: 1 held, its filler 0, then 17 on the next
+    // read, at the position that 1's pointer still holds
+    begin
+      rob_message reuse [$];
+      for (int i = 0; i < 18; i++) reuse.push_back(stream_message(0, SNOOP, 12, i % 4 == 1));
+      send(reuse[1]);
+      send(reuse[0]);
+      send(reuse[17]);
+      for (int i = 2; i < 17; i++) send(reuse[i]);
+      wait_quiet(2500);
+    end
     check_counters();
   endtask
 
@@ -1474,6 +1486,31 @@ module kobellite_rob_tb;
     for (int i = 0; i < 5; i++) send(stream_message(0, REQUEST, 4, i % 2));
     wait_quiet(2500);
     check_counters();
+
+    // the message model's counterexample: a skip, then a resync on the far drop alone,
+    // then a late copy of the message that the skip released; the copy is stale
+    begin
+      rob_message first;
+      rob_message held;
+      rob_message copy;
+      first = stream_message(0, REQUEST, 7, 0);
+      first.bad_crc = 1;
+      first.build(bench_random);
+      held = stream_message(0, REQUEST, 7, 1);
+      for (int i = 0; i < 18; i++) void'(stream_message(0, REQUEST, 7, 0));
+      send(first);
+      send(held);
+      send(stream_message(0, REQUEST, 7, 0));
+      wait_sent(0);
+      resume_ps = now_ps() + 3 * gap_timeout_ps(15, 4);
+      while (now_ps() < resume_ps) wait_core(32);
+      model.settle_timers(0);
+      copy = make_message(0, REQUEST, 7, held.seq, 1, bench_random);
+      send(copy);
+      send(stream_message(0, REQUEST, 7, 0));
+      wait_quiet(2500);
+      check_counters();
+    end
 
     // a core reset that the senders do not follow
     for (int p = 0; p < PORTS; p++) begin

@@ -389,7 +389,14 @@ package rob_reference;
       end
 
       index = port * STREAM_COUNT + message.stream();
+      // out of sync, the stream keeps its expected number: an arrival 128 to 255
+      // behind it is stale, any other is taken as in order
       if (!in_sync[index]) begin
+        distance = message.seq - expected_seq[index];
+        if (distance >= 128) begin
+          drop(message, DROP_STALE);
+          return;
+        end
         expected_seq[index] = message.seq;
         in_sync[index] = 1;
       end
