@@ -121,8 +121,9 @@ is not held back by missing channel credit. It counts ticks of ``GAP_TICK + 1``
 core cycles. When it reaches ``GAP_LIMIT`` ticks it expires: with a present
 message, E skips to the first present sequence number and that run is
 released (``GAP_SKIPS``); with none, the stream is taken out of sync and
-takes its next arrival as in order (``RESYNCS``). An arrival resets the timer
-when it leaves no present message and no far drop behind.
+takes its next arrival as in order (``RESYNCS``). An in-order arrival that
+leaves no present message clears the stream's far drop and resets its timer,
+while a skip keeps the far drop.
 
 Release channels
 ----------------

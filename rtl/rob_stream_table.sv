@@ -296,8 +296,9 @@ module rob_stream_table
         arrival_next.in_sync = 1'b1;
         arrival_next.expected = base + 8'(arrival_jump);
         arrival_next.window = arrival_window;
-        if (arrival_empties && !header_entry.far_armed) begin
+        if (arrival_empties) begin
           arrival_next.timer = '0;
+          arrival_next.far_armed = 1'b0;
         end
         if (header_entry.draining) begin
           arrival_next.ticket = enqueued + 8'(arrival_jump);

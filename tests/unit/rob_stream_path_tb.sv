@@ -586,6 +586,8 @@ module rob_stream_path_tb;
     int expected [$];
     int spacing;
     int skips_before;
+    int far_before;
+    int resyncs_before;
     int no_slot_before;
     int stall_before;
     trace = $test$plusargs("trace");
@@ -781,6 +783,22 @@ module rob_stream_path_tb;
     settle(100);
     expect_count("channel held released", count_skip, skips_before + 1);
     expect_log("channel held", 34, '{1});
+
+    // far drop, then the stream catches up
+    // a resync in the quiet period would take 4 as in order and drop 3 as stale
+    far_before = count_far;
+    resyncs_before = count_resync;
+    send(6, 0);
+    send(6, 40);
+    send(6, 1);
+    send(6, 2);
+    settle(100);
+    expect_count("caught up far drop", count_far - far_before, 1);
+    expect_count("caught up quiet", count_resync - resyncs_before, 0);
+    send(6, 4);
+    send(6, 3);
+    settle();
+    expect_log("caught up", 6, '{0, 1, 2, 3, 4});
     gap_limit = 6'd0;
 
     // responses and unsupported class
