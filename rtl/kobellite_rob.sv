@@ -152,7 +152,7 @@ module kobellite_rob (
   logic [PORTS-1:0][127:0]                bypass_data;
   logic [PORTS-1:0]                       bypass_pop;
   logic [PORTS-1:0]                       write_valid;
-  logic [PORTS-1:0][2:0]                  write_bank;
+  logic [PORTS-1:0][BANKS-1:0]            write_bank;
   logic [PORTS-1:0][2:0]                  write_index;
   logic [PORTS-1:0][7:0]                  write_slot;
   logic [PORTS-1:0]                       write_has_data;
@@ -172,6 +172,7 @@ module kobellite_rob (
   logic [BANKS-1:0][PORTS-1:0]            bank_write_request;
   logic [BANKS-1:0][PORTS-1:0]            bank_read_grant;
   logic [BANKS-1:0][PORTS-1:0]            bank_write_grant;
+  logic [BANKS-1:0]                       bank_stage_load;
   logic [BANKS-1:0]                       bank_request_valid;
   logic [BANKS-1:0]                       bank_request_write;
   logic [BANKS-1:0][15:0]                 bank_request_meta;
@@ -200,11 +201,14 @@ module kobellite_rob (
   logic                                   lane_collision;
 
   logic [255:0]                           written;
-  logic [255:0]                           has_data;
+  logic [PORTS-1:0][7:0]                  lookup_slot;
+  logic [PORTS-1:0]                       lookup_written;
+  logic [PORTS-1:0]                       lookup_has_data;
   logic [8:0]                             free_slots;
   logic                                   inject_armed;
   logic                                   inject_double;
   logic [5:0]                             inject_bit;
+  logic                                   inject_used;
 
   // pins
 
@@ -702,18 +706,72 @@ module kobellite_rob (
 
   // per-port units
   for (genvar port = 0; port < PORTS; port++) begin : g_port
+    logic         beat_edge_valid;
+    logic [147:0] beat_edge_word;
+    logic         beat_near_valid;
+    logic [147:0] beat_near_word;
+    logic         read_edge_valid;
+    logic [13:0]  read_edge_word;
+    logic         read_near_valid;
+    logic [13:0]  read_near_word;
+    logic         write_send;
+    logic [2:0]   write_send_bank;
+    logic [2:0]   write_send_index;
+    logic [7:0]   write_send_slot;
+    logic         write_send_has_data;
+    logic [127:0] write_send_data;
+    logic         write_done;
+    logic [1:0]   write_held;
+    logic         write_front;
+    logic         write_back;
+    logic [1:0][160:0] write_word;
+    logic         lane_credit;
+
+    // beat bus, registered beside the partition and again beside the queue
+    always_ff @(posedge core_clk) begin
+      if (!unit_srst_n[port]) begin
+        beat_edge_valid <= 1'b0;
+        beat_near_valid <= 1'b0;
+      end else begin
+        beat_edge_valid <= beat_valid[port];
+        beat_near_valid <= beat_edge_valid;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      beat_edge_word <= {beat_pool[port], beat_sop[port], beat_eop[port], beat_index[port], beat_stream[port],
+                         beat_slot[port], beat_data[port]};
+      beat_near_word <= beat_edge_word;
+    end
+
+    // drain requests, registered beside the partition and again beside the banks
+    always_ff @(posedge core_clk) begin
+      if (!unit_srst_n[port]) begin
+        read_edge_valid <= 1'b0;
+        read_near_valid <= 1'b0;
+      end else begin
+        read_edge_valid <= read_valid[port];
+        read_near_valid <= read_edge_valid;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      read_edge_word <= {read_stream[port], read_slot[port]};
+      read_near_word <= read_edge_word;
+    end
+
     rob_top_input_queue u_input_queue (
       .clk           (core_clk),
       .srst_n        (unit_srst_n[port]),
       .scan_en       (scan_en),
-      .beat_valid    (beat_valid[port]),
-      .beat_pool     (beat_pool[port]),
-      .beat_sop      (beat_sop[port]),
-      .beat_eop      (beat_eop[port]),
-      .beat_index    (beat_index[port]),
-      .beat_stream   (beat_stream[port]),
-      .beat_slot     (beat_slot[port]),
-      .beat_data     (beat_data[port]),
+      .beat_valid    (beat_near_valid),
+      .beat_pool     (beat_near_word[147]),
+      .beat_sop      (beat_near_word[146]),
+      .beat_eop      (beat_near_word[145]),
+      .beat_index    (beat_near_word[144:142]),
+      .beat_stream   (beat_near_word[141:136]),
+      .beat_slot     (beat_near_word[135:128]),
+      .beat_data     (beat_near_word[127:0]),
       .beat_hold     (beat_hold[port]),
       .bypass_valid  (bypass_valid[port]),
       .bypass_sop    (bypass_sop[port]),
@@ -721,19 +779,84 @@ module kobellite_rob (
       .bypass_index  (bypass_index[port]),
       .bypass_data   (bypass_data[port]),
       .bypass_pop    (bypass_pop[port]),
-      .write_valid   (write_valid[port]),
-      .write_bank    (write_bank[port]),
-      .write_index   (write_index[port]),
-      .write_slot    (write_slot[port]),
-      .write_has_data(write_has_data[port]),
-      .write_data    (write_data[port]),
-      .write_check   (write_check[port]),
-      .write_pop     (write_pop[port]),
+      .write_send    (write_send),
+      .write_bank    (write_send_bank),
+      .write_index   (write_send_index),
+      .write_slot    (write_send_slot),
+      .write_has_data(write_send_has_data),
+      .write_data    (write_send_data),
+      .write_done    (write_done),
       .query_stream  (pool_stream[port]),
       .query_hit     (bypass_blocked[port])
     );
 
-    rob_channel u_channel (
+    // two pool write registers beside the banks, each with its own check bits
+    always_ff @(posedge core_clk) begin
+      if (!unit_srst_n[port]) begin
+        write_held <= '0;
+        write_front <= 1'b0;
+        write_back <= 1'b0;
+        write_done <= 1'b0;
+      end else begin
+        if (write_pop[port]) begin
+          write_held[write_front] <= 1'b0;
+          write_front <= !write_front;
+        end
+        if (write_send) begin
+          write_held[write_back] <= 1'b1;
+          write_back <= !write_back;
+        end
+        write_done <= write_pop[port];
+      end
+    end
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_write
+      logic         write_clk;
+      logic [4:0]   held_bank;
+      logic [2:0]   held_index;
+      logic [7:0]   held_slot;
+      logic         held_has_data;
+      logic [127:0] held_data;
+      logic [15:0]  held_check;
+
+      rob_clock_gate u_write_gate (
+        .clk        (core_clk),
+        .enable     (write_send && write_back == 1'(slot)),
+        .test_enable(scan_en),
+        .gclk       (write_clk)
+      );
+
+      always_ff @(posedge write_clk) begin
+        held_bank <= BANKS'(1) << write_send_bank;
+        held_index <= write_send_index;
+        held_slot <= write_send_slot;
+        held_has_data <= write_send_has_data;
+        held_data <= write_send_data;
+      end
+
+      rob_secded_encode u_encode_low (
+        .data (held_data[63:0]),
+        .check(held_check[7:0])
+      );
+
+      rob_secded_encode u_encode_high (
+        .data (held_data[127:64]),
+        .check(held_check[15:8])
+      );
+
+      assign write_word[slot] = {held_bank, held_index, held_slot, held_has_data, held_check, held_data};
+    end
+
+    assign write_valid[port] = write_held[write_front];
+    assign {write_bank[port], write_index[port], write_slot[port], write_has_data[port], write_check[port], write_data[port]}
+      = write_word[write_front];
+
+    write_register_free: assert property (@(posedge core_clk) disable iff (!unit_srst_n[port])
+      write_send |-> !write_held[write_back]);
+
+    rob_channel #(
+      .POOL_DEPTH(7)
+    ) u_channel (
       .clk               (core_clk),
       .srst_n            (unit_srst_n[port]),
       .scan_en           (scan_en),
@@ -762,17 +885,19 @@ module kobellite_rob (
     );
 
     rob_read_scheduler #(
-      .CHANNEL(port)
+      .CHANNEL   (port),
+      .LANE_DEPTH(7)
     ) u_read_scheduler (
       .clk           (core_clk),
       .srst_n        (unit_srst_n[port]),
       .scan_en       (scan_en),
-      .read_valid    (read_valid[port]),
-      .read_slot     (read_slot[port]),
-      .read_stream   (read_stream[port]),
+      .read_valid    (read_near_valid),
+      .read_slot     (read_near_word[7:0]),
+      .read_stream   (read_near_word[13:8]),
       .read_hold     (read_hold[port]),
-      .written       (written),
-      .has_data      (has_data),
+      .lookup_slot   (lookup_slot[port]),
+      .lookup_written(lookup_written[port]),
+      .lookup_has_data(lookup_has_data[port]),
       .op_valid      (bank_flag_valid),
       .op_write      (bank_flag_write),
       .op_meta       (bank_flag_meta),
@@ -781,8 +906,22 @@ module kobellite_rob (
       .request_meta  (read_request_meta[port]),
       .request_stream(read_request_stream[port]),
       .grant         (read_grant[port]),
-      .lane_pop      (lane_pop[port])
+      .lane_pop      (lane_credit)
     );
+
+    // a freed lane entry is returned to the scheduler through a register, since the channel
+    // sits at its pins and the scheduler beside the banks
+    always_ff @(posedge core_clk) begin
+      if (!unit_srst_n[port]) begin
+        lane_credit <= 1'b0;
+      end else begin
+        lane_credit <= lane_pop[port];
+      end
+    end
+
+    // no read of a slot before its last beat is written
+    written_before_read: assert property (@(posedge core_clk) disable iff (!unit_srst_n[port])
+      read_grant[port] |-> written[read_request_meta[port][15:8]]);
   end
 
   // bank requests and grants
@@ -792,28 +931,43 @@ module kobellite_rob (
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int port = 0; port < PORTS; port++) begin
         bank_read_request[bank][port] = read_request[port] && read_request_bank[port][bank];
-        bank_write_request[bank][port] = write_valid[port] && write_bank[port] == 3'(bank);
+        bank_write_request[bank][port] = write_valid[port] && write_bank[port][bank];
       end
       read_grant = read_grant | bank_read_grant[bank];
       write_pop = write_pop | bank_write_grant[bank];
     end
   end
 
-  // injection into the lowest writing bank
+  // injection into the lowest bank that stages a write
+  // The use is registered on its way to the ring stop, which clears the armed flag a cycle
+  // later, so the registered use also blocks that cycle.
   always_comb begin
     bank_inject = '0;
     for (int bank = BANKS - 1; bank >= 0; bank--) begin
-      if (inject_armed && bank_request_valid[bank] && bank_request_write[bank]) begin
+      if (inject_armed && !inject_used && bank_stage_load[bank]) begin
         bank_inject = BANKS'(1) << bank;
       end
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (!unit_srst_n[PORTS]) begin
+      inject_used <= 1'b0;
+    end else begin
+      inject_used <= bank_inject != '0;
+    end
+  end
+
   // pool banks
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic       inject_write;
+    logic       inject_write_double;
+    logic [5:0] inject_write_bit;
+
     rob_pool_arbiter u_arbiter (
       .clk           (core_clk),
       .srst_n        (unit_srst_n[PORTS]),
+      .scan_en       (scan_en),
       .read_request  (bank_read_request[bank]),
       .read_meta     (read_request_meta),
       .read_stream   (read_request_stream),
@@ -823,14 +977,21 @@ module kobellite_rob (
       .write_has_data(write_has_data),
       .write_data    (write_data),
       .write_check   (write_check),
+      .inject        (bank_inject[bank]),
+      .inject_double (inject_double),
+      .inject_bit    (inject_bit),
       .read_grant    (bank_read_grant[bank]),
       .write_grant   (bank_write_grant[bank]),
+      .stage_load    (bank_stage_load[bank]),
       .request_valid (bank_request_valid[bank]),
       .request_write (bank_request_write[bank]),
       .request_meta  (bank_request_meta[bank]),
       .request_data  (bank_request_data[bank]),
       .request_check (bank_request_check[bank]),
-      .request_stream(bank_request_stream[bank])
+      .request_stream(bank_request_stream[bank]),
+      .request_inject(inject_write),
+      .request_inject_double(inject_write_double),
+      .request_inject_bit(inject_write_bit)
     );
 
     rob_pool_bank u_bank (
@@ -842,9 +1003,9 @@ module kobellite_rob (
       .request_data        (bank_request_data[bank]),
       .request_check       (bank_request_check[bank]),
       .request_stream      (bank_request_stream[bank]),
-      .inject              (bank_inject[bank]),
-      .inject_double       (inject_double),
-      .inject_bit          (inject_bit),
+      .request_inject      (inject_write),
+      .request_inject_double(inject_write_double),
+      .request_inject_bit  (inject_write_bit),
       .flag_valid          (bank_flag_valid[bank]),
       .flag_write          (bank_flag_write[bank]),
       .flag_meta           (bank_flag_meta[bank]),
@@ -866,8 +1027,10 @@ module kobellite_rob (
     .op_valid  (bank_flag_valid),
     .op_write  (bank_flag_write),
     .op_meta   (bank_flag_meta),
+    .lookup_slot(lookup_slot),
+    .lookup_written(lookup_written),
+    .lookup_has_data(lookup_has_data),
     .written   (written),
-    .has_data  (has_data),
     .free_slots(free_slots)
   );
 
@@ -917,15 +1080,15 @@ module kobellite_rob (
     .inject_armed        (inject_armed),
     .inject_double       (inject_double),
     .inject_bit          (inject_bit),
-    .inject_used         (bank_inject != '0),
+    .inject_used         (inject_used),
     .corrected_events    (bank_result_valid & bank_result_corrected),
     .uncorrectable_events(bank_result_valid & bank_result_uncorrectable),
     .free_slots          (free_slots)
   );
 
-  // pool read latency, no contention
+  // pool read latency: input registers, macro, read data register, decode register
   pool_read_latency: assert property (@(posedge core_clk) disable iff (!unit_srst_n[PORTS])
-    lane_valid == $past(read_grant, 3));
+    lane_valid == $past(read_grant, 4));
   one_bank_per_channel: assert property (@(posedge core_clk) disable iff (!unit_srst_n[PORTS])
     !lane_collision);
 

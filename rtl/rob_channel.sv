@@ -41,6 +41,9 @@ module rob_channel #(
   logic                        last_was_pool;
   logic                        take_bypass;
   logic                        take_pool;
+  logic                        pool_blocked;
+  logic                        pool_checked;
+  logic                        pool_free;
   logic                        waiting;
   logic                        send;
   logic [6:0]                  credits;
@@ -68,6 +71,23 @@ module rob_channel #(
     .head_data ({pool_beat, pool_last, pool_stream, pool_data, pool_corrected, pool_uncorrectable})
   );
 
+  // bypass lane checked for the pool head's stream
+  // The check is registered, and it is known only for a head that stood in the previous cycle
+  // as well. A new head may still start at once when the bypass lane is empty. A bypass message
+  // that came in during the last cycle is later than the pool head in its stream, so the check
+  // may lag it.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      pool_blocked <= 1'b1;
+      pool_checked <= 1'b0;
+    end else begin
+      pool_blocked <= bypass_blocked;
+      pool_checked <= pool_valid && !lane_pop;
+    end
+  end
+
+  assign pool_free = pool_checked ? !pool_blocked : !bypass_valid;
+
   // merge at message boundaries
   always_comb begin
     take_bypass = 1'b0;
@@ -76,12 +96,12 @@ module rob_channel #(
       take_bypass = bypass_valid;
     end else if (in_pool) begin
       take_pool = pool_valid;
-    end else if (bypass_valid && pool_valid && !bypass_blocked) begin
+    end else if (bypass_valid && pool_valid && pool_free) begin
       take_pool = !last_was_pool;
       take_bypass = last_was_pool;
     end else begin
       take_bypass = bypass_valid;
-      take_pool = pool_valid && !bypass_blocked;
+      take_pool = pool_valid && pool_free;
     end
   end
 
@@ -170,7 +190,7 @@ module rob_channel #(
 
   // bypass latency, no contention
   bypass_latency: assert property (@(posedge clk) disable iff (!srst_n)
-    bypass_valid && !in_pool && credits != 7'd0 && !(pool_valid && !bypass_blocked && !in_bypass && !last_was_pool)
+    bypass_valid && !in_pool && credits != 7'd0 && !(pool_valid && pool_free && !in_bypass && !last_was_pool)
     |=> rel_valid && rel_data == $past(bypass_data));
   boundary_bypass: assert property (@(posedge clk) disable iff (!srst_n)
     !in_bypass && !in_pool && bypass_valid |-> bypass_sop);

@@ -9,12 +9,15 @@ module rob_free_list #(
   input  logic [4:0]       op_valid,
   input  logic [4:0]       op_write,
   input  logic [4:0][15:0] op_meta,
+  input  logic [7:0][7:0]  lookup_slot,
+  output logic [7:0]       lookup_written,
+  output logic [7:0]       lookup_has_data,
   output logic [255:0]     written,
-  output logic [255:0]     has_data,
   output logic [8:0]       free_slots
 );
 
   logic [255:0]    available;
+  logic [255:0]    has_data;
   logic [7:0]      take;
   logic [7:0][2:0] held;
   logic [7:0]      give_needed;
@@ -41,10 +44,11 @@ module rob_free_list #(
   logic [255:0]    release_mask;
   logic [255:0]    read_mask;
   logic [255:0]    written_set;
-  logic [255:0]    header_mask;
-  logic [255:0]    header_value;
+  logic [255:0]    written_data;
   logic [3:0]      take_count;
   logic [2:0]      release_count;
+  logic [3:0]      take_total;
+  logic [2:0]      release_total;
 
   // boundary register
   always_ff @(posedge clk) begin
@@ -144,17 +148,15 @@ module rob_free_list #(
     release_mask = '0;
     read_mask = '0;
     written_set = '0;
-    header_mask = '0;
-    header_value = '0;
+    written_data = '0;
     release_count = '0;
+    // a message's beats can reach different banks out of order, so the has-data flag is
+    // taken from the last beat, together with the written flag
     for (int bank = 0; bank < 5; bank++) begin
       if (op_valid[bank] && op_write[bank]) begin
-        if (op_meta[bank][5:3] == 3'd0) begin
-          header_mask[op_meta[bank][15:8]] = 1'b1;
-          header_value[op_meta[bank][15:8]] = op_meta[bank][6];
-        end
         if (op_meta[bank][5:3] == 3'd4 || (op_meta[bank][5:3] == 3'd0 && !op_meta[bank][6])) begin
           written_set[op_meta[bank][15:8]] = 1'b1;
+          written_data[op_meta[bank][15:8]] = op_meta[bank][5:3] == 3'd4;
         end
       end
       if (op_valid[bank] && !op_write[bank]) begin
@@ -173,6 +175,8 @@ module rob_free_list #(
       written <= '0;
       has_data <= '0;
       free_slots <= 9'd256;
+      take_total <= '0;
+      release_total <= '0;
       shared_used <= 1'b0;
       shared_group <= '0;
       shared_index <= '0;
@@ -181,9 +185,12 @@ module rob_free_list #(
     end else begin
       available <= (available & ~reserve_mask) | release_mask;
       written <= (written | written_set) & ~release_mask;
-      has_data <= (has_data & ~header_mask) | header_value;
-      // a given slot holds no message yet and still counts as free
-      free_slots <= free_slots - 9'(take_count) + 9'(release_count);
+      has_data <= (has_data & ~written_set) | written_data;
+      // A given slot holds no message yet and still counts as free. The counts are registered
+      // before the sum, to keep the wires from the take registers out of the adder.
+      take_total <= take_count;
+      release_total <= release_count;
+      free_slots <= free_slots - 9'(take_total) + 9'(release_total);
       shared_used <= shared_grant != 8'd0;
       shared_group <= group_pick;
       shared_index <= group_index[group_pick];
@@ -193,6 +200,14 @@ module rob_free_list #(
         end
         held[port] <= held[port] + 3'(give[port]) - 3'(take[port]);
       end
+    end
+  end
+
+  // flag lookups for the read schedulers
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      lookup_written[port] = written[lookup_slot[port]];
+      lookup_has_data[port] = has_data[lookup_slot[port]];
     end
   end
 

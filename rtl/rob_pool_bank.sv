@@ -7,9 +7,9 @@ module rob_pool_bank (
   input  logic [127:0] request_data,
   input  logic [15:0]  request_check,
   input  logic [5:0]   request_stream,
-  input  logic         inject,
-  input  logic         inject_double,
-  input  logic [5:0]   inject_bit,
+  input  logic         request_inject,
+  input  logic         request_inject_double,
+  input  logic [5:0]   request_inject_bit,
   output logic         flag_valid,
   output logic         flag_write,
   output logic [15:0]  flag_meta,
@@ -21,8 +21,11 @@ module rob_pool_bank (
   output logic         result_uncorrectable
 );
 
-  logic [63:0]  flip;
   logic         op_valid;
+  logic         op_inject;
+  logic         op_inject_double;
+  logic [5:0]   op_inject_bit;
+  logic [63:0]  flip;
   logic         op_write;
   logic [15:0]  op_meta;
   logic [15:0]  op_check;
@@ -33,6 +36,11 @@ module rob_pool_bank (
   logic [5:0]   read_stream;
   logic [127:0] macro_data;
   logic [31:0]  macro_side;
+  logic         raw_valid;
+  logic [15:0]  raw_expected;
+  logic [5:0]   raw_stream;
+  logic [127:0] raw_data;
+  logic [31:0]  raw_side;
   logic [127:0] fixed_data;
   logic         corrected_low;
   logic         corrected_high;
@@ -40,32 +48,36 @@ module rob_pool_bank (
   logic         uncorrectable_high;
   logic         meta_mismatch;
 
-  // error injection flips data after its check bits were formed
-  always_comb begin
-    flip = '0;
-    if (inject) begin
-      flip[inject_bit] = 1'b1;
-      if (inject_double) begin
-        flip[6'(inject_bit + 6'd1)] = 1'b1;
-      end
-    end
-  end
-
-  // macro input registers
+  // macro input registers, fed straight from the arbiter's write stage
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       op_valid <= 1'b0;
+      op_inject <= 1'b0;
     end else begin
       op_valid <= request_valid;
+      op_inject <= request_inject;
     end
   end
 
   always_ff @(posedge clk) begin
+    op_inject_double <= request_inject_double;
+    op_inject_bit <= request_inject_bit;
     op_write <= request_write;
     op_meta <= request_meta;
     op_check <= request_check;
-    op_data <= {request_data[127:64], request_data[63:0] ^ flip};
+    op_data <= request_data;
     op_stream <= request_stream;
+  end
+
+  // error injection flips data after its check bits were formed
+  always_comb begin
+    flip = '0;
+    if (op_inject) begin
+      flip[op_inject_bit] = 1'b1;
+      if (op_inject_double) begin
+        flip[6'(op_inject_bit + 6'd1)] = 1'b1;
+      end
+    end
   end
 
   // macros
@@ -74,7 +86,7 @@ module rob_pool_bank (
     .enable    (op_valid),
     .write     (op_write),
     .addr      (op_meta[15:8]),
-    .write_data(op_data[63:0]),
+    .write_data(op_data[63:0] ^ flip),
     .read_data (macro_data[63:0])
   );
 
@@ -124,36 +136,52 @@ module rob_pool_bank (
     read_stream <= op_stream;
   end
 
+  // read data registered before the decode
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      raw_valid <= 1'b0;
+    end else begin
+      raw_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    raw_expected <= read_expected;
+    raw_stream <= read_stream;
+    raw_data <= macro_data;
+    raw_side <= macro_side;
+  end
+
   // correction
   rob_secded_decode u_decode_low (
-    .data          (macro_data[63:0]),
-    .check         (macro_side[7:0]),
+    .data          (raw_data[63:0]),
+    .check         (raw_side[7:0]),
     .corrected_data(fixed_data[63:0]),
     .corrected     (corrected_low),
     .uncorrectable (uncorrectable_low)
   );
 
   rob_secded_decode u_decode_high (
-    .data          (macro_data[127:64]),
-    .check         (macro_side[15:8]),
+    .data          (raw_data[127:64]),
+    .check         (raw_side[15:8]),
     .corrected_data(fixed_data[127:64]),
     .corrected     (corrected_high),
     .uncorrectable (uncorrectable_high)
   );
 
-  assign meta_mismatch = macro_side[31:16] != read_expected;
+  assign meta_mismatch = raw_side[31:16] != raw_expected;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= read_valid;
+      result_valid <= raw_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    result_meta <= read_expected;
-    result_stream <= read_stream;
+    result_meta <= raw_expected;
+    result_stream <= raw_stream;
     result_data <= fixed_data;
     result_uncorrectable <= uncorrectable_low || uncorrectable_high || meta_mismatch;
     result_corrected <= (corrected_low || corrected_high) && !(uncorrectable_low || uncorrectable_high || meta_mismatch);

@@ -1,7 +1,7 @@
 module rob_read_scheduler #(
   parameter int CHANNEL = 0,
   parameter int QUEUE_DEPTH = 8,
-  parameter int LANE_DEPTH = 5
+  parameter int LANE_DEPTH = 6
 ) (
   input  logic           clk,
   input  logic           srst_n,
@@ -10,8 +10,9 @@ module rob_read_scheduler #(
   input  logic [7:0]     read_slot,
   input  logic [5:0]     read_stream,
   output logic           read_hold,
-  input  logic [255:0]   written,
-  input  logic [255:0]   has_data,
+  output logic [7:0]     lookup_slot,
+  input  logic           lookup_written,
+  input  logic           lookup_has_data,
   input  logic [4:0]     op_valid,
   input  logic [4:0]     op_write,
   input  logic [4:0][15:0] op_meta,
@@ -30,6 +31,7 @@ module rob_read_scheduler #(
 
   logic [STORE-1:0]          store_valid;
   logic [STORE-1:0][13:0]    store_data;
+  logic [STORE-1:0]          store_select;
   logic [INDEX_WIDTH-1:0]    write_index;
   logic [INDEX_WIDTH-1:0]    read_index;
   logic [COUNT_WIDTH-1:0]    count;
@@ -39,6 +41,7 @@ module rob_read_scheduler #(
   logic                      head_written;
   logic                      head_has_data;
   logic                      head_free;
+  logic                      head_load;
   logic                      store_empty;
   logic                      head_from_store;
   logic                      head_from_push;
@@ -46,23 +49,6 @@ module rob_read_scheduler #(
   logic [13:0]               store_head;
   logic [13:0]               next_head;
   logic                      head_clk;
-  logic [4:0]                flag_valid;
-  logic [4:0]                flag_write;
-  logic [4:0][15:0]          flag_meta;
-  logic [4:0]                last_write;
-  logic [4:0]                header_write;
-  logic [4:0]                header_data;
-  logic                      head_written_now;
-  logic                      head_header_now;
-  logic                      head_data_now;
-  logic                      next_written;
-  logic                      next_has_data;
-  logic                      push_written;
-  logic                      push_has_data;
-  logic [STORE-1:0]          store_written;
-  logic [STORE-1:0]          store_has_data;
-  logic [STORE-1:0]          store_written_now;
-  logic [STORE-1:0]          store_has_data_now;
   logic                      pop;
   logic [2:0]                beat;
   logic                      last;
@@ -70,6 +56,14 @@ module rob_read_scheduler #(
   logic [4:0]                bank;
   logic [6:0]                meta_low;
   logic [CREDIT_WIDTH-1:0]   credit;
+  logic [4:0]                last_write;
+  logic [4:0]                last_data;
+  logic                      next_written;
+  logic                      next_has_data;
+  logic                      next_event;
+  logic                      next_event_data;
+  logic                      head_event;
+  logic                      head_event_data;
 
   // request queue
   assign pop = grant && last;
@@ -77,6 +71,7 @@ module rob_read_scheduler #(
   assign store_empty = store_valid == '0;
   assign head_from_store = head_free && !store_empty;
   assign head_from_push = head_free && store_empty && read_valid;
+  assign head_load = head_from_store || head_from_push;
   assign store_push = read_valid && !head_from_push;
 
   always_ff @(posedge clk) begin
@@ -88,7 +83,7 @@ module rob_read_scheduler #(
       count <= '0;
     end else begin
       if (head_free) begin
-        head_valid <= head_from_store || head_from_push;
+        head_valid <= head_load;
       end
       if (head_from_store) begin
         store_valid[read_index] <= 1'b0;
@@ -118,14 +113,13 @@ module rob_read_scheduler #(
     end
 
     assign store_data[entry] = word;
+    assign store_select[entry] = read_index == INDEX_WIDTH'(entry);
   end
 
   always_comb begin
     store_head = '0;
     for (int entry = 0; entry < STORE; entry++) begin
-      if (read_index == INDEX_WIDTH'(entry)) begin
-        store_head = store_data[entry];
-      end
+      store_head = store_head | (store_select[entry] ? store_data[entry] : '0);
     end
   end
 
@@ -133,7 +127,7 @@ module rob_read_scheduler #(
 
   rob_clock_gate u_head_gate (
     .clk        (clk),
-    .enable     (head_from_store || head_from_push),
+    .enable     (head_load),
     .test_enable(scan_en),
     .gclk       (head_clk)
   );
@@ -149,22 +143,12 @@ module rob_read_scheduler #(
     {head_stream, head_slot} <= next_head;
   end
 
-  // flags of each queued slot follow the bank operations, which keeps the flag lookup off the grant path;
-  // the operations are registered here again to split their fanout, so the flags may lag a cycle behind
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      flag_valid <= '0;
-    end else begin
-      flag_valid <= op_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    flag_write <= op_write;
-    flag_meta <= op_meta;
-  end
-
-  function automatic logic slot_match(logic [7:0] slot, logic [4:0] events, logic [4:0][15:0] meta);
+  // slot flags
+  // A slot is written once its last beat is in the bank, and that write also carries the
+  // has-data flag. The free list looks the flags up for the request that becomes the head, and
+  // writes that land later are caught from the banks' write events, so the lookup needs no
+  // address that depends on the grant.
+  function automatic logic slot_event(logic [7:0] slot, logic [4:0] events, logic [4:0][15:0] meta);
     logic found;
     found = 1'b0;
     for (int bank_index = 0; bank_index < 5; bank_index++) begin
@@ -175,50 +159,27 @@ module rob_read_scheduler #(
 
   always_comb begin
     for (int bank_index = 0; bank_index < 5; bank_index++) begin
-      last_write[bank_index] = flag_valid[bank_index] && flag_write[bank_index]
-                               && (flag_meta[bank_index][5:3] == 3'd4 || (flag_meta[bank_index][5:3] == 3'd0 && !flag_meta[bank_index][6]));
-      header_write[bank_index] = flag_valid[bank_index] && flag_write[bank_index] && flag_meta[bank_index][5:3] == 3'd0;
-      header_data[bank_index] = header_write[bank_index] && flag_meta[bank_index][6];
+      last_write[bank_index] = op_valid[bank_index] && op_write[bank_index]
+                               && (op_meta[bank_index][5:3] == 3'd4 || (op_meta[bank_index][5:3] == 3'd0 && !op_meta[bank_index][6]));
+      last_data[bank_index] = last_write[bank_index] && op_meta[bank_index][5:3] == 3'd4;
     end
-    head_written_now = slot_match(head_slot, last_write, flag_meta);
-    head_header_now = slot_match(head_slot, header_write, flag_meta);
-    head_data_now = slot_match(head_slot, header_data, flag_meta);
-    push_written = written[read_slot];
-    push_has_data = has_data[read_slot];
-    for (int entry = 0; entry < STORE; entry++) begin
-      store_written_now[entry] = store_written[entry] || slot_match(store_data[entry][7:0], last_write, flag_meta);
-      store_has_data_now[entry] = slot_match(store_data[entry][7:0], header_write, flag_meta)
-                                  ? slot_match(store_data[entry][7:0], header_data, flag_meta) : store_has_data[entry];
-    end
-    next_written = push_written;
-    next_has_data = push_has_data;
-    for (int entry = 0; entry < STORE; entry++) begin
-      if (!store_empty && read_index == INDEX_WIDTH'(entry)) begin
-        next_written = store_written_now[entry];
-        next_has_data = store_has_data_now[entry];
-      end
-    end
+    next_event = slot_event(next_head[7:0], last_write, op_meta);
+    next_event_data = slot_event(next_head[7:0], last_data, op_meta);
+    head_event = slot_event(head_slot, last_write, op_meta);
+    head_event_data = slot_event(head_slot, last_data, op_meta);
+    next_written = lookup_written || next_event;
+    next_has_data = next_event ? next_event_data : lookup_has_data;
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < STORE; entry++) begin
-      if (store_push && write_index == INDEX_WIDTH'(entry)) begin
-        store_written[entry] <= push_written;
-        store_has_data[entry] <= push_has_data;
-      end else begin
-        store_written[entry] <= store_written_now[entry];
-        store_has_data[entry] <= store_has_data_now[entry];
-      end
-    end
-  end
+  assign lookup_slot = next_head[7:0];
 
   always_ff @(posedge clk) begin
     if (head_free) begin
       head_written <= next_written;
       head_has_data <= next_has_data;
-    end else begin
-      head_written <= head_written || head_written_now;
-      head_has_data <= head_header_now ? head_data_now : head_has_data;
+    end else if (!head_written && head_event) begin
+      head_written <= 1'b1;
+      head_has_data <= head_event_data;
     end
   end
 
@@ -252,20 +213,18 @@ module rob_read_scheduler #(
   end
 
   // four requests of skid
+  // A request held at the partition's edge and three more from the partition can arrive after
+  // this register rises. Pops are left out of the sum to keep the bank grants off this path.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       read_hold <= 1'b1;
     end else begin
-      read_hold <= count + COUNT_WIDTH'(read_valid) - COUNT_WIDTH'(pop) >= COUNT_WIDTH'(QUEUE_DEPTH - 4);
+      read_hold <= count + COUNT_WIDTH'(read_valid) >= COUNT_WIDTH'(QUEUE_DEPTH - 4);
     end
   end
 
   grant_needs_request: assert property (@(posedge clk) disable iff (!srst_n)
     grant |-> request);
-  written_before_read: assert property (@(posedge clk) disable iff (!srst_n)
-    grant |-> written[head_slot]);
-  flags_tracked: assert property (@(posedge clk) disable iff (!srst_n)
-    head_valid && head_written |-> written[head_slot] && head_has_data == has_data[head_slot]);
   overflow: assert property (@(posedge clk) disable iff (!srst_n)
     read_valid && !pop |-> count != COUNT_WIDTH'(QUEUE_DEPTH));
   bank_order: assert property (@(posedge clk) disable iff (!srst_n)

@@ -83,9 +83,7 @@ module rob_top_fifo #(
   always_comb begin
     store_head = '0;
     for (int entry = 0; entry < STORE; entry++) begin
-      if (read_index == INDEX_WIDTH'(entry)) begin
-        store_head = store_data[entry];
-      end
+      store_head = store_head | (read_index == INDEX_WIDTH'(entry) ? store_data[entry] : '0);
     end
   end
 

@@ -61,6 +61,8 @@ module rob_top_ring (
   logic [15:0] corrected_shadow;
   logic [15:0] uncorrectable_shadow;
   logic [8:0]  free_shadow;
+  logic [4:0]  corrected_seen;
+  logic [4:0]  uncorrectable_seen;
   logic [2:0]  corrected_sum;
   logic [2:0]  uncorrectable_sum;
 
@@ -160,20 +162,25 @@ module rob_top_ring (
   end
 
   // event counters
+  // the events are registered where they arrive, since the banks are far from this stop
   always_comb begin
     corrected_sum = '0;
     uncorrectable_sum = '0;
     for (int bank = 0; bank < 5; bank++) begin
-      corrected_sum = corrected_sum + 3'(corrected_events[bank]);
-      uncorrectable_sum = uncorrectable_sum + 3'(uncorrectable_events[bank]);
+      corrected_sum = corrected_sum + 3'(corrected_seen[bank]);
+      uncorrectable_sum = uncorrectable_sum + 3'(uncorrectable_seen[bank]);
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
+      corrected_seen <= '0;
+      uncorrectable_seen <= '0;
       corrected_count <= 16'd0;
       uncorrectable_count <= 16'd0;
     end else begin
+      corrected_seen <= corrected_events;
+      uncorrectable_seen <= uncorrectable_events;
       corrected_count <= corrected_count + 16'(corrected_sum);
       uncorrectable_count <= uncorrectable_count + 16'(uncorrectable_sum);
     end

@@ -19,3 +19,7 @@ port-clock-2,rob_port,clock tree,29563,28.7,0.0,89.2,0.0,met,0.7,not routed,not 
 top-place-6,kobellite_rob,placement,92145,-560.0,-289304.5,312.4,0.0,met,-7.4,not routed,not routed,105998,6.4,latest RTL; east of the partitions 50.4% utilization,
 port-place-8,rob_port,placement,29779,42.9,0.0,143.8,0.0,met,-8.4,not routed,not routed,,,registered FIFO head and slot queue (d565620 plus the Gray check guard),
 port-clock-3,rob_port,clock tree,29779,15.0,0.0,39.6,0.0,met,2.1,not routed,not routed,6400,,same netlist after the trial clock tree,
+top-place-7,kobellite_rob,placement,94021,-424.9,-172401.0,312.4,0.0,met,-0.1,not routed,not routed,,,wire stages on the beat bus and drain requests; write stage per bank; bank read register,top_timing_1.rst
+top-place-8,kobellite_rob,placement,94743,-273.5,-113144.0,302.4,0.0,met,28.5,not routed,not routed,107224,9.0,flag lookups in the free list; registered lane credit; one write per two cycles a port (bench failed),top_timing_2.rst
+top-place-9,kobellite_rob,placement,96477,-434.6,-231938.4,302.4,0.0,met,30.1,not routed,not routed,108271,6.7,one-hot read selects and pointer pool lane (worse and taken back),top_timing_3.rst
+top-place-10,kobellite_rob,placement,98373,-213.0,-64019.4,311.9,0.0,met,-4.7,not routed,not routed,108256,6.5,two write registers a port beside the banks; all twelve bench runs pass,top_timing_3.rst

@@ -11,14 +11,21 @@ module rob_top_arbiter_tb;
   logic [7:0]        write_has_data;
   logic [7:0][127:0] write_data;
   logic [7:0][15:0]  write_check;
+  logic              inject;
+  logic              inject_double;
+  logic [5:0]        inject_bit;
   logic [7:0]        read_grant;
   logic [7:0]        write_grant;
+  logic              stage_load;
   logic              request_valid;
   logic              request_write;
   logic [15:0]       request_meta;
   logic [127:0]      request_data;
   logic [15:0]       request_check;
   logic [5:0]        request_stream;
+  logic              request_inject;
+  logic              request_inject_double;
+  logic [5:0]        request_inject_bit;
 
   int failures;
   int read_count [8];
@@ -27,10 +34,17 @@ module rob_top_arbiter_tb;
   int reads;
   int longest_wait;
   int wait_now;
+  bit staged;
+  int staged_source;
+  bit staged_inject;
+  bit staged_double;
+  logic [5:0] staged_bit;
+  int injections;
 
   rob_pool_arbiter u_dut (
     .clk           (clk),
     .srst_n        (srst_n),
+    .scan_en       (1'b0),
     .read_request  (read_request),
     .read_meta     (read_meta),
     .read_stream   (read_stream),
@@ -40,14 +54,21 @@ module rob_top_arbiter_tb;
     .write_has_data(write_has_data),
     .write_data    (write_data),
     .write_check   (write_check),
+    .inject        (inject),
+    .inject_double (inject_double),
+    .inject_bit    (inject_bit),
     .read_grant    (read_grant),
     .write_grant   (write_grant),
+    .stage_load    (stage_load),
     .request_valid (request_valid),
     .request_write (request_write),
     .request_meta  (request_meta),
     .request_data  (request_data),
     .request_check (request_check),
-    .request_stream(request_stream)
+    .request_stream(request_stream),
+    .request_inject(request_inject),
+    .request_inject_double(request_inject_double),
+    .request_inject_bit(request_inject_bit)
   );
 
   initial begin
@@ -56,6 +77,8 @@ module rob_top_arbiter_tb;
   end
 
   // one cycle: sample the grants just before the edge
+  // A write grant puts the port's beat into the write stage; write_count counts the stage's
+  // writes into the bank, and the wait runs from the staging to that write.
   task automatic run(int cycles);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       #4;
@@ -63,35 +86,74 @@ module rob_top_arbiter_tb;
         $display("grant without request");
         failures++;
       end
-      if ($countones(read_grant) + $countones(write_grant) > 1) begin
-        $display("more than one grant in a cycle");
+      if ($countones(read_grant) > 1 || $countones(write_grant) > 1) begin
+        $display("more than one read or write grant in a cycle");
         failures++;
       end
-      if (request_valid != (read_request != 8'd0 || write_request != 8'd0)) begin
+      if (read_grant != 8'd0 && request_write) begin
+        $display("read granted in a bank write cycle");
+        failures++;
+      end
+      if (request_valid != (read_request != 8'd0 || staged)) begin
         $display("request_valid wrong");
+        failures++;
+      end
+      if (stage_load != (write_grant != 8'd0)) begin
+        $display("stage_load wrong");
         failures++;
       end
       for (int source = 0; source < 8; source++) begin
         read_count[source] += int'(read_grant[source]);
-        write_count[source] += int'(write_grant[source]);
-        if (write_grant[source] && (request_data != write_data[source] || request_check != write_check[source])) begin
-          $display("write data of port %0d not selected", source);
-          failures++;
-        end
         if (read_grant[source] && (request_meta != read_meta[source] || request_stream != read_stream[source])) begin
           $display("read of channel %0d not selected", source);
           failures++;
         end
       end
-      if (write_request != 8'd0 && write_grant == 8'd0) begin
+      if (request_write) begin
+        if (!staged) begin
+          $display("bank write with nothing staged");
+          failures++;
+        end else begin
+          write_count[staged_source]++;
+          injections += int'(request_inject);
+          if (request_inject != staged_inject || (staged_inject && (request_inject_double != staged_double || request_inject_bit != staged_bit))) begin
+            $display("injection of the staged write of port %0d not carried", staged_source);
+            failures++;
+          end
+          if (request_data != write_data[staged_source] || request_check != write_check[staged_source]
+              || request_meta != {write_slot[staged_source], ^{write_has_data[staged_source], write_index[staged_source], 3'(staged_source)},
+                                  write_has_data[staged_source], write_index[staged_source], 3'(staged_source)}) begin
+            $display("staged write of port %0d not carried", staged_source);
+            failures++;
+          end
+        end
+        staged = 1'b0;
+      end else if (request_inject) begin
+        $display("injection outside a bank write");
+        failures++;
+      end
+      if (staged && !request_write) begin
         wait_now++;
         longest_wait = wait_now > longest_wait ? wait_now : longest_wait;
       end else begin
         wait_now = 0;
       end
+      if (write_grant != 8'd0) begin
+        staged = 1'b1;
+        staged_source = $clog2(write_grant);
+        staged_inject = inject;
+        staged_double = inject_double;
+        staged_bit = inject_bit;
+      end
       @(posedge clk);
       #1;
     end
+  endtask
+
+  task automatic settle();
+    read_request = '0;
+    write_request = '0;
+    run(5);
   endtask
 
   task automatic clear();
@@ -125,6 +187,11 @@ module rob_top_arbiter_tb;
     end
     read_request = '0;
     write_request = '0;
+    inject = 1'b0;
+    inject_double = 1'b0;
+    inject_bit = '0;
+    staged = 1'b0;
+    injections = 0;
     srst_n = 1'b0;
     repeat (3) @(posedge clk);
     #1;
@@ -138,41 +205,59 @@ module rob_top_arbiter_tb;
     writes = total(write_count);
     reads = total(read_count);
     $display("saturated: %0d reads, %0d writes, longest write wait %0d", reads, writes, longest_wait);
-    if (writes != 200 || longest_wait > 3) begin
+    if (writes < 199 || writes > 200 || reads + writes != 800 || longest_wait > 3) begin
       $display("write share %0d of 800, expected 200", writes);
       failures++;
     end
     for (int source = 0; source < 8; source++) begin
-      if (read_count[source] != 75 || write_count[source] != 25) begin
+      if (read_count[source] < 74 || read_count[source] > 76 || write_count[source] < 24 || write_count[source] > 26) begin
         $display("source %0d: %0d reads, %0d writes, expected 75 and 25", source, read_count[source], write_count[source]);
         failures++;
       end
     end
 
     // one read stream and one write: still one in four
+    settle();
     read_request = 8'b0000_0100;
     write_request = 8'b0100_0000;
     clear();
     run(400);
-    if (write_count[6] != 100 || read_count[2] != 300) begin
+    if (write_count[6] < 99 || write_count[6] > 100 || read_count[2] + write_count[6] != 400) begin
       $display("single pair: %0d reads, %0d writes", read_count[2], write_count[6]);
       failures++;
     end
 
-    // writes alone are granted every cycle, round robin
+    // writes alone reach the bank every cycle, round robin
+    settle();
     read_request = '0;
     write_request = 8'b1010_0101;
     clear();
     run(400);
     for (int source = 0; source < 8; source++) begin
-      if (write_count[source] != (write_request[source] ? 100 : 0)) begin
+      if (write_count[source] < (write_request[source] ? 99 : 0) || write_count[source] > (write_request[source] ? 100 : 0)) begin
         $display("writes alone: port %0d got %0d", source, write_count[source]);
         failures++;
       end
     end
 
-    // a lone read is granted at once
+    // an injection rides with the staged write to the bank
+    injections = 0;
+    write_request = 8'b0000_0010;
+    inject = 1'b1;
+    inject_double = 1'b1;
+    inject_bit = 6'd63;
+    run(1);
+    inject = 1'b0;
+    inject_bit = 6'd5;
+    run(1);
     write_request = '0;
+    run(3);
+    if (injections != 1) begin
+      $display("%0d injections, expected 1", injections);
+      failures++;
+    end
+
+    // a lone read is granted at once
     read_request = 8'b0001_0000;
     #4;
     if (read_grant != 8'b0001_0000) begin

@@ -19,13 +19,12 @@ module rob_top_channel_tb;
   logic [2:0]   bypass_index;
   logic [127:0] bypass_data;
   logic         bypass_pop;
-  logic         write_valid;
+  logic         write_send;
   logic [2:0]   write_bank;
   logic [2:0]   write_index;
   logic [7:0]   write_slot;
   logic         write_has_data;
   logic [127:0] write_data;
-  logic [15:0]  write_check;
   logic [5:0]   pool_stream;
   logic         bypass_blocked;
   logic         lane_valid;
@@ -69,14 +68,13 @@ module rob_top_channel_tb;
     .bypass_index  (bypass_index),
     .bypass_data   (bypass_data),
     .bypass_pop    (bypass_pop),
-    .write_valid   (write_valid),
+    .write_send    (write_send),
     .write_bank    (write_bank),
     .write_index   (write_index),
     .write_slot    (write_slot),
     .write_has_data(write_has_data),
     .write_data    (write_data),
-    .write_check   (write_check),
-    .write_pop     (1'b0),
+    .write_done    (1'b0),
     .query_stream (pool_stream),
     .query_hit    (bypass_blocked)
   );
@@ -294,14 +292,13 @@ module rob_top_channel_tb;
       failures++;
     end
 
-    // latency: from the partition's output register to the channel pins in two cycles
+    // latency: from the queue's input register to the channel pins in one cycle
     credits(4);
     repeat (4) @(negedge clk);
     first = sent_data.size();
     port_beat(1'b0, 0, 1'b1, 12, other_header);
-    @(negedge clk);
     if (sent_data.size() != first || !rel_valid || rel_data != other_header) begin
-      $display("bypass beat not on the channel pins two cycles after the partition register");
+      $display("bypass beat not on the channel pins one cycle after the queue's input register");
       failures++;
     end
     repeat (2) @(negedge clk);
@@ -309,6 +306,7 @@ module rob_top_channel_tb;
     // credit saturates at 127: with 200 returned and beats offered for 300 cycles, 127 leave
     repeat (4) @(negedge clk);
     credits(200);
+    repeat (2) @(negedge clk);
     first = sent_data.size();
     for (int attempt = 0; attempt < 300; attempt++) begin
       if (beat_hold) begin

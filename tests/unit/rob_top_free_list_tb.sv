@@ -9,7 +9,9 @@ module rob_top_free_list_tb;
   logic [4:0]      op_write;
   logic [4:0][15:0] op_meta;
   logic [255:0]    written;
-  logic [255:0]    has_data;
+  logic [7:0][7:0] lookup_slot;
+  logic [7:0]      lookup_written;
+  logic [7:0]      lookup_has_data;
   logic [8:0]      free_slots;
 
   logic [7:0]      want;
@@ -34,7 +36,9 @@ module rob_top_free_list_tb;
     .op_write  (op_write),
     .op_meta   (op_meta),
     .written   (written),
-    .has_data  (has_data),
+    .lookup_slot(lookup_slot),
+    .lookup_written(lookup_written),
+    .lookup_has_data(lookup_has_data),
     .free_slots(free_slots)
   );
 
@@ -108,8 +112,10 @@ module rob_top_free_list_tb;
     @(negedge clk);
     op_valid = '0;
     @(negedge clk);
-    if (!written[slot]) begin
-      $display("slot %0d not marked written", slot);
+    lookup_slot[3] = 8'(slot);
+    #1;
+    if (!written[slot] || !lookup_written[3] || lookup_has_data[3]) begin
+      $display("slot %0d not marked written without data", slot);
       failures++;
     end
     op_valid = 5'b00001;
