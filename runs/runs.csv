@@ -23,3 +23,11 @@ top-place-7,kobellite_rob,placement,94021,-424.9,-172401.0,312.4,0.0,met,-0.1,no
 top-place-8,kobellite_rob,placement,94743,-273.5,-113144.0,302.4,0.0,met,28.5,not routed,not routed,107224,9.0,flag lookups in the free list; registered lane credit; one write per two cycles a port (bench failed),top_timing_2.rst
 top-place-9,kobellite_rob,placement,96477,-434.6,-231938.4,302.4,0.0,met,30.1,not routed,not routed,108271,6.7,one-hot read selects and pointer pool lane (worse and taken back),top_timing_3.rst
 top-place-10,kobellite_rob,placement,98373,-213.0,-64019.4,311.9,0.0,met,-4.7,not routed,not routed,108256,6.5,two write registers a port beside the banks; all twelve bench runs pass,top_timing_3.rst
+top-place-11,kobellite_rob,placement,98373,-475.5,-144355.7,311.9,0.0,met,-1.5,not routed,not routed,,,write registers fenced west of the bank column and lane registers of ports 0 1 6 7 at the east edge,top_place_1.rst
+top-place-12,kobellite_rob,placement,98373,-384.3,-114031.7,311.9,0.0,met,-5.2,not routed,not routed,,,write registers fenced west of the bank column only,top_place_1.rst
+top-place-13,kobellite_rob,placement,98373,-312.1,-90748.3,311.9,0.0,met,13.2,not routed,not routed,,,as top-place-12 with read schedulers and free list fenced above the column,top_place_1.rst
+top-place-14,kobellite_rob,placement,98373,-420.3,-190660.7,311.9,0.0,met,11.1,not routed,not routed,,,as top-place-13 with the write registers east of the column,top_place_1.rst
+top-place-15,kobellite_rob,placement,98373,-428.1,-99051.7,311.9,0.0,met,9.9,not routed,not routed,110519,,as top-place-13 with each group's private logic cone in its fence,top_place_1.rst
+top-place-16,kobellite_rob,placement,98373,-213.0,-64019.4,311.9,0.0,met,-4.7,not routed,not routed,108256,6.5,no regions; same placement as top-place-10,top_place_1.rst
+top-place-17,kobellite_rob,placement,98373,-467.9,-529243.3,311.9,0.0,met,-2.2,not routed,not routed,108889,,bank registers fenced in their macro channels and schedulers above the column; ring_clk setup -3.6,top_place_1.rst
+top-place-18,kobellite_rob,placement,98373,-213.0,-64019.4,311.9,0.0,met,-4.7,not routed,not routed,108256,6.5,regions taken out again; same placement as top-place-10,top_place_1.rst
