@@ -52,8 +52,10 @@ module rob_drain_engine #(
   // the arrival that opens a draining run brings its own slot
   always_comb begin
     run_words = pointer_words;
-    if (run_own) begin
-      run_words[{run_start, 3'b000} +: 8] = run_own_slot;
+    for (int window_position = 0; window_position < 16; window_position++) begin
+      if (run_own && run_start == 4'(window_position)) begin
+        run_words[window_position * 8 +: 8] = run_own_slot;
+      end
     end
   end
 

@@ -53,10 +53,14 @@ module rob_pointer_store (
     forward_slot <= write_slot;
   end
 
+  // each position is written through a constant select: a variable part-select write becomes
+  // a negative-offset select in the mutant check's reading, which its simulator reads unshifted
   always_comb begin
     read_words = {high_word, low_word};
-    if (forward) begin
-      read_words[{forward_position, 3'b000} +: 8] = forward_slot;
+    for (int window_position = 0; window_position < 16; window_position++) begin
+      if (forward && forward_position == 4'(window_position)) begin
+        read_words[window_position * 8 +: 8] = forward_slot;
+      end
     end
   end
 
