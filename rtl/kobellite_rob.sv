@@ -851,7 +851,7 @@ module kobellite_rob (
     assign {write_bank[port], write_index[port], write_slot[port], write_has_data[port], write_check[port], write_data[port]}
       = write_word[write_front];
 
-    write_register_free: assert property (@(posedge core_clk) disable iff (!unit_srst_n[port])
+    write_register_free: assert property (@(posedge core_clk) disable iff (unit_srst_n[port] !== 1'b1)
       write_send |-> !write_held[write_back]);
 
     rob_channel #(
@@ -920,7 +920,7 @@ module kobellite_rob (
     end
 
     // no read of a slot before its last beat is written
-    written_before_read: assert property (@(posedge core_clk) disable iff (!unit_srst_n[port])
+    written_before_read: assert property (@(posedge core_clk) disable iff (unit_srst_n[port] !== 1'b1)
       read_grant[port] |-> written[read_request_meta[port][15:8]]);
   end
 
@@ -1087,9 +1087,9 @@ module kobellite_rob (
   );
 
   // pool read latency: input registers, macro, read data register, decode register
-  pool_read_latency: assert property (@(posedge core_clk) disable iff (!unit_srst_n[PORTS])
+  pool_read_latency: assert property (@(posedge core_clk) disable iff (unit_srst_n[PORTS] !== 1'b1)
     lane_valid == $past(read_grant, 4));
-  one_bank_per_channel: assert property (@(posedge core_clk) disable iff (!unit_srst_n[PORTS])
+  one_bank_per_channel: assert property (@(posedge core_clk) disable iff (unit_srst_n[PORTS] !== 1'b1)
     !lane_collision);
 
 endmodule

@@ -189,14 +189,14 @@ module rob_channel #(
   end
 
   // bypass latency, no contention
-  bypass_latency: assert property (@(posedge clk) disable iff (!srst_n)
+  bypass_latency: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     bypass_valid && !in_pool && credits != 7'd0 && !(pool_valid && pool_free && !in_bypass && !last_was_pool)
     |=> rel_valid && rel_data == $past(bypass_data));
-  boundary_bypass: assert property (@(posedge clk) disable iff (!srst_n)
+  boundary_bypass: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     !in_bypass && !in_pool && bypass_valid |-> bypass_sop);
-  boundary_pool: assert property (@(posedge clk) disable iff (!srst_n)
+  boundary_pool: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     !in_bypass && !in_pool && pool_valid |-> pool_beat == 3'd0);
-  credit_used: assert property (@(posedge clk) disable iff (!srst_n)
+  credit_used: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     send |-> credits != 7'd0);
 
 endmodule

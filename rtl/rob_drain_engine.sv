@@ -134,10 +134,10 @@ module rob_drain_engine #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!srst_n) run_valid |-> count < (POINTER_W + 1)'(DEPTH))
+  assert property (@(posedge clk) disable iff (srst_n !== 1'b1) run_valid |-> count < (POINTER_W + 1)'(DEPTH))
     else $error("run queue overflow");
 
-  assert property (@(posedge clk) disable iff (!srst_n) run_valid |-> run_length != '0)
+  assert property (@(posedge clk) disable iff (srst_n !== 1'b1) run_valid |-> run_length != '0)
     else $error("empty run");
 
 endmodule

@@ -224,12 +224,12 @@ module rob_free_list #(
     slot_id <= give_slot;
   end
 
-  take_of_held: assert property (@(posedge clk) disable iff (!srst_n)
+  take_of_held: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     (take & ~{held[7] != 3'd0, held[6] != 3'd0, held[5] != 3'd0, held[4] != 3'd0,
               held[3] != 3'd0, held[2] != 3'd0, held[1] != 3'd0, held[0] != 3'd0}) == 8'd0);
-  reserve_free_only: assert property (@(posedge clk) disable iff (!srst_n)
+  reserve_free_only: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     (reserve_mask & ~available) == '0);
-  read_written_only: assert property (@(posedge clk) disable iff (!srst_n)
+  read_written_only: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     (read_mask & ~written) == '0);
 
 endmodule

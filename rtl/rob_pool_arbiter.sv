@@ -170,11 +170,11 @@ module rob_pool_arbiter (
   assign request_inject_double = stage_inject_double;
   assign request_inject_bit = stage_inject_bit;
 
-  no_double_grant: assert property (@(posedge clk) disable iff (!srst_n)
+  no_double_grant: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     !(read_grant != 8'd0 && write_wins));
-  write_share: assert property (@(posedge clk) disable iff (!srst_n)
+  write_share: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     stage_valid && stage_wait == 2'd3 |-> write_wins);
-  stage_leaves_when_full: assert property (@(posedge clk) disable iff (!srst_n)
+  stage_leaves_when_full: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     stage_load && stage_valid |-> write_wins);
 
 endmodule

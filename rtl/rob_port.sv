@@ -356,10 +356,10 @@ module rob_port
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_srst_n) slot_use |-> !slot_owned[slot_next])
+  assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1) slot_use |-> !slot_owned[slot_next])
     else $error("slot %0d used twice without a drain request", slot_next);
 
-  assert property (@(posedge core_clk) disable iff (!core_srst_n) read_valid |-> slot_owned[read_slot])
+  assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1) read_valid |-> slot_owned[read_slot])
     else $error("drain request for slot %0d that the port does not hold", read_slot);
 `endif
 

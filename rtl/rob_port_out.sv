@@ -151,7 +151,7 @@ module rob_port_out
 
   // a bypass header read from the link FIFO in cycle 0 is in the head register in cycle 1, in the
   // stage in cycle 2 and in the partition output register in cycle 3
-  assert property (@(posedge clk) disable iff (!srst_n)
+  assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     $past(head_pop && head_sop && stage_load && !skid_valid) && header_accept && !decide_drop && !decide_pool
     |=> beat_valid && beat_sop && !beat_pool && beat_data == $past(stage_data))
     else $error("bypass header missed the output register at cycle 3");

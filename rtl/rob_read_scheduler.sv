@@ -223,13 +223,13 @@ module rob_read_scheduler #(
     end
   end
 
-  grant_needs_request: assert property (@(posedge clk) disable iff (!srst_n)
+  grant_needs_request: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     grant |-> request);
-  overflow: assert property (@(posedge clk) disable iff (!srst_n)
+  overflow: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     read_valid && !pop |-> count != COUNT_WIDTH'(QUEUE_DEPTH));
-  bank_order: assert property (@(posedge clk) disable iff (!srst_n)
+  bank_order: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     head_valid |-> bank == 5'(1) << ((32'(head_slot) + 32'(beat)) % 5));
-  credit_bound: assert property (@(posedge clk) disable iff (!srst_n)
+  credit_bound: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     credit <= CREDIT_WIDTH'(LANE_DEPTH));
 
 endmodule

@@ -522,7 +522,7 @@ module rob_stream_table
     end
   end
 
-  slot_queue_overflow: assert property (@(posedge clk) disable iff (!srst_n)
+  slot_queue_overflow: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     slot_push |-> slot_count - 3'(slot_pop) < 3'(SLOT_QUEUE))
     else $error("more than four given slots held by the port");
 

@@ -99,9 +99,9 @@ module rob_top_fifo #(
     head_data <= head_from_store ? store_head : push_data;
   end
 
-  overflow: assert property (@(posedge clk) disable iff (!srst_n)
+  overflow: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     push && !(pop && head_valid) |-> count != COUNT_WIDTH'(DEPTH));
-  underflow: assert property (@(posedge clk) disable iff (!srst_n)
+  underflow: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     pop |-> head_valid);
 
 endmodule

@@ -225,17 +225,17 @@ module rob_top_input_queue #(
     end
   end
 
-  overflow: assert property (@(posedge clk) disable iff (!srst_n)
+  overflow: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     stored |-> (entry_valid & free_select) == '0 && free_select != '0);
-  count_matches: assert property (@(posedge clk) disable iff (!srst_n)
+  count_matches: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     32'(count) == $countones(entry_valid));
-  bypass_pop_valid: assert property (@(posedge clk) disable iff (!srst_n)
+  bypass_pop_valid: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     bypass_pop |-> bypass_valid);
-  bypass_order_valid: assert property (@(posedge clk) disable iff (!srst_n)
+  bypass_order_valid: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     next_bypass_pop |-> (entry_valid & entry_bypass & bypass_select) != '0);
-  write_credit: assert property (@(posedge clk) disable iff (!srst_n)
+  write_credit: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     write_outstanding <= 2'd2 && !(write_done && write_outstanding == 2'd0));
-  order_pop_valid: assert property (@(posedge clk) disable iff (!srst_n)
+  order_pop_valid: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     order_pop |-> (entry_valid & ~entry_bypass & order_select) != '0);
 
 endmodule
