@@ -58,7 +58,7 @@ Open items and their figures are in `signoff/pending`. The main ones:
 `make flow` synthesizes, floorplans and places both levels, writes the
 partition's views and the layout pictures, and runs the floorplan check.
 `make test` runs the unit benches, and is the test command that CI calls. `make model` runs the protocol models (not
-in CI). `bash .ci/run` runs everything that CI runs.
+in CI). `bash .ci/run` runs everything that CI runs; on commit e6c08f0 it took 45 minutes on this machine and passed 14 steps, one of them open as listed. `make sim-bench TEST=name` runs one bench run in the four-state simulator.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the installed synthesis, layout, simulation and equivalence tools; `tools/`
