@@ -16,6 +16,7 @@ module kobellite_rob_tb;
   localparam int SYNC_READ_EDGES = 3;
   localparam int BYPASS_CYCLES = 9;
   localparam int HELD_CYCLES = 13;
+  localparam int EXPIRY_CYCLES = 4;
 
   localparam int RX_IDLE = 0;
   localparam int RX_FULL = 1;
@@ -538,6 +539,7 @@ module kobellite_rob_tb;
   longint rx_start_ps [PORTS];
   longint latency_worst_ps [2];
   rob_message latency_worst [2];
+  longint pool_left_ps [PORTS][STREAM_COUNT];
 
   function automatic void check_latency(rob_message message);
     longint bound;
@@ -579,6 +581,19 @@ module kobellite_rob_tb;
     end
   endfunction
 
+  // an in-order arrival goes through the pool only while earlier pool messages of its stream are
+  // still on the channel, so a header that reached the pins after they had all left must bypass
+  function automatic void check_draining_end(int port, rob_message message);
+    int stream;
+    if (message.message_class == RESPONSE || message.maybe) return;
+    stream = message.stream();
+    if (message.outcome == PASSED && message.from_pool && message.pin_ps[0] > pool_left_ps[port][stream]) begin
+      fail($sformatf("in-order %s came from the pool, although its header reached the pins %0d ps after the stream's last pool message had left",
+                     message.name(), message.pin_ps[0] - pool_left_ps[port][stream]));
+    end
+    if (message.from_pool) pool_left_ps[port][stream] = message.release_ps[message.length - 1];
+  endfunction
+
   function automatic void message_received(int port);
     rob_message message;
     message = model.release_message(port, rx_data[port], rx_sideband[port]);
@@ -588,6 +603,7 @@ module kobellite_rob_tb;
         message.release_cycle[k] = rx_cycles[port][k];
       end
       if (message.check_latency != 0) check_latency(message);
+      check_draining_end(port, message);
     end
     rx_data[port].delete();
     rx_sideband[port].delete();
@@ -1465,9 +1481,120 @@ module kobellite_rob_tb;
     check_counters();
   endtask
 
+  // a gap is measured from the pin edge of the first early message's last beat to the first beat of
+  // the released run. The prescaler runs freely, so the first tick can come in the first cycle of the gap.
+  function automatic void check_expiry_time(rob_message first, int tick, int limit, int later_beats);
+    longint start_ps;
+    longint elapsed_ps;
+    longint earliest_ps;
+    longint latest_ps;
+    start_ps = first.pin_ps[first.length - 1];
+    elapsed_ps = first.release_ps[0] - start_ps;
+    earliest_ps = longint'(limit - 1) * longint'(tick + 1) * core_period_ps;
+    latest_ps = longint'(limit) * longint'(tick + 1) * core_period_ps + LINK_PIPE_EDGES * longint'(LINK_PERIOD_PS + 0.5)
+              + (SYNC_READ_EDGES + HELD_CYCLES + EXPIRY_CYCLES + later_beats) * core_period_ps;
+    if (!first.released || first.filler != first) begin
+      fail($sformatf("%s was not released by its gap timer", first.name()));
+    end else if (elapsed_ps < earliest_ps) begin
+      fail($sformatf("gap of %s expired after %0d ps, before %0d ticks of %0d cycles (%0d ps)", first.name(), elapsed_ps, limit - 1,
+                     tick + 1, earliest_ps));
+    end else if (elapsed_ps > latest_ps) begin
+      fail($sformatf("gap of %s expired after %0d ps, later than %0d ticks of %0d cycles allow (%0d ps)", first.name(), elapsed_ps,
+                     limit, tick + 1, latest_ps));
+    end else begin
+      $display("resync: gap of %s released after %0d core cycles, limit %0d x %0d", first.name(), elapsed_ps / core_period_ps,
+               limit, tick + 1);
+    end
+  endfunction
+
+  // held messages wait in the window, where wait_quiet does not see them
+  task automatic wait_released(rob_message first [$], int cycles);
+    longint deadline;
+    bit all_out;
+    deadline = now_ps() + longint'(cycles) * core_period_ps;
+    do begin
+      wait_core(8);
+      all_out = 1;
+      foreach (first[i]) if (!first[i].released) all_out = 0;
+    end while (!all_out && now_ps() < deadline);
+  endtask
+
+  task automatic run_expiry_timing();
+    rob_message first [$];
+    int streams;
+    int beats;
+
+    // one stream whose gap collects arrivals in every cycle of a one-cycle tick, so a lost tick shows
+    set_gap_timer(0, 40);
+    void'(stream_message(0, REQUEST, 0, 0));
+    first.push_back(stream_message(0, REQUEST, 0, 0));
+    send(first[0]);
+    for (int i = 0; i < 11; i++) send(stream_message(0, REQUEST, 0, 0));
+    wait_sent(0);
+    wait_released(first, 200);
+    wait_quiet(1000);
+    check_expiry_time(first[0], 0, 40, 0);
+
+    // a longer tick, which the timer must count in whole ticks, on every stream of the port
+    first.delete();
+    set_gap_timer(5, 12);
+    streams = model.streams_per_port;
+    beats = 0;
+    for (int s = 0; s < streams; s++) begin
+      if (s / 2 >= 4 && s / 2 <= 7) continue;
+      void'(stream_message(0, 2'(s % 2), s / 2, 0));
+      first.push_back(stream_message(0, 2'(s % 2), s / 2, s % 8 == 1));
+      beats += first[first.size() - 1].length;
+      send(first[first.size() - 1]);
+    end
+    wait_sent(0);
+    wait_released(first, 400);
+    wait_quiet(1000);
+    foreach (first[s]) check_expiry_time(first[s], 5, 12, beats);
+
+    // six streams of one port expire in the same few cycles and their runs share the channel
+    first.delete();
+    set_gap_timer(0, 40);
+    streams = 6;
+    for (int s = 0; s < streams; s++) void'(stream_message(0, 2'(s % 2), 1 + s / 2, 0));
+    for (int s = 0; s < streams; s++) begin
+      first.push_back(stream_message(0, 2'(s % 2), 1 + s / 2, 0));
+      send(first[s]);
+    end
+    for (int s = 0; s < streams; s++) begin
+      send(stream_message(0, 2'(s % 2), 1 + s / 2, s % 3 == 0));
+      send(stream_message(0, 2'(s % 2), 1 + s / 2, 0));
+    end
+    wait_sent(0);
+    wait_released(first, 200);
+    wait_quiet(1000);
+    foreach (first[s]) check_expiry_time(first[s], 0, 40, 4 * streams + streams);
+  endtask
+
+  // a skip whose run is still on the channel when the far drop resynchronizes the stream; once the
+  // run has left, the next arrival must bypass the pool
+  task automatic run_expiry_draining();
+    bit [7:0] base;
+    set_gap_timer(0, 16);
+    for (int trial = 0; trial < 3; trial++) begin
+      base = next_seq[0][2 * (1 + trial)];
+      for (int i = 1; i <= 3; i++) send(make_message(0, REQUEST, 1 + trial, base + 8'(i), 1, bench_random));
+      send(make_message(0, REQUEST, 1 + trial, base + 8'd20, 0, bench_random));
+      wait_sent(0);
+      wait_core(200);
+      model.settle_timers(0);
+      wait_quiet(1000);
+      next_seq[0][2 * (1 + trial)] = base + 8'd40;
+      send(stream_message(0, REQUEST, 1 + trial, 0));
+      send(stream_message(0, REQUEST, 1 + trial, 1));
+      wait_quiet(1000);
+    end
+  endtask
+
   task automatic run_resync();
     rob_message lost;
     longint resume_ps;
+
 
     set_gap_timer(15, 4);
     for (int p = 0; p < PORTS; p++) model.expiry_allowed[p] = 1;
@@ -1546,6 +1673,11 @@ module kobellite_rob_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (rx_mode[p] == RX_ONE) fail($sformatf("channel %0d never used the credit returned in the first cycle after reset", p));
     end
+    check_counters();
+
+    // exact expiry times on streams that the sections above left untouched
+    run_expiry_timing();
+    run_expiry_draining();
     check_counters();
   endtask
 
