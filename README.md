@@ -36,7 +36,8 @@ sign-off run has been made. Figures come from the runs named, listed in
 | bypass latency, no contention | 9 core cycles | 6 cycles | bench latency, fab663f |
 | held first beat, no contention | 13 core cycles | 13 cycles | bench latency, fab663f |
 | link stall cycles, workload run | 0 | 59 (open) | bench workload, fab663f |
-| testbench runs | 12 of 12 pass | 12 of 12 pass | bench, fab663f |
+| testbench runs | 12 of 12 pass | 12 of 12 pass, also in the four-state simulator | bench, bd9ef96 |
+| mutants at the partition | 26 of 30, 14 of 20 control | 30 of 30, 14 of 20 control | signoff mutants, bd9ef96 |
 | protocol models | no error | no error, 2 models | make model, ca9071b |
 
 Open items and their figures are in `signoff/pending`. The main ones:
@@ -49,7 +50,8 @@ Open items and their figures are in `signoff/pending`. The main ones:
   the pool (a review case still open).
 - The top is 2.8 times its estimated cell count, and the flat design is about
   337,000 cells against 290,000.
-- The mutant check fails with no mutant on, from a random start.
+- The top's mutant check fails its start: the resync run fails on the RTL as
+  that check reads it, while the direct run passes.
 - The top has no clock tree yet, and no level is routed, streamed to GDS or
   analysed for IR drop.
 
