@@ -118,7 +118,10 @@ bypass lane.
 The gap timer of a stream runs while the stream has a present message or has
 dropped a message as too far ahead, and while the release channel of its port
 is not held back by missing channel credit. It counts ticks of ``GAP_TICK + 1``
-core cycles. When it reaches ``GAP_LIMIT`` ticks it expires: with a present
+core cycles from a prescaler that runs freely for the whole port, so the first
+tick can come in the first cycle of a gap and a timer expires between
+``GAP_LIMIT - 1`` and ``GAP_LIMIT`` ticks after its gap appears. When it
+reaches ``GAP_LIMIT`` ticks it expires: with a present
 message, E skips to the first present sequence number and that run is
 released (``GAP_SKIPS``); with none, the stream is taken out of sync and
 takes its next arrival as in order (``RESYNCS``). An in-order arrival that
