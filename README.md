@@ -50,8 +50,8 @@ Open items and their figures are in `signoff/pending`. The main ones:
   the pool (a review case still open).
 - The top is 2.8 times its estimated cell count, and the flat design is about
   337,000 cells against 290,000.
-- The top's mutant check fails its start: the resync run fails on the RTL as
-  that check reads it, while the direct run passes.
+- The top's mutant check catches 23 of 30 mutants over all modules against 26;
+  its survivors are listed in its report.
 - The top has no clock tree yet, and no level is routed, streamed to GDS or
   analysed for IR drop.
 
