@@ -1,5 +1,6 @@
 # sign-off runs for each level, from the project root
 SIGNOFF_LEVELS := rob_port kobellite_rob
+SIGNOFF_FLAGS ?= -j 8
 SIGNOFF := signoff run $(SIGNOFF_FLAGS)
 
 SIGNOFF_SOURCES := $(addprefix signoff-sources-,$(SIGNOFF_LEVELS))
