@@ -24,7 +24,7 @@ done
 liberty="[$(for lib in $libs; do printf "'%s', " "$lib"; done | sed 's/, $//')]"
 clock="[$(echo $clocks | sed 's/ /, /g')]"
 
-folder=$(realpath build/$level)
+folder=$(realpath "${BUILD:-build}/$level")
 rm -rf "$folder/equivalence"
 mkdir -p "$folder/equivalence"
 box=""

@@ -1,16 +1,16 @@
 # synthesis, layout and the other installed tools' command lines
 
 # $(call synthesize,TOP,SDC,BLACKBOX,THREADS)
-synthesize = env THREADS=$(4) gatesyn tools/synth.tcl $(1) build/$(1) $(2) $(3) $(RTL)
+synthesize = env THREADS=$(4) gatesyn tools/synth.tcl $(1) $(BUILD)/$(1) $(2) $(3) $(RTL)
 
 # $(call layout,LEVEL,SDC,THREADS,SCRIPT[,CORNER])
-layout = env LEVEL=$(1) SDC=$(2) CORNER=$(or $(5),SS) HOOKS=tools/hooks laypnr -threads $(3) -no_splash -exit $(4)
+layout = env BUILD=$(BUILD) LEVEL=$(1) SDC=$(2) CORNER=$(or $(5),SS) HOOKS=tools/hooks laypnr -threads $(3) -no_splash -exit $(4)
 
 SYNTH_SCRIPTS := tools/synth.tcl
 LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
 
 # $(call prove,LEVEL,NETLIST,CLOCKS,MACROS,BLACKBOX,THREADS)
-prove = tools/equivalence.sh $(1) $(2) "$(3)" "$(4)" $(5) $(6) $(RTL)
+prove = env BUILD=$(BUILD) tools/equivalence.sh $(1) $(2) "$(3)" "$(4)" $(5) $(6) $(RTL)
 
 # the top-level bench in the four-state simulator, one run: make sim-bench TEST=latency
 BENCH_FILES = $(RTL) sim/fakeram_256x64.v sim/fakeram7_256x32.v sim/fakeregfile_64x64.v \
@@ -18,7 +18,73 @@ BENCH_FILES = $(RTL) sim/fakeram_256x64.v sim/fakeram7_256x32.v sim/fakeregfile_
 TEST ?= workload
 .PHONY: sim-bench
 sim-bench:
-	@mkdir -p build/sim
+	@mkdir -p $(BUILD)/sim
 	poppy sim --timescale 1ns/1ps -nospecify --top kobellite_rob_tb $(BENCH_FILES) +test=$(TEST) +seed=1 +period_ns=0.833 \
-	  > build/sim/$(TEST).log 2>&1; status=$$?; tail -n 3 build/sim/$(TEST).log; \
-	  test $$status -eq 0 && tail -n 1 build/sim/$(TEST).log | grep -q "BENCH PASS"
+	  > $(BUILD)/sim/$(TEST).log 2>&1; status=$$?; tail -n 3 $(BUILD)/sim/$(TEST).log; \
+	  test $$status -eq 0 && tail -n 1 $(BUILD)/sim/$(TEST).log | grep -q "BENCH PASS"
+
+# scan shift through every chain of the placed netlists, in the four-state simulator:
+# make scan-shift runs both levels, and scan-shift-broken must fail on a netlist with a chain broken
+SCAN = $(BUILD)/scan_shift
+MACRO_MODELS = sim/fakeram_256x64.v sim/fakeram7_256x32.v sim/fakeregfile_64x64.v
+SIM_THREADS ?= 2
+
+$(SCAN)/cells.v: scripts/scan_shift.py
+	@mkdir -p $(dir $@)
+	python3 scripts/scan_shift.py models $@
+
+# $(call scan_shift,BENCH,NETLISTS,FOLDER)
+scan_shift = poppy sim --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) --top $(1) $(SCAN)/cells.v $(MACRO_MODELS) $(2) \
+  tests/scan/scan_chain_monitor.sv tests/scan/$(1).sv -f $(3)/chains.f > $(3)/shift.log 2>&1; \
+  python3 scripts/scan_shift.py verdict $(3) $$?
+
+.PHONY: scan-shift scan-shift-port scan-shift-top scan-shift-broken
+scan-shift: scan-shift-port scan-shift-top
+
+scan-shift-port: $(SCAN)/cells.v
+	@rm -rf $(SCAN)/rob_port && mkdir -p $(SCAN)/rob_port
+	@python3 scripts/scan_shift.py chains --netlist $(PORT)/placed.v --log $(PORT)/place.log --out $(SCAN)/rob_port; \
+	  $(call scan_shift,rob_port_scan_tb,$(PORT)/placed.v,$(SCAN)/rob_port)
+
+scan-shift-top: $(SCAN)/cells.v
+	@rm -rf $(SCAN)/kobellite_rob && mkdir -p $(SCAN)/kobellite_rob
+	@python3 scripts/scan_shift.py chains --netlist $(TOP)/placed.v --log $(TOP)/place.log \
+	  --partition $(PORT)/placed.v $(PORT)/place.log --out $(SCAN)/kobellite_rob; \
+	  $(call scan_shift,kobellite_rob_scan_tb,$(PORT)/placed.v $(TOP)/placed.v,$(SCAN)/kobellite_rob)
+
+scan-shift-broken: $(SCAN)/cells.v
+	@rm -rf $(SCAN)/broken && mkdir -p $(SCAN)/broken
+	@python3 scripts/scan_shift.py break --netlist $(PORT)/placed.v --chain 5 --out $(SCAN)/broken/placed.v; \
+	  python3 scripts/scan_shift.py chains --netlist $(SCAN)/broken/placed.v --log $(PORT)/place.log --out $(SCAN)/broken; \
+	  $(call scan_shift,rob_port_scan_tb,$(SCAN)/broken/placed.v,$(SCAN)/broken)
+
+# four-state reset check: no control output is unknown after each domain's reset, on the RTL
+# and on the placed netlists; make reset-x runs all four, and reset-x-fault must fail
+RESET_X = $(BUILD)/reset_x
+RESET_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# $(call reset_x,BENCH,SOURCES,RUN[,PLUSARGS])
+reset_x = mkdir -p $(RESET_X) && poppy sim --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) --top $(1) $(MACRO_MODELS) $(2) \
+  tests/reset/$(1).sv $(4) > $(RESET_X)/$(3).log 2>&1; status=$$?; \
+  grep -E "^(reset:|ERROR: tests/reset)" $(RESET_X)/$(3).log | grep -v "samples, 0 unknown" | head -n 24; \
+  echo "reset: $$(grep -c "^ERROR" $(RESET_X)/$(3).log) error messages in the log"; \
+  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(RESET_X)/$(3).log)" = "RESET X PASS" ]; then \
+    echo "RESET X PASS $(3)"; else echo "RESET X FAIL $(3) (exit $$status, $(RESET_X)/$(3).log)"; exit 1; fi
+
+.PHONY: reset-x reset-x-port reset-x-top reset-x-port-placed reset-x-top-placed reset-x-fault
+reset-x: reset-x-port reset-x-top reset-x-port-placed reset-x-top-placed
+
+reset-x-port:
+	@$(call reset_x,rob_port_reset_tb,$(RESET_CELLS) $(RTL),rob_port)
+
+reset-x-top:
+	@$(call reset_x,kobellite_rob_reset_tb,$(RESET_CELLS) $(RTL),kobellite_rob)
+
+reset-x-port-placed: $(SCAN)/cells.v
+	@$(call reset_x,rob_port_reset_tb,$(SCAN)/cells.v $(PORT)/placed.v,rob_port_placed)
+
+reset-x-top-placed: $(SCAN)/cells.v
+	@$(call reset_x,kobellite_rob_reset_tb,$(SCAN)/cells.v $(PORT)/placed.v $(TOP)/placed.v,kobellite_rob_placed)
+
+reset-x-fault:
+	@$(call reset_x,rob_port_reset_tb,$(RESET_CELLS) $(RTL),rob_port_fault,+fault=x_reset)
