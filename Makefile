@@ -1,15 +1,20 @@
 PORT_SDC ?= constraints/rob_port.func.sdc
 TOP_SDC ?= constraints/kobellite_rob.func.sdc
-PORT_THREADS ?= 8
+PORT_THREADS ?= 4
 THREADS ?= 4
+# the top's detailed routing takes most of a run, so it gets more threads
+ROUTE_THREADS ?= 8
 
 RTL := rtl/rob_pkg.sv $(filter-out rtl/rob_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 STAGE := flow/lib/stage.sh
-PORT := build/rob_port
-TOP := build/kobellite_rob
+BUILD ?= build
+export BUILD
+PORT := $(BUILD)/rob_port
+TOP := $(BUILD)/kobellite_rob
 LIB_SCRIPTS := flow/lib/setup.tcl flow/lib/report.tcl
 
 include tools/tools.mk
+include scripts/targets.mk
 
 .PHONY: flow equivalence-port equivalence-top synth-port floorplan-port scan-port place-port clock-port abstract-port \
 	synth-top floorplan-top scan-top place-top pictures check-floorplan test
@@ -41,6 +46,37 @@ clock-port: place-port
 	  flow/rob_port/setup.tcl flow/rob_port/clock.tcl flow/lib/clock.tcl -- \
 	  $(call layout,rob_port,$(PORT_SDC),$(PORT_THREADS),flow/lib/clock.tcl)
 
+.PHONY: route-port final-port gds-port picture-port views-port
+
+route-port: clock-port
+	@$(STAGE) $(PORT)/route.stamp $(PORT)/route.log $(PORT)/clock.def $(PORT_SDC) $(LIB_SCRIPTS) \
+	  flow/rob_port/setup.tcl flow/rob_port/route.tcl flow/lib/route.tcl $(LAYOUT_HOOKS) -- \
+	  $(call layout,rob_port,$(PORT_SDC),$(PORT_THREADS),flow/lib/route.tcl)
+
+final-port: route-port
+	@$(STAGE) $(PORT)/final.stamp $(PORT)/final.log $(PORT)/route.def $(PORT_SDC) $(LIB_SCRIPTS) \
+	  flow/rob_port/setup.tcl flow/lib/final.tcl -- \
+	  $(call layout,rob_port,$(PORT_SDC),$(PORT_THREADS),flow/lib/final.tcl)
+
+# the GDS is merged from the final DEF and the kit's cell layouts, which are read where the kit
+# lies. The kit's memories have no layout and stay empty cells.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# $(call stream,LEVEL,MACROS,BLOCKS)
+stream = klayout -zz -r flow/lib/gds.py -rd design=$(1) -rd def=$(BUILD)/$(1)/final.def -rd out=$(BUILD)/$(1)/final.gds \
+  -rd lefs="$(KIT_LEFS) $(foreach macro,$(2),$(KIT)/lef/$(macro).lef) $(foreach block,$(3),$(BUILD)/$(block)/$(block).lef)" \
+  -rd gds="$(foreach block,$(3),$(BUILD)/$(block)/final.gds) $(KIT_GDS)" -rd allow_empty='fake.*' \
+  -rd picture=$(BUILD)/$(1)/final.png
+
+gds-port: final-port
+	@$(STAGE) $(PORT)/gds.stamp $(PORT)/gds.log $(PORT)/final.def flow/lib/gds.py -- \
+	  $(call stream,rob_port,fakeregfile_64x64,)
+
+# the routed picture, shrunk as the placed ones are
+picture-port: gds-port
+	convert $(PORT)/final.png -resize 900x900 -colors 64 doc/images/rob_port_routed.png
+
 # the views leave out the driving cells, which would otherwise be counted into every arc of
 # the block, and the derates, which the top applies to the block as to its own cells
 .PHONY: $(PORT)/abstract.sdc
@@ -53,12 +89,19 @@ abstract-port: place-port $(PORT)/abstract.sdc
 	  $(PORT)/placed.def $(PORT)/abstract.sdc $(LIB_SCRIPTS) flow/lib/abstract.tcl -- \
 	  $(call layout,rob_port,$(PORT)/abstract.sdc,$(THREADS),flow/lib/abstract.tcl,$(corner)) &&) true
 
+# the routed views take the names of the placed ones, which they replace for the top
+views-port: final-port abstract-port $(PORT)/abstract.sdc
+	@$(foreach corner,SS TT FF,$(STAGE) $(PORT)/views_$(corner).stamp $(PORT)/views_$(corner).log \
+	  $(PORT)/final.def $(PORT)/abstract.sdc $(PORT)/abstract_$(corner).stamp $(LIB_SCRIPTS) flow/lib/abstract.tcl -- \
+	  env STAGE=final $(call layout,rob_port,$(PORT)/abstract.sdc,$(THREADS),flow/lib/abstract.tcl,$(corner)) &&) true
+
 # top
 synth-top:
 	@$(STAGE) $(TOP)/synth.stamp $(TOP)/synth.log $(SYNTH_SCRIPTS) $(RTL) $(TOP_SDC) -- \
 	  $(call synthesize,kobellite_rob,$(TOP_SDC),rob_port,$(THREADS))
 
-floorplan-top: synth-top abstract-port
+# the top reads the routed partition's abstract and views, whose clock latency its tree needs
+floorplan-top: synth-top views-port
 	@$(STAGE) $(TOP)/floorplan.stamp $(TOP)/floorplan.log $(TOP)/synth.v $(TOP_SDC) $(PORT)/rob_port.lef \
 	  $(PORT)/rob_port_SS.lib $(LIB_SCRIPTS) flow/lib/floorplan.tcl flow/kobellite_rob/setup.tcl \
 	  flow/kobellite_rob/floorplan.tcl $(LAYOUT_HOOKS) -- \
@@ -71,13 +114,42 @@ scan-top: floorplan-top
 
 place-top: scan-top
 	@$(STAGE) $(TOP)/place.stamp $(TOP)/place.log $(TOP)/scan.def $(TOP_SDC) $(PORT)/rob_port_SS.lib $(LIB_SCRIPTS) \
-	  flow/kobellite_rob/setup.tcl flow/lib/place.tcl flow/lib/stitch.tcl $(LAYOUT_HOOKS) -- \
+	  flow/kobellite_rob/setup.tcl flow/lib/place.tcl flow/lib/stitch.tcl flow/lib/anchor.tcl \
+	  flow/kobellite_rob/anchors.tcl $(LAYOUT_HOOKS) -- \
 	  $(call layout,kobellite_rob,$(TOP_SDC),$(THREADS),flow/lib/place.tcl)
 
+# the tree balances against the partitions' clock latency, so it follows their views
+.PHONY: clock-top
+clock-top: place-top
+	@$(STAGE) $(TOP)/clock.stamp $(TOP)/clock.log $(TOP)/placed.def $(TOP_SDC) $(PORT)/rob_port_SS.lib \
+	  $(PORT)/rob_port_FF.lib $(LIB_SCRIPTS) flow/kobellite_rob/setup.tcl flow/kobellite_rob/clock.tcl \
+	  flow/kobellite_rob/skew_schedule.tsv flow/lib/clock.tcl flow/lib/restitch.tcl -- \
+	  $(call layout,kobellite_rob,$(TOP_SDC),$(THREADS),flow/lib/clock.tcl)
+
+# the top is routed against the routed partition's views, which replace the placed ones first
+.PHONY: route-top final-top gds-top picture-top
+route-top: views-port clock-top
+	@$(STAGE) $(TOP)/route.stamp $(TOP)/route.log $(TOP)/clock.def $(TOP_SDC) $(PORT)/rob_port.lef \
+	  $(PORT)/rob_port_SS.lib $(PORT)/rob_port_FF.lib $(LIB_SCRIPTS) flow/kobellite_rob/setup.tcl \
+	  flow/kobellite_rob/route.tcl flow/lib/route.tcl $(LAYOUT_HOOKS) -- \
+	  $(call layout,kobellite_rob,$(TOP_SDC),$(ROUTE_THREADS),flow/lib/route.tcl)
+
+final-top: route-top
+	@$(STAGE) $(TOP)/final.stamp $(TOP)/final.log $(TOP)/route.def $(TOP_SDC) $(LIB_SCRIPTS) \
+	  flow/kobellite_rob/setup.tcl flow/lib/final.tcl -- \
+	  $(call layout,kobellite_rob,$(TOP_SDC),$(THREADS),flow/lib/final.tcl)
+
+gds-top: final-top gds-port
+	@$(STAGE) $(TOP)/gds.stamp $(TOP)/gds.log $(TOP)/final.def $(PORT)/final.gds $(PORT)/rob_port.lef flow/lib/gds.py -- \
+	  $(call stream,kobellite_rob,fakeram_256x64 fakeram7_256x32,rob_port)
+
+picture-top: gds-top
+	convert $(TOP)/final.png -resize 900x900 -colors 64 doc/images/kobellite_rob_routed.png
+
 # equivalence of the last netlist of the flow and the RTL
-equivalence-port: clock-port
-	@$(STAGE) $(PORT)/equivalence.stamp $(PORT)/equivalence.log $(PORT)/clock.v $(RTL) tools/equivalence.sh -- \
-	  $(call prove,rob_port,$(PORT)/clock.v,core_clk lnk_clk ring_clk,fakeregfile_64x64,-,$(THREADS))
+equivalence-port: final-port
+	@$(STAGE) $(PORT)/equivalence.stamp $(PORT)/equivalence.log $(PORT)/final.v $(RTL) tools/equivalence.sh -- \
+	  $(call prove,rob_port,$(PORT)/final.v,core_clk lnk_clk ring_clk,fakeregfile_64x64,-,$(THREADS))
 
 equivalence-top: place-top
 	@$(STAGE) $(TOP)/equivalence.stamp $(TOP)/equivalence.log $(TOP)/placed.v $(RTL) tools/equivalence.sh -- \
@@ -87,12 +159,19 @@ equivalence-top: place-top
 # the pictures are shrunk to a size that the repository can carry
 pictures:
 	$(foreach level,rob_port kobellite_rob,env QT_QPA_PLATFORM=offscreen LEVEL=$(level) \
-	  openroad -no_splash -exit flow/lib/picture.tcl && \
-	  convert build/$(level)/placed.png -resize 900x900 -colors 64 doc/images/$(level)_placed.png &&) true
+	  BUILD=$(BUILD) openroad -no_splash -exit flow/lib/picture.tcl && \
+	  convert $(BUILD)/$(level)/placed.png -resize 900x900 -colors 64 doc/images/$(level)_placed.png &&) true
 
 check-floorplan:
-	env LEVEL=rob_port openroad -no_splash -exit scripts/check_floorplan.tcl
-	env LEVEL=kobellite_rob openroad -no_splash -exit scripts/check_floorplan.tcl
+	env BUILD=$(BUILD) LEVEL=rob_port openroad -no_splash -exit scripts/check_floorplan.tcl
+	env BUILD=$(BUILD) LEVEL=kobellite_rob openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# every level from a clean checkout to GDS, then the sign-off command at each level and the
+# project's own checks; its failures are the next work
+.PHONY: signoff
+signoff: gds-top
+	$(MAKE) -k -f signoff/signoff.mk signoff-rob_port signoff-kobellite_rob
+	$(MAKE) -k targets scan-shift reset-x
 
 # unit benches
 test:

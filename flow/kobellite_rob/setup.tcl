@@ -23,6 +23,7 @@ set pin_sides {
 
 # scan chains by clock domain
 set scan_chains {core_clk {64 65 66 67 68 69 70} ring_clk {71}}
+set stitch_after_tree 1
 
 # routing
 set max_layer M7

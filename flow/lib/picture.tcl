@@ -1,5 +1,5 @@
 source flow/lib/view.tcl
-read_def build/$level/placed.def
+read_def $build/placed.def
 
 # the supply wires hide the cells, so they leave this session's copy.
 foreach net [[ord::get_db_block] getNets] {
@@ -15,4 +15,4 @@ foreach net [[ord::get_db_block] getNets] {
 
 # one pixel a tenth of a micron, since coarser images leave the cells out
 set die [[ord::get_db_block] getDieArea]
-save_image -resolution 0.1 build/$level/placed.png
+save_image -resolution 0.1 $build/placed.png

@@ -2,6 +2,7 @@ source flow/lib/setup.tcl
 source flow/lib/report.tcl
 load_stage scan
 
+if {[file exists flow/$level/anchors.tcl]} {source flow/$level/anchors.tcl}
 global_placement -timing_driven -density $place_density
 source flow/lib/stitch.tcl
 

@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(LEVEL)
-set build build/$level
+set build_root [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set build $build_root/$level
 
 source flow/$level/setup.tcl
 
@@ -18,7 +19,7 @@ proc liberty_files {corner} {
     lappend files $lib_dir/$macro.lib
   }
   foreach block $::blocks {
-    lappend files build/$block/${block}_$corner.lib
+    lappend files $::build_root/$block/${block}_$corner.lib
   }
   return $files
 }
@@ -33,7 +34,7 @@ proc read_libraries {{corners SS}} {
     read_lef $::platform/lef/$macro.lef
   }
   foreach block $::blocks {
-    read_lef build/$block/$block.lef
+    read_lef $::build_root/$block/$block.lef
   }
   if {[llength $corners] == 1} {
     foreach file [liberty_files $corners] {

@@ -17,7 +17,9 @@ for file in $inputs; do
   fi
 done
 # a stage is redone when its inputs' content or its command line changes, whatever the dates
-hash=$( { cat $inputs; echo "$*"; } | sha256sum | cut -c1-16)
+# the build root is left out, so that a copied build folder keeps its stages
+command=$(echo "$*" | sed "s|${BUILD:-build}/|build/|g")
+hash=$( { cat $inputs; echo "$command"; } | sha256sum | cut -c1-16)
 name=$(basename "$stamp" .stamp)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   echo "$name: inputs unchanged"

@@ -8,3 +8,8 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew 50
+
+# hold repair
+# the repair keeps 5 ps of hold in hand at SS and FF, because flat timing reads hold inside
+# the partition a few picoseconds worse than the partition alone
+set hold_margin 5

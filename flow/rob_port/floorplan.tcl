@@ -28,13 +28,18 @@ source $::platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # pointer store macros
-# both sit flush with the north and south edges so that no short row forms beside them,
-# and face their pins west into the channel that holds their input registers.
+# both stand side by side at the north edge, so that the beat bus from the fifo to the east
+# edge passes below them over two thirds of the height, and no short row forms beside them.
+# each faces its pins west into the channel that holds its input registers. the pins meet the
+# M4 tracks (every 0.048 um from 0.012) only from an origin on a multiple of 0.048 um, so the
+# macros stand up to 0.048 um below the edge.
 set pointer_macros [lsort [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"]]
 set macro_x [expr {round(0.58 * $width / 0.054) * 0.054}]
 set macro_height [microns [[[[ord::get_db_block] findInst [get_full_name [lindex $pointer_macros 0]]] getMaster] getHeight]]
-place_macro -macro_name [get_full_name [lindex $pointer_macros 0]] -location "$macro_x [expr {$height - $macro_height}]" -orientation R0 -exact
-place_macro -macro_name [get_full_name [lindex $pointer_macros 1]] -location "$macro_x 0" -orientation R0 -exact
+set macro_y [expr {floor(($height - $macro_height) / 0.048) * 0.048}]
+set macro_step [expr {round(12.0 / 0.054) * 0.054}]
+place_macro -macro_name [get_full_name [lindex $pointer_macros 0]] -location "[expr {$macro_x - $macro_step}] $macro_y" -orientation R0 -exact
+place_macro -macro_name [get_full_name [lindex $pointer_macros 1]] -location "[expr {$macro_x + $macro_step}] $macro_y" -orientation R0 -exact
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
@@ -62,7 +67,15 @@ set_io_pin_constraint -region left:* -pin_names $link_pins
 set_io_pin_constraint -region right:* -pin_names $core_pins
 set_io_pin_constraint -region top:* -pin_names $ring_in_pins
 set_io_pin_constraint -region bottom:* -pin_names $south_pins
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
+# pins on the north and south edges keep 0.06 um clear of the M5 supply pairs, which the grid
+# below centres on 1.08 um and every 4.32 um after it, 0.312 um wide. a pin under a strap can
+# only be left on M4 along the die edge, where the router does not close.
+set strap_keepouts {}
+for {set x 1.08} {$x < $width} {set x [expr {$x + 4.32}]} {
+  set span [format "%.3f-%.3f" [expr {$x - 0.12}] [expr {$x + 0.312}]]
+  lappend strap_keepouts -exclude top:$span -exclude bottom:$span
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0 {*}$strap_keepouts
 
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
