@@ -1,6 +1,6 @@
 # usage: LEVEL=rob_port|kobellite_rob [DEF=file] openroad -exit scripts/check_floorplan.tcl
 source flow/lib/view.tcl
-set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/$level/placed.def"}]
+set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "[expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]/$level/placed.def"}]
 if {![file exists $def]} {
   puts "FAIL input: $def is missing"
   exit 1

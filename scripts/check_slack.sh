@@ -5,7 +5,7 @@
 cd "$(dirname "$0")/.."
 level=$1
 stage=$2
-summary=build/$level/$stage.slack
+summary=${BUILD:-build}/$level/$stage.slack
 if [ ! -s "$summary" ]; then
   echo "missing $summary"
   exit 1

@@ -1,0 +1,54 @@
+# sourced by the flat checks, with TOP_OUT and PORT_OUT naming sign-off runs of the two levels
+set ::env(LEVEL) kobellite_rob
+source flow/lib/setup.tcl
+set top_out [expr {[info exists ::env(TOP_OUT)] ? $::env(TOP_OUT) : "build/signoff/kobellite_rob"}]
+set port_out [expr {[info exists ::env(PORT_OUT)] ? $::env(PORT_OUT) : "build/signoff/rob_port"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set corners {SS FF}
+set sdc constraints/kobellite_rob.$mode.sdc
+
+set inputs [list $top_out/layout/final.v $port_out/layout/final.v $sdc]
+foreach corner $corners {
+  lappend inputs $top_out/parasitics/$corner.spef $port_out/parasitics/$corner.spef
+}
+foreach file $inputs {
+  if {![file exists $file]} {
+    puts "FAIL input: $file is missing"
+    exit 1
+  }
+}
+
+# libraries of both levels, with the partition as its netlist and not as its timing view
+set top_macros $macros
+source flow/rob_port/setup.tcl
+set macros [concat $top_macros $macros]
+set blocks {}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file [liberty_files $corner] {
+    read_liberty -corner $corner $file
+  }
+}
+
+read_verilog $port_out/layout/final.v
+read_verilog $top_out/layout/final.v
+link_design kobellite_rob
+set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == rob_port" *] {get_full_name $cell}]]
+if {[llength $partitions] != 8} {
+  puts "FAIL netlist: [llength $partitions] partition instances in $top_out/layout/final.v, 8 expected"
+  exit 1
+}
+
+# the constraints come first, because a load set on a net with parasitics is not applied to
+# it. the reference pins of the port budgets are then chosen from clock arrivals without
+# wires, but every delay is timed with the parasitics.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $top_out/parasitics/$corner.spef
+  foreach instance $partitions {
+    read_spef -corner $corner -path $instance $port_out/parasitics/$corner.spef
+  }
+}
+puts "flat $mode: [llength $partitions] partitions, netlists and parasitics from $top_out and $port_out"
