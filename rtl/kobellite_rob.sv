@@ -157,7 +157,6 @@ module kobellite_rob (
   logic [PORTS-1:0][7:0]                  write_slot;
   logic [PORTS-1:0]                       write_has_data;
   logic [PORTS-1:0][127:0]                write_data;
-  logic [PORTS-1:0][15:0]                 write_check;
   logic [PORTS-1:0]                       bypass_blocked;
   logic [PORTS-1:0][5:0]                  pool_stream;
   logic [PORTS-1:0]                       write_pop;
@@ -178,13 +177,13 @@ module kobellite_rob (
   logic [BANKS-1:0][15:0]                 bank_request_meta;
   logic [BANKS-1:0]                       bank_inject;
   logic [BANKS-1:0][127:0]                bank_request_data;
-  logic [BANKS-1:0][15:0]                 bank_request_check;
   logic [BANKS-1:0][5:0]                  bank_request_stream;
   logic [BANKS-1:0]                       bank_flag_valid;
   logic [BANKS-1:0]                       bank_flag_write;
   logic [BANKS-1:0][15:0]                 bank_flag_meta;
   logic [BANKS-1:0]                       bank_result_valid;
   logic [BANKS-1:0][15:0]                 bank_result_meta;
+  logic [BANKS-1:0][7:0]                  bank_result_channel;
   logic [BANKS-1:0][5:0]                  bank_result_stream;
   logic [BANKS-1:0][127:0]                bank_result_data;
   logic [BANKS-1:0]                       bank_result_corrected;
@@ -715,16 +714,17 @@ module kobellite_rob (
     logic         read_near_valid;
     logic [13:0]  read_near_word;
     logic         write_send;
-    logic [2:0]   write_send_bank;
+    logic [4:0]   write_send_bank;
     logic [2:0]   write_send_index;
     logic [7:0]   write_send_slot;
     logic         write_send_has_data;
     logic [127:0] write_send_data;
-    logic         write_done;
+    logic         write_room;
     logic [1:0]   write_held;
+    logic [1:0]   write_held_next;
     logic         write_front;
     logic         write_back;
-    logic [1:0][160:0] write_word;
+    logic [1:0][144:0] write_word;
     logic         lane_credit;
 
     // beat bus, registered beside the partition and again beside the queue
@@ -785,28 +785,37 @@ module kobellite_rob (
       .write_slot    (write_send_slot),
       .write_has_data(write_send_has_data),
       .write_data    (write_send_data),
-      .write_done    (write_done),
+      .write_room    (write_room),
       .query_stream  (pool_stream[port]),
       .query_hit     (bypass_blocked[port])
     );
 
-    // two pool write registers beside the banks, each with its own check bits
+    // two pool write registers beside the banks, fed by the queue's write head without logic
+    always_comb begin
+      write_held_next = write_held;
+      if (write_pop[port]) begin
+        write_held_next[write_front] = 1'b0;
+      end
+      if (write_send) begin
+        write_held_next[write_back] = 1'b1;
+      end
+    end
+
     always_ff @(posedge core_clk) begin
       if (!unit_srst_n[port]) begin
         write_held <= '0;
         write_front <= 1'b0;
         write_back <= 1'b0;
-        write_done <= 1'b0;
+        write_room <= 1'b1;
       end else begin
+        write_held <= write_held_next;
+        write_room <= write_held_next != 2'b11;
         if (write_pop[port]) begin
-          write_held[write_front] <= 1'b0;
           write_front <= !write_front;
         end
         if (write_send) begin
-          write_held[write_back] <= 1'b1;
           write_back <= !write_back;
         end
-        write_done <= write_pop[port];
       end
     end
 
@@ -817,7 +826,6 @@ module kobellite_rob (
       logic [7:0]   held_slot;
       logic         held_has_data;
       logic [127:0] held_data;
-      logic [15:0]  held_check;
 
       rob_clock_gate u_write_gate (
         .clk        (core_clk),
@@ -827,28 +835,18 @@ module kobellite_rob (
       );
 
       always_ff @(posedge write_clk) begin
-        held_bank <= BANKS'(1) << write_send_bank;
+        held_bank <= write_send_bank;
         held_index <= write_send_index;
         held_slot <= write_send_slot;
         held_has_data <= write_send_has_data;
         held_data <= write_send_data;
       end
 
-      rob_secded_encode u_encode_low (
-        .data (held_data[63:0]),
-        .check(held_check[7:0])
-      );
-
-      rob_secded_encode u_encode_high (
-        .data (held_data[127:64]),
-        .check(held_check[15:8])
-      );
-
-      assign write_word[slot] = {held_bank, held_index, held_slot, held_has_data, held_check, held_data};
+      assign write_word[slot] = {held_bank, held_index, held_slot, held_has_data, held_data};
     end
 
     assign write_valid[port] = write_held[write_front];
-    assign {write_bank[port], write_index[port], write_slot[port], write_has_data[port], write_check[port], write_data[port]}
+    assign {write_bank[port], write_index[port], write_slot[port], write_has_data[port], write_data[port]}
       = write_word[write_front];
 
     write_register_free: assert property (@(posedge core_clk) disable iff (unit_srst_n[port] !== 1'b1)
@@ -976,7 +974,6 @@ module kobellite_rob (
       .write_index   (write_index),
       .write_has_data(write_has_data),
       .write_data    (write_data),
-      .write_check   (write_check),
       .inject        (bank_inject[bank]),
       .inject_double (inject_double),
       .inject_bit    (inject_bit),
@@ -987,7 +984,6 @@ module kobellite_rob (
       .request_write (bank_request_write[bank]),
       .request_meta  (bank_request_meta[bank]),
       .request_data  (bank_request_data[bank]),
-      .request_check (bank_request_check[bank]),
       .request_stream(bank_request_stream[bank]),
       .request_inject(inject_write),
       .request_inject_double(inject_write_double),
@@ -1001,7 +997,6 @@ module kobellite_rob (
       .request_write       (bank_request_write[bank]),
       .request_meta        (bank_request_meta[bank]),
       .request_data        (bank_request_data[bank]),
-      .request_check       (bank_request_check[bank]),
       .request_stream      (bank_request_stream[bank]),
       .request_inject      (inject_write),
       .request_inject_double(inject_write_double),
@@ -1011,6 +1006,7 @@ module kobellite_rob (
       .flag_meta           (bank_flag_meta[bank]),
       .result_valid        (bank_result_valid[bank]),
       .result_meta         (bank_result_meta[bank]),
+      .result_channel      (bank_result_channel[bank]),
       .result_stream       (bank_result_stream[bank]),
       .result_data         (bank_result_data[bank]),
       .result_corrected    (bank_result_corrected[bank]),
@@ -1035,8 +1031,8 @@ module kobellite_rob (
   );
 
   rob_read_xbar u_read_xbar (
-    .bank_valid        (bank_result_valid),
     .bank_meta         (bank_result_meta),
+    .bank_channel      (bank_result_channel),
     .bank_stream       (bank_result_stream),
     .bank_data         (bank_result_data),
     .bank_corrected    (bank_result_corrected),

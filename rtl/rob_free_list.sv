@@ -49,6 +49,7 @@ module rob_free_list #(
   logic [2:0]      release_count;
   logic [3:0]      take_total;
   logic [2:0]      release_total;
+  logic [4:0]      free_change;
 
   // boundary register
   always_ff @(posedge clk) begin
@@ -177,6 +178,7 @@ module rob_free_list #(
       free_slots <= 9'd256;
       take_total <= '0;
       release_total <= '0;
+      free_change <= '0;
       shared_used <= 1'b0;
       shared_group <= '0;
       shared_index <= '0;
@@ -186,11 +188,13 @@ module rob_free_list #(
       available <= (available & ~reserve_mask) | release_mask;
       written <= (written | written_set) & ~release_mask;
       has_data <= (has_data & ~written_set) | written_data;
-      // A given slot holds no message yet and still counts as free. The counts are registered
-      // before the sum, to keep the wires from the take registers out of the adder.
+      // A given slot holds no message yet and still counts as free. The counts and their
+      // difference are registered before the sum, to keep the wires from the take registers
+      // and the banks out of the adder.
       take_total <= take_count;
       release_total <= release_count;
-      free_slots <= free_slots - 9'(take_total) + 9'(release_total);
+      free_change <= 5'(release_total) - 5'(take_total);
+      free_slots <= free_slots + {{4{free_change[4]}}, free_change};
       shared_used <= shared_grant != 8'd0;
       shared_group <= group_pick;
       shared_index <= group_index[group_pick];

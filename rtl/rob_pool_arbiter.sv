@@ -10,7 +10,6 @@ module rob_pool_arbiter (
   input  logic [7:0][2:0]     write_index,
   input  logic [7:0]          write_has_data,
   input  logic [7:0][127:0]   write_data,
-  input  logic [7:0][15:0]    write_check,
   input  logic                inject,
   input  logic                inject_double,
   input  logic [5:0]          inject_bit,
@@ -21,36 +20,34 @@ module rob_pool_arbiter (
   output logic                request_write,
   output logic [15:0]         request_meta,
   output logic [127:0]        request_data,
-  output logic [15:0]         request_check,
   output logic [5:0]          request_stream,
   output logic                request_inject,
   output logic                request_inject_double,
   output logic [5:0]          request_inject_bit
 );
 
-  logic [2:0]   last_read;
-  logic [2:0]   last_write;
-  logic [7:0]   read_pick;
-  logic [7:0]   write_pick;
-  logic         read_pending;
-  logic         write_wins;
-  logic         stage_valid;
-  logic [1:0]   stage_wait;
-  logic         stage_free;
-  logic [15:0]  stage_meta;
-  logic [127:0] stage_data;
-  logic [15:0]  stage_check;
-  logic [7:0]   write_row;
-  logic [2:0]   write_beat;
-  logic         write_flag;
-  logic [127:0] write_word;
-  logic [15:0]  write_code;
-  logic         stage_clk;
-  logic         stage_inject;
-  logic         stage_inject_double;
-  logic [5:0]   stage_inject_bit;
-  logic [15:0]  read_word;
-  logic [5:0]   read_word_stream;
+  logic [2:0]        last_read;
+  logic [2:0]        last_write;
+  logic [7:0]        read_pick;
+  logic [7:0]        write_pick;
+  logic              read_pending;
+  logic              write_wins;
+  logic [1:0]        stage_count;
+  logic              stage_valid;
+  logic              stage_front;
+  logic              stage_back;
+  logic [1:0]        stage_wait;
+  logic              stage_free;
+  logic [1:0][15:0]  stage_meta;
+  logic [1:0][127:0] stage_data;
+  logic [1:0]        stage_inject;
+  logic [1:0]        stage_inject_double;
+  logic [1:0][5:0]   stage_inject_bit;
+  logic [7:0][15:0]  source_meta;
+  logic [15:0]       write_meta;
+  logic [127:0]      write_word;
+  logic [15:0]       read_word;
+  logic [5:0]        read_word_stream;
 
   function automatic logic [7:0] round_robin(logic [7:0] request, logic [2:0] last);
     logic [7:0] above;
@@ -74,43 +71,55 @@ module rob_pool_arbiter (
     return index;
   endfunction
 
-  // write stage, which feeds the bank's input registers without logic
-  assign stage_free = !stage_valid || write_wins;
+  // write stage of two entries, which feeds the bank's input registers through one multiplexer
+  // A port's write is taken only while an entry is free at the start of the cycle, so no grant
+  // waits for the reads of the same cycle, which come from across the die.
+  assign stage_valid = stage_count != 2'd0;
+  assign stage_free = stage_count != 2'd2;
   assign write_pick = round_robin(write_request, last_write);
   assign write_grant = stage_free ? write_pick : 8'd0;
   assign stage_load = write_grant != 8'd0;
 
+  // each port's metadata is formed before the pick, so the pick only selects it
   always_comb begin
-    write_row = '0;
-    write_beat = '0;
-    write_flag = 1'b0;
+    write_meta = '0;
     write_word = '0;
-    write_code = '0;
     for (int source = 0; source < 8; source++) begin
+      source_meta[source] = {write_slot[source], ^{write_has_data[source], write_index[source], 3'(source)},
+                             write_has_data[source], write_index[source], 3'(source)};
       if (write_pick[source]) begin
-        write_row = write_row | write_slot[source];
-        write_beat = write_beat | write_index[source];
-        write_flag = write_flag | write_has_data[source];
+        write_meta = write_meta | source_meta[source];
         write_word = write_word | write_data[source];
-        write_code = write_code | write_check[source];
       end
     end
   end
 
   // an injected error rides with the staged write and is applied at the macro
-  rob_clock_gate u_stage_gate (
-    .clk        (clk),
-    .enable     (stage_load),
-    .test_enable(scan_en),
-    .gclk       (stage_clk)
-  );
+  for (genvar entry = 0; entry < 2; entry++) begin : g_stage
+    logic         stage_clk;
+    logic [15:0]  entry_meta;
+    logic [127:0] entry_data;
+    logic         entry_inject_double;
+    logic [5:0]   entry_inject_bit;
 
-  always_ff @(posedge stage_clk) begin
-    stage_meta <= {write_row, ^{write_flag, write_beat, encode(write_pick)}, write_flag, write_beat, encode(write_pick)};
-    stage_data <= write_word;
-    stage_check <= write_code;
-    stage_inject_double <= inject_double;
-    stage_inject_bit <= inject_bit;
+    rob_clock_gate u_stage_gate (
+      .clk        (clk),
+      .enable     (stage_load && stage_back == 1'(entry)),
+      .test_enable(scan_en),
+      .gclk       (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      entry_meta <= write_meta;
+      entry_data <= write_word;
+      entry_inject_double <= inject_double;
+      entry_inject_bit <= inject_bit;
+    end
+
+    assign stage_meta[entry] = entry_meta;
+    assign stage_data[entry] = entry_data;
+    assign stage_inject_double[entry] = entry_inject_double;
+    assign stage_inject_bit[entry] = entry_inject_bit;
   end
 
   // reads win, but a staged write that has waited three cycles takes the fourth
@@ -123,24 +132,23 @@ module rob_pool_arbiter (
     if (!srst_n) begin
       last_read <= 3'd7;
       last_write <= 3'd7;
-      stage_valid <= 1'b0;
+      stage_count <= 2'd0;
+      stage_front <= 1'b0;
+      stage_back <= 1'b0;
       stage_wait <= 2'd0;
-      stage_inject <= 1'b0;
+      stage_inject <= '0;
     end else begin
       if (stage_load) begin
-        stage_inject <= inject;
+        stage_inject[stage_back] <= inject;
+        stage_back <= !stage_back;
+        last_write <= encode(write_pick);
       end
       if (read_pending && !write_wins) begin
         last_read <= encode(read_pick);
       end
-      if (stage_load) begin
-        last_write <= encode(write_pick);
-      end
-      if (stage_load) begin
-        stage_valid <= 1'b1;
-        stage_wait <= 2'd0;
-      end else if (write_wins) begin
-        stage_valid <= 1'b0;
+      stage_count <= stage_count + 2'(stage_load) - 2'(write_wins);
+      if (write_wins) begin
+        stage_front <= !stage_front;
         stage_wait <= 2'd0;
       end else if (stage_valid) begin
         stage_wait <= stage_wait + 2'd1;
@@ -162,19 +170,18 @@ module rob_pool_arbiter (
 
   assign request_valid = read_pending || stage_valid;
   assign request_write = write_wins;
-  assign request_meta = write_wins ? stage_meta : read_word;
+  assign request_meta = write_wins ? stage_meta[stage_front] : read_word;
   assign request_stream = read_word_stream;
-  assign request_data = stage_data;
-  assign request_check = stage_check;
-  assign request_inject = write_wins && stage_inject;
-  assign request_inject_double = stage_inject_double;
-  assign request_inject_bit = stage_inject_bit;
+  assign request_data = stage_data[stage_front];
+  assign request_inject = write_wins && stage_inject[stage_front];
+  assign request_inject_double = stage_inject_double[stage_front];
+  assign request_inject_bit = stage_inject_bit[stage_front];
 
   no_double_grant: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     !(read_grant != 8'd0 && write_wins));
   write_share: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     stage_valid && stage_wait == 2'd3 |-> write_wins);
-  stage_leaves_when_full: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
-    stage_load && stage_valid |-> write_wins);
+  stage_bound: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    stage_count <= 2'd2);
 
 endmodule

@@ -5,7 +5,6 @@ module rob_pool_bank (
   input  logic         request_write,
   input  logic [15:0]  request_meta,
   input  logic [127:0] request_data,
-  input  logic [15:0]  request_check,
   input  logic [5:0]   request_stream,
   input  logic         request_inject,
   input  logic         request_inject_double,
@@ -15,6 +14,7 @@ module rob_pool_bank (
   output logic [15:0]  flag_meta,
   output logic         result_valid,
   output logic [15:0]  result_meta,
+  output logic [7:0]   result_channel,
   output logic [5:0]   result_stream,
   output logic [127:0] result_data,
   output logic         result_corrected,
@@ -26,6 +26,7 @@ module rob_pool_bank (
   logic         op_inject_double;
   logic [5:0]   op_inject_bit;
   logic [63:0]  flip;
+  logic [15:0]  request_check;
   logic         op_write;
   logic [15:0]  op_meta;
   logic [15:0]  op_check;
@@ -40,15 +41,27 @@ module rob_pool_bank (
   logic [15:0]  raw_expected;
   logic [5:0]   raw_stream;
   logic [127:0] raw_data;
-  logic [31:0]  raw_side;
+  logic [15:0]  macro_syndrome;
+  logic [15:0]  raw_syndrome;
+  logic         raw_mismatch;
   logic [127:0] fixed_data;
   logic         corrected_low;
   logic         corrected_high;
   logic         uncorrectable_low;
   logic         uncorrectable_high;
-  logic         meta_mismatch;
 
-  // macro input registers, fed straight from the arbiter's write stage
+  // check bits, formed as the input registers take a write
+  rob_secded_encode u_encode_low (
+    .data (request_data[63:0]),
+    .check(request_check[7:0])
+  );
+
+  rob_secded_encode u_encode_high (
+    .data (request_data[127:64]),
+    .check(request_check[15:8])
+  );
+
+  // macro input registers, fed from the arbiter's write stage
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       op_valid <= 1'b0;
@@ -136,7 +149,18 @@ module rob_pool_bank (
     read_stream <= op_stream;
   end
 
-  // read data registered before the decode
+  // read data registered before the decode, with its syndromes and metadata compare
+  // The macro's access leaves room for the syndrome trees, which shortens the decode stage.
+  rob_secded_encode u_syndrome_low (
+    .data (macro_data[63:0]),
+    .check(macro_syndrome[7:0])
+  );
+
+  rob_secded_encode u_syndrome_high (
+    .data (macro_data[127:64]),
+    .check(macro_syndrome[15:8])
+  );
+
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       raw_valid <= 1'b0;
@@ -149,13 +173,14 @@ module rob_pool_bank (
     raw_expected <= read_expected;
     raw_stream <= read_stream;
     raw_data <= macro_data;
-    raw_side <= macro_side;
+    raw_syndrome <= macro_syndrome ^ macro_side[15:0];
+    raw_mismatch <= macro_side[31:16] != read_expected;
   end
 
   // correction
   rob_secded_decode u_decode_low (
     .data          (raw_data[63:0]),
-    .check         (raw_side[7:0]),
+    .syndrome      (raw_syndrome[7:0]),
     .corrected_data(fixed_data[63:0]),
     .corrected     (corrected_low),
     .uncorrectable (uncorrectable_low)
@@ -163,19 +188,19 @@ module rob_pool_bank (
 
   rob_secded_decode u_decode_high (
     .data          (raw_data[127:64]),
-    .check         (raw_side[15:8]),
+    .syndrome      (raw_syndrome[15:8]),
     .corrected_data(fixed_data[127:64]),
     .corrected     (corrected_high),
     .uncorrectable (uncorrectable_high)
   );
 
-  assign meta_mismatch = raw_side[31:16] != raw_expected;
-
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       result_valid <= 1'b0;
+      result_channel <= '0;
     end else begin
       result_valid <= raw_valid;
+      result_channel <= raw_valid ? 8'(1) << raw_expected[2:0] : 8'd0;
     end
   end
 
@@ -183,8 +208,8 @@ module rob_pool_bank (
     result_meta <= raw_expected;
     result_stream <= raw_stream;
     result_data <= fixed_data;
-    result_uncorrectable <= uncorrectable_low || uncorrectable_high || meta_mismatch;
-    result_corrected <= (corrected_low || corrected_high) && !(uncorrectable_low || uncorrectable_high || meta_mismatch);
+    result_uncorrectable <= uncorrectable_low || uncorrectable_high || raw_mismatch;
+    result_corrected <= (corrected_low || corrected_high) && !(uncorrectable_low || uncorrectable_high || raw_mismatch);
   end
 
 endmodule

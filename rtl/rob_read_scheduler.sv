@@ -25,15 +25,12 @@ module rob_read_scheduler #(
 );
 
   localparam int STORE = QUEUE_DEPTH - 1;
-  localparam int INDEX_WIDTH = $clog2(STORE);
   localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
   localparam int CREDIT_WIDTH = $clog2(LANE_DEPTH + 1);
 
-  logic [STORE-1:0]          store_valid;
   logic [STORE-1:0][13:0]    store_data;
-  logic [STORE-1:0]          store_select;
-  logic [INDEX_WIDTH-1:0]    write_index;
-  logic [INDEX_WIDTH-1:0]    read_index;
+  logic [COUNT_WIDTH-1:0]    store_count;
+  logic [COUNT_WIDTH-1:0]    store_place;
   logic [COUNT_WIDTH-1:0]    count;
   logic                      head_valid;
   logic [7:0]                head_slot;
@@ -46,7 +43,6 @@ module rob_read_scheduler #(
   logic                      head_from_store;
   logic                      head_from_push;
   logic                      store_push;
-  logic [13:0]               store_head;
   logic [13:0]               next_head;
   logic                      head_clk;
   logic                      pop;
@@ -66,64 +62,59 @@ module rob_read_scheduler #(
   logic                      head_event_data;
 
   // request queue
+  // The store shifts toward entry 0 as the head takes its oldest request, so the head's next
+  // request is always a register and the flag lookup starts from it.
   assign pop = grant && last;
   assign head_free = !head_valid || pop;
-  assign store_empty = store_valid == '0;
+  assign store_empty = store_count == '0;
   assign head_from_store = head_free && !store_empty;
   assign head_from_push = head_free && store_empty && read_valid;
   assign head_load = head_from_store || head_from_push;
   assign store_push = read_valid && !head_from_push;
+  assign store_place = store_count - COUNT_WIDTH'(head_from_store);
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       head_valid <= 1'b0;
-      store_valid <= '0;
-      write_index <= '0;
-      read_index <= '0;
+      store_count <= '0;
       count <= '0;
     end else begin
       if (head_free) begin
         head_valid <= head_load;
       end
-      if (head_from_store) begin
-        store_valid[read_index] <= 1'b0;
-        read_index <= read_index == INDEX_WIDTH'(STORE - 1) ? '0 : read_index + 1'b1;
-      end
-      if (store_push) begin
-        store_valid[write_index] <= 1'b1;
-        write_index <= write_index == INDEX_WIDTH'(STORE - 1) ? '0 : write_index + 1'b1;
-      end
+      store_count <= store_place + COUNT_WIDTH'(store_push);
       count <= count + COUNT_WIDTH'(read_valid) - COUNT_WIDTH'(pop);
     end
   end
 
   for (genvar entry = 0; entry < STORE; entry++) begin : g_entry
     logic        entry_clk;
-    logic [13:0] word;
+    logic        entry_write;
+    logic        entry_shift;
+    logic [13:0] next_word;
+
+    assign entry_write = store_push && store_place == COUNT_WIDTH'(entry);
+    assign entry_shift = head_from_store && store_count > COUNT_WIDTH'(entry + 1);
+
+    if (entry == STORE - 1) begin : g_last
+      assign next_word = {read_stream, read_slot};
+    end else begin : g_inner
+      assign next_word = entry_write ? {read_stream, read_slot} : store_data[entry + 1];
+    end
 
     rob_clock_gate u_clock_gate (
       .clk        (clk),
-      .enable     (store_push && write_index == INDEX_WIDTH'(entry)),
+      .enable     (entry_write || entry_shift),
       .test_enable(scan_en),
       .gclk       (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= {read_stream, read_slot};
-    end
-
-    assign store_data[entry] = word;
-    assign store_select[entry] = read_index == INDEX_WIDTH'(entry);
-  end
-
-  always_comb begin
-    store_head = '0;
-    for (int entry = 0; entry < STORE; entry++) begin
-      store_head = store_head | (store_select[entry] ? store_data[entry] : '0);
+      store_data[entry] <= next_word;
     end
   end
 
-  assign next_head = store_empty ? {read_stream, read_slot} : store_head;
+  assign next_head = store_empty ? {read_stream, read_slot} : store_data[0];
 
   rob_clock_gate u_head_gate (
     .clk        (clk),
@@ -227,6 +218,8 @@ module rob_read_scheduler #(
     grant |-> request);
   overflow: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     read_valid && !pop |-> count != COUNT_WIDTH'(QUEUE_DEPTH));
+  store_bound: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    store_count <= COUNT_WIDTH'(STORE) && !(store_push && store_place == COUNT_WIDTH'(STORE)));
   bank_order: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     head_valid |-> bank == 5'(1) << ((32'(head_slot) + 32'(beat)) % 5));
   credit_bound: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)

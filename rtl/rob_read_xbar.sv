@@ -1,6 +1,6 @@
 module rob_read_xbar (
-  input  logic [4:0]        bank_valid,
   input  logic [4:0][15:0]  bank_meta,
+  input  logic [4:0][7:0]   bank_channel,
   input  logic [4:0][5:0]   bank_stream,
   input  logic [4:0][127:0] bank_data,
   input  logic [4:0]        bank_corrected,
@@ -19,6 +19,7 @@ module rob_read_xbar (
   logic [7:0]      has_data;
 
   // one bank at most per channel
+  // The banks register their channel selects, so no compare stands on the way to the lanes.
   always_comb begin
     collision = 1'b0;
     for (int channel = 0; channel < 8; channel++) begin
@@ -29,7 +30,7 @@ module rob_read_xbar (
       lane_corrected[channel] = 1'b0;
       lane_uncorrectable[channel] = 1'b0;
       for (int bank = 0; bank < 5; bank++) begin
-        select[channel][bank] = bank_valid[bank] && bank_meta[bank][2:0] == 3'(channel);
+        select[channel][bank] = bank_channel[bank][channel];
         if (select[channel][bank]) begin
           lane_beat[channel] = lane_beat[channel] | bank_meta[bank][5:3];
           has_data[channel] = has_data[channel] | bank_meta[bank][6];

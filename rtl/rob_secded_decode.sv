@@ -1,6 +1,6 @@
 module rob_secded_decode (
   input  logic [63:0] data,
-  input  logic [7:0]  check,
+  input  logic [7:0]  syndrome,
   output logic [63:0] corrected_data,
   output logic        corrected,
   output logic        uncorrectable
@@ -30,16 +30,7 @@ module rob_secded_decode (
 
   localparam logic [63:0][7:0] COLUMNS = parity_columns();
 
-  logic [7:0]  recomputed;
-  logic [7:0]  syndrome;
   logic [63:0] flip;
-
-  rob_secded_encode u_encode (
-    .data (data),
-    .check(recomputed)
-  );
-
-  assign syndrome = recomputed ^ check;
 
   always_comb begin
     for (int position = 0; position < 64; position++) begin

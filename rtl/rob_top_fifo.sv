@@ -88,6 +88,7 @@ module rob_top_fifo #(
   end
 
   // head register
+  // The data select is the store's own state, so a push late in the cycle gates only the clock.
   rob_clock_gate u_head_gate (
     .clk        (clk),
     .enable     (head_from_store || head_from_push),
@@ -96,7 +97,7 @@ module rob_top_fifo #(
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= head_from_store ? store_head : push_data;
+    head_data <= store_empty ? push_data : store_head;
   end
 
   overflow: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)

@@ -20,12 +20,12 @@ module rob_top_input_queue #(
   output logic [127:0] bypass_data,
   input  logic         bypass_pop,
   output logic         write_send,
-  output logic [2:0]   write_bank,
+  output logic [4:0]   write_bank,
   output logic [2:0]   write_index,
   output logic [7:0]   write_slot,
   output logic         write_has_data,
   output logic [127:0] write_data,
-  input  logic         write_done,
+  input  logic         write_room,
   input  logic [5:0]   query_stream,
   output logic         query_hit
 );
@@ -44,6 +44,8 @@ module rob_top_input_queue #(
   logic [DEPTH-1:0]            entry_bypass;
   logic [DEPTH-1:0]            entry_response;
   logic [DEPTH-1:0][5:0]       entry_stream;
+  logic [7:0]                  slot_or_stream;
+  logic                        data_or_response;
   logic [DEPTH-1:0][2:0]       entry_bank;
   logic [DEPTH-1:0][WIDTH-1:0] entry_data;
   logic [DEPTH-1:0]            free_select;
@@ -54,12 +56,21 @@ module rob_top_input_queue #(
   logic [ENTRY_WIDTH-1:0]      next_bypass_entry;
   logic                        next_bypass_pop;
   logic                        bypass_direct;
+  logic                        bypass_free;
+  logic                        bypass_load;
+  logic                        bypass_clk;
+  logic                        bypass_response;
+  logic [5:0]                  bypass_stream;
   logic                        stored;
   logic                        order_valid;
   logic [ENTRY_WIDTH-1:0]      order_entry;
   logic                        order_pop;
-  logic [1:0]                  write_outstanding;
+  logic                        write_valid;
+  logic                        write_free;
+  logic                        write_clk;
   logic [132:0]                bypass_word;
+  logic                        bypass_word_response;
+  logic [5:0]                  bypass_word_stream;
   logic [WIDTH-3:0]            write_word;
   logic [2:0]                  write_word_bank;
   logic [COUNT_WIDTH-1:0]      count;
@@ -74,6 +85,10 @@ module rob_top_input_queue #(
 
   assign response = beat_sop ? beat_data[HDR_CLASS_LSB +: 2] == CLASS_RESPONSE : message_response;
   assign has_data = beat_sop ? beat_data[HDR_HAS_DATA] : 1'b1;
+
+  // a pool beat keeps its slot and has-data flag, a bypass beat its stream and response flag
+  assign slot_or_stream = beat_pool ? beat_slot : {2'b00, beat_stream};
+  assign data_or_response = beat_pool ? has_data : response;
 
   always_ff @(posedge clk) begin
     if (beat_valid && beat_sop) begin
@@ -97,8 +112,6 @@ module rob_top_input_queue #(
     logic             entry_clk;
     logic [WIDTH-1:0] word;
     logic             word_bypass;
-    logic             word_response;
-    logic [5:0]       word_stream;
     logic [2:0]       word_bank;
 
     rob_clock_gate u_clock_gate (
@@ -109,17 +122,15 @@ module rob_top_input_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= {beat_sop, beat_eop, beat_index, beat_slot, has_data, beat_data};
+      word <= {beat_sop, beat_eop, beat_index, slot_or_stream, data_or_response, beat_data};
       word_bypass <= !beat_pool;
-      word_response <= response;
-      word_stream <= beat_stream;
       word_bank <= bank;
     end
 
     assign entry_data[entry] = word;
     assign entry_bypass[entry] = word_bypass;
-    assign entry_response[entry] = word_response;
-    assign entry_stream[entry] = word_stream;
+    assign entry_response[entry] = word[128];
+    assign entry_stream[entry] = word[134:129];
     assign entry_bank[entry] = word_bank;
     assign bypass_select[entry] = next_bypass_entry == ENTRY_WIDTH'(entry);
     assign order_select[entry] = order_entry == ENTRY_WIDTH'(entry);
@@ -157,38 +168,79 @@ module rob_top_input_queue #(
   // read muxes as and-or trees on decoded selects
   always_comb begin
     bypass_word = '0;
+    bypass_word_response = 1'b0;
+    bypass_word_stream = '0;
     write_word = '0;
     write_word_bank = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       bypass_word = bypass_word | (bypass_select[entry] ? {entry_data[entry][WIDTH-1 -: 5], entry_data[entry][127:0]} : '0);
+      bypass_word_response = bypass_word_response | (bypass_select[entry] && entry_response[entry]);
+      bypass_word_stream = bypass_word_stream | (bypass_select[entry] ? entry_stream[entry] : '0);
       write_word = write_word | (order_select[entry] ? entry_data[entry][WIDTH-3:0] : '0);
       write_word_bank = write_word_bank | (order_select[entry] ? entry_bank[entry] : '0);
     end
   end
 
-  // bypass lane head, an entry or else the input beat, which then is not stored
-  assign bypass_valid = next_bypass_valid || (beat_valid && !beat_pool);
-  assign {bypass_sop, bypass_eop, bypass_index, bypass_data} = next_bypass_valid ? bypass_word
-                                                                 : {beat_sop, beat_eop, beat_index, beat_data};
-  assign next_bypass_pop = next_bypass_valid && bypass_pop;
-  assign bypass_direct = beat_valid && !beat_pool && !next_bypass_valid && bypass_pop;
+  // bypass lane head register, loaded from an entry or else from the input beat, which then is
+  // not stored
+  assign bypass_free = !bypass_valid || bypass_pop;
+  assign next_bypass_pop = next_bypass_valid && bypass_free;
+  assign bypass_direct = beat_valid && !beat_pool && !next_bypass_valid && bypass_free;
+  assign bypass_load = next_bypass_pop || bypass_direct;
   assign stored = beat_valid && !bypass_direct;
-
-  // pool writes leave for the bank side on credit
-  // The bank side holds two beats and returns a done pulse through a register for each beat
-  // that a bank stage takes, so a port writes one beat per cycle at full rate.
-  assign order_pop = order_valid && (write_outstanding != 2'd2 || write_done);
-  assign write_send = order_pop;
-  assign write_bank = write_word_bank;
-  assign {write_index, write_slot, write_has_data, write_data} = write_word;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      write_outstanding <= 2'd0;
-    end else begin
-      write_outstanding <= write_outstanding + 2'(order_pop) - 2'(write_done);
+      bypass_valid <= 1'b0;
+    end else if (bypass_free) begin
+      bypass_valid <= bypass_load;
     end
   end
+
+  rob_clock_gate u_bypass_gate (
+    .clk        (clk),
+    .enable     (bypass_load),
+    .test_enable(scan_en),
+    .gclk       (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    {bypass_sop, bypass_eop, bypass_index, bypass_data} <= next_bypass_valid ? bypass_word
+                                                           : {beat_sop, beat_eop, beat_index, beat_data};
+    bypass_response <= next_bypass_valid ? bypass_word_response : response;
+    bypass_stream <= next_bypass_valid ? bypass_word_stream : beat_stream;
+  end
+
+  // pool write head register
+  // The register sits beside the queue, so the wire to the write registers beside the banks is
+  // a stage of its own.
+  assign write_free = !write_valid || write_send;
+  assign order_pop = order_valid && write_free;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      write_valid <= 1'b0;
+    end else if (write_free) begin
+      write_valid <= order_pop;
+    end
+  end
+
+  rob_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (order_pop),
+    .test_enable(scan_en),
+    .gclk       (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_bank <= 5'(1) << write_word_bank;
+    {write_index, write_slot, write_has_data, write_data} <= write_word;
+  end
+
+  // pool writes leave when the bank side has room
+  // The bank side registers its room from its own two write registers, so neither side waits
+  // for a signal that has crossed the die and come back in the same cycle.
+  assign write_send = write_valid && write_room;
 
   // occupancy
   assign count_next = count + COUNT_WIDTH'(stored) - COUNT_WIDTH'(next_bypass_pop) - COUNT_WIDTH'(order_pop);
@@ -217,7 +269,8 @@ module rob_top_input_queue #(
 
   // queued bypass message of a stream
   always_comb begin
-    query_hit = beat_valid && !beat_pool && !response && beat_stream == query_stream;
+    query_hit = beat_valid && !beat_pool && !response && beat_stream == query_stream
+                || bypass_valid && !bypass_response && bypass_stream == query_stream;
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (entry_valid[entry] && entry_bypass[entry] && !entry_response[entry] && entry_stream[entry] == query_stream) begin
         query_hit = 1'b1;
@@ -231,10 +284,13 @@ module rob_top_input_queue #(
     32'(count) == $countones(entry_valid));
   bypass_pop_valid: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     bypass_pop |-> bypass_valid);
+  bypass_head_latency: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    beat_valid && !beat_pool && !next_bypass_valid && (!bypass_valid || bypass_pop)
+    |=> bypass_valid && bypass_data == $past(beat_data));
+  write_send_valid: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    write_send |-> write_valid);
   bypass_order_valid: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     next_bypass_pop |-> (entry_valid & entry_bypass & bypass_select) != '0);
-  write_credit: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
-    write_outstanding <= 2'd2 && !(write_done && write_outstanding == 2'd0));
   order_pop_valid: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     order_pop |-> (entry_valid & ~entry_bypass & order_select) != '0);
 

@@ -22,6 +22,7 @@ module kobellite_rob_tb;
   localparam int RX_FULL = 1;
   localparam int RX_NONE = 2;
   localparam int RX_ONE = 3;
+  localparam int RX_COUNT = 4;
 
   // run control
   string test_name;
@@ -529,6 +530,8 @@ module kobellite_rob_tb;
   // release channel receivers
   int rx_mode [PORTS];
   int rx_outstanding [PORTS];
+  int rx_budget [PORTS];
+  int rx_beats [PORTS];
   bit rx_open [PORTS];
   bit [127:0] rx_data [PORTS][$];
   bit [39:0] rx_sideband [PORTS][$];
@@ -627,6 +630,7 @@ module kobellite_rob_tb;
         end else begin
           rx_outstanding[p]--;
         end
+        rx_beats[p]++;
         if (rx_mode[p] == RX_ONE) rx_mode[p] = RX_FULL;
         if (rel_sideband[p][0]) begin
           if (rx_open[p] && !core_in_reset) begin
@@ -657,10 +661,16 @@ module kobellite_rob_tb;
           give = rx_single_ps[p] != 0 && now_ps() >= rx_single_ps[p];
           if (give) rx_single_ps[p] = 0;
         end
+        RX_COUNT: begin
+          give = rx_budget[p] > 0;
+          if (give) rx_budget[p]--;
+        end
         default: give = 0;
       endcase
       if (core_in_reset) give = 0;
-      if (give) rx_outstanding[p]++;
+      // the channel keeps at most 127 credits and drops the rest. The count is exact only while
+      // the channel is idle, which is when the runs give it more than it can hold.
+      if (give && rx_outstanding[p] < CHANNEL_CREDIT_MAX) rx_outstanding[p]++;
       rel_credit[p] <= give;
     end
   end
@@ -1142,14 +1152,57 @@ module kobellite_rob_tb;
     check_no_bubble(run, "the first of two runs");
     check_no_bubble(second, "the second of two runs");
     check_counters();
+
+    // runs of mixed lengths on every port at once, so that each channel's read queue fills and
+    // moves up while its reads go on
+    for (int round = 0; round < 4; round++) begin
+      rob_message run_fillers [PORTS];
+      for (int p = 0; p < PORTS; p++) begin
+        run_fillers[p] = stream_message(p, SNOOP, 24 + round, 0);
+        for (int i = 0; i < 15; i++) send(stream_message(p, SNOOP, 24 + round, gen_random[p].chance(50)));
+      end
+      for (int p = 0; p < PORTS; p++) wait_sent(p);
+      wait_decided();
+      for (int p = 0; p < PORTS; p++) send(run_fillers[p]);
+      wait_quiet(2500);
+    end
+
+    // on every stream of every port, an in-order arrival a few cycles after its filler finds the
+    // stream draining and follows the run through the pool. It is sent late enough that the
+    // stream's entry is read back from the table, not passed on from the filler's decision.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < model.streams_per_port; s++) begin
+        rob_message later;
+        filler = stream_message(p, 2'(s % 2), s / 2, 0);
+        send(stream_message(p, 2'(s % 2), s / 2, 0), 4);
+        send(stream_message(p, 2'(s % 2), s / 2, 0));
+        send(filler);
+        later = stream_message(p, 2'(s % 2), s / 2, s % 4 == 1);
+        later.while_draining = 1;
+        send(later, 6);
+      end
+    end
+    wait_quiet(4000);
+    check_counters();
   endtask
 
-  task automatic inject_ecc(int kind, int bit_index);
+  function automatic bit [31:0] inject_value(int kind, int bit_index);
     bit [31:0] value;
     value = 32'(bit_index & 63);
     value[6] = kind == ECC_SINGLE;
     value[7] = kind == ECC_DOUBLE;
+    return value;
+  endfunction
+
+  task automatic inject_ecc(int kind, int bit_index);
+    bit [31:0] value;
+    value = inject_value(kind, bit_index);
     ring_write(8, REG_ECC_INJECT, value);
+
+    // read back in consecutive ring cycles
+    expect_register(8, REG_ECC_INJECT, 32'hff, value);
+    expect_register(8, REG_ECC_INJECT, 32'hff, value);
+    check_registers();
     wait_ring(24);
   endtask
 
@@ -1205,6 +1258,9 @@ module kobellite_rob_tb;
     wait_sent(0);
 
     // pool ecc: nothing else may write the pool between the injection and the held header
+    expect_register(8, REG_ECC_INJECT, 32'hff, 32'h0);
+    expect_register(8, REG_ECC_INJECT, 32'hff, 32'h0);
+    check_registers();
     for (int pattern = 0; pattern < 2; pattern++) begin
       wait_quiet(2500);
       inject_ecc(pattern == 0 ? ECC_SINGLE : ECC_DOUBLE, 40 + 7 * pattern);
@@ -1217,6 +1273,8 @@ module kobellite_rob_tb;
       wait_decided();
       send(filler);
       wait_quiet(2000);
+      expect_register(8, REG_ECC_INJECT, 32'hff, inject_value(pattern == 0 ? ECC_SINGLE : ECC_DOUBLE, 40 + 7 * pattern));
+      check_registers();
     end
 
     // no free slot: 150 early arrivals against 16 own and 128 shared slots
@@ -1313,6 +1371,8 @@ module kobellite_rob_tb;
     end
     set_gap_timer(511, 32);
     expect_register(6, REG_GAP_TICK, 32'hffff, 32'd511);
+    ring_write(8, REG_ECC_INJECT, 32'h2d);
+    expect_register(8, REG_ECC_INJECT, 32'hff, 32'h2d);
     check_registers();
     wait_ns(300);
     ring_reset(12);
@@ -1326,6 +1386,8 @@ module kobellite_rob_tb;
       expect_register(p, REG_GAP_TICK, 32'hffff, 32'h00ff);
       expect_register(p, REG_GAP_LIMIT, 32'h3f, 32'h10);
     end
+    expect_register(8, REG_ECC_INJECT, 32'hff, 32'h0);
+    expect_register(8, REG_ECC_INJECT, 32'hff, 32'h0);
     check_registers();
     wait_ns(300);
     wait_quiet(2500);
@@ -1353,6 +1415,27 @@ module kobellite_rob_tb;
     end
     wait_sent(0);
     wait_quiet(2500);
+    check_counters();
+
+    // the same race on every port at once, with a held run on another stream that takes the
+    // lower slots, so that the races move through every slot the port owns and on into shared ones
+    for (int round = 0; round < 4; round++) begin
+      rob_message run_filler [PORTS];
+      for (int p = 0; p < PORTS; p++) begin
+        run_filler[p] = stream_message(p, SNOOP, 20 + round, 0);
+        for (int i = 0; i < 4 * round; i++) send(stream_message(p, SNOOP, 20 + round, i % 4 == 3));
+        for (int i = 0; i < 8; i++) begin
+          int source;
+          source = 8 + (i + p) % 8;
+          filler = stream_message(p, REQUEST, source, i % 4 == 2);
+          early = stream_message(p, REQUEST, source, i % 3 == 2);
+          send(early, gen_random[p].below(12));
+          send(filler);
+        end
+      end
+      for (int p = 0; p < PORTS; p++) send(run_filler[p]);
+      wait_quiet(2500);
+    end
     check_counters();
   endtask
 
@@ -1440,25 +1523,24 @@ module kobellite_rob_tb;
   endtask
 
   task automatic run_credit_stall();
-    rob_message blocked;
     rob_message early;
     rob_message filler;
+    rob_message fillers [PORTS];
+    rob_message run_fillers [PORTS];
     longint wait_until;
     set_gap_timer(7, 4);
     model.expiry_allowed[6] = 1;
-    for (int p = 0; p < PORTS; p++) begin
-      if (p != 2 && p != 6) begin
-        traffic(p, 0, 20, 40, 40);
-        gen_enable[p] = 1;
-      end
-    end
 
-    // channel 2 has had no credit since reset and now has a beat waiting
-    blocked = stream_message(2, REQUEST, 1, 1);
-    send(blocked);
-    filler = stream_message(2, REQUEST, 2, 0);
-    early = stream_message(2, REQUEST, 2, 1);
-    send(early, 8);
+    // every channel but 6 has had no credit since reset and now has a beat waiting, behind which
+    // two gaps stay open for many timeouts, one of them before a run of 15
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 6) continue;
+      send(stream_message(p, REQUEST, 1, 1));
+      fillers[p] = stream_message(p, 2'(p % 2), 2, 0);
+      send(stream_message(p, 2'(p % 2), 2, 1), 8);
+      run_fillers[p] = stream_message(p, REQUEST, 3, 0);
+      for (int i = 0; i < 15; i++) send(stream_message(p, REQUEST, 3, 0));
+    end
 
     // port 6 has credit, so its timer runs out
     send(stream_message(6, SNOOP, 3, 0));
@@ -1467,16 +1549,72 @@ module kobellite_rob_tb;
       lost = stream_message(6, SNOOP, 3, 0);
       send(stream_message(6, SNOOP, 3, 1), 4);
       wait_sent(6);
-      wait_sent(2);
+      for (int p = 0; p < PORTS; p++) wait_sent(p);
       wait_until = now_ps() + 12 * gap_timeout_ps(7, 4);
       while (now_ps() < wait_until) wait_core(32);
       model.settle_timers(6);
       send(lost);
     end
-    send(filler);
-    wait_sent(2);
+    // the fillers queue in the top behind the blocked message and two more, so that the filler
+    // of the single message waits in the seventh entry while its run heads the pool lane, and
+    // the run of 15 fills the read queue while the lane has no room
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 6) continue;
+      send(stream_message(p, REQUEST, 9, 0));
+      send(stream_message(p, REQUEST, 10, 0));
+      send(fillers[p]);
+      send(run_fillers[p]);
+    end
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
     wait_ns(200);
-    rx_mode[2] = RX_FULL;
+
+    // a few credits, fewer than the beats waiting, are used exactly
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 6) continue;
+      rx_beats[p] = 0;
+      rx_budget[p] = 1 + p % 4;
+      rx_mode[p] = RX_COUNT;
+    end
+    wait_core(64);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 6 && rx_beats[p] != 1 + p % 4) begin
+        fail($sformatf("channel %0d sent %0d beats on %0d credits with more beats waiting", p, rx_beats[p], 1 + p % 4));
+      end
+      rx_mode[p] = RX_FULL;
+    end
+    wait_quiet(2500);
+
+    // channel 6 is given more credit than it can hold while idle, then sends exactly 127 beats of
+    // a longer backlog and stops with a beat waiting, and a gap opened behind it stays open
+    model.expiry_allowed[6] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 6) begin
+        traffic(p, 0, 20, 40, 40);
+        gen_enable[p] = 1;
+      end
+    end
+    wait_until = now_ps() + 1000000;
+    while (rx_outstanding[6] < CHANNEL_CREDIT_MAX && now_ps() < wait_until) wait_core(8);
+    wait_core(8);
+    rx_budget[6] = 8;
+    rx_mode[6] = RX_COUNT;
+    wait_core(16);
+    rx_beats[6] = 0;
+    for (int i = 0; i < 25; i++) send(stream_message(6, REQUEST, 4, 1));
+    for (int i = 0; i < 3; i++) send(stream_message(6, REQUEST, 4, 0));
+    filler = stream_message(6, SNOOP, 5, 0);
+    early = stream_message(6, SNOOP, 5, 0);
+    send(early);
+    wait_sent(6);
+    wait_core(200);
+    if (rx_beats[6] != CHANNEL_CREDIT_MAX) begin
+      fail($sformatf("channel 6 sent %0d beats after it was given %0d credits", rx_beats[6], CHANNEL_CREDIT_MAX + 8));
+    end
+    wait_until = now_ps() + 12 * gap_timeout_ps(7, 4);
+    while (now_ps() < wait_until) wait_core(32);
+    send(filler);
+    wait_sent(6);
+    rx_mode[6] = RX_FULL;
     wait_quiet(2500);
     check_counters();
   endtask
@@ -1535,22 +1673,27 @@ module kobellite_rob_tb;
     wait_quiet(1000);
     check_expiry_time(first[0], 0, 40, 0);
 
-    // a longer tick, which the timer must count in whole ticks, on every stream of the port
-    first.delete();
+    // a longer tick, which the timer must count in whole ticks, on every stream of every port, a
+    // quarter of the streams at a time, so that the held messages fit in the pool
     set_gap_timer(5, 12);
     streams = model.streams_per_port;
-    beats = 0;
-    for (int s = 0; s < streams; s++) begin
-      if (s / 2 >= 4 && s / 2 <= 7) continue;
-      void'(stream_message(0, 2'(s % 2), s / 2, 0));
-      first.push_back(stream_message(0, 2'(s % 2), s / 2, s % 8 == 1));
-      beats += first[first.size() - 1].length;
-      send(first[first.size() - 1]);
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      first.delete();
+      beats = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = quarter; s < streams; s += 4) begin
+          if (s / 2 >= 4 && s / 2 <= 7) continue;
+          void'(stream_message(p, 2'(s % 2), s / 2, 0));
+          first.push_back(stream_message(p, 2'(s % 2), s / 2, s % 8 == 1));
+          if (p == 0) beats += first[first.size() - 1].length;
+          send(first[first.size() - 1]);
+        end
+      end
+      for (int p = 0; p < PORTS; p++) wait_sent(p);
+      wait_released(first, 400);
+      wait_quiet(1000);
+      foreach (first[s]) check_expiry_time(first[s], 5, 12, beats);
     end
-    wait_sent(0);
-    wait_released(first, 400);
-    wait_quiet(1000);
-    foreach (first[s]) check_expiry_time(first[s], 5, 12, beats);
 
     // six streams of one port expire in the same few cycles and their runs share the channel
     first.delete();
@@ -1837,6 +1980,11 @@ module kobellite_rob_tb;
 
   initial begin
     longint phase;
+
+    // the design's assertions are held off until the power-up reset has reached every
+    // register, since a netlist run starts from random or all-ones state, and each
+    // assertion is otherwise disabled only while its own synchronized reset is low
+    $assertoff;
     test_name = "workload";
     seed = 1;
     period_ns = 0.833;
@@ -1877,6 +2025,8 @@ module kobellite_rob_tb;
       stall_cycles[p] = 0;
       rx_mode[p] = RX_IDLE;
       rx_outstanding[p] = 0;
+      rx_budget[p] = 0;
+      rx_beats[p] = 0;
       rx_open[p] = 0;
       rx_single_ps[p] = 0;
       rx_start_ps[p] = 0;
@@ -1908,13 +2058,14 @@ module kobellite_rob_tb;
     wait_ns(60);
     @(posedge core_clk);
     #(core_period_ps / 3 * 1ps);
+    $asserton;
     core_rst_n = 1;
     core_in_reset = 0;
     for (int p = 0; p < PORTS; p++) begin
       lnk_rst_n[p] = 1;
     end
     ring_rst_n = 1;
-    for (int p = 0; p < PORTS; p++) rx_mode[p] = (test_name == "credit_stall" && p == 2) ? RX_NONE : RX_FULL;
+    for (int p = 0; p < PORTS; p++) rx_mode[p] = (test_name == "credit_stall" && p != 6) ? RX_NONE : RX_FULL;
     release_receivers_after_reset(RX_FULL);
     wait_ns(RESET_RELEASE_CYCLES * RING_PERIOD_PS / 1000.0);
     checks_on = 1;

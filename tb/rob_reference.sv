@@ -160,6 +160,7 @@ package rob_reference;
     int outcome;
     int drop_counter;
     bit pool_expected;
+    bit while_draining;
     bit maybe;
     int ecc_expect;
     bit released;
@@ -187,6 +188,7 @@ package rob_reference;
       outcome = UNDECIDED;
       drop_counter = -1;
       pool_expected = 0;
+      while_draining = 0;
       maybe = 0;
       ecc_expect = ECC_NONE;
       released = 0;
@@ -614,6 +616,10 @@ package rob_reference;
           end
           if (message.pool_expected && !from_pool) begin
             fail($sformatf("%s %s was held but released without from_pool", where, message.name()));
+          end
+          if (message.while_draining && !from_pool) begin
+            fail($sformatf("%s in-order %s was decided while its stream was draining but did not go through the pool", where,
+                           message.name()));
           end
           if (!message.pool_expected && from_pool && !last_from_pool[index]) begin
             fail($sformatf("%s in-order %s marked from_pool although its stream had no pool message ahead", where, message.name()));

@@ -10,7 +10,6 @@ module rob_top_arbiter_tb;
   logic [7:0][2:0]   write_index;
   logic [7:0]        write_has_data;
   logic [7:0][127:0] write_data;
-  logic [7:0][15:0]  write_check;
   logic              inject;
   logic              inject_double;
   logic [5:0]        inject_bit;
@@ -21,7 +20,6 @@ module rob_top_arbiter_tb;
   logic              request_write;
   logic [15:0]       request_meta;
   logic [127:0]      request_data;
-  logic [15:0]       request_check;
   logic [5:0]        request_stream;
   logic              request_inject;
   logic              request_inject_double;
@@ -34,11 +32,10 @@ module rob_top_arbiter_tb;
   int reads;
   int longest_wait;
   int wait_now;
-  bit staged;
-  int staged_source;
-  bit staged_inject;
-  bit staged_double;
-  logic [5:0] staged_bit;
+  int staged_source [$];
+  bit staged_inject [$];
+  bit staged_double [$];
+  logic [5:0] staged_bit [$];
   int injections;
 
   rob_pool_arbiter u_dut (
@@ -53,7 +50,6 @@ module rob_top_arbiter_tb;
     .write_index   (write_index),
     .write_has_data(write_has_data),
     .write_data    (write_data),
-    .write_check   (write_check),
     .inject        (inject),
     .inject_double (inject_double),
     .inject_bit    (inject_bit),
@@ -64,7 +60,6 @@ module rob_top_arbiter_tb;
     .request_write (request_write),
     .request_meta  (request_meta),
     .request_data  (request_data),
-    .request_check (request_check),
     .request_stream(request_stream),
     .request_inject(request_inject),
     .request_inject_double(request_inject_double),
@@ -77,17 +72,23 @@ module rob_top_arbiter_tb;
   end
 
   // one cycle: sample the grants just before the edge
-  // A write grant puts the port's beat into the write stage; write_count counts the stage's
-  // writes into the bank, and the wait runs from the staging to that write.
+  // A write grant puts the port's beat into the two-entry write stage; write_count counts the
+  // stage's writes into the bank, and the wait is that of the oldest staged write.
   task automatic run(int cycles);
+    bit staged;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       #4;
+      staged = staged_source.size() != 0;
       if ((read_grant & ~read_request) != 8'd0 || (write_grant & ~write_request) != 8'd0) begin
         $display("grant without request");
         failures++;
       end
       if ($countones(read_grant) > 1 || $countones(write_grant) > 1) begin
         $display("more than one read or write grant in a cycle");
+        failures++;
+      end
+      if ((write_grant != 8'd0) != (write_request != 8'd0 && staged_source.size() < 2)) begin
+        $display("write grant %b with %0d staged and requests %b", write_grant, staged_source.size(), write_request);
         failures++;
       end
       if (read_grant != 8'd0 && request_write) begin
@@ -114,20 +115,25 @@ module rob_top_arbiter_tb;
           $display("bank write with nothing staged");
           failures++;
         end else begin
-          write_count[staged_source]++;
+          write_count[staged_source[0]]++;
           injections += int'(request_inject);
-          if (request_inject != staged_inject || (staged_inject && (request_inject_double != staged_double || request_inject_bit != staged_bit))) begin
-            $display("injection of the staged write of port %0d not carried", staged_source);
+          if (request_inject != staged_inject[0]
+              || (staged_inject[0] && (request_inject_double != staged_double[0] || request_inject_bit != staged_bit[0]))) begin
+            $display("injection of the staged write of port %0d not carried", staged_source[0]);
             failures++;
           end
-          if (request_data != write_data[staged_source] || request_check != write_check[staged_source]
-              || request_meta != {write_slot[staged_source], ^{write_has_data[staged_source], write_index[staged_source], 3'(staged_source)},
-                                  write_has_data[staged_source], write_index[staged_source], 3'(staged_source)}) begin
-            $display("staged write of port %0d not carried", staged_source);
+          if (request_data != write_data[staged_source[0]]
+              || request_meta != {write_slot[staged_source[0]],
+                                  ^{write_has_data[staged_source[0]], write_index[staged_source[0]], 3'(staged_source[0])},
+                                  write_has_data[staged_source[0]], write_index[staged_source[0]], 3'(staged_source[0])}) begin
+            $display("staged write of port %0d not carried", staged_source[0]);
             failures++;
           end
+          void'(staged_source.pop_front());
+          void'(staged_inject.pop_front());
+          void'(staged_double.pop_front());
+          void'(staged_bit.pop_front());
         end
-        staged = 1'b0;
       end else if (request_inject) begin
         $display("injection outside a bank write");
         failures++;
@@ -139,11 +145,10 @@ module rob_top_arbiter_tb;
         wait_now = 0;
       end
       if (write_grant != 8'd0) begin
-        staged = 1'b1;
-        staged_source = $clog2(write_grant);
-        staged_inject = inject;
-        staged_double = inject_double;
-        staged_bit = inject_bit;
+        staged_source.push_back($clog2(write_grant));
+        staged_inject.push_back(inject);
+        staged_double.push_back(inject_double);
+        staged_bit.push_back(inject_bit);
       end
       @(posedge clk);
       #1;
@@ -183,14 +188,12 @@ module rob_top_arbiter_tb;
       write_index[source] = 3'(source % 5);
       write_has_data[source] = source[0];
       write_data[source] = {4{32'(source * 1001)}};
-      write_check[source] = 16'(source * 77);
     end
     read_request = '0;
     write_request = '0;
     inject = 1'b0;
     inject_double = 1'b0;
     inject_bit = '0;
-    staged = 1'b0;
     injections = 0;
     srst_n = 1'b0;
     repeat (3) @(posedge clk);

@@ -20,7 +20,7 @@ module rob_top_channel_tb;
   logic [127:0] bypass_data;
   logic         bypass_pop;
   logic         write_send;
-  logic [2:0]   write_bank;
+  logic [4:0]   write_bank;
   logic [2:0]   write_index;
   logic [7:0]   write_slot;
   logic         write_has_data;
@@ -74,7 +74,7 @@ module rob_top_channel_tb;
     .write_slot    (write_slot),
     .write_has_data(write_has_data),
     .write_data    (write_data),
-    .write_done    (1'b0),
+    .write_room    (1'b0),
     .query_stream (pool_stream),
     .query_hit    (bypass_blocked)
   );
@@ -292,13 +292,19 @@ module rob_top_channel_tb;
       failures++;
     end
 
-    // latency: from the queue's input register to the channel pins in one cycle
+    // latency: from the queue's input register to the channel pins in two cycles, through the
+    // bypass head register
     credits(4);
     repeat (4) @(negedge clk);
     first = sent_data.size();
     port_beat(1'b0, 0, 1'b1, 12, other_header);
+    if (sent_data.size() != first || rel_valid) begin
+      $display("bypass beat on the channel pins one cycle after the queue's input register");
+      failures++;
+    end
+    @(negedge clk);
     if (sent_data.size() != first || !rel_valid || rel_data != other_header) begin
-      $display("bypass beat not on the channel pins one cycle after the queue's input register");
+      $display("bypass beat not on the channel pins two cycles after the queue's input register");
       failures++;
     end
     repeat (2) @(negedge clk);

@@ -4,6 +4,7 @@ module rob_top_secded_tb;
   logic [7:0]  check;
   logic [63:0] received;
   logic [7:0]  received_check;
+  logic [7:0]  recomputed;
   logic [63:0] corrected_data;
   logic        corrected;
   logic        uncorrectable;
@@ -16,9 +17,15 @@ module rob_top_secded_tb;
     .check(check)
   );
 
+  // the syndrome is formed outside the decoder, as the bank does before its read data register
+  rob_secded_encode u_recompute (
+    .data (received),
+    .check(recomputed)
+  );
+
   rob_secded_decode u_decode (
     .data          (received),
-    .check         (received_check),
+    .syndrome      (recomputed ^ received_check),
     .corrected_data(corrected_data),
     .corrected     (corrected),
     .uncorrectable (uncorrectable)
