@@ -112,12 +112,12 @@ script or run yet.
        cells a pin take 280 to 350 um2, most of the top's 6% hold-cell budget
        before scan shift adds its own.
      - serious
-     - The registers that drive the macro inputs are placed beside the macro
-       and clocked about 60 ps after its clock pin, as listed in the skew
-       schedule.
-     - the hold-cell area script at each level (planned), the skew-schedule
-       check (planned), hold timing at FF in both modes with the schedule
-       applied (planned)
+     - The pool macros are clocked 60 ps before the registers that drive
+       their inputs, which stand beside them (S1 of the skew schedule).
+     - the top's clock tree runs (``runs/top_clock_tree.rst``), the hold-cell
+       area script (``scripts/hold_cell_area.tcl``) and the clock and
+       offset check (``scripts/clock_tree.tcl``) at each level, hold at FF in
+       both modes in the whole sign-off runs
    * - DR-10
      - The partition area left out its two 234 um2 pointer macros. The
        planned 118 x 66 um outline is then at 70% utilization, and at 64% it

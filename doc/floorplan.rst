@@ -38,26 +38,30 @@ because the partition needs no supply ring.
    ==================================  =============
    quantity                            value
    ==================================  =============
-   cells, scan flops counted as such   5,512 um2
+   cells, scan flops counted as such   5,587 um2
    two ``fakeregfile_64x64`` with      635 um2
    1.08 um halos
-   core at 64%                         9,604 um2
-   outline                             127.44 x 75.60 um
+   core at 64%                         9,722 um2
+   outline                             125.28 x 77.76 um
    ==================================  =============
 
-The placed partition reads 64.1% utilization (cells, taps and macros over the
+The placed partition reads 64.2% utilization (cells, taps and macros over the
 core), measured after the design repair that follows global placement.
 
 Pointer store
 ~~~~~~~~~~~~~
 
-The two ``fakeregfile_64x64`` (8.36 x 28 um) stand at 58% of the width, one
-flush with the north edge and one with the south edge, both in R0. Their pins
-lie on the west edge on M4, so they face the stream table and the 16 um channel
-between the two macros, which holds the registers that drive them. Flush edges
-avoid short rows beside a macro, which would get no tap. Each macro has a hard
-placement blockage of 1.08 um on every side, and rows are cut by the same
-margin.
+The two ``fakeregfile_64x64`` (8.36 x 28 um) stand side by side at the north
+edge, 12 um west and east of 58% of the width, both in R0. Their pins lie on
+the west edge on M4, so they face the stream table and the registers that
+drive them. The 128-bit beat bus from the link FIFO to the east edge passes
+below both macros, over two thirds of the height. With one macro at the north
+edge and one at the south, the gap between them was the bus's only way east,
+and global routing overflowed (run port-route-2). The macros' pins meet the
+M4 tracks only from an origin on a multiple of 0.048 um, so the macros stand
+up to 0.048 um below the edge. A pin off the tracks cannot be reached by the
+router (port-route-1). Each macro has a hard placement blockage of 1.08 um on
+every side, and rows are cut by the same margin.
 
 Pins
 ~~~~
@@ -86,6 +90,49 @@ straps, which are 0.12 um wide at a 4.32 um pitch. The M5 straps cross the
 pointer macros and meet their M4 supply pins. The top joins the partition by
 vias from its M6 straps to these pins.
 
+Routing and views
+~~~~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M5 and the clock trees on M4 and M5. Global
+routing keeps a quarter of the tracks of every layer for the supply straps and
+for pin access. Setup and hold are repaired on the global routes at SS and FF
+together and in both modes, since the scan ports and chains are timed in the
+shift mode alone. Hold is repaired with 5 ps in hand, because hold inside the
+partition reads a few picoseconds worse in flat timing at the top. Both modes
+hold ``scan_en`` by case analysis, so the case analysis is lifted while the
+design is repaired, and its net is buffered like any other. Every port that
+switches meets its logic through a buffer, which is placed before global
+routing. The technology has no antenna rules, so no diode is inserted. The
+routed design is repaired once more on extracted parasitics, because the global
+routes read hold a few picoseconds kind at some scan inputs. The empty sites
+are then filled with plain filler cells of the neighbouring threshold flavour.
+Decap cells are left out, because cells added after routing can break spacing
+to the wires.
+
+The pins of a ``fakeregfile_64x64`` lie on M4 every 0.096 um and are reached
+from the west only, on the M4 tracks, which run every 0.048 um from 0.012 um. A
+pointer macro must therefore stand on a multiple of 0.048 um in y. North and
+south pins must keep clear of the M5 supply pairs, since a pin under a strap
+can only be left along the die edge.
+
+The GDS is merged by KLayout from ``final.def`` and the kit's standard-cell
+layouts of all three flavours, named by their full paths at run time. The
+register files have no layout in the kit and stay empty cells, which the layout
+checks take as black boxes by their LEF pins.
+
+The top reads the partition as an abstract LEF and one Liberty view per corner
+(SS, TT and FF), all written from the final database with its extracted
+parasitics. Each corner is written in a session of its own, because a session
+with several corners gives every view the slow clock-to-output. The views are
+written from the functional constraints without the driving cells, which would
+otherwise be counted into every arc, and without the derates, which the top
+applies to the partition as to its own cells.
+
+.. figure:: images/rob_port_routed.png
+   :width: 60%
+
+   The routed partition: M2 blue, M3 green, M4 red, M5 yellow.
+
 Top level
 ---------
 
@@ -102,10 +149,11 @@ partition and a bank row need more.
    ==================================  ==================================
    quantity                            value
    ==================================  ==================================
-   height                              8 x 75.60 + 7 x 4.32 + 2 x 6.48
-                                       = 648.00 um
-   width                               648.00 / 3 = 216.00 um
-   east region                         88.56 um wide
+   height                              8 x 77.76 + 7 x 4.32 + 2 x 6.48
+                                       = 665.28 um
+   width                               665.28 / 3 = 221.76 um, rounded
+                                       up to the 0.432 um grid: 222.05 um
+   east region                         96.77 um wide
    bank row                            3 x 6.48 + 2 x 16.72 + 8.36
                                        = 61.22 um
    ==================================  ==================================
@@ -156,6 +204,34 @@ over the partitions and join their M5 pins. The vias between M6 and M7 are
 spread to a cut pitch of 0.08 um, because the default arrays leave cuts 34 nm
 apart where the design rules ask for 45.
 
+Anchored registers
+~~~~~~~~~~~~~~~~~~
+
+Before global placement, four groups of the top's pipeline registers are
+placed at locations derived from the floorplan and set firm
+(``flow/kobellite_rob/anchors.tcl``), and the logic between them is placed
+freely. Without them the placer spread each port's registers over up to
+570 um, and no placement region served, because a fence pushes the logic in
+front of its registers out of the box (runs top-place-11 to top-place-17).
+
+.. table:: Anchored register groups
+
+   ==========================================  ==============================================
+   registers                                   location
+   ==========================================  ==============================================
+   ``beat_edge_*``, ``read_edge_*``            at the partition pin that drives each bit
+   ``u_channel.rel_*``                         at its own ``relN_*`` pin on the east edge
+   port write registers (``g_write[*]``,       ports 0 and 1 at the bank column's north end,
+   ``write_held``, ``write_front``, ...)       6 and 7 at its south end, 2 to 5 in the west
+                                               channel at their own row
+   ``read_near_*`` of all ports                together at the bank column's north end
+   ==========================================  ==============================================
+
+The bank input registers stay free: anchored at their macro pins, they moved
+the whole distance onto the check-bit encoder's path (top-place-28). With the
+anchors, ``core_clk`` at SS after placement went from -195.1 ps to -3.3 ps
+(top-place-32, runs/top_anchor_1.rst).
+
 Rows, taps and scan
 -------------------
 
@@ -165,7 +241,10 @@ flop of the same drive and threshold flavour, with its scan enable on
 ``scan_en``. After global placement the chains are stitched by location, one
 set per clock domain: each domain's flops are cut into horizontal bands, one a
 chain, and each band is walked in rows of 5 um. A chain never ends on the first
-flop of a synchronizer.
+flop of a synchronizer. At the top, the chains are stitched again after the
+clock tree, over the same flops and leaf by leaf, because neighbours on
+different leaves cost a hold cell at nearly every scan input (8.68% of cell
+area in top-clock-3, 0.46% after restitching).
 
 .. table:: Scan chains
 

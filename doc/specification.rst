@@ -174,10 +174,10 @@ table follows the RTL as it stands.
    3         partition output register                   run and pointer words at the drain engine, request
                                                          issued
    4         top register beside the partition           drain request in the partition output register
-   5         top register beside the input queue,        top register beside the partition
-             bypass lane and channel merge
-   6         channel output register, beat leaves        top register beside the banks
-   7                                                     read scheduler head, written flag, bank grant
+   5         top register beside the input queue         top register beside the partition
+   6         bypass head register of the input queue,    top register beside the banks
+             channel merge
+   7         channel output register, beat leaves        read scheduler head, written flag, bank grant
    8                                                     bank input registers
    9                                                     macro read (218 ps access)
    10                                                    read data register
@@ -187,13 +187,31 @@ table follows the RTL as it stands.
    13                                                    channel output register, beat leaves
    ========  ==========================================  ====================================================
 
-A bypass beat leaves at cycle 6 and has three cycles to spare. The first beat
-of a held message leaves at cycle 13, exactly at the limit, so no stage can be
-added anywhere on the held path, in the partition or at the top. The top's
-part of that path is 9 cycles from the drain request at the partition pins to
-the channel output. A filler with data leaves its last beat at about cycle 11,
-since its data beats cross from the link one per link cycle, so the held
-message is not delayed behind it.
+A bypass beat leaves at cycle 7 and has two cycles to spare. When the queue
+holds no earlier bypass beat, the beat goes from the register beside the
+input queue straight into the bypass head register, and the channel reads
+only that register. The first beat of a held message leaves at cycle 13,
+exactly at the limit, so no stage can be added anywhere on the held path, in
+the partition or at the top. The top's part of that path is 9 cycles from the
+drain request at the partition pins to the channel output. A filler with data
+leaves its last beat at about cycle 11, since its data beats cross from the
+link one per link cycle, so the held message is not delayed behind it.
+
+The RTL checks both stages at the top with assertions. The input queue
+asserts that a bypass beat that finds the lane empty is in the bypass head
+register in the next cycle, the channel that a bypass head with credit and
+no pool turn is at the pins in the cycle after, and the top that a pool read
+reaches the pool lane four cycles after its grant.
+
+The pool write path is not part of either limit, because a drain read waits
+for the written flag of its slot. A pool beat is stored in an entry of the
+input queue, moves into the queue's write head register and crosses to one of
+the port's two write registers beside the banks. The bank's write stage of
+two entries takes it on a round-robin grant, and the bank input registers
+form its check bits as they take it. A beat reaches the bank input registers
+at the earliest five cycles after the register beside the input queue, and a
+read of its slot is granted only after its message's last beat has been
+written.
 
 Sizes and margins
 -----------------
@@ -309,13 +327,24 @@ A core stage at SS has about 620 ps of logic and wire. The 833 ps period loses
 about 110 ps to the clock-to-output delay of a scan flop, about 40 ps to setup
 and 25 ps to uncertainty, and the remaining 658 ps is divided by the 5% late
 derate. The bank read stage starts from the macro's 218 ps access time, taken
-with the 10% derate for its typical-only view, and leaves about 500 ps for the
-SEC-DED decode and its wire. The macros have typical timing views only, so
+with the 10% derate for its typical-only view. The stage forms the two
+SEC-DED syndromes and the metadata compare in the remaining 380 ps, and the
+next stage corrects the data from the registered syndromes, so that neither
+stage holds a whole decode. The macros have typical timing views only, so
 every figure in this specification that rests on their access, setup or hold
 times is an estimate. A far port's request path of about 370 um and the bank
 arbitration do not fit one stage together, so the drain requests and beats
 are registered beside the partition and again beside the banks or the input
 queue, and the crossing between those registers is a pure wire stage.
+
+The same rule holds on the pool write path. The input queue's write head
+register drives the port's two write registers beside the banks without
+logic. Each bank's arbiter takes a port's write only while its write stage
+has a free entry at the start of the cycle, so no write grant depends on the
+drain reads of the same cycle, which come from the read schedulers. The port
+learns of the free room from a register beside its write registers. The
+check bits are formed in front of the bank input registers, after the write
+crossbar, so the crossbar carries data alone.
 
 The stream loop (64-to-1 entry read, decision, write-back) is the critical
 path of the partition and must fit one stage.
@@ -434,22 +463,30 @@ Intentional ``core_clk`` offsets are allowed only at SRAM clock pins, the
 registers that drive or capture the SRAMs, and the stream loop (Kobellite-ROB
 implementation requirements, item 10). Each offset is within 100 ps of
 balanced arrival and is listed in the table below with the path that it
-serves. An offset is added to this table before a clock script applies it.
+serves. An offset is added to this table, and to the machine-readable copy
+that the clock stage and the skew check read
+(``flow/kobellite_rob/skew_schedule.tsv``), before a clock script applies it.
+The Kobellite-ROB clocking document gives the trees and the measured offsets.
 
 .. table:: Skew schedule
 
    ===  ===================================================  ======  =========================================
    id   sinks                                                offset  path served
    ===  ===================================================  ======  =========================================
-   S1   registers that drive the inputs of each pool macro   +60 ps  register to macro input pins, hold at FF
-        (address, enables, write data), placed beside it
-   S2   registers that drive the inputs of each              +60 ps  register to macro input pins, hold at FF
-        pointer-store macro, placed beside it
+   S1   clock pins of the 15 pool macros                     -60 ps  bank input registers (``op_*``) to the
+                                                                     macro input pins, hold at FF; macro read
+                                                                     data to the read data register, setup
+   S2   clock pins of the two pointer-store macros of each   none    not applied
+        partition
    ===  ===================================================  ======  =========================================
 
-The offsets are measured from the macro's clock pin, which stays at balanced
-arrival. No offset on the stream loop is planned. Neither offset is applied
-yet.
+Offsets are measured from the balanced arrival at the top's registers, at SS.
+S1 is applied as an early macro clock and not as late input registers: on one
+tree, delaying the ``op_*`` registers made 1,020 of their own inputs miss hold
+(-19.3 ns in all), against 688 (-3.9 ns) with the macro clock early, and the
+macro pins that missed hold fell from 239 to 2 (run top-clock-3). S2 is not
+applied, because the partition's hold cells took 1.17% of its cell area
+without it (port-clock-2). No offset on the stream loop is planned.
 
 Hold plan
 ---------
@@ -459,11 +496,15 @@ area at each level (Kobellite-ROB implementation requirements, item 11). The
 SRAM input pins need 50 ps of hold (an estimate from typical-only views).
 There are about 950 such pins at the top, and buffering each with about five
 hold cells would take 280 to 350 um2, most of the top's 6% before scan shift
-adds its own. The registers that drive the macro inputs are therefore clocked
-about 60 ps after the macro's clock pin (S1 and S2). Their own input paths
-lose the same 60 ps of hold margin, but the shortest of them pass through the
-write crossbar's multiplexers and the SEC-DED encoder, so far fewer hold cells
-are expected there (an estimate, since the macros' views are typical only).
+adds its own. The pool macros are therefore clocked about 60 ps before the
+registers that drive their inputs (S1). The macro's read data then has 60 ps
+less for its setup at the read data register, which its 218 ps access leaves.
+
+Scan chains are stitched by location before the tree is built, so neighbours
+in a chain can hang on leaves that the tree puts up to 50 ps apart. At the
+top, hold repair after the tree then took 8.68% of cell area, nearly all of it
+at scan inputs (top-clock-3). The top's chains are therefore stitched again
+after the tree, over the same flops, leaf by leaf; a trial of this left 1.81%.
 
 The link inputs take their hold repair as above. The crossings carry no hold
 check (see "Clock-domain crossings"). The partition's clock tree run
@@ -673,26 +714,50 @@ not part of this version.
 Link stalls in the workload run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sustained workload run has counted 73 to 99 link stall cycles in its
-measured window, against a goal of 0. The stalls come from ``beat_hold``,
-which the top's input queue asserts once six of its ten entries are in use.
-The partition's output stage then stops, its link FIFO fills and the link runs
-out of credit. Deeper input queues are the planned fix.
+The sustained workload run counts link stall cycles in its measured window,
+against a goal of 0. The stalls come from ``beat_hold``, which the top's input
+queue asserts once six of its ten entries are in use. The partition's output
+stage then stops, its link FIFO fills and the link runs out of credit.
+
+The four entries above the threshold are the skid of the hold loop and cannot
+be given up. The hold register rises in cycle 0 and the partition registers it
+in cycle 1, so the beats that enter the partition's output register in cycles
+-2 to 1 still reach the queue, through the two top registers, in cycles 0 to
+3. Only the entries below the threshold absorb a burst. A burst builds while
+pool beats wait for their banks, which give a waiting write only one cycle in
+four while drain reads keep them busy, and while the channel alternates
+between a drained run and the bypass lane. The partition's FIFO then absorbs
+about 19 core cycles of hold before the link stalls.
+
+The bypass and write head registers hold two more beats behind the entries.
+With ten entries the run counts 11 stalls, with eleven 2, and with twelve
+none. Each entry costs about 2,000 cells at the top (145 bits in eight queues
+with their multiplexers), so eleven entries give 101,127 cells and twelve
+about 103,200, against the 100,000 that the top is held to. The queue keeps
+ten entries until that is decided.
 
 Top timing
 ~~~~~~~~~~
 
-The top misses ``core_clk`` at placement (-560 ps in top-place-6) on paths
-that crossed the die without their wire stages. The register stages beside
-the partitions and the banks in "Pipeline and latency" are the fix. They are
-being added, and the top has not been placed with them.
+The top misses ``core_clk`` at placement by 195.1 ps (TNS -24.0 ns, 600
+failing ends, top-place-24), against 42 ps, which placement aims at. The wire
+stages of "Pipeline and latency" are in place. The worst paths left are
+registers that the placer puts far from the logic in front of them, such as
+the bypass head register 573 um from the queue's order list, and wide
+multiplexers whose selects reach flops spread over several hundred
+micrometres (the pool lanes and the input queues). The read schedulers' flag
+lookup fails by up to 152 ps with its registers close together, because it
+runs through a 256-to-1 multiplexer in the free list. Placement guidance for
+the queue, lane and bank registers, which the flow does not yet give, is the
+open fix.
 
 Not yet in place
 ~~~~~~~~~~~~~~~~
 
-The skew schedule is not applied, and the hold-cell area script and the
-skew-schedule check are planned. The top has no clock tree, and no level is
-routed.
+The busy draining stream of "Busy draining streams" has no fix in the RTL,
+the top misses ``core_clk`` setup (see "Top timing"), and the workload run
+still counts link stalls (see "Link stalls in the workload run"). The
+README and the pending list give the state of each sign-off item.
 
 Verification
 ------------

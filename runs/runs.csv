@@ -31,3 +31,41 @@ top-place-15,kobellite_rob,placement,98373,-428.1,-99051.7,311.9,0.0,met,9.9,not
 top-place-16,kobellite_rob,placement,98373,-213.0,-64019.4,311.9,0.0,met,-4.7,not routed,not routed,108256,6.5,no regions; same placement as top-place-10,top_place_1.rst
 top-place-17,kobellite_rob,placement,98373,-467.9,-529243.3,311.9,0.0,met,-2.2,not routed,not routed,108889,,bank registers fenced in their macro channels and schedulers above the column; ring_clk setup -3.6,top_place_1.rst
 top-place-18,kobellite_rob,placement,98373,-213.0,-64019.4,311.9,0.0,met,-4.7,not routed,not routed,108256,6.5,regions taken out again; same placement as top-place-10,top_place_1.rst
+top-place-19,kobellite_rob,placement,102830,-379.6,-100531.3,284.9,0.0,met,30.7,not routed,not routed,,,bypass and write head registers in the input queue with check bits in the write head; two-entry bank write stages; registered room,top_timing_4.rst
+top-place-20,kobellite_rob,placement,100615,-249.0,-68916.9,284.9,0.0,met,-8.4,not routed,not routed,109492,5.6,check bits in front of the bank input registers; placement density 0.70,top_timing_4.rst
+top-place-21,kobellite_rob,placement,100615,-168.3,-28452.6,284.9,0.0,met,22.9,not routed,not routed,109434,7.3,as top-place-20 at density 0.50,top_timing_4.rst
+top-place-22,kobellite_rob,placement,99211,-270.9,-124456.3,284.9,0.0,met,12.7,not routed,not routed,,5.8,encoder between bank input registers and macro (taken back); syndromes before the read data register; free-slot difference register; per-port metadata,top_timing_4.rst
+top-place-23,kobellite_rob,placement,101127,-301.4,-174972.2,284.9,0.0,met,32.0,not routed,not routed,109966,5.4,as top-place-24 with eleven queue entries; link stalls 2,top_timing_4.rst
+top-place-24,kobellite_rob,placement,99074,-195.1,-24023.8,284.9,0.0,met,-6.2,not routed,not routed,109030,8.6,RTL as it stands; ten queue entries; all twelve bench runs pass; link stalls 11,top_timing_4.rst
+top-place-25,kobellite_rob,placement,101127,-301.4,-174972.2,284.9,0.0,met,32.0,not routed,not routed,,,top-place-23 placed again from a fresh copy; same figures,top_timing_4.rst
+top-place-26,kobellite_rob,placement,98523,-395.6,-274919.5,284.9,0.0,met,25.8,not routed,not routed,109292,5.5,read schedulers' store-empty flag in a register (taken back),top_timing_4.rst
+top-clock-0,kobellite_rob,placement,102830,-132.0,-17091.7,295.7,0.0,met,22.7,not routed,not routed,110255,2.1,placement under the clock runs; partition views written from its clock stage (build/topclock),top_clock_tree.rst
+top-clock-1,kobellite_rob,clock tree,102830,-211.6,-155715.0,128.5,0.0,met,-35.9,not routed,not routed,113760,0.7,macro clocks tapped from gated nets (invalid); hold cells 8.73%,top_clock_tree.rst
+top-clock-2,kobellite_rob,clock tree,102830,-217.5,-157102.7,128.5,0.0,met,-35.9,not routed,not routed,113760,0.7,macros tied to leaf nets without offset; hold cells 8.74%,top_clock_tree.rst
+top-clock-3,kobellite_rob,clock tree,102830,-225.0,-172079.0,128.5,0.0,met,-35.9,not routed,not routed,113750,0.7,S1 at -60 ps on the macro clocks; hold cells 8.68%,top_clock_tree.rst
+top-clock-4,kobellite_rob,clock tree,102830,-225.0,-172079.0,128.5,0.0,met,-35.9,not routed,not routed,113750,0.7,committed script; reports equal top-clock-3,top_clock_tree.rst
+top-place-27,kobellite_rob,placement,99074,-317.0,-49618.1,284.9,0.0,met,-8.1,not routed,not routed,109279,8.0,anchors: edge; release; bank input; write and drain registers per port,top_anchor_1.rst
+top-place-28,kobellite_rob,placement,99074,-248.6,-33322.7,284.9,0.0,met,-8.4,not routed,not routed,109079,8.0,as top-place-27 with the drain registers free,top_anchor_1.rst
+top-place-29,kobellite_rob,placement,99074,-158.3,-7576.6,284.9,0.0,met,-8.0,not routed,not routed,109099,7.9,as top-place-28 with the bank input registers free,top_anchor_1.rst
+top-place-30,kobellite_rob,placement,99074,-214.1,-38480.0,284.9,0.0,met,-7.7,not routed,not routed,109014,7.9,as top-place-29 with channel and lane beside the release registers,top_anchor_1.rst
+top-place-31,kobellite_rob,placement,99074,-15.2,-200.1,284.9,0.0,met,-8.0,not routed,not routed,109174,7.4,as top-place-30 with the drain registers of all ports at the column's north end; equivalent,top_anchor_1.rst
+top-place-32,kobellite_rob,placement,99074,-3.3,-3.3,284.9,0.0,met,-8.4,not routed,not routed,109168,7.4,anchors: edge; release; write; drain at the column's north end (5144 flops); equivalent,top_anchor_1.rst
+top-place-33,kobellite_rob,placement,99074,-163.4,-37040.0,284.9,0.0,met,8.2,not routed,not routed,109325,7.7,as top-place-32 with the write registers free,top_anchor_1.rst
+top-place-34,kobellite_rob,placement,99074,-3.3,-3.3,284.9,0.0,met,-8.4,not routed,not routed,109168,7.4,top-place-32 placed again from a fresh copy; same DEF,top_anchor_1.rst
+top-place-35,kobellite_rob,placement,99074,-3.3,-3.3,284.9,0.0,met,-8.4,not routed,not routed,109168,7.4,top-place-32 with the final anchor scripts; same DEF,top_anchor_1.rst
+top-clock-5,kobellite_rob,clock tree,102830,-214.2,-177912.5,128.5,0.0,met,1.6,not routed,not routed,,,as top-clock-4 with the top's chains stitched again by clock leaf after the tree; hold cells 1.82% (8.68% before),top_clock_tree.rst
+port-route-1,rob_port,detailed route,30528,10.0,0.0,83.0,0.0,met,6.8,0,1636,,,committed floorplan; north pointer macro 0.032 um off the M4 tracks; slack at global route after repair,port_route_1.rst
+port-route-2,rob_port,global route,30528,,,,,,,GRT-0116 (842 nets over 565 tracks),not routed,,,north pointer macro on the tracks; the gap between the macros overflows,port_route_1.rst
+port-route-3,rob_port,detailed route (stopped),30528,-10.3,-19.0,83.6,0.0,met,7.6,0,2922,,,south macro 24.36 um east; violations rising when stopped; slack at global route after repair,port_route_1.rst
+port-route-4,rob_port,detailed route (stopped),30528,4.3,0.0,62.0,0.0,met,8.0,0,7,,,both pointer macros at the north edge on the tracks; 7 markers at pins under M5 straps,port_route_1.rst
+port-route-5,rob_port,final,30528,14.4,0.0,81.9,0.0,met,5.3,0,0,6642,0.6,as port-route-4 with north and south pins clear of the M5 straps,port_route_1.rst
+port-route-6,rob_port,final,30528,22.6,0.0,90.6,0.0,met,5.4,0,0,6640,0.4,repairs also in the shift mode; scan_en buffered,port_route_1.rst
+port-route-7,rob_port,final,30528,17.1,0.0,85.3,0.0,met,6.8,0,0,6660,0.4,port buffers; whole sign-off FAIL: shift hold -4.0 ps at SS; gatesim; record,port_signoff.rst
+port-route-8,rob_port,final,30528,17.1,0.0,85.3,0.0,met,8.0,0,0,6700,0.4,repair on extracted routes; hold cells 4.20%; sign-off setup +26.2 hold +7.9; only gatesim fails,port_signoff.rst
+top-route-1,kobellite_rob,detailed route (stopped),101127,-624.1,-1391664.5,160.5,0.0,met,-11.2,0,939295,,,clock stage before restitch; 39723 hold buffers on global routes (17.17%),top_signoff.rst
+top-route-2,kobellite_rob,detailed route (stopped),101127,-417.7,-846859.2,160.5,0.0,met,-169.3,0,,,,no hold repair on global routes; stopped in the first detailed pass,top_signoff.rst
+port-route-9,rob_port,final,30530,17.1,0.0,85.3,0.0,met,8.0,0,0,6700,0.4,committed flow from a clean build of 4753b5f; same figures as port-route-8; hold cells 4.20%,port_signoff.rst
+top-place-36,kobellite_rob,placement,99074,-1.1,-1.1,195.6,0.0,met,24.7,not routed,not routed,108862,1.5,committed flow on 4753b5f with the routed partition (222.05 x 665.28 um); anchored registers,top_route_1.rst
+top-clock-6,kobellite_rob,clock tree,99074,-94.6,-2156.0,146.0,0.0,met,3.4,not routed,not routed,109866,0.8,chains stitched again by leaf; hold cells 0.46%; worst ends at clock gate enables,top_route_1.rst
+top-route-3,kobellite_rob,global route,99074,-501.0,-146923.2,145.9,0.0,met,-58.5,GRT-0116 then none short,,,,link ports held out of port buffering; a quarter of the tracks in reserve; -496.4 ps after repair,top_route_1.rst
+top-route-4,kobellite_rob,detailed route (stopped),99074,-496.4,-631621.5,145.9,0.0,met,-69.7,0,35550,,,as top-route-3 after repair; stopped at iteration 7 with 35550 violations (42164 at iteration 3),top_route_1.rst

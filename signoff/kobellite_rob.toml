@@ -1,10 +1,14 @@
 include = "signoff/kobellite_rob.limits.toml"
 design = "design.json"
 
+# the build root, which a run in another folder gives with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/kobellite_rob/synth.v"
-def = "build/kobellite_rob/final.def"
-gds = "build/kobellite_rob/final.gds"
+synth = "$build/kobellite_rob/synth.v"
+def = "$build/kobellite_rob/final.def"
+gds = "$build/kobellite_rob/final.gds"
 
 [[mode]]
 name = "func"
@@ -26,11 +30,12 @@ model = ["sim/fakeram7_256x32.v"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
+# the routed partition, by the views written from its final database
 [[macro]]
 name = "rob_port"
-lef = "build/rob_port/rob_port.lef"
-gds = "build/rob_port/final.gds"
-lib = { slow = "build/rob_port/rob_port_SS.lib", typical = "build/rob_port/rob_port_TT.lib", fast = "build/rob_port/rob_port_FF.lib" }
+lef = "$build/rob_port/rob_port.lef"
+gds = "$build/rob_port/final.gds"
+lib = { slow = "$build/rob_port/rob_port_SS.lib", typical = "$build/rob_port/rob_port_TT.lib", fast = "$build/rob_port/rob_port_FF.lib" }
 
 # shift mode keeps the functional port environment
 [[timing.port]]

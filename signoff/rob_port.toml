@@ -1,10 +1,14 @@
 include = "signoff/rob_port.limits.toml"
 design = "designs/rob_port.json"
 
+# the build root, which a run in another folder gives with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/rob_port/synth.v"
-def = "build/rob_port/final.def"
-gds = "build/rob_port/final.gds"
+synth = "$build/rob_port/synth.v"
+def = "$build/rob_port/final.def"
+gds = "$build/rob_port/final.gds"
 
 [[mode]]
 name = "func"

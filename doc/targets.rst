@@ -1,0 +1,222 @@
+Kobellite-ROB target checks
+===========================
+
+The targets of the Kobellite-ROB implementation requirements that the sign-off
+command does not measure are held by short scripts in ``scripts/``. Each
+script reads one layout, report or log, prints the measured figure with the
+file that it read, and exits with a nonzero status and a line that begins with
+``FAIL`` when the target is missed or when its input is missing or cannot be
+parsed. The make targets are defined in ``scripts/targets.mk``. They read the
+levels in ``TARGETS_LEVELS`` (default ``$(BUILD)``) and the sign-off runs in
+``SIGNOFF_OUT`` (default ``build/signoff``), and write their logs to
+``TARGETS_OUT`` (default ``$(BUILD)/targets``). A target passes only on a
+zero exit status, a ``PASS`` line and no ``FAIL`` line.
+
+.. table:: Checks
+
+   ===================  =============================  ==================================  ================================  =====
+   make target          script                         input                               limit                             item
+   ===================  =============================  ==================================  ================================  =====
+   targets-hold-port    ``hold_cell_area.tcl``         partition, last repaired DEF        hold cells under 6% of cell area  11
+   targets-hold-top     ``hold_cell_area.tcl``         top, last repaired DEF              hold cells under 6% of cell area  11
+   targets-slvt         ``slvt_share.sh``              threshold reports, last stage of    SLVT at most 28% of cells, per    14
+                                                       both levels                         level and over all levels
+   targets-utilization  ``partition_utilization.tcl``  partition ``placed.def``            64%, held to 62 to 66%            7
+   targets-channels     ``partition_channels.tcl``     top, last DEF                       every channel under 10 um         7
+   targets-outline      ``outline_ratio.tcl``          top, last DEF                       3:1, held to 2.7 to 3.3           7
+   targets-cells        ``placed_cells.sh``            last DEF of both levels             290,000 cells, held to 15%        5
+   targets-latency      ``latency.sh``                 log of the bench's latency run      9 and 13 core cycles              13
+   targets-clocks       ``clock_tree.tcl``             sign-off runs of both levels, skew  see "Clock trees"                 9, 10
+                                                       schedule
+   targets-flat         ``flat_timing.tcl``            sign-off runs of both levels        no negative setup or hold slack   6, 11
+   ===================  =============================  ==================================  ================================  =====
+
+The last stage of a level is the latest of ``placed``, ``clock``, ``route``
+and ``final`` for which the level has a DEF, and the last repaired stage the
+latest of ``clock``, ``route`` and ``final``, since hold repair runs with the
+clock tree. ``make targets-rob_port`` and ``make targets-kobellite_rob`` run
+the checks of one level, and ``make -k targets`` runs them all.
+
+Layout targets
+--------------
+
+Hold cells
+~~~~~~~~~~
+
+Hold repair names every buffer that it inserts ``hold`` followed by a number,
+and no other step of the flow uses that name, so the hold cells are found by
+name. Their area is taken over the area of all standard cells of the level.
+Taps, fillers and end caps are left out of both, and so are macros and
+partitions. A level without a repaired stage fails, since a placed stage has
+had no hold repair to measure.
+
+SLVT share
+~~~~~~~~~~
+
+The flow writes a threshold report with each stage (``STAGE.threshold``), one
+line for each of ``R``, ``L`` and ``SL`` with the count of standard cells of
+that flavour and its share. The check holds the top and the partition to the
+limit, and also the whole die, counted as the top and eight partitions.
+
+Partition utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is the area of all instances (cells, taps and macros) over the
+core, as the floorplan sizes it. The floorplan sets the core for 64% from the
+synthesized cells, with flops at the area of their scan twins, and placement
+repair then adds or removes a point or so. The check therefore reads the
+placed stage and holds it to 62 to 66%. The clock tree and the hold cells that
+follow add about two more points, which are not counted against the floorplan
+target.
+
+Channels and outline
+~~~~~~~~~~~~~~~~~~~~
+
+A channel is the vertical gap between two neighbouring partitions in the
+column, taken from the placed partition instances in the top's DEF. Every one
+of the seven must be open (above 0 um) and under 10 um, and neighbours must
+overlap in x. The outline is the die's height over its width. The height is
+set by the partition column, and the width is a third of it unless the
+partitions and a bank row need more, so the ratio can fall a little below 3.
+The target of about 3:1 is held to within 10% (2.7 to 3.3).
+
+Placed cells
+~~~~~~~~~~~~
+
+The count takes every placed component of a DEF except taps, fillers,
+decaps, macros and partitions. The whole is the top's count plus the number of
+partitions that the top places times the partition's count, and it must lie
+within 15% of the 290,000 cells that the requirements estimate (35,000 at the
+top and 32,000 in each partition). A component without a placement status
+fails the check.
+
+Latency
+-------
+
+The top-level bench's latency run (``make sim-bench TEST=latency``, or
+``run.test=latency.log`` under a sign-off run's ``bench`` folder) prints the
+margin of its worst bypass beat and of its worst first beat of a held message:
+
+.. code-block:: text
+
+   latency: worst bypass beat 1042 ps inside its bound (...)
+   latency: worst held first beat 1768 ps inside its bound (...)
+
+The bench places each bound 9 or 13 core cycles after the FIFO read, which it
+takes as 4 link cycles and 3 core cycles after the pin edge of the message's
+last beat. A margin of ``M`` ps is therefore a latency of ``9 - M / T`` or
+``13 - M / T`` core cycles, where ``T`` is the core period that the log states.
+The check fails when either latency is over its limit, when a figure is
+missing, or when the run did not end with ``BENCH PASS``.
+``make targets-latency`` runs the simulator first and reads
+``$(BUILD)/sim/latency.log``, and ``LATENCY_LOG`` selects another log.
+
+Flat timing
+-----------
+
+Both checks below time the whole hierarchy flat, in a static timing session
+of their own. The session reads the libraries of both levels at SS and FF, the
+top's final netlist and the partition's, links the top with every partition
+copy as its netlist, reads the constraints of the top
+(``constraints/kobellite_rob.MODE.sdc``) with the clock tree taken as built,
+and then reads the parasitics of each corner: the top's, and the partition's
+once for each of ``u_port0`` to ``u_port7`` under its instance path. The
+inputs are the folders of a whole sign-off run of each level
+(``OUT/layout/final.v`` and ``OUT/parasitics/SS.spef`` and ``FF.spef``),
+given by ``FLAT_TOP`` and ``FLAT_PORT``.
+
+The constraints are read before the parasitics, because a load set on a net
+that already has parasitics is not applied to it. The reference pins of the port
+budgets are then chosen from clock arrivals without wires, but every delay is
+timed with the parasitics.
+
+Clock trees
+~~~~~~~~~~~
+
+The sinks of a clock are the clock pins of its registers, less the clock
+gates, and the clock pins of the macros that it reaches. The arrival at a sink
+is the late arrival of the rising clock edge, with the derates that the
+constraints set, in the functional mode at SS and at FF. Each corner is
+judged on its own, because extremes taken over a session with both corners
+loaded pair the early arrival at FF with the late one at SS.
+
+.. table:: Clock limits (item 9)
+
+   ============================  ===============  ======
+   clock                         insertion delay  skew
+   ============================  ===============  ======
+   ``core_clk``                  640 ps           120 ps
+   ``lnk0_clk`` to ``lnk7_clk``  380 ps           60 ps
+   ============================  ===============  ======
+
+The skew schedule (``flow/kobellite_rob/skew_schedule.tsv``) is a
+tab-separated file with the header ``pins``, ``offset_ps``, ``path``. The
+``pins`` field is a pattern over the full names of clock pins, with the
+hierarchy divided by ``/``, in which ``*`` and ``?`` are the only wildcards,
+because pin names carry bus brackets. The offset is in ps from balanced
+arrival, positive later. A sink takes the first row that matches it.
+
+Balanced arrival is the mean arrival of the sinks outside the schedule.
+Insertion delay is the latest arrival of any sink. Skew is the spread of the
+arrivals after each scheduled sink's offset is taken off, and the spread of
+the sinks outside the schedule alone must meet the same limit. A row's
+measured offset is the mean arrival of its sinks less balanced arrival. It
+must lie within 25 ps of the row's offset, which is about the delay of one
+buffer of the tree at SS, and within 100 ps of balanced arrival (item 10), as
+must the offset written in the row. A schedule with no rows leaves every sink
+balanced. A row that matches no sink, a row that cannot be parsed and a
+missing schedule fail the check. When the schedule is
+missing, the clocks are still measured and printed. ``ring_clk`` has no limit
+in the requirements and is not judged.
+
+Worst paths
+~~~~~~~~~~~
+
+``flat_timing.tcl`` runs once for each mode (``targets-flat-func`` and
+``targets-flat-shift``). For each corner and each path group (one for every
+capturing clock, and the groups of the bounded crossings, gated clocks and
+asynchronous checks) it writes the worst setup and the worst hold path in
+full to ``TARGETS_OUT/flat_MODE.rpt``, prints one line for each, and fails
+on any negative slack or when no constrained path is found.
+
+Note that the top's constraints bound only the crossings of the top's own
+logic. The partition bounds its crossings in its own constraints, which the
+flat session does not read, so until the top's constraints name them for
+every copy they are timed as synchronous paths and fail.
+
+Before the levels are routed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make targets-stub`` writes a stand-in for the two sign-off folders into
+``TARGETS_OUT/stub``: the netlist of each level's last DEF and parasitics
+estimated from its placement, the same for SS and FF because the kit has one
+set of wire rules. Flat timing then runs with
+``FLAT_TOP=$(TARGETS_OUT)/stub/kobellite_rob`` and
+``FLAT_PORT=$(TARGETS_OUT)/stub/rob_port``. Figures from the stand-in are
+estimates.
+
+Negative cases
+--------------
+
+``make targets-negative`` writes one bad input for each check into
+``TARGETS_OUT/cases``, made from the current layouts or typed in by
+``scripts/negative_cases.sh``, and runs the check on it. The target fails
+unless every check fails on its case with a ``FAIL`` line.
+
+.. table:: Negative cases
+
+   ===========  ==============================================================
+   check        bad input
+   ===========  ==============================================================
+   hold cells   the partition's repaired DEF with every eighth logic cell
+                renamed as a hold buffer
+   utilization  the partition's placed DEF with one more row 125 um east of
+                the core
+   channels     the top's DEF with ``u_port7`` moved 12 um south
+   outline      the top's DEF with a square die
+   SLVT         a threshold report with 30% SLVT cells
+   cells        the top's DEF given as the partition's
+   latency      a bench log with a bypass beat 400 ps past its bound
+   clocks       a skew schedule with an offset of 150 ps
+   flat timing  a sign-off folder without parasitics
+   ===========  ==============================================================
