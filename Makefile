@@ -46,10 +46,16 @@ clock-port: place-port
 	  flow/rob_port/setup.tcl flow/rob_port/clock.tcl flow/lib/clock.tcl -- \
 	  $(call layout,rob_port,$(PORT_SDC),$(PORT_THREADS),flow/lib/clock.tcl)
 
-.PHONY: route-port final-port gds-port picture-port views-port
+.PHONY: global-port route-port final-port gds-port picture-port views-port
 
-route-port: clock-port
-	@$(STAGE) $(PORT)/route.stamp $(PORT)/route.log $(PORT)/clock.def $(PORT_SDC) $(LIB_SCRIPTS) \
+# global routing and the repairs on it, then detailed routing from the saved global routes
+global-port: clock-port
+	@$(STAGE) $(PORT)/global.stamp $(PORT)/global.log $(PORT)/clock.def $(PORT_SDC) $(LIB_SCRIPTS) \
+	  flow/rob_port/setup.tcl flow/rob_port/route.tcl flow/lib/global_route.tcl -- \
+	  $(call layout,rob_port,$(PORT_SDC),$(PORT_THREADS),flow/lib/global_route.tcl)
+
+route-port: global-port
+	@$(STAGE) $(PORT)/route.stamp $(PORT)/route.log $(PORT)/global.def $(PORT_SDC) $(LIB_SCRIPTS) \
 	  flow/rob_port/setup.tcl flow/rob_port/route.tcl flow/lib/route.tcl $(LAYOUT_HOOKS) -- \
 	  $(call layout,rob_port,$(PORT_SDC),$(PORT_THREADS),flow/lib/route.tcl)
 
@@ -127,9 +133,15 @@ clock-top: place-top
 	  $(call layout,kobellite_rob,$(TOP_SDC),$(THREADS),flow/lib/clock.tcl)
 
 # the top is routed against the routed partition's views, which replace the placed ones first
-.PHONY: route-top final-top gds-top picture-top
-route-top: views-port clock-top
-	@$(STAGE) $(TOP)/route.stamp $(TOP)/route.log $(TOP)/clock.def $(TOP_SDC) $(PORT)/rob_port.lef \
+.PHONY: global-top route-top final-top gds-top picture-top
+global-top: views-port clock-top
+	@$(STAGE) $(TOP)/global.stamp $(TOP)/global.log $(TOP)/clock.def $(TOP_SDC) $(PORT)/rob_port.lef \
+	  $(PORT)/rob_port_SS.lib $(PORT)/rob_port_FF.lib $(LIB_SCRIPTS) flow/kobellite_rob/setup.tcl \
+	  flow/kobellite_rob/route.tcl flow/lib/global_route.tcl -- \
+	  $(call layout,kobellite_rob,$(TOP_SDC),$(THREADS),flow/lib/global_route.tcl)
+
+route-top: global-top
+	@$(STAGE) $(TOP)/route.stamp $(TOP)/route.log $(TOP)/global.def $(TOP_SDC) $(PORT)/rob_port.lef \
 	  $(PORT)/rob_port_SS.lib $(PORT)/rob_port_FF.lib $(LIB_SCRIPTS) flow/kobellite_rob/setup.tcl \
 	  flow/kobellite_rob/route.tcl flow/lib/route.tcl $(LAYOUT_HOOKS) -- \
 	  $(call layout,kobellite_rob,$(TOP_SDC),$(ROUTE_THREADS),flow/lib/route.tcl)

@@ -18,7 +18,7 @@ for file in $inputs; do
 done
 # a stage is redone when its inputs' content or its command line changes, whatever the dates
 # the build root is left out, so that a copied build folder keeps its stages
-command=$(echo "$*" | sed "s|${BUILD:-build}/|build/|g")
+command=$(echo "$*" | sed -e "s|BUILD=${BUILD:-build} |BUILD=build |g" -e "s|${BUILD:-build}/|build/|g")
 hash=$( { cat $inputs; echo "$command"; } | sha256sum | cut -c1-16)
 name=$(basename "$stamp" .stamp)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
