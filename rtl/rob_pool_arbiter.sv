@@ -102,9 +102,12 @@ module rob_pool_arbiter (
     logic         entry_inject_double;
     logic [5:0]   entry_inject_bit;
 
+    // The back entry takes the picked write in every cycle in which it is free, so its clock
+    // gate waits only for registered state, not for the ports' requests, which cross the die.
+    // A capture without a grant is never counted as held.
     rob_clock_gate u_stage_gate (
       .clk        (clk),
-      .enable     (stage_load && stage_back == 1'(entry)),
+      .enable     (stage_free && stage_back == 1'(entry)),
       .test_enable(scan_en),
       .gclk       (stage_clk)
     );

@@ -64,7 +64,11 @@ module rob_top_fifo #(
     logic             entry_clk;
     logic [WIDTH-1:0] word;
 
-    assign store_write[entry] = store_push && write_index == INDEX_WIDTH'(entry);
+    // The entry at the write index takes the input in every cycle in which it is free or its
+    // word leaves for the head, so its clock gate waits only for the head's state and not for
+    // the push, which comes from across the die. A capture without a push is never counted as
+    // held.
+    assign store_write[entry] = write_index == INDEX_WIDTH'(entry) && (!store_valid[entry] || head_free);
 
     rob_clock_gate u_clock_gate (
       .clk        (clk),

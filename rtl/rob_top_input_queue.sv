@@ -108,6 +108,9 @@ module rob_top_input_queue #(
     end
   end
 
+  // The first free entry takes the input beat in every cycle, so its clock gate waits only for
+  // the entries' valid flags, not for the beat, which comes from the partition across the
+  // channel. A capture without a stored beat leaves the entry free.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] word;
@@ -116,7 +119,7 @@ module rob_top_input_queue #(
 
     rob_clock_gate u_clock_gate (
       .clk        (clk),
-      .enable     (stored && free_select[entry]),
+      .enable     (free_select[entry]),
       .test_enable(scan_en),
       .gclk       (entry_clk)
     );
