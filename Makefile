@@ -178,6 +178,14 @@ check-floorplan:
 	env BUILD=$(BUILD) LEVEL=rob_port openroad -no_splash -exit scripts/check_floorplan.tcl
 	env BUILD=$(BUILD) LEVEL=kobellite_rob openroad -no_splash -exit scripts/check_floorplan.tcl
 
+# the routed levels: router violations, unrouted nets, supply pins and macros
+.PHONY: check-route-port check-route-top
+check-route-port:
+	env BUILD=$(BUILD) LEVEL=rob_port openroad -no_splash -exit scripts/check_route.tcl
+
+check-route-top:
+	env BUILD=$(BUILD) LEVEL=kobellite_rob openroad -no_splash -exit scripts/check_route.tcl
+
 # every level from a clean checkout to GDS, then the sign-off command at each level and the
 # project's own checks; its failures are the next work
 .PHONY: signoff

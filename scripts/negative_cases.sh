@@ -56,6 +56,23 @@ latency: worst held first beat 1768 ps inside its bound (#24 p0 req src2 seq11 +
 BENCH PASS
 LOG
 
+# the routed partition with the wires of its first signal net taken out, and a router report
+# that holds one short, for the route check
+partition_final=$levels/rob_port/final.def
+if [ -s "$partition_final" ]; then
+  awk '
+    /^NETS / { nets = 1 }
+    /^END NETS/ { nets = 0 }
+    nets && /^ *- / && !done { stripping = 1; done = 1; sub(/ *\+ USE SIGNAL$/, " + USE SIGNAL ;"); print; next }
+    stripping { if ($0 ~ /;$/) stripping = 0; next }
+    { print }' "$partition_final" > "$out/route_unrouted.def"
+  printf 'violation type: Short\n\tsrcs: net:_00001_ net:_00002_\n\tbbox = ( 94.7, 71.3 ) - ( 94.8, 71.4 ) on Layer M2\n' \
+    > "$out/route_short.drc"
+else
+  echo "FAIL negative cases: $partition_final is missing"
+  exit 1
+fi
+
 # a scheduled offset beyond 100 ps
 printf 'pins\toffset_ps\tpath\ng_bank*.u_bank.op_*/CLK\t150\tpool macro input registers\n' > "$out/schedule_over.tsv"
 

@@ -111,5 +111,9 @@ targets-negative:
 	@$(call must_fail,latency,scripts/latency.sh $(CASES)/latency_over.log)
 	@$(call must_fail,schedule,env BUILD=$(TARGETS_LEVELS) SCHEDULE=$(CASES)/schedule_over.tsv \
 	  $(TIMING_SESSION) scripts/clock_tree.tcl)
+	@$(call must_fail,route_unrouted,env BUILD=$(TARGETS_LEVELS) LEVEL=rob_port DEF=$(CASES)/route_unrouted.def \
+	  $(LAYOUT_SESSION) scripts/check_route.tcl)
+	@$(call must_fail,route_drc,env BUILD=$(TARGETS_LEVELS) LEVEL=rob_port DRC=$(CASES)/route_short.drc \
+	  $(LAYOUT_SESSION) scripts/check_route.tcl)
 	@$(call must_fail,flat,env BUILD=$(TARGETS_LEVELS) MODE=func TOP_OUT=$(CASES)/no_parasitics PORT_OUT=$(CASES)/no_parasitics \
 	  $(TIMING_SESSION) scripts/flat_timing.tcl)
