@@ -7,7 +7,9 @@ synthesize = env THREADS=$(4) gatesyn tools/synth.tcl $(1) $(BUILD)/$(1) $(2) $(
 layout = env BUILD=$(BUILD) LEVEL=$(1) SDC=$(2) CORNER=$(or $(5),SS) HOOKS=tools/hooks laypnr -threads $(3) -no_splash -exit $(4)
 
 SYNTH_SCRIPTS := tools/synth.tcl
-LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
+# $(call hooks,NAME...): the hook files that a stage sources, so that a stage is redone only
+# when one of its own hooks changes
+hooks = $(foreach name,$(1),$(wildcard tools/hooks/$(name).tcl))
 
 # $(call prove,LEVEL,NETLIST,CLOCKS,MACROS,BLACKBOX,THREADS)
 prove = env BUILD=$(BUILD) tools/equivalence.sh $(1) $(2) "$(3)" "$(4)" $(5) $(6) $(RTL)
