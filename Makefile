@@ -19,7 +19,9 @@ include scripts/targets.mk
 .PHONY: flow equivalence-port equivalence-top synth-port floorplan-port scan-port place-port clock-port abstract-port \
 	synth-top floorplan-top scan-top place-top pictures check-floorplan test
 
-flow: clock-port abstract-port place-top pictures check-floorplan
+# both levels through detailed routing and their final stage, with the placed pictures and the
+# floorplan check; the GDS merge and sign-off are left to make signoff
+flow: final-port views-port final-top pictures check-floorplan
 
 # partition
 synth-port:
@@ -28,7 +30,7 @@ synth-port:
 
 floorplan-port: synth-port
 	@$(STAGE) $(PORT)/floorplan.stamp $(PORT)/floorplan.log $(PORT)/synth.v $(PORT_SDC) $(LIB_SCRIPTS) \
-	  flow/lib/floorplan.tcl flow/rob_port/setup.tcl flow/rob_port/floorplan.tcl $(LAYOUT_HOOKS) -- \
+	  flow/lib/floorplan.tcl flow/rob_port/setup.tcl flow/rob_port/floorplan.tcl -- \
 	  $(call layout,rob_port,$(PORT_SDC),$(PORT_THREADS),flow/lib/floorplan.tcl)
 
 scan-port: floorplan-port
@@ -38,7 +40,7 @@ scan-port: floorplan-port
 
 place-port: scan-port
 	@$(STAGE) $(PORT)/place.stamp $(PORT)/place.log $(PORT)/scan.def $(PORT_SDC) $(LIB_SCRIPTS) \
-	  flow/rob_port/setup.tcl flow/lib/place.tcl flow/lib/stitch.tcl $(LAYOUT_HOOKS) -- \
+	  flow/rob_port/setup.tcl flow/lib/place.tcl flow/lib/stitch.tcl $(call hooks,place_report) -- \
 	  $(call layout,rob_port,$(PORT_SDC),$(PORT_THREADS),flow/lib/place.tcl)
 
 clock-port: place-port
@@ -51,12 +53,12 @@ clock-port: place-port
 # global routing and the repairs on it, then detailed routing from the saved global routes
 global-port: clock-port
 	@$(STAGE) $(PORT)/global.stamp $(PORT)/global.log $(PORT)/clock.def $(PORT_SDC) $(LIB_SCRIPTS) \
-	  flow/rob_port/setup.tcl flow/rob_port/route.tcl flow/lib/global_route.tcl -- \
+	  flow/rob_port/setup.tcl flow/rob_port/route.tcl flow/lib/global_route.tcl $(call hooks,route_setup) -- \
 	  $(call layout,rob_port,$(PORT_SDC),$(PORT_THREADS),flow/lib/global_route.tcl)
 
 route-port: global-port
 	@$(STAGE) $(PORT)/route.stamp $(PORT)/route.log $(PORT)/global.def $(PORT_SDC) $(LIB_SCRIPTS) \
-	  flow/rob_port/setup.tcl flow/rob_port/route.tcl flow/lib/route.tcl $(LAYOUT_HOOKS) -- \
+	  flow/rob_port/setup.tcl flow/rob_port/route.tcl flow/lib/route.tcl $(call hooks,route_repair) -- \
 	  $(call layout,rob_port,$(PORT_SDC),$(PORT_THREADS),flow/lib/route.tcl)
 
 final-port: route-port
@@ -92,13 +94,13 @@ $(PORT)/abstract.sdc: $(PORT_SDC)
 
 abstract-port: place-port $(PORT)/abstract.sdc
 	@$(foreach corner,SS TT FF,$(STAGE) $(PORT)/abstract_$(corner).stamp $(PORT)/abstract_$(corner).log \
-	  $(PORT)/placed.def $(PORT)/abstract.sdc $(LIB_SCRIPTS) flow/lib/abstract.tcl -- \
+	  $(PORT)/placed.def $(PORT)/abstract.sdc $(LIB_SCRIPTS) flow/lib/abstract.tcl $(call hooks,abstract_setup) -- \
 	  $(call layout,rob_port,$(PORT)/abstract.sdc,$(THREADS),flow/lib/abstract.tcl,$(corner)) &&) true
 
 # the routed views take the names of the placed ones, which they replace for the top
 views-port: final-port abstract-port $(PORT)/abstract.sdc
 	@$(foreach corner,SS TT FF,$(STAGE) $(PORT)/views_$(corner).stamp $(PORT)/views_$(corner).log \
-	  $(PORT)/final.def $(PORT)/abstract.sdc $(PORT)/abstract_$(corner).stamp $(LIB_SCRIPTS) flow/lib/abstract.tcl -- \
+	  $(PORT)/final.def $(PORT)/abstract.sdc $(PORT)/abstract_$(corner).stamp $(LIB_SCRIPTS) flow/lib/abstract.tcl $(call hooks,abstract_setup) -- \
 	  env STAGE=final $(call layout,rob_port,$(PORT)/abstract.sdc,$(THREADS),flow/lib/abstract.tcl,$(corner)) &&) true
 
 # top
@@ -110,7 +112,7 @@ synth-top:
 floorplan-top: synth-top views-port
 	@$(STAGE) $(TOP)/floorplan.stamp $(TOP)/floorplan.log $(TOP)/synth.v $(TOP_SDC) $(PORT)/rob_port.lef \
 	  $(PORT)/rob_port_SS.lib $(LIB_SCRIPTS) flow/lib/floorplan.tcl flow/kobellite_rob/setup.tcl \
-	  flow/kobellite_rob/floorplan.tcl $(LAYOUT_HOOKS) -- \
+	  flow/kobellite_rob/floorplan.tcl -- \
 	  $(call layout,kobellite_rob,$(TOP_SDC),$(THREADS),flow/lib/floorplan.tcl)
 
 scan-top: floorplan-top
@@ -121,7 +123,7 @@ scan-top: floorplan-top
 place-top: scan-top
 	@$(STAGE) $(TOP)/place.stamp $(TOP)/place.log $(TOP)/scan.def $(TOP_SDC) $(PORT)/rob_port_SS.lib $(LIB_SCRIPTS) \
 	  flow/kobellite_rob/setup.tcl flow/lib/place.tcl flow/lib/stitch.tcl flow/lib/anchor.tcl \
-	  flow/kobellite_rob/anchors.tcl $(LAYOUT_HOOKS) -- \
+	  flow/kobellite_rob/anchors.tcl $(call hooks,place_report) -- \
 	  $(call layout,kobellite_rob,$(TOP_SDC),$(THREADS),flow/lib/place.tcl)
 
 # the tree balances against the partitions' clock latency, so it follows their views
@@ -137,13 +139,13 @@ clock-top: place-top
 global-top: views-port clock-top
 	@$(STAGE) $(TOP)/global.stamp $(TOP)/global.log $(TOP)/clock.def $(TOP_SDC) $(PORT)/rob_port.lef \
 	  $(PORT)/rob_port_SS.lib $(PORT)/rob_port_FF.lib $(LIB_SCRIPTS) flow/kobellite_rob/setup.tcl \
-	  flow/kobellite_rob/route.tcl flow/lib/global_route.tcl -- \
+	  flow/kobellite_rob/route.tcl flow/lib/global_route.tcl $(call hooks,route_setup) -- \
 	  $(call layout,kobellite_rob,$(TOP_SDC),$(THREADS),flow/lib/global_route.tcl)
 
 route-top: global-top
 	@$(STAGE) $(TOP)/route.stamp $(TOP)/route.log $(TOP)/global.def $(TOP_SDC) $(PORT)/rob_port.lef \
 	  $(PORT)/rob_port_SS.lib $(PORT)/rob_port_FF.lib $(LIB_SCRIPTS) flow/kobellite_rob/setup.tcl \
-	  flow/kobellite_rob/route.tcl flow/lib/route.tcl $(LAYOUT_HOOKS) -- \
+	  flow/kobellite_rob/route.tcl flow/lib/route.tcl $(call hooks,route_repair) -- \
 	  $(call layout,kobellite_rob,$(TOP_SDC),$(ROUTE_THREADS),flow/lib/route.tcl)
 
 final-top: route-top
@@ -163,9 +165,9 @@ equivalence-port: final-port
 	@$(STAGE) $(PORT)/equivalence.stamp $(PORT)/equivalence.log $(PORT)/final.v $(RTL) tools/equivalence.sh -- \
 	  $(call prove,rob_port,$(PORT)/final.v,core_clk lnk_clk ring_clk,fakeregfile_64x64,-,$(THREADS))
 
-equivalence-top: place-top
-	@$(STAGE) $(TOP)/equivalence.stamp $(TOP)/equivalence.log $(TOP)/placed.v $(RTL) tools/equivalence.sh -- \
-	  $(call prove,kobellite_rob,$(TOP)/placed.v,core_clk ring_clk $(foreach n,0 1 2 3 4 5 6 7,lnk$(n)_clk),fakeram_256x64 fakeram7_256x32,rob_port,$(THREADS))
+equivalence-top: final-top
+	@$(STAGE) $(TOP)/equivalence.stamp $(TOP)/equivalence.log $(TOP)/final.v $(RTL) tools/equivalence.sh -- \
+	  $(call prove,kobellite_rob,$(TOP)/final.v,core_clk ring_clk $(foreach n,0 1 2 3 4 5 6 7,lnk$(n)_clk),fakeram_256x64 fakeram7_256x32,rob_port,$(THREADS))
 
 # pictures and checks
 # the pictures are shrunk to a size that the repository can carry

@@ -60,28 +60,23 @@ for {set port 0} {$port < 8} {incr port} {
 }
 
 # write registers beside the pool column
-# ports 0 and 1 take its north end and ports 6 and 7 its south end, the inner port first so
-# that the outer one lies beyond it. ports 2 to 5 take the west channel at their own row.
-foreach port {1 0 6 7 2 3 4 5} {
+# each port's write registers take the column's west side halfway between the port's own row
+# and the column's middle. every bank's arbiter grants among all ports in one cycle, so the
+# request of one port and the grant of another meet there: at their own rows, ports 1 and 7
+# missed by 49 ps on global routes. the wire from the port's queue to them is a stage of its
+# own.
+set column_centre [expr {($column_south + $column_north) / 2}]
+foreach port {0 1 2 3 4 5 6 7} {
   set flops [anchor_flops "^g_port\\\[$port\\\]\\.(g_write\\\[\\d\\\]\\.held_|write_(held|front|back|room))"]
-  if {$port <= 1} {
-    set x $column_middle
-    set y $column_north
-  } elseif {$port >= 6} {
-    set x $column_middle
-    set y $column_south
-  } else {
-    set x $column_west
-    set y [expr {min(max([row_middle $port], $column_south), $column_north)}]
-  }
-  set summary [anchor_group $flops D none $x $y]
+  set y [expr {([row_middle $port] + $column_centre) / 2}]
+  set summary [anchor_group $flops D none $column_west $y]
   puts "anchor: g_port\[$port\] write registers, $summary"
 }
 
-# drain registers of every port at the north end of the pool column
+# drain registers of every port at the middle of the pool column's west side
 # the read schedulers share the free list's flags, so the requests of all ports are held in
-# one place. left free, a port's request register can tear its scheduler away from the free
-# list.
+# one place, the middle of the column, which is nearest to every bank and port alike. left
+# free, a port's request register can tear its scheduler away from the free list.
 set flops [anchor_flops {^g_port\[\d\]\.read_near_}]
-puts "anchor: drain registers, [anchor_group $flops D none $column_middle $column_north]"
+puts "anchor: drain registers, [anchor_group $flops D none $column_west $column_centre]"
 puts "anchor: $::anchor_count flops set FIRM"

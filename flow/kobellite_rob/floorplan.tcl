@@ -21,8 +21,7 @@ lassign [master_size rob_port] partition_width partition_height
 lassign [master_size fakeram_256x64] data_width macro_height
 lassign [master_size fakeram7_256x32] meta_width -
 set height [expr {8 * $partition_height + 7 * $port_channel + 2 * $edge_margin}]
-set bank_row [expr {3 * $bank_channel + 2 * $data_width + $meta_width}]
-set width [expr {max($height / $aspect_ratio, $partition_width + $bank_channel + $bank_row + 10.0)}]
+set width [expr {max($height / $aspect_ratio, $partition_width + 20.0 + $data_width + $channel_strip)}]
 set width [expr {ceil($width / 0.432) * 0.432}]
 puts [format "outline: %.2f x %.2f um, partitions %.2f x %.2f um" $width $height $partition_width $partition_height]
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "0 0 $width $height"
@@ -38,24 +37,30 @@ foreach partition $partitions {
 }
 
 # pool banks
-# the banks form a column centred on the die, which is the boundary between ports 3 and 4.
-# macros are grouped into banks by the instance that holds them, and each macro faces its
-# pins west into a channel that holds its input registers.
+# the fifteen macros stand in one column, one macro wide, centred on the die, which is the
+# boundary between ports 3 and 4: bank 0 at the north, each bank's three macros stacked.
+# every macro faces its pins west, to the write crossbar and the bank's input registers on the
+# partition side; the read crossbar and the channels lie in the strip to the east. a column of
+# banks side by side left pin channels of 4.4 um between the macros, so that a bank's logic
+# spilled round them, and its wires detoured round the column on global routes (setup -283 ps
+# there, against +7.8 ps after the tree, with 7% of the die over what detailed routing fills).
+# the pitch is a multiple of 2.16 um, which keeps the macro pins on the M4 tracks.
 set banks {}
 foreach macro [concat [inst_names fakeram_256x64] [inst_names fakeram7_256x32]] {
   dict lappend banks [join [lrange [split $macro .] 0 end-2] .] $macro
 }
-set column_height [expr {[dict size $banks] * $macro_height + ([dict size $banks] - 1) * $bank_gap}]
+set pitch [expr {ceil(($macro_height + $macro_gap) / 2.16) * 2.16}]
+set count [llength [concat {*}[dict values $banks]]]
+set column_height [expr {($count - 1) * $pitch + $macro_height}]
+set x [snap [expr {$width - $channel_strip - $data_width}] 0.432]
 set y [snap [expr {($height + $column_height) / 2 - $macro_height}] 2.16]
 foreach bank [lsort -dictionary [dict keys $banks]] {
-  set x [expr {$partition_width + $bank_channel}]
   foreach macro [dict get $banks $bank] {
-    set x [snap [expr {$x + $bank_channel}] 0.432]
     place_macro -macro_name $macro -location "$x $y" -orientation R0 -exact
-    set x [expr {$x + [lindex [master_size [get_property [get_cells $macro] ref_name]] 0]}]
+    set y [expr {$y - $pitch}]
   }
-  set y [expr {$y - $macro_height - $bank_gap}]
 }
+puts [format "pool column: x %.2f um, %.2f um tall, pitch %.2f um" $x $column_height $pitch]
 
 # keep-outs
 # the channels between partitions carry only the ring and scan wires.

@@ -2,17 +2,39 @@
 # every signal layer gives up a quarter of its tracks, as in the platform's own setting
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# nothing of the top's own routes over the partitions
+# the top's M6 and M7 straps cross the partitions and drop vias to their M5 supply pins, so
+# signal wires there meet straps and vias at every turn: a detailed route left 2,312
+# violations, 1,581 of them on M6 and most over the partitions' east halves. the top's logic
+# lies east of the partitions and meets their signal pins on their east edges, and the ring
+# and scan pins on their north and south edges are reached through the channels, so M6 and M7
+# over a partition carry no top wire but the supply straps.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "rob_port"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set region [list [microns [$box xMin]] [microns [$box yMin]] [expr {[microns [$box xMax]] - 0.5}] [microns [$box yMax]]]
+  foreach layer {M6 M7} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+  }
+}
+
 # repair margins
 set setup_margin 0
 set hold_margin 0
 
-# trial route
-# hold stays as the clock stage leaves it (+3.4 ps), and detailed routing is cut short, while
-# setup on global routes is still missed by about 500 ps. both were set when hold repair on
-# global routes added 17% of cell area, before the chains were stitched again by leaf, and
-# are to be lifted once setup on global routes is near.
-set repair_hold 0
-set route_options {-droute_end_iter 3}
+# crosstalk
+# design repair on global routes buffered every net into or over a partition or macro for
+# sharper edges, against crosstalk from the blocks' own wires: 23,638 nets and 20,180 buffers,
+# which took setup from -300 to -427 ps before timing repair. No limit of the specification
+# or of the sign-off asks for these edges, so the top's repairs leave them out; the slew,
+# capacitance and fanout limits still hold.
+set crosstalk_buffers 0
+
+# hold is repaired on global routes as at the partition: with the chains stitched again by
+# clock leaf after the tree, the clock stage leaves 0.27% of the area in hold cells.
+set repair_hold 1
 
 # port buffers
 # a link port is wired straight to its partition's pin on the die edge and buffered inside

@@ -9,8 +9,10 @@ set utilization 0.64
 set aspect_ratio 3.0
 set edge_margin 6.48
 set port_channel 4.32
-set bank_channel 6.48
-set bank_gap 6.48
+# the pool column stands one macro wide, with the read crossbar and channels in a strip of this
+# width to its east and the rest of the top's logic between it and the partitions
+set channel_strip 23.76
+set macro_gap 1.2
 set macro_halo 1.08
 set pin_sides {
   lnk* left

@@ -21,7 +21,12 @@ if {$stage eq "placed"} {
   read_spef $build/$stage.spef
 }
 
+# the abstract closes every layer that the level uses. tool-specific options may keep the
+# real shapes near the boundary, where the top reaches the pins: a closed layer that runs past
+# the boundary over the pins on the north and south edges left 459 shorts on M5 at the top.
+set lef_options {-bloat_occupied_layers}
+hook abstract_setup
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+  write_abstract_lef {*}$lef_options $build/$design.lef
 }
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib

@@ -24,7 +24,10 @@ set setup_margin 0
 set hold_margin 0
 set repair_hold 1
 set route_options {}
+set crosstalk_buffers 1
 source flow/$level/route.tcl
+# tool-specific settings of the repairs, such as whether they buffer against crosstalk
+hook route_setup
 lassign [split $signal_layers -] bottom_layer top_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -55,6 +58,9 @@ set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin
 if {$repair_hold} {
   repair_timing -hold -hold_margin $hold_margin
+  # hold repair can slow a setup path through the nets that it buffers: at the top it took a
+  # macro's read path from -1.3 to -257 ps, so setup is repaired once more behind it
+  repair_timing -setup -setup_margin $setup_margin
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route.congestion.rpt
