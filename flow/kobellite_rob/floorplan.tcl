@@ -97,23 +97,6 @@ foreach partition $partitions {
   }
 }
 
-# other pins
-proc port_names {patterns} {
-  return [lmap port [get_ports $patterns] {get_full_name $port}]
-}
-set y [expr {$height - $edge_margin}]
-foreach partition $partitions {
-  set index [string range $partition end end]
-  set_io_pin_constraint -region right:[expr {$y - $partition_height}]-$y -pin_names [port_names rel${index}_*]
-  set y [expr {$y - $partition_height - $port_channel}]
-}
-set middle [expr {$height / 2}]
-place_pin -pin_name core_clk -layer $pin_layer_horizontal -location "$width $middle" -force_to_die_boundary
-set_io_pin_constraint -region right:[expr {$middle - 4}]-[expr {$middle + 4}] -pin_names [port_names core_rst_n]
-set_io_pin_constraint -region top:* -pin_names [port_names ring_*]
-set_io_pin_constraint -region bottom:* -pin_names [port_names {scan_* test_mode}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
-
 # taps
 # rows are cut a whole channel above and below every macro, so that the channels between
 # partitions hold no row.
@@ -143,3 +126,24 @@ add_pdn_connect -grid pool_macros -layers {M4 M5}
 define_pdn_grid -name partitions -macro -cells rob_port -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M5 M6}
 pdngen
+
+# other pins
+proc port_names {patterns} {
+  return [lmap port [get_ports $patterns] {get_full_name $port}]
+}
+set y [expr {$height - $edge_margin}]
+foreach partition $partitions {
+  set index [string range $partition end end]
+  set_io_pin_constraint -region right:[expr {$y - $partition_height}]-$y -pin_names [port_names rel${index}_*]
+  set y [expr {$y - $partition_height - $port_channel}]
+}
+set middle [expr {$height / 2}]
+place_pin -pin_name core_clk -layer $pin_layer_horizontal -location "$width $middle" -force_to_die_boundary
+set_io_pin_constraint -region right:[expr {$middle - 4}]-[expr {$middle + 4}] -pin_names [port_names core_rst_n]
+set_io_pin_constraint -region top:* -pin_names [port_names ring_*]
+set_io_pin_constraint -region bottom:* -pin_names [port_names {scan_* test_mode}]
+# the pins are placed after the power grid, so that they keep clear of its straps: placed
+# before it, pins on the north and south edges overlapped the ends of M5 straps, which left 16
+# shorts that detailed routing could not clear. they also stand at least 0.288 um apart: at
+# the default two tracks, scan ports of three partitions' chains met within 0.15 um.
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0 -min_distance 0.288
