@@ -45,6 +45,33 @@ if {[llength $partitions] != 8} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# the partition's own crossings
+# the top's constraints bound only the top's crossings, so each partition instance gets the
+# bounds of the partition's constraints of the same mode: its cell patterns under the
+# instance, and its link clock as that port's clock
+proc instance_patterns {instance patterns} {
+  return [lmap pattern $patterns {string cat $instance / $pattern}]
+}
+set port_sdc [open constraints/rob_port.$mode.sdc]
+set crossings [lsearch -all -inline -regexp [split [read $port_sdc] \n] {^bound_crossing }]
+close $port_sdc
+if {[llength $crossings] == 0} {
+  puts "FAIL constraints: no crossing bound in constraints/rob_port.$mode.sdc"
+  exit 1
+}
+set bounds 0
+foreach instance $partitions {
+  set port [string range $instance end end]
+  foreach line $crossings {
+    set line [string map [list {get_clocks lnk_clk} "get_clocks lnk${port}_clk"] $line]
+    regsub -all {get_cells \{([^\}]*)\}} $line "get_cells \[instance_patterns $instance {\\1}\]" line
+    regsub -all {get_cells (\*[^\]\s]*)\]} $line "get_cells \[instance_patterns $instance {\\1}\]\]" line
+    eval $line
+    incr bounds
+  }
+}
+puts "flat $mode: [llength $crossings] crossing bounds of the partition applied to each of [llength $partitions] instances ($bounds in all)"
 foreach corner $corners {
   read_spef -corner $corner $top_out/parasitics/$corner.spef
   foreach instance $partitions {
