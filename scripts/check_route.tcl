@@ -41,9 +41,25 @@ close $in
 judge drc [expr {$violations == 0}] "$violations router violations in $drc [expr {$violations ? $types : {}}]"
 
 # unrouted nets
-# a signal net with two or more connections needs a wire; nets that only join abutting pins
-# have none in DEF either, so they are listed by name when found
+# a signal net with two or more connections needs a wire, unless it joins one top-level pin
+# to one instance pin that lies under it, as a link port lies on its partition's pin at the
+# die edge; such nets are counted apart
+proc joined_by_abutment {net} {
+  if {[llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+    return 0
+  }
+  set box [[lindex [$net getITerms] 0] getBBox]
+  foreach bpin [[lindex [$net getBTerms] 0] getBPins] {
+    foreach pin [$bpin getBoxes] {
+      if {[$pin xMin] <= [$box xMax] && [$box xMin] <= [$pin xMax] && [$pin yMin] <= [$box yMax] && [$box yMin] <= [$pin yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 set unrouted {}
+set abutting 0
 set signal_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -54,12 +70,18 @@ foreach net [$block getNets] {
     continue
   }
   incr signal_nets
-  if {[$net getWire] eq "NULL"} {
+  if {[$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[joined_by_abutment $net]} {
+    incr abutting
+  } else {
     lappend unrouted [$net getName]
   }
 }
 judge unrouted [expr {[llength $unrouted] == 0}] \
-  "[llength $unrouted] of $signal_nets signal nets without wires [lrange $unrouted 0 4]"
+  "[llength $unrouted] of $signal_nets signal nets without wires [lrange $unrouted 0 4];\
+ $abutting join a top-level pin to the instance pin under it"
 
 # supplies
 # every supply pin of every instance, macros and partitions included, is on a supply net that
