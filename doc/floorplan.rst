@@ -126,7 +126,12 @@ parasitics. Each corner is written in a session of its own, because a session
 with several corners gives every view the slow clock-to-output. The views are
 written from the functional constraints without the driving cells, which would
 otherwise be counted into every arc, and without the derates, which the top
-applies to the partition as to its own cells.
+applies to the partition as to its own cells. The abstract closes every layer
+that the partition uses, but keeps the real shapes within 0.5 um of its
+boundary: the ends of its M5 straps stand 23 nm past the boundary, beside the
+pins on its north and south edges, and a layer closed from 23 nm outside the
+boundary covered those pins, so that the top's router could only reach them
+through a short (runs/top_route_2.rst).
 
 .. figure:: images/rob_port_routed.png
    :width: 60%
@@ -142,7 +147,7 @@ Outline
 The partitions set the height: eight partitions, seven channels of 4.32 um
 between them and a margin of 6.48 um at the north and south edges, which the
 ring and scan wires use to reach the partitions. The width gives 3:1 unless the
-partition and a bank row need more.
+partition, the pool column and the strips beside it need more.
 
 .. table:: Top outline
 
@@ -154,8 +159,12 @@ partition and a bank row need more.
    width                               665.28 / 3 = 221.76 um, rounded
                                        up to the 0.432 um grid: 222.05 um
    east region                         96.77 um wide
-   bank row                            3 x 6.48 + 2 x 16.72 + 8.36
-                                       = 61.22 um
+   pool column                         16.72 um wide at x 181.44 um,
+                                       15 x 42 + 14 x 1.2 = 646.80 um
+                                       tall
+   strip west of the column            56.16 um (write side)
+   strip east of the column            23.89 um (read side), 32.25 um
+                                       beside the metadata macros
    ==================================  ==================================
 
 The channels between partitions hold no rows and are covered by placement
@@ -166,13 +175,26 @@ Pool banks
 ~~~~~~~~~~
 
 A bank is two ``fakeram_256x64`` (16.72 x 42 um) and one ``fakeram7_256x32``
-(8.36 x 42 um) in a row, grouped by the bank instance that holds them. All
-three are in R0 with their pins on the west edge on M4, and each has a 6.48 um
-pin channel to its west for its input registers and hold cells. The five banks
-are stacked with 6.48 um between them, which gives a column of 235.9 um whose
-centre lies within 0.4 um of the boundary between ports 3 and 4. The write side
-of the pool lies between the partitions and the banks, and the read crossbar
-and channel logic between the banks and the east edge.
+(8.36 x 42 um), grouped by the bank instance that holds them. The fifteen
+macros stand in one column, one macro wide: bank 0 at the north, each bank's
+three macros stacked at a pitch of 43.2 um, a multiple of 2.16 um that keeps
+their pins on the M4 tracks. All are in R0 with their pins on the west edge
+on M4, so they face the write side of the pool, which lies between the
+partitions and the column with the banks' input registers and hold cells. The
+read crossbar and the channel logic lie in the strip between the column and
+the east edge; read data cross the column on M5 to M7. The column is 646.8 um
+tall, and its centre lies on the boundary between ports 3 and 4.
+
+An earlier arrangement put each bank's three macros side by side in a row and
+stacked the five rows into a column of 235.9 um. Its pin channels between the
+macros kept 4.4 um of rows, so each bank's logic spilled round the macros and
+its wires detoured round the column: after the clock tree the top met
+``core_clk`` (+7.8 ps), but on global routes it missed by 420 ps before repair,
+with 4,196 gcell edges over the adjusted capacity. The repairs' buffers then
+crowded the strip beside the partitions to 164% of what detailed routing can
+fill, and incremental global routing stopped (GRT-0232). The single column,
+on the same netlist, gave 2,160 gcell edges over the adjusted capacity, none
+short of free tracks (runs/top_route_2.rst).
 
 Pins
 ~~~~
@@ -192,7 +214,20 @@ Pins
    ==========================================  ================================  =====
 
 A link port has the shape and place of its partition's pin, so the two meet at
-the die edge without a wire.
+the die edge without a wire. The other pins are placed after the power grid,
+which keeps them clear of its straps, and at least 0.288 um apart.
+
+Routing
+~~~~~~~
+
+The top routes signals on M2 to M7 and keeps them off M6 and M7 over the
+partitions, where the top's straps drop vias onto the partitions' M5 supply
+pins: signal wires there met straps and vias at every turn and left 2,312
+violations in one detailed route (runs/top_route_2.rst). Every layer keeps a
+quarter of its tracks in reserve on global routes. Link port nets, which reach
+only a partition's pin, get no port buffer. The repairs on global and extracted
+routes do not buffer nets into or over blocks against crosstalk, which no limit
+asks for.
 
 Power grid
 ~~~~~~~~~~
@@ -221,10 +256,9 @@ front of its registers out of the box (runs top-place-11 to top-place-17).
    ==========================================  ==============================================
    ``beat_edge_*``, ``read_edge_*``            at the partition pin that drives each bit
    ``u_channel.rel_*``                         at its own ``relN_*`` pin on the east edge
-   port write registers (``g_write[*]``,       ports 0 and 1 at the bank column's north end,
-   ``write_held``, ``write_front``, ...)       6 and 7 at its south end, 2 to 5 in the west
-                                               channel at their own row
-   ``read_near_*`` of all ports                together at the bank column's north end
+   port write registers (``g_write[*]``,       west of the pool column, halfway between their
+   ``write_held``, ``write_front``, ...)       port's row and the column's middle
+   ``read_near_*`` of all ports                together west of the pool column's middle
    ==========================================  ==============================================
 
 The bank input registers stay free: anchored at their macro pins, they moved

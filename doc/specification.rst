@@ -631,7 +631,8 @@ Floorplan
 The partitions form a column along the west edge, ``u_port0`` at the north,
 each abutting the west die edge so that its link pins run straight in. The
 five pool banks stand in a column in the east region, centred between ports 3
-and 4 to halve the worst distance from a partition to a bank. The input
+and 4, each bank's three macros stacked, so that the column is one macro wide
+and every macro's pins face the partition side. The input
 queues, free list and pool request registers lie beside the banks on the
 partition side, and the read crossbar and channels between the banks and the
 east edge. Links enter in port order on the west edge and channels leave in

@@ -77,7 +77,7 @@ column, taken from the placed partition instances in the top's DEF. Every one
 of the seven must be open (above 0 um) and under 10 um, and neighbours must
 overlap in x. The outline is the die's height over its width. The height is
 set by the partition column, and the width is a third of it unless the
-partitions and a bank row need more, so the ratio can fall a little below 3.
+partition column, the pool column and the strips beside it need more, so the ratio can fall a little below 3.
 The target of about 3:1 is held to within 10% (2.7 to 3.3).
 
 Placed cells

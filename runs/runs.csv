@@ -69,3 +69,15 @@ top-place-36,kobellite_rob,placement,99074,-1.1,-1.1,195.6,0.0,met,24.7,not rout
 top-clock-6,kobellite_rob,clock tree,99074,-94.6,-2156.0,146.0,0.0,met,3.4,not routed,not routed,109866,0.8,chains stitched again by leaf; hold cells 0.46%; worst ends at clock gate enables,top_route_1.rst
 top-route-3,kobellite_rob,global route,99074,-501.0,-146923.2,145.9,0.0,met,-58.5,GRT-0116 then none short,,,,link ports held out of port buffering; a quarter of the tracks in reserve; -496.4 ps after repair,top_route_1.rst
 top-route-4,kobellite_rob,detailed route (stopped),99074,-496.4,-631621.5,145.9,0.0,met,-69.7,0,35550,,,as top-route-3 after repair; stopped at iteration 7 with 35550 violations (42164 at iteration 3),top_route_1.rst
+port-route-10,rob_port,final,,19.8,0.0,87.4,0.0,met,8.0,0,0,,,global and detailed routing as stages of their own (4de6a69); 0 router violations,top_route_2.rst
+top-place-37,kobellite_rob,placement,134170,24.4,0.0,196.9,0.0,met,25.3,not routed,not routed,,,bank rows; RTL with clock gate enables from registered state (7f9b47f),top_route_2.rst
+top-clock-7,kobellite_rob,clock tree,138404,7.8,0.0,146.1,0.0,met,2.8,not routed,not routed,,,as top-place-37; hold cells 0.24%,top_route_2.rst
+top-route-5,kobellite_rob,global route (stopped),,-420.3,-107506.4,146.0,0.0,met,-90.8,GRT-0232 after repair (164% near the partitions' east edge),not routed,,,as top-clock-7; 27558 crosstalk buffers,top_route_2.rst
+top-route-6,kobellite_rob,global route,154473,-65.0,-3785.9,146.0,0.0,met,-23.0,none short (2160 gcell edges over the adjusted capacity),not routed,,,one macro column; placed +16.5 and clock -52.0 ps; 20180 crosstalk buffers; no hold repair,top_route_2.rst
+top-route-7,kobellite_rob,detailed route (stopped),142588,-42.6,-835.7,146.0,0.0,met,0.0,none short (2160),2312,,,as top-route-6 without crosstalk buffers; setup repaired after hold; hold cells 2.20%; violations over the partitions,top_route_2.rst
+top-route-8,kobellite_rob,global route,144218,-64.5,-200.2,146.0,0.0,met,4.4,none short (1314),not routed,,,no top wires on M6 and M7 over the partitions; write registers halfway to the column's middle; placed +29.7 and clock +8.2 ps,top_route_2.rst
+top-route-9,kobellite_rob,detailed route (stopped),144522,-23.0,-139.9,146.0,0.0,met,1.3,none short (3259),10,,,as top-route-8 with the partition abstract's edge detail; placed +45.7 and clock +34.0 ps; 8 to 12 violations at scan pins 0.15 um apart,top_route_2.rst
+top-route-10,kobellite_rob,detailed route,142260,-21.9,-28.4,146.0,0.0,met,6.7,none short (1884),32,,,as top-route-9 with pins 0.288 um apart; 0 violations and +26.8/+6.8 ps setup/hold routed before the repair on extracted routes; 32 after it at pins on M5 strap ends; extraction refused (RCX-0577),top_route_2.rst
+top-place-38,kobellite_rob,placement,131161,52.9,0.0,196.9,0.0,met,22.0,not routed,not routed,108664,0.6,committed flow from 3302883 with pins after the power grid; synthesis 99434 cells,top_route_2.rst
+top-clock-8,kobellite_rob,clock tree,134010,2.7,0.0,146.1,0.0,met,3.0,not routed,not routed,,,as top-place-38,top_route_2.rst
+top-route-11,kobellite_rob,final,131491,32.2,0.0,146.2,0.0,met,4.9,none short (1307 gcell edges over the adjusted capacity),0,109973,0.6,as top-clock-8; global route -17.3 ps after repair; 0 router violations; extracted; hold cells 2.11%; GDS,top_route_2.rst
