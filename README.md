@@ -105,12 +105,13 @@ Open items and their figures are in `signoff/pending`. The main ones:
 
 ## Building
 
-`make flow` synthesizes both levels, routes the partition to its views,
-places the top, writes the layout pictures and runs the floorplan check.
-`make gds-top` goes on through the top's clock tree, routing and GDS, and
+`make flow` synthesizes both levels, routes both to their final stage (the
+partition first, since the top reads its views), writes the layout pictures
+and runs the floorplan check; `make check-route-port check-route-top` checks
+the routed levels. `make gds-top` merges the GDS of both levels, and
 `make signoff` rebuilds every level to GDS and runs the sign-off command at
-each level and the project's own checks (outside CI; the top does not yet
-route, so it stops there).
+each level and the project's own checks (outside CI; a whole run of the top
+takes over two hours).
 `make test` runs the unit benches, and is the test command that CI calls.
 `make targets` runs the project's own checks of the targets that the sign-off
 command does not measure (doc/targets.rst), `make scan-shift` and
