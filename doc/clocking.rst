@@ -82,11 +82,9 @@ The top's clock stage (``flow/kobellite_rob/clock.tcl``, run by
 Link clocks
 ~~~~~~~~~~~
 
-``lnkN_clk`` reaches only ``u_portN``, whose pin abuts the port at the west
-edge, and the top adds no buffer. A buffer would stand in the rows east of
-the partition, and its wire would run out and back (264 um and 161 ps at SS in
-a trial), against a link tree that is budgeted at about 240 ps in the
-partition. The port's driving cell gives the top's part of the link
+``lnkN_clk`` reaches only ``u_portN``, whose pin lies level with the port
+across the 4.32 um link strip, and the top adds no buffer, since the link tree
+is budgeted at about 240 ps in the partition. The port's driving cell gives the top's part of the link
 insertion.
 
 Ring clock

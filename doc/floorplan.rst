@@ -3,8 +3,9 @@ Kobellite-ROB floorplan
 
 The die is a tall rectangle of about 3:1. The eight port partitions
 (``u_port0`` to ``u_port7``) stand in a column along the west edge with
-``u_port0`` at the north, and every partition abuts the west edge so that its
-link pins lie on the die edge. The east region holds the top level's logic and
+``u_port0`` at the north, each 4.32 um off the west edge. The strip between
+holds the link ports' buffers, so that every link pin runs straight in through
+a buffer beside it. The east region holds the top level's logic and
 the pool, whose five banks form a column centred on the boundary between ports
 3 and 4. Release channels leave the east edge in port order.
 
@@ -213,8 +214,14 @@ Pins
    ``scan_out[]``
    ==========================================  ================================  =====
 
-A link port has the shape and place of its partition's pin, so the two meet at
-the die edge without a wire. The other pins are placed after the power grid,
+A link port has the shape of its partition's pin and lies on the west edge
+level with it, so that the net crosses the link strip in one straight M4 wire.
+The strip is 4.32 um wide, one M5 strap pitch, so the partitions keep their
+place relative to the top's grid. Sign-off asks for a buffer at the top
+between every port and the logic that it meets and reads each partition by its
+timing view, so a partition's own input buffers do not count. Abutted to the
+edge, the partitions left 1,078 ports with no top buffer and the 1,064 link
+nets with no wire to extract (runs/top_signoff_2.rst). The other pins are placed after the power grid,
 which keeps them clear of its straps, and at least 0.288 um apart.
 
 Routing
@@ -224,8 +231,9 @@ The top routes signals on M2 to M7 and keeps them off M6 and M7 over the
 partitions, where the top's straps drop vias onto the partitions' M5 supply
 pins: signal wires there met straps and vias at every turn and left 2,312
 violations in one detailed route (runs/top_route_2.rst). Every layer keeps a
-quarter of its tracks in reserve on global routes. Link port nets, which reach
-only a partition's pin, get no port buffer. The repairs on global and extracted
+quarter of its tracks in reserve on global routes. Every port gets a buffer,
+``test_mode`` too, whose case analysis is lifted for port buffering and design
+repair as that of ``scan_en`` is. The repairs on global and extracted
 routes do not buffer nets into or over blocks against crosstalk, which no limit
 asks for.
 

@@ -629,7 +629,8 @@ Floorplan
 ---------
 
 The partitions form a column along the west edge, ``u_port0`` at the north,
-each abutting the west die edge so that its link pins run straight in. The
+each 4.32 um off the west die edge, so that its link pins run straight in
+through the port buffers in the strip between. The
 five pool banks stand in a column in the east region, centred between ports 3
 and 4, each bank's three macros stacked, so that the column is one macro wide
 and every macro's pins face the partition side. The input

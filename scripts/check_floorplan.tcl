@@ -330,7 +330,8 @@ if {$level eq "kobellite_rob"} {
   set index 0
   foreach name [lsort -dictionary [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "rob_port" ? [$inst getName] : [continue]}}]] {
     set box [[$block findInst $name] getBBox]
-    judge partition [expr {$name eq "u_port$index" && [$box xMin] == [$die xMin]}] "$name at x [um [$box xMin]], abuts the west edge"
+    judge partition [expr {$name eq "u_port$index" && abs([um [expr {[$box xMin] - [$die xMin]}]] - $link_strip) < 0.001}] \
+      "$name at x [um [$box xMin]], the link strip ($link_strip um) off the west edge"
     if {$previous ne {}} {
       set channel [um [expr {[$previous yMin] - [$box yMax]}]]
       judge channel [expr {$channel > 0 && $channel < 10.0}] "$name: [format %.2f $channel] um below the partition above"

@@ -88,8 +88,8 @@ foreach partition $partitions {
 }
 
 # trees
-# a link clock reaches only its partition, whose pin abuts the link port at the die edge, so it
-# gets no tree here; a buffer would stand east of the partition and double the wire back
+# a link clock reaches only its partition's pin, straight across the link strip from its port,
+# so it gets no tree here
 set_cts_config -skip_nets [get_nets lnk*_clk]
 
 # the partitions' clock pins are sinks with the insertion delay of their timing views, so their

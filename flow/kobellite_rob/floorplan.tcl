@@ -21,7 +21,7 @@ lassign [master_size rob_port] partition_width partition_height
 lassign [master_size fakeram_256x64] data_width macro_height
 lassign [master_size fakeram7_256x32] meta_width -
 set height [expr {8 * $partition_height + 7 * $port_channel + 2 * $edge_margin}]
-set width [expr {max($height / $aspect_ratio, $partition_width + 20.0 + $data_width + $channel_strip)}]
+set width [expr {max($height / $aspect_ratio, $partition_width + 20.0 + $data_width + $channel_strip) + $link_strip}]
 set width [expr {ceil($width / 0.432) * 0.432}]
 puts [format "outline: %.2f x %.2f um, partitions %.2f x %.2f um" $width $height $partition_width $partition_height]
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "0 0 $width $height"
@@ -29,10 +29,12 @@ source $::platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # partitions
-# each abuts the west edge, u_port0 at the north, so that its link pins lie on the die edge.
+# each stands the link strip's width off the west edge, u_port0 at the north. sign-off wants a
+# buffer at the top between every port and the logic that it meets, and sees nothing inside a
+# partition, so the link ports' buffers stand in the strip, each beside its partition pin.
 set y [expr {$height - $edge_margin - $partition_height}]
 foreach partition $partitions {
-  place_macro -macro_name $partition -location "0 $y" -orientation R0 -exact
+  place_macro -macro_name $partition -location "$link_strip $y" -orientation R0 -exact
   set y [expr {$y - $partition_height - $port_channel}]
 }
 
@@ -81,7 +83,8 @@ foreach inst [$block getInsts] {
 }
 
 # link pins
-# each top-level link port lies on the pin of its partition, which abuts the west edge.
+# each top-level link port lies on the west edge level with its partition's pin, so that its
+# wire runs straight across the strip.
 foreach partition $partitions {
   set index [string range $partition end end]
   foreach iterm [[$block findInst $partition] getITerms] {
@@ -92,8 +95,8 @@ foreach partition $partitions {
     set port [string map [list lnk_ lnk${index}_] $pin]
     set box [$iterm getBBox]
     place_pin -pin_name $port -layer $pin_layer_horizontal \
-      -location "[microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]" \
-      -pin_size "[microns [$box dx]] [microns [$box dy]]"
+      -location "0 [microns [expr {([$box yMin] + [$box yMax]) / 2}]]" \
+      -pin_size "[microns [$box dx]] [microns [$box dy]]" -force_to_die_boundary
   }
 }
 

@@ -37,22 +37,7 @@ set crosstalk_buffers 0
 set repair_hold 1
 
 # port buffers
-# a link port is wired straight to its partition's pin on the die edge and buffered inside
-# the partition. a buffer at the top could only stand east of the partition, and its wire
-# would cross the partition twice, which crowded M6 and M7 over the column until global
-# routing stopped. such nets are held out of port buffering.
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-    continue
-  }
-  set cells 0
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      incr cells
-    }
-  }
-  if {$cells == 0} {
-    $net setDoNotTouch 1
-  }
-}
+# port buffering passes by a port that the constraints hold constant, and design repair by its
+# net, so test_mode, which reaches all eight partitions, is freed here as scan_en is, until the
+# constraints are read again after design repair
+unset_case_analysis [get_ports test_mode]

@@ -9,6 +9,8 @@ set utilization 0.64
 set aspect_ratio 3.0
 set edge_margin 6.48
 set port_channel 4.32
+# the link ports' buffers stand in a strip of this width between the west edge and the partitions
+set link_strip 4.32
 # the pool column stands one macro wide, with the read crossbar and channels in a strip of this
 # width to its east and the rest of the top's logic between it and the partitions
 set channel_strip 23.76
