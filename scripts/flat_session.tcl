@@ -72,10 +72,78 @@ foreach instance $partitions {
   }
 }
 puts "flat $mode: [llength $crossings] crossing bounds of the partition applied to each of [llength $partitions] instances ($bounds in all)"
+# parasitics
+# each read_spef replaces the parasitics read before it for the corner, -path or not, so the
+# partition's are merged under each instance's name into one file with the top's
+set merged [expr {[info exists ::env(FLAT_PARASITICS)] ? $::env(FLAT_PARASITICS) : "build/targets/flat_parasitics"}]
+file mkdir $merged
+# a merged file is kept with the checksums of what made it, and made again when they change
 foreach corner $corners {
-  read_spef -corner $corner $top_out/parasitics/$corner.spef
-  foreach instance $partitions {
-    read_spef -corner $corner -path $instance $port_out/parasitics/$corner.spef
+  set spef $merged/$corner.spef
+  set sources [list $top_out/parasitics/$corner.spef $port_out/parasitics/$corner.spef scripts/merge_spef.py]
+  set key "[exec md5sum {*}$sources] $partitions"
+  set kept ""
+  if {[file exists $spef.key] && [file exists $spef]} {
+    set file [open $spef.key]
+    set kept [read $file]
+    close $file
+  }
+  if {$kept ne $key} {
+    file delete -force $spef.key
+    if {[catch {exec python3 scripts/merge_spef.py {*}[lrange $sources 0 1] {*}$partitions -o $spef} message]} {
+      puts "FAIL parasitics: $message"
+      exit 1
+    }
+    set file [open $spef.key w]
+    puts -nonewline $file $key
+    close $file
+  }
+  read_spef -corner $corner $spef
+}
+
+# every driver of a loaded net must carry parasitics, in the top and in each partition; an
+# unloaded output, such as a half adder's unused carry, has no net to extract
+proc loads {name} {
+  set driver [get_pins -quiet $name]
+  if {[llength $driver]} {
+    set nets [get_nets -quiet -of_objects $driver]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set nets [get_nets -quiet $name]
+  } else {
+    return -1
+  }
+  if {![llength $nets]} {
+    return 0
+  }
+  return [llength [get_pins -quiet -of_objects $nets -filter "direction == input"]]
+}
+foreach corner $corners {
+  set annotation $merged/annotation_$corner.rpt
+  report_parasitic_annotation -report_unannotated > $annotation
+  set file [open $annotation]
+  set lines [split [read $file] \n]
+  close $file
+  set missing {}
+  set found 0
+  foreach line $lines {
+    if {[regexp {^Found (\d+) } $line -> count]} {
+      incr found
+      continue
+    }
+    if {[regexp {^ (\S+)$} $line -> name]} {
+      set count [loads $name]
+      if {$count != 0} {
+        lappend missing $name
+      }
+    }
+  }
+  if {$found != 2} {
+    puts "FAIL parasitics $corner: the annotation report $annotation was not read"
+    exit 1
+  }
+  if {[llength $missing]} {
+    puts "FAIL parasitics $corner: [llength $missing] loaded drivers without parasitics: [lrange $missing 0 4]"
+    exit 1
   }
 }
 puts "flat $mode: [llength $partitions] partitions, netlists and parasitics from $top_out and $port_out"

@@ -8,6 +8,8 @@ SIGNOFF_OUT ?= build/signoff
 FLAT_TOP ?= $(SIGNOFF_OUT)/kobellite_rob
 FLAT_PORT ?= $(SIGNOFF_OUT)/rob_port
 SKEW_SCHEDULE ?= flow/kobellite_rob/skew_schedule.tsv
+# the two levels' parasitics merged into one file a corner, which the flat checks share
+FLAT_PARASITICS ?= $(TARGETS_OUT)/flat_parasitics
 LATENCY_LOG ?= $(BUILD)/sim/latency.log
 
 LAYOUT_SESSION = openroad -threads $(TARGETS_THREADS) -no_splash -exit
@@ -72,13 +74,13 @@ targets-latency:
 
 # flat timing of the whole hierarchy from sign-off runs of both levels
 targets-clocks:
-	@$(call check,clocks,env BUILD=$(TARGETS_LEVELS) SCHEDULE=$(SKEW_SCHEDULE) TOP_OUT=$(FLAT_TOP) PORT_OUT=$(FLAT_PORT) \
+	@$(call check,clocks,env BUILD=$(TARGETS_LEVELS) SCHEDULE=$(SKEW_SCHEDULE) TOP_OUT=$(FLAT_TOP) PORT_OUT=$(FLAT_PORT) FLAT_PARASITICS=$(FLAT_PARASITICS) \
 	  $(TIMING_SESSION) scripts/clock_tree.tcl)
 
 targets-flat: targets-flat-func targets-flat-shift
 
 targets-flat-func targets-flat-shift: targets-flat-%:
-	@$(call check,flat_$*,env BUILD=$(TARGETS_LEVELS) MODE=$* TOP_OUT=$(FLAT_TOP) PORT_OUT=$(FLAT_PORT) \
+	@$(call check,flat_$*,env BUILD=$(TARGETS_LEVELS) MODE=$* TOP_OUT=$(FLAT_TOP) PORT_OUT=$(FLAT_PORT) FLAT_PARASITICS=$(FLAT_PARASITICS) \
 	  REPORT=$(TARGETS_OUT)/flat_$*.rpt $(TIMING_SESSION) scripts/flat_timing.tcl)
 
 # a stand-in for the sign-off runs while the levels are not routed, with the netlists of the last
@@ -109,7 +111,7 @@ targets-negative:
 	@$(call must_fail,slvt,scripts/slvt_share.sh $(TOP_LAYOUT).threshold $(CASES)/slvt_over.threshold)
 	@$(call must_fail,cells,scripts/placed_cells.sh $(TOP_LAYOUT).def $(TOP_LAYOUT).def)
 	@$(call must_fail,latency,scripts/latency.sh $(CASES)/latency_over.log)
-	@$(call must_fail,schedule,env BUILD=$(TARGETS_LEVELS) SCHEDULE=$(CASES)/schedule_over.tsv \
+	@$(call must_fail,schedule,env BUILD=$(TARGETS_LEVELS) SCHEDULE=$(CASES)/schedule_over.tsv FLAT_PARASITICS=$(FLAT_PARASITICS) \
 	  $(TIMING_SESSION) scripts/clock_tree.tcl)
 	@$(call must_fail,route_unrouted,env BUILD=$(TARGETS_LEVELS) LEVEL=rob_port DEF=$(CASES)/route_unrouted.def \
 	  $(LAYOUT_SESSION) scripts/check_route.tcl)
