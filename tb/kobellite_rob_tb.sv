@@ -1673,6 +1673,27 @@ module kobellite_rob_tb;
     wait_quiet(1000);
     check_expiry_time(first[0], 0, 40, 0);
 
+    // every stream of every port alone in turn, each held header followed at a changing distance
+    // by a response with data, whose last beat then passes in the cycle of the expiry in some turns
+    set_gap_timer(0, 12);
+    streams = model.streams_per_port;
+    first.delete();
+    for (int s = 0; s < streams; s++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        rob_message held;
+        next_seq[p][s] = model.expected(p, s);
+        void'(stream_message(p, 2'(s % 2), s / 2, 0));
+        held = stream_message(p, 2'(s % 2), s / 2, 0);
+        send(held, 26 - (s + p) % 8);
+        send(response_message(p, 1, bench_random), (s + p) % 8);
+        first.push_back(held);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    wait_released(first, 200);
+    wait_quiet(1000);
+    foreach (first[i]) check_expiry_time(first[i], 0, 12, 5);
+
     // a longer tick, which the timer must count in whole ticks, on every stream of every port, a
     // quarter of the streams at a time, so that the held messages fit in the pool
     set_gap_timer(5, 12);
