@@ -119,11 +119,21 @@ of their own. The session reads the libraries of both levels at SS and FF, the
 top's final netlist and the partition's, links the top with every partition
 copy as its netlist, reads the constraints of the top
 (``constraints/kobellite_rob.MODE.sdc``) with the clock tree taken as built,
-and then reads the parasitics of each corner: the top's, and the partition's
-once for each of ``u_port0`` to ``u_port7`` under its instance path. The
-inputs are the folders of a whole sign-off run of each level
-(``OUT/layout/final.v`` and ``OUT/parasitics/SS.spef`` and ``FF.spef``),
-given by ``FLAT_TOP`` and ``FLAT_PORT``.
+and then reads the parasitics of each corner. The inputs are the folders of a
+whole sign-off run of each level (``OUT/layout/final.v`` and
+``OUT/parasitics/SS.spef`` and ``FF.spef``), given by ``FLAT_TOP`` and
+``FLAT_PORT``.
+
+The timer keeps one set of parasitics for a corner, and every ``read_spef``
+replaces the set read before it, with ``-path`` too. ``scripts/merge_spef.py``
+therefore writes one file a corner to ``FLAT_PARASITICS``: the top's nets, and
+the partition's once for each of ``u_port0`` to ``u_port7`` under its instance
+name. A net that crosses a partition pin becomes one net under the top's name,
+its two halves joined at an internal node where the pin was, because the timer
+looks a driver's parasitics up under the highest net above it. A merged file is
+kept with the checksums of its sources and made again when they change. The
+session fails when the driver of a net with a load has no parasitics, or only
+some; an unloaded output, such as a half adder's unused carry, is left out.
 
 The constraints are read before the parasitics, because a load set on a net
 that already has parasitics is not applied to it. The reference pins of the port
@@ -154,14 +164,17 @@ tab-separated file with the header ``pins``, ``offset_ps``, ``path``. The
 ``pins`` field is a pattern over the full names of clock pins, with the
 hierarchy divided by ``/``, in which ``*`` and ``?`` are the only wildcards,
 because pin names carry bus brackets. The offset is in ps from balanced
-arrival, positive later. A sink takes the first row that matches it.
+arrival, positive later, and is set at SS. An offset is made of tree buffers and
+wires, so it shrinks with the tree at FF: there, each row's offset is scaled by
+the ratio of balanced arrival at FF to that at SS. A sink takes the first row
+that matches it.
 
 Balanced arrival is the mean arrival of the sinks outside the schedule.
 Insertion delay is the latest arrival of any sink. Skew is the spread of the
 arrivals after each scheduled sink's offset is taken off, and the spread of
 the sinks outside the schedule alone must meet the same limit. A row's
 measured offset is the mean arrival of its sinks less balanced arrival. It
-must lie within 25 ps of the row's offset, which is about the delay of one
+must lie within 25 ps of the row's offset at that corner, which is about the delay of one
 buffer of the tree at SS, and within 100 ps of balanced arrival (item 10), as
 must the offset written in the row. A schedule with no rows leaves every sink
 balanced. A row that matches no sink, a row that cannot be parsed and a

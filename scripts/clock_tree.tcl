@@ -106,21 +106,18 @@ foreach clock [all_clocks] {
     }
   }
 
+  set reference {}
   foreach corner $corners {
     set free {}
-    set shifted {}
     set by_row [dict create]
     set latest 0.0
     foreach pin $sinks {
       set late [arrival $pin $clock $corner]
       set latest [expr {max($latest, $late)}]
       if {[dict exists $row_of $pin]} {
-        set index [dict get $row_of $pin]
-        dict lappend by_row $index $late
-        lappend shifted [expr {$late - [lindex $rows $index 2]}]
+        dict lappend by_row [dict get $row_of $pin] $late
       } else {
         lappend free $late
-        lappend shifted $late
       }
     }
     if {[llength $free] == 0} {
@@ -130,7 +127,20 @@ foreach clock [all_clocks] {
     }
 
     # balanced arrival is the mean of the sinks outside the schedule
+    # the schedule's offsets are set at SS, the first corner, and an offset made of tree buffers
+    # and wires shrinks with the tree, so at another corner it is scaled by the ratio of the
+    # balanced arrivals
     set balanced [mean $free]
+    if {$reference eq {}} {
+      set reference $balanced
+    }
+    set scale [expr {$balanced / $reference}]
+    set shifted $free
+    dict for {index arrivals} $by_row {
+      foreach late $arrivals {
+        lappend shifted [expr {$late - $scale * [lindex $rows $index 2]}]
+      }
+    }
     set free_skew [expr {[tcl::mathfunc::max {*}$free] - [tcl::mathfunc::min {*}$free]}]
     set skew [expr {[tcl::mathfunc::max {*}$shifted] - [tcl::mathfunc::min {*}$shifted]}]
     set ok [expr {$latest <= $insertion_limit && $skew <= $skew_limit && $free_skew <= $skew_limit}]
@@ -145,9 +155,10 @@ foreach clock [all_clocks] {
     dict for {index arrivals} $by_row {
       lassign [lindex $rows $index] pins pattern offset
       set measured [expr {[mean $arrivals] - $balanced}]
-      set ok [expr {abs($measured - $offset) <= $tolerance && abs($measured) <= 100}]
-      puts [format "%s offset %s %s %s: %.1f ps measured, %s ps scheduled (within %.0f ps, and 100 ps of balanced arrival), %d sinks" \
-        [expr {$ok ? "PASS" : "FAIL"}] $corner $name $pins $measured $offset $tolerance [llength $arrivals]]
+      set expected [expr {$scale * $offset}]
+      set ok [expr {abs($measured - $expected) <= $tolerance && abs($measured) <= 100}]
+      puts [format "%s offset %s %s %s: %.1f ps measured, %s ps scheduled, %.1f ps at this corner (within %.0f ps, and 100 ps of balanced arrival), %d sinks" \
+        [expr {$ok ? "PASS" : "FAIL"}] $corner $name $pins $measured $offset $expected $tolerance [llength $arrivals]]
       if {!$ok} {
         incr failures
       }
