@@ -81,3 +81,6 @@ top-route-10,kobellite_rob,detailed route,142260,-21.9,-28.4,146.0,0.0,met,6.7,n
 top-place-38,kobellite_rob,placement,131161,52.9,0.0,196.9,0.0,met,22.0,not routed,not routed,108664,0.6,committed flow from 3302883 with pins after the power grid; synthesis 99434 cells,top_route_2.rst
 top-clock-8,kobellite_rob,clock tree,134010,2.7,0.0,146.1,0.0,met,3.0,not routed,not routed,,,as top-place-38,top_route_2.rst
 top-route-11,kobellite_rob,final,131491,32.2,0.0,146.2,0.0,met,4.9,none short (1307 gcell edges over the adjusted capacity),0,109973,0.6,as top-clock-8; global route -17.3 ps after repair; 0 router violations; extracted; hold cells 2.11%; GDS,top_route_2.rst
+top-place-39,kobellite_rob,placement,118698,40.7,0.0,194.6,0.0,met,22.4,not routed,not routed,108805,1.5,committed flow of 23e463b: partitions 4.32 um off the west edge with the port buffers in the strip between; synthesis of top-place-38,top_route_3.rst
+top-clock-9,kobellite_rob,clock tree,120906,19.5,0.0,141.8,0.0,met,3.1,not routed,not routed,109340,0.8,as top-place-39; hold cells 0.21%,top_route_3.rst
+top-route-12,kobellite_rob,final,132675,24.2,0.0,97.9,0.0,met,5.8,none short (1865 gcell edges over the adjusted capacity),0,110136,0.6,as top-clock-9; global route +5.6 ps after repair (-71.5 ps before); 1109 input and 1479 output port buffers; 0 router violations; extracted; hold cells 2.39%; GDS,top_route_3.rst
