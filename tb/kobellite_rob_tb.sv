@@ -1167,6 +1167,21 @@ module kobellite_rob_tb;
       wait_quiet(2500);
     end
 
+    // runs that fill each channel's read queue to its last entry while the head still reads a
+    // five-beat message. The header-only messages move with port and round, so that on some
+    // channels the head leaves just as the last entry fills.
+    for (int round = 0; round < 4; round++) begin
+      rob_message run_fillers [PORTS];
+      for (int p = 0; p < PORTS; p++) begin
+        run_fillers[p] = stream_message(p, SNOOP, 8 + round, 0);
+        for (int i = 0; i < 15; i++) send(stream_message(p, SNOOP, 8 + round, (i + round) % (2 + p % 3) != 0));
+      end
+      for (int p = 0; p < PORTS; p++) wait_sent(p);
+      wait_decided();
+      for (int p = 0; p < PORTS; p++) send(run_fillers[p]);
+      wait_quiet(2500);
+    end
+
     // on every stream of every port, an in-order arrival a few cycles after its filler finds the
     // stream draining and follows the run through the pool. It is sent late enough that the
     // stream's entry is read back from the table, not passed on from the filler's decision.
