@@ -1748,6 +1748,22 @@ module kobellite_rob_tb;
     wait_released(first, 200);
     wait_quiet(1000);
     foreach (first[s]) check_expiry_time(first[s], 0, 40, 4 * streams + streams);
+
+    // duplicates of a held message, each behind a response, so that its stream's entry is read
+    // into the decision stage afresh for each one, in cycles that all tick
+    first.delete();
+    set_gap_timer(0, 63);
+    void'(stream_message(0, SNOOP, 0, 0));
+    first.push_back(stream_message(0, SNOOP, 0, 0));
+    send(first[0]);
+    for (int i = 0; i < 25; i++) begin
+      send(response_message(0, 0, bench_random));
+      send(make_message(0, SNOOP, 0, first[0].seq, 0, bench_random));
+    end
+    wait_sent(0);
+    wait_released(first, 200);
+    wait_quiet(1000);
+    check_expiry_time(first[0], 0, 63, 1);
   endtask
 
   // a skip whose run is still on the channel when the far drop resynchronizes the stream; once the
