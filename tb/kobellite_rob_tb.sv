@@ -1877,6 +1877,30 @@ module kobellite_rob_tb;
   endtask
 
   // each run is a process of its own, which keeps the simulator's generated code in small pieces
+  task automatic run_expiry_full_rate();
+    rob_message first [$];
+
+    for (int p = 0; p < PORTS; p++) model.expiry_allowed[p] = 1;
+
+    // gaps on every fourth stream reach their limits one after another while another stream
+    // arrives in order at the full link rate. The link leaves the table a cycle without an
+    // arrival decision every few cycles, and each expiry must take the first of them.
+    set_gap_timer(0, 40);
+    for (int s = 3; s < model.streams_per_port; s += 4) begin
+      next_seq[0][s] = model.expected(0, s);
+      void'(stream_message(0, 2'(s % 2), s / 2, 0));
+      first.push_back(stream_message(0, 2'(s % 2), s / 2, 0));
+      send(first[first.size() - 1]);
+      for (int i = 0; i < 7; i++) send(stream_message(0, REQUEST, 0, 0));
+    end
+    for (int i = 0; i < 60; i++) send(stream_message(0, REQUEST, 0, 0));
+    wait_sent(0);
+    wait_released(first, 200);
+    wait_quiet(1000);
+    foreach (first[i]) check_expiry_time(first[i], 0, 40, 1);
+    check_counters();
+  endtask
+
   bit run_started = 0;
   bit run_finished = 0;
 
@@ -1884,7 +1908,8 @@ module kobellite_rob_tb;
     wait (run_started);
     if (test_name != "workload" && test_name != "latency" && test_name != "drain" && test_name != "errors"
         && test_name != "reset_core" && test_name != "reset_link" && test_name != "reset_ring" && test_name != "pool_race"
-        && test_name != "window_reuse" && test_name != "exhaustion" && test_name != "credit_stall" && test_name != "resync") begin
+        && test_name != "window_reuse" && test_name != "exhaustion" && test_name != "credit_stall" && test_name != "resync"
+        && test_name != "expiry_full_rate") begin
       fail($sformatf("unknown test %s", test_name));
       run_finished = 1;
     end
@@ -1982,6 +2007,14 @@ module kobellite_rob_tb;
     wait (run_started);
     if (test_name == "resync") begin
       run_resync();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "expiry_full_rate") begin
+      run_expiry_full_rate();
       run_finished = 1;
     end
   end
