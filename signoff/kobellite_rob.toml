@@ -1,5 +1,7 @@
 include = "signoff/kobellite_rob.limits.toml"
 design = "design.json"
+# the top's timing audit runs single-threaded for over an hour a mode
+patience = 3
 
 # the build root, which a run in another folder gives with -D build=FOLDER
 [vars]
