@@ -24,37 +24,39 @@ north edge.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS by the
-committed flow. The partition (`rob_port`) signs off: a whole run of the
-sign-off command on it gives SIGNOFF PASS with 27 checks. The top
-(`kobellite_rob`) passed every check that its whole sign-off run reported
-(`runs/top_signoff_3.rst`): 18 checks, with electrical and parasitics failing
-only on pending rows that this layout made stale and that are now removed. The
-run was stopped for lack of memory before its last eleven checks (ir, clocks,
-sdc, constrained, exceptions, macros, routing, levels, goals, record, faults),
-so it gave no verdict, and none of those has reported on a routed top yet. Every open item is listed in
-`signoff/pending`. Unless a row says otherwise, the partition's figures come
-from the committed flow of commit 3302883 (run port-route-10) and the top's from
-that of commit 23e463b (run top-route-12), both on the RTL of commit 7f9b47f;
-the sign-off figures are in `runs/signoff.csv`.
+committed flow. The partition (`rob_port`) signs off: its whole run of the
+sign-off command gives SIGNOFF PASS with 27 checks, last on the layout rebuilt
+from commit e471721 (`runs/top_signoff_4.rst`). The top (`kobellite_rob`) has
+passed every check that has reported on it: 22 checks in its last whole run on
+that same layout, electrical, parasitics, ir and macros among them with no
+pending row.
+That run was still in its single-threaded timing audit when the session
+landed, so it gave no verdict, and sdc, constrained, exceptions, clocks,
+routing, levels, goals, record and faults have not reported on a routed top. Every open item is listed in `signoff/pending`. Unless a row says
+otherwise, the partition's figures come from the committed flow of commit
+3302883 (run port-route-10) and the top's from that of commit 23e463b (run
+top-route-12), both on the RTL of commit 7f9b47f; the rebuild of this session
+repeated both runs to the picosecond. The partition's sign-off figures are in
+`runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | port-route-10, sign-off run on this layout |
+| partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | port-route-10, rebuilt; `runs/top_signoff_4.rst` |
 | partition setup at SS, routed, all clocks | 0 | +26.6 ps at sign-off (+19.8 ps core, +87.4 ps link in the flow) | port-route-10 |
 | partition hold at FF and SS, both modes | 0 | +7.9 ps at sign-off | port-route-10 |
 | partition router DRC, overflow | 0 | 0, 0 | port-route-10, `make check-route-port` |
 | partition power and IR drop | 1% drop | 29.8 mW, drop check passes | port-route-10, sign-off |
 | partition hold cells | under 6% | 4.20% | `make targets-hold-port` |
 | partition utilization | 64% | 64.2% placed | `make targets-utilization` |
-| top whole sign-off run | SIGNOFF PASS | no verdict: 18 checks pass, electrical and parasitics fail only on stale pending rows (removed), 11 checks not reported | top-route-12, `runs/top_signoff_3.rst` |
+| top whole sign-off run | SIGNOFF PASS | no verdict: 22 checks pass, 9 not reported when the session landed | top-route-12, rebuilt; `runs/top_signoff_4.rst` |
 | top core_clk setup at SS, placed | within 42 ps | +40.7 ps | top-place-39 |
 | top core_clk setup at SS, clock tree | 0 | +19.5 ps | top-clock-9 |
 | top setup at SS, routed and extracted, all clocks | 0 | +24.2 ps core, +97.9 ps link, +641.0 ps ring in the flow; slack check passes (42 of 42) at sign-off | top-route-12 |
 | top hold at FF and SS, both modes | 0 | +5.8 ps in the flow; slack check passes (42 of 42) at sign-off | top-route-12 |
-| top slew, capacitance, port buffers, parasitics | Liberty and SDC limits; a buffer at every port; every net extracted | electrical and parasitics pass at sign-off | top-route-12 |
+| top slew, capacitance, port buffers, parasitics | Liberty and SDC limits; a buffer at every port; every net extracted | electrical and parasitics pass at sign-off, with no pending row | top-route-12, `runs/top_signoff_4.rst` |
 | top router DRC, overflow | 0 | 0 violations; no gcell edge short of tracks | top-route-12, `make check-route-top` |
 | top DRC and LVS of the GDS | clean | drc and lvs pass at sign-off | top-route-12 |
-| top power and IR drop | 2% drop | power check passes (12 of 12); the drop check (ir) has not reported (open) | top-route-12, sign-off |
+| top power and IR drop | 2% drop | power (12 of 12) and ir (2 of 2) pass at sign-off | top-route-12, `runs/top_signoff_4.rst` |
 | top hold cells | under 6% | 2.39% | top-route-12, `make targets-hold-top` |
 | flat timing, both levels, both modes | 0 | setup +26.6 ps at SS; hold +5.7 ps at FF (func and shift) | `make targets-flat-func targets-flat-shift` on top-route-12 |
 | core_clk insertion, skew across both levels | 640 ps, 120 ps | 593.0 ps, 67.6 ps at SS; 337.2 ps, 45.9 ps at FF | `make targets-clocks` on top-route-12 |
@@ -69,8 +71,8 @@ the sign-off figures are in `runs/signoff.csv`.
 | link stall cycles, workload run | 0 | 11 (open) | sign-off bench, 7f9b47f |
 | testbench runs | 12 of 12 pass | 12 of 12 pass at both levels, and on the final netlists | sign-off bench and gatesim |
 | coverage, lines and branches | 90% | sign-off coverage passes at both levels | sign-off coverage |
-| mutants at the partition | 26 of 30, 14 of 20 control | 30 of 30, 14 of 20 | sign-off mutants |
-| mutants at the top | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | sign-off mutants in the CI trial of commit cbed755 (26 of 30, 18 of 20 with the bench of 23e463b) |
+| mutants at the partition | 26 of 30, 14 of 20 control | 30 of 30, 15 of 20 | sign-off mutants with the bench of commit 9b526a8 |
+| mutants at the top | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | sign-off mutants with the bench of commit 9b526a8 (26 of 30 with that of e471721) |
 | equivalence of the final netlists | proved | proved at both levels | `make equivalence-port equivalence-top` on top-route-12 |
 | scan shift, every chain of both levels | pass | pass on the placed netlists, 8 chains in the partition and 72 at the top | `make scan-shift` on top-route-12 |
 | no control output unknown after reset | pass | pass, RTL and placed netlists of both levels | `make reset-x` on top-route-12 |
@@ -91,22 +93,32 @@ the busy draining stream.
 
 Open items and their figures are in `signoff/pending`. The main ones:
 
-- The top's whole sign-off run gave no verdict: it was stopped for lack of
-  memory, with a trial of the CI beside it, before ir, clocks, sdc,
-  constrained, exceptions, macros, routing, levels, goals, record and faults
-  (`runs/top_signoff_3.rst`). A run of those checks alone was still going at
-  landing and is lost with it. The top's figures are not in
-  `runs/signoff.csv`.
+- The top's whole sign-off run gave no verdict. Its last run, alone on the
+  machine, passed 22 checks in four hours and was still in its timing
+  audit (over an hour and a half a mode, single-threaded) when the session
+  landed (`runs/top_signoff_4.rst`). sdc, constrained, exceptions, clocks,
+  routing, levels, goals, record and faults have not reported on a routed
+  top, and the top's figures are not in `runs/signoff.csv`. A whole
+  run takes over four hours, so it must start first in a session and the
+  session must wait for it.
 - The workload run stalls its links for 11 cycles against a goal of 0.
+- The bench run `expiry_full_rate` fails on the frozen RTL: under in-order
+  traffic at the full link rate, three gap timers of a 40-tick limit expire
+  up to 179.4 ns late against 54.9 ns. It runs outside the sign-off runs, by
+  hand (`build/signoff/kobellite_rob/bench/obj/bench +test=expiry_full_rate
+  +period_ns=0.833` after a sign-off bench check), and the specification must settle which bound holds before the RTL
+  changes.
 - A stream that never leaves the draining state sends all its traffic through
   the pool (a review case still open).
 - The top is 2.8 times its estimated cell count, and all levels together hold
   437,599 placed cells against about 290,000.
-- Six control mutants survive at the partition and four at the top, each
-  listed with its reason; three of the top's and one of the partition's are
-  equivalent, and the rest are not yet reached by the bench.
+- Five control mutants survive at the partition and three at the top, each
+  listed with its reason; the top's three and one of the partition's are
+  equivalent, and four of the partition's are not yet reached by the bench.
 - CI: a trial of `.ci/run` in a fresh clone of commit cbed755, with an empty
-  HOME, passed 27 of 27 steps (one open and listed) in about an hour.
+  HOME, passed 27 of 27 steps (one open and listed) in about an hour. No
+  trial was run this session, since it cannot share the machine with the
+  top's sign-off run; the landing CI of commit e471721 passed.
 
 ## Building
 
