@@ -1660,6 +1660,30 @@ module kobellite_rob_tb;
     end
   endfunction
 
+  // timers that reach the limit in one cycle give one expiry a cycle in a port without arrivals, and
+  // each run is a single header on the same path to the channel, so the runs leave one a cycle
+  function automatic void check_expiries_together(rob_message first [$]);
+    rob_message order [$];
+    longint step_ps;
+    foreach (first[i]) begin
+      if (!first[i].released || first[i].filler != first[i]) begin
+        fail($sformatf("%s was not released by its gap timer", first[i].name()));
+        return;
+      end
+      order.push_back(first[i]);
+    end
+    order.sort(message) with (message.release_ps[0]);
+    for (int i = 1; i < order.size(); i++) begin
+      step_ps = order[i].release_ps[0] - order[i - 1].release_ps[0];
+      if (step_ps > core_period_ps + core_period_ps / 2) begin
+        fail($sformatf("gap of %s expired with %0d others in one cycle but was released %0d ps after %s, more than a cycle",
+                       order[i].name(), first.size() - 1, step_ps, order[i - 1].name()));
+      end
+    end
+    $display("resync: %0d gaps that expired together released over %0d core cycles", first.size(),
+             (order[order.size() - 1].release_ps[0] - order[0].release_ps[0]) / core_period_ps);
+  endfunction
+
   // held messages wait in the window, where wait_quiet does not see them
   task automatic wait_released(rob_message first [$], int cycles);
     longint deadline;
@@ -1764,6 +1788,22 @@ module kobellite_rob_tb;
     wait_released(first, 200);
     wait_quiet(1000);
     check_expiry_time(first[0], 0, 63, 1);
+
+    // every stream of one port starts its timer in one cycle, since a limit of 0 stops the timers
+    first.delete();
+    set_gap_timer(0, 0);
+    streams = model.streams_per_port;
+    for (int s = 0; s < streams; s++) void'(stream_message(0, 2'(s % 2), s / 2, 0));
+    for (int s = 0; s < streams; s++) begin
+      first.push_back(stream_message(0, 2'(s % 2), s / 2, 0));
+      send(first[s]);
+    end
+    wait_sent(0);
+    wait_core(40);
+    set_gap_timer(0, 20);
+    wait_released(first, 400);
+    wait_quiet(1000);
+    check_expiries_together(first);
   endtask
 
   // a skip whose run is still on the channel when the far drop resynchronizes the stream; once the
