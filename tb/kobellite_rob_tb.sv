@@ -1332,6 +1332,115 @@ module kobellite_rob_tb;
       if (rx_mode[p] == RX_ONE) fail($sformatf("channel %0d never used the credit returned in the first cycle after reset", p));
     end
     check_counters();
+    run_reset_core_backlog();
+    check_counters();
+  endtask
+
+  // link 0 fills its FIFO behind a channel without credit, in units of a response with data and
+  // three without. a core reset ends with the first data beat of a unit in the head register, and a
+  // second one starts in the next cycle, while the reader still discards that message. each reset
+  // cycle discards one entry, the head register's in the first, so the first header kept is known.
+  task automatic run_reset_core_backlog();
+    rob_message units [$];
+    rob_message beat_message [$];
+    int beat_index [$];
+    rob_message kept [$];
+    int sent;
+    int window;
+    int phase;
+    int first_cycles;
+    int second_cycles;
+    int first_kept;
+    longint deadline;
+
+    // enough units to use up the credit that the channel holds, fill the top's queues and the FIFO
+    rx_mode[0] = RX_NONE;
+    for (int u = 0; u < 32; u++) begin
+      units.push_back(response_message(0, 1, bench_random));
+      for (int i = 0; i < 3; i++) units.push_back(response_message(0, 0, bench_random));
+    end
+    foreach (units[i]) begin
+      for (int k = 0; k < units[i].length; k++) begin
+        beat_message.push_back(units[i]);
+        beat_index.push_back(k);
+      end
+      send(units[i]);
+    end
+
+    // the FIFO is full once the link has had no credit for a while
+    wait_ns(1500);
+    sent = beat_message.size();
+    foreach (tx_queue[0][i]) sent -= tx_queue[0][i].length;
+    if (tx_current[0] != null) sent -= tx_current[0].length - tx_beat[0];
+    window = sent - FIFO_ENTRIES;
+    if (tx_credits[0] != 0 || tx_driven[0] != null || sender_idle(0) || window < 1) begin
+      fail($sformatf("bench: link 0 did not fill its FIFO behind the held channel (%0d beats sent, %0d credits)", sent,
+                     tx_credits[0]));
+      return;
+    end
+    phase = 0;
+    while (beat_message[window + phase].length != 5 || beat_index[window + phase] != 0) phase++;
+
+    // the head register and entries 0 to phase + 8 go in the first reset, and the second starts with
+    // the first data beat of the next unit in the head register
+    first_cycles = phase + 10;
+    second_cycles = 12;
+    first_kept = window + phase + 9 + second_cycles;
+    if (beat_index[first_kept] != 0) fail("bench: the backlog has no header where the second reset ends");
+
+    // the partition is in reset from the fifth edge after the pin falls to the sixth after it rises, two
+    // cycles more than the pin, so a pin high for three edges leaves it one cycle out of reset
+    for (int p = 0; p < PORTS; p++) tx_pause[p] = 1;
+    @(posedge core_clk);
+    #(core_period_ps / 3 * 1ps);
+    core_rst_n = 0;
+    core_in_reset = 1;
+    core_assert_ps = now_ps();
+    core_zone = 1;
+    model.core_reset();
+    for (int p = 0; p < PORTS; p++) model.count(p, CRC_ERRORS, 0, 2);
+    repeat (first_cycles - 2) @(posedge core_clk);
+    #(core_period_ps / 3 * 1ps);
+    core_rst_n = 1;
+    repeat (3) @(posedge core_clk);
+    #(core_period_ps / 3 * 1ps);
+    core_rst_n = 0;
+    core_assert_ps = now_ps();
+    repeat (second_cycles - 2) @(posedge core_clk);
+    #(core_period_ps / 3 * 1ps);
+    core_rst_n = 1;
+    core_in_reset = 0;
+    model.close_uncertain();
+    release_receivers_after_reset(RX_FULL);
+    rx_mode[0] = RX_FULL;
+    core_zone = 0;
+
+    // committed messages from the first header on are decided afresh; the rest must not leave
+    for (int b = first_kept; b < sent; b++) begin
+      if (beat_index[b] == 0 && b + beat_message[b].length <= sent) kept.push_back(beat_message[b]);
+    end
+    if (kept.size() == 0) fail("bench: no committed message behind the entries that the core resets discard");
+    foreach (kept[i]) begin
+      kept[i].maybe = 0;
+      model.responses[kept[i].id] = kept[i];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      tx_current[p] = null;
+      tx_await_credit[p] = 1;
+      tx_pause[p] = 0;
+    end
+    $display("reset_core: core resets of %0d and %0d cycles on a backlog of %0d beats, first kept %s", first_cycles,
+             second_cycles, FIFO_ENTRIES, beat_message[first_kept].name());
+
+    deadline = now_ps() + 2000000;
+    while (now_ps() < deadline && kept.size() > 0 && !kept[kept.size() - 1].released) wait_core(8);
+    foreach (kept[i]) begin
+      if (!kept[i].released) begin
+        fail($sformatf("%s was in the link FIFO behind the entries that the core resets discard, but never left",
+                       kept[i].name()));
+      end
+    end
+    wait_quiet(2500);
   endtask
 
   task automatic run_reset_link();
