@@ -203,9 +203,10 @@ script or run yet.
      - serious
      - Each FIFO entry carries a start-of-message bit, and after a core reset
        the reader discards entries until one with the bit set is at the head.
-     - ``reset_core``, the link FIFO unit testbench
-       (``tests/unit/rob_link_fifo_tb.sv``), which ends a core reset at
-       every beat position
+     - ``reset_core``, whose second part ends a core reset on the first data
+       beat of a message in a full FIFO and starts another in the next cycle,
+       and the link FIFO unit testbench (``tests/unit/rob_link_fifo_tb.sv``),
+       which ends a core reset at every beat position
    * - DR-19
      - In the message model a stream is taken out of sync by a far drop after
        a skip. A late copy of a message that it has already released is then
