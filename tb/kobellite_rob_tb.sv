@@ -440,6 +440,29 @@ module kobellite_rob_tb;
     model.arrive(message);
   endfunction
 
+  // RX_MESSAGES as counted at the pins, for reads taken under traffic
+  bit age_recording;
+  longint rx_count_ps [PORTS][$];
+  int rx_count_low [PORTS][$];
+  int rx_count_high [PORTS][$];
+
+  function automatic void note_rx_count(int port);
+    rx_count_ps[port].push_back(now_ps());
+    rx_count_low[port].push_back(model.counter_low[port][RX_MESSAGES]);
+    rx_count_high[port].push_back(model.counter_high[port][RX_MESSAGES]);
+  endfunction
+
+  // entry in force at a time, or -1 before the history starts
+  function automatic int rx_count_entry(int port, longint time_ps);
+    int found;
+    found = -1;
+    foreach (rx_count_ps[port][i]) begin
+      if (rx_count_ps[port][i] > time_ps) break;
+      found = i;
+    end
+    return found;
+  endfunction
+
   for (genvar p = 0; p < PORTS; p++) begin : sender
     always @(posedge lnk_clk[p]) begin
       lnk_rx_valid[p] <= 1'b0;
@@ -472,7 +495,10 @@ module kobellite_rob_tb;
           if (core_zone == 2) model.count(p, RESET_DISCARDS, 1, 1);
           if (core_zone == 1) model.count(p, RESET_DISCARDS, 0, 1);
           if (core_zone > tx_zone[p]) tx_zone[p] = core_zone;
-          if (beat == message.beats_on_link() - 1) message_sent(p, message);
+          if (beat == message.beats_on_link() - 1) begin
+            message_sent(p, message);
+            if (age_recording) note_rx_count(p);
+          end
           tx_driven[p] = null;
         end
 
@@ -689,6 +715,7 @@ module kobellite_rob_tb;
   longint ring_flight_ps [$];
   bit [31:0] ring_result [int];
   bit ring_done [int];
+  longint ring_launch_ps [int];
   int ring_next_ticket;
   longint ring_packets;
 
@@ -754,6 +781,7 @@ module kobellite_rob_tb;
         ring_in_addr <= next.addr;
         ring_in_data <= next.data;
         ring_flight.push_back(next);
+        ring_launch_ps[ring_waiting_ticket[0]] = now_ps();
         ring_flight_ticket.push_back(ring_waiting_ticket.pop_front());
         ring_flight_ps.push_back(now_ps());
       end
@@ -779,6 +807,7 @@ module kobellite_rob_tb;
     data = ring_result[ticket];
     ring_done.delete(ticket);
     ring_result.delete(ticket);
+    ring_launch_ps.delete(ticket);
   endtask
 
   task automatic ring_read(int station, bit [7:0] register, output bit [31:0] data);
@@ -883,6 +912,83 @@ module kobellite_rob_tb;
     model.check_top_counter(ECC_UNCORRECTABLE, int'(data[15:0]));
     ring_wait(top_tickets[2], data);
     if (data[8:0] != 9'd256) fail($sformatf("FREE_SLOTS reads %0d with the pool empty", data[8:0]));
+  endtask
+
+  // a link counter read is served at its port's stop and may return the count of any instant
+  // in the 16 ring cycles before. the bench sees only the last beat at the pins, and the count
+  // follows it through the commit and two more registers: the event and the counter.
+  localparam int COUNT_EDGES = LINK_PIPE_EDGES + 2;
+  localparam int COUNTER_AGE_RING_CYCLES = 16;
+  longint counter_age_worst_ps;
+
+  function automatic void check_rx_count_age(int port, longint served_ps, int value);
+    longint ring_ps;
+    longint link_ps;
+    longint oldest_ps;
+    int oldest;
+    int newest;
+    int low;
+    int high;
+    ring_ps = longint'(RING_PERIOD_PS);
+    link_ps = longint'(LINK_PERIOD_PS + 0.5);
+    oldest_ps = served_ps - COUNTER_AGE_RING_CYCLES * ring_ps - COUNT_EDGES * link_ps;
+    oldest = rx_count_entry(port, oldest_ps);
+    newest = rx_count_entry(port, served_ps);
+    if (oldest < 0) begin
+      fail($sformatf("port %0d RX_MESSAGES served at %0d ps reaches back before the pin record", port, served_ps));
+      return;
+    end
+    low = rx_count_low[port][oldest];
+    high = rx_count_high[port][newest];
+    if (((value - low) & 32'hffff) > high - low) begin
+      fail($sformatf("port %0d RX_MESSAGES reads %0d under traffic, served at %0d ps; the pins counted %0d at %0d ps and %0d then",
+                     port, value, served_ps, low, oldest_ps, high));
+    end
+
+    // lag behind the pins
+    for (int i = oldest; i <= newest; i++) begin
+      if (((rx_count_low[port][i] - low) & 32'hffff) > ((value - low) & 32'hffff)) begin
+        if (served_ps - rx_count_ps[port][i] > counter_age_worst_ps) counter_age_worst_ps = served_ps - rx_count_ps[port][i];
+        break;
+      end
+    end
+  endfunction
+
+  // RX_MESSAGES of every port in turn, back to back, while the links run
+  task automatic check_counter_age(real length_ns);
+    int tickets [PORTS];
+    bit [31:0] data;
+    longint served_ps;
+    longint until_ps;
+    int reads;
+    until_ps = now_ps() + longint'(length_ns * 1000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      rx_count_ps[p].delete();
+      rx_count_low[p].delete();
+      rx_count_high[p].delete();
+      note_rx_count(p);
+    end
+    age_recording = 1;
+    counter_age_worst_ps = 0;
+    reads = 0;
+    wait_ring(COUNTER_AGE_RING_CYCLES + 8);
+
+    while (now_ps() < until_ps) begin
+      for (int p = 0; p < PORTS; p++) tickets[p] = ring_post(0, p, REG_FIRST_COUNTER + 8'(RX_MESSAGES), 0);
+      for (int p = 0; p < PORTS; p++) begin
+        while (!ring_done[tickets[p]]) @(posedge ring_clk);
+        // one ring cycle on the pins, then one at the top's stop and at each port stop before p
+        served_ps = ring_launch_ps[tickets[p]] + longint'(2 + p) * longint'(RING_PERIOD_PS);
+        ring_wait(tickets[p], data);
+        check_rx_count_age(p, served_ps, int'(data[15:0]));
+        reads++;
+      end
+    end
+
+    age_recording = 0;
+    if (reads < 8 * PORTS) fail($sformatf("only %0d counter reads under traffic", reads));
+    $display("counter reads under traffic: %0d, lagging the pins by up to %0.1f ring cycles", reads,
+             real'(counter_age_worst_ps) / RING_PERIOD_PS);
   endtask
 
   // wait until everything sent has left or been dropped
@@ -1019,8 +1125,13 @@ module kobellite_rob_tb;
     wait_ns(200);
     for (int p = 0; p < PORTS; p++) stall_cycles[p] = 0;
     measuring = 1;
-    wait_ns(1500);
-    measuring = 0;
+    fork
+      begin
+        wait_ns(1500);
+        measuring = 0;
+      end
+      check_counter_age(1400);
+    join
     total = 0;
     for (int p = 0; p < PORTS; p++) total += stall_cycles[p];
     wait_quiet(2500);
