@@ -75,13 +75,17 @@ Results
    partition   9b526a8      30 of 30     15 of 20       91, 92, 94, 96 (102 equal)
    partition   8f0ed36      30 of 30     18 of 20       92 (102 equal)
    top         8f0ed36      27 of 30     20 of 20       9, 22, 26
+   partition   43b2bf3      30 of 30     18 of 20       92 (102 equal)
+   top         43b2bf3      27 of 30     20 of 20       9, 22, 26
    ==========  ===========  ===========  =============  ==========================
 
 The runs with the bench of 8f0ed36 were ``signoff run ... --only mutants -j 3``
-in a folder of their own, beside the top's whole sign-off run. The top's
-survivors were not tried for equivalence by the command: its proof was
-stopped for memory, under an address-space limit of 22 GB that kept it from
-the whole run beside it.
+in a folder of their own, beside the top's whole sign-off run, and were
+repeated with ``--only lock,design,bench,mutants`` on the bench of 43b2bf3
+with the same result. The command's own equivalence proof did not settle the
+top's survivors: in the first of these runs it was stopped for memory, under
+an address-space limit of 22 GB that kept it from the whole run beside it, and
+in the second it ran and decided none of them.
 
 ``resync`` grew from 9.7 to 10.3 us of simulated time and ``reset_core`` from
 2.3 to 4.4 us. All 12 sign-off runs pass without a mutant at both levels.
