@@ -67,7 +67,7 @@ request or a crossing check covers it.
 Results
 -------
 
-.. table:: Sign-off mutant check with the check alone
+.. table:: Sign-off mutant check by bench (the first row from the whole partition run)
 
    ==========  ===========  ===========  =============  ==========================
    level       bench        all modules  control logic  survivors
