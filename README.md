@@ -71,8 +71,8 @@ repeated both runs to the picosecond. The partition's sign-off figures are in
 | link stall cycles, workload run | 0 | 11 (open) | sign-off bench, 7f9b47f |
 | testbench runs | 12 of 12 pass | 12 of 12 pass at both levels, and on the final netlists | sign-off bench and gatesim |
 | coverage, lines and branches | 90% | sign-off coverage passes at both levels | sign-off coverage |
-| mutants at the partition | 26 of 30, 14 of 20 control | 30 of 30, 15 of 20 | sign-off mutants with the bench of commit 9b526a8 |
-| mutants at the top | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | sign-off mutants with the bench of commit 9b526a8 (26 of 30 with that of e471721) |
+| mutants at the partition | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | sign-off mutants with the bench of commit 43b2bf3 (15 of 20 with that of 9b526a8); `runs/mutants_port.rst` |
+| mutants at the top | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | sign-off mutants with the benches of commits 9b526a8 and 43b2bf3 |
 | equivalence of the final netlists | proved | proved at both levels | `make equivalence-port equivalence-top` on top-route-12 |
 | scan shift, every chain of both levels | pass | pass on the placed netlists, 8 chains in the partition and 72 at the top | `make scan-shift` on top-route-12 |
 | no control output unknown after reset | pass | pass, RTL and placed netlists of both levels | `make reset-x` on top-route-12 |
@@ -112,9 +112,12 @@ Open items and their figures are in `signoff/pending`. The main ones:
   the pool (a review case still open).
 - The top is 2.8 times its estimated cell count, and all levels together hold
   437,599 placed cells against about 290,000.
-- Five control mutants survive at the partition and three at the top, each
-  listed with its reason; the top's three and one of the partition's are
-  equivalent, and four of the partition's are not yet reached by the bench.
+- Two control mutants survive at the partition and three at the top, each
+  listed with its reason. The partition's 102 and the top's three are
+  equivalent by reasoning, since the command's own proof did not settle them.
+  The other (92) gives the ring a fresher counter value, which the interface
+  allows, and stays until the specification fixes the value at the request or
+  a crossing check covers it.
 - CI: a trial of `.ci/run` in a fresh clone of commit cbed755, with an empty
   HOME, passed 27 of 27 steps (one open and listed) in about an hour. No
   trial was run this session, since it cannot share the machine with the
