@@ -25,38 +25,38 @@ north edge.
 
 The design is **not signed off**. Both levels are routed to GDS by the
 committed flow. The partition (`rob_port`) signs off: its whole run of the
-sign-off command gives SIGNOFF PASS with 27 checks, last on the layout rebuilt
-from commit e471721 (`runs/top_signoff_4.rst`). The top (`kobellite_rob`) has
-passed every check that has reported on it: 22 checks in its last whole run on
-that same layout, electrical, parasitics, ir and macros among them with no
-pending row.
-That run was still in its single-threaded timing audit when the session
-landed, so it gave no verdict, and sdc, constrained, exceptions, clocks,
-routing, levels, goals, record and faults have not reported on a routed top. Every open item is listed in `signoff/pending`. Unless a row says
-otherwise, the partition's figures come from the committed flow of commit
-3302883 (run port-route-10) and the top's from that of commit 23e463b (run
-top-route-12), both on the RTL of commit 7f9b47f; the rebuild of this session
-repeated both runs to the picosecond. The partition's sign-off figures are in
-`runs/signoff.csv`.
+sign-off command gives SIGNOFF PASS with 27 checks. The top (`kobellite_rob`)
+gives SIGNOFF OPEN in its whole run: 28 checks pass, and the one open item is
+the goal of no link stall cycles in the workload run (11 measured), which
+`signoff/pending` lists. Both runs were made on the layout rebuilt from
+commit 56432f5 (`runs/top_signoff_5.rst`), and both levels' sign-off figures
+are in `runs/signoff.csv`. The runs judged the bench of that commit; the
+bench sections added after it (`runs/mutants_port.rst`) passed runs of lock,
+design, bench and mutants alone at both levels. Every open item is listed in
+`signoff/pending`.
+Unless a row says otherwise, the partition's figures come from the committed
+flow of commit 3302883 (run port-route-10) and the top's from that of commit
+23e463b (run top-route-12), both on the RTL of commit 7f9b47f; the rebuilds
+of the later sessions repeated both runs to the picosecond.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | port-route-10, rebuilt; `runs/top_signoff_4.rst` |
+| partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | port-route-10, rebuilt at commit 56432f5; `runs/top_signoff_5.rst` |
 | partition setup at SS, routed, all clocks | 0 | +26.6 ps at sign-off (+19.8 ps core, +87.4 ps link in the flow) | port-route-10 |
 | partition hold at FF and SS, both modes | 0 | +7.9 ps at sign-off | port-route-10 |
 | partition router DRC, overflow | 0 | 0, 0 | port-route-10, `make check-route-port` |
 | partition power and IR drop | 1% drop | 29.8 mW, drop check passes | port-route-10, sign-off |
 | partition hold cells | under 6% | 4.20% | `make targets-hold-port` |
 | partition utilization | 64% | 64.2% placed | `make targets-utilization` |
-| top whole sign-off run | SIGNOFF PASS | no verdict: 22 checks pass, 9 not reported when the session landed | top-route-12, rebuilt; `runs/top_signoff_4.rst` |
+| top whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, goals open (link stall cycles) | top-route-12, rebuilt at commit 56432f5; `runs/top_signoff_5.rst` |
 | top core_clk setup at SS, placed | within 42 ps | +40.7 ps | top-place-39 |
 | top core_clk setup at SS, clock tree | 0 | +19.5 ps | top-clock-9 |
-| top setup at SS, routed and extracted, all clocks | 0 | +24.2 ps core, +97.9 ps link, +641.0 ps ring in the flow; slack check passes (42 of 42) at sign-off | top-route-12 |
-| top hold at FF and SS, both modes | 0 | +5.8 ps in the flow; slack check passes (42 of 42) at sign-off | top-route-12 |
-| top slew, capacitance, port buffers, parasitics | Liberty and SDC limits; a buffer at every port; every net extracted | electrical and parasitics pass at sign-off, with no pending row | top-route-12, `runs/top_signoff_4.rst` |
+| top setup at SS, routed and extracted, all clocks | 0 | +24.2 ps core, +97.9 ps link, +641.0 ps ring in the flow; +33.3 ps at sign-off (slack 42 of 42) | top-route-12, `runs/top_signoff_5.rst` |
+| top hold at FF and SS, both modes | 0 | +5.8 ps in the flow; +5.7 ps at sign-off | top-route-12, `runs/top_signoff_5.rst` |
+| top slew, capacitance, port buffers, parasitics | Liberty and SDC limits; a buffer at every port; every net extracted | electrical and parasitics pass at sign-off, with no pending row | top-route-12, `runs/top_signoff_5.rst` |
 | top router DRC, overflow | 0 | 0 violations; no gcell edge short of tracks | top-route-12, `make check-route-top` |
 | top DRC and LVS of the GDS | clean | drc and lvs pass at sign-off | top-route-12 |
-| top power and IR drop | 2% drop | power (12 of 12) and ir (2 of 2) pass at sign-off | top-route-12, `runs/top_signoff_4.rst` |
+| top power and IR drop | 2% drop | power (12 of 12) and ir (2 of 2) pass at sign-off | top-route-12, `runs/top_signoff_5.rst` |
 | top hold cells | under 6% | 2.39% | top-route-12, `make targets-hold-top` |
 | flat timing, both levels, both modes | 0 | setup +26.6 ps at SS; hold +5.7 ps at FF (func and shift) | `make targets-flat-func targets-flat-shift` on top-route-12 |
 | core_clk insertion, skew across both levels | 640 ps, 120 ps | 593.0 ps, 67.6 ps at SS; 337.2 ps, 45.9 ps at FF | `make targets-clocks` on top-route-12 |
@@ -93,15 +93,10 @@ the busy draining stream.
 
 Open items and their figures are in `signoff/pending`. The main ones:
 
-- The top's whole sign-off run gave no verdict. Its last run, alone on the
-  machine, passed 22 checks in four hours and was still in its timing
-  audit (over an hour and a half a mode, single-threaded) when the session
-  landed (`runs/top_signoff_4.rst`). sdc, constrained, exceptions, clocks,
-  routing, levels, goals, record and faults have not reported on a routed
-  top, and the top's figures are not in `runs/signoff.csv`. A whole
-  run takes over four hours, so it must start first in a session and the
-  session must wait for it.
-- The workload run stalls its links for 11 cycles against a goal of 0.
+- The top's whole sign-off run is open only on its goal: the workload run
+  stalls its links for 11 cycles against a goal of 0. A whole top run takes
+  about four and a half hours here, most of it in the single-threaded timing
+  audit (`runs/top_signoff_5.rst`), so it must start first in a session.
 - The bench run `expiry_full_rate` fails on the frozen RTL: under in-order
   traffic at the full link rate, three gap timers of a 40-tick limit expire
   up to 179.4 ns late against 54.9 ns. It runs outside the sign-off runs, by
@@ -120,8 +115,10 @@ Open items and their figures are in `signoff/pending`. The main ones:
   a crossing check covers it.
 - CI: a trial of `.ci/run` in a fresh clone of commit cbed755, with an empty
   HOME, passed 27 of 27 steps (one open and listed) in about an hour. No
-  trial was run this session, since it cannot share the machine with the
-  top's sign-off run; the landing CI of commit e471721 passed.
+  full trial has been run since, as it cannot share the machine with the
+  top's sign-off run. The landing CI of commit 56432f5 passed, and the CI
+  steps that the later bench changes touch (lock, design, bench and mutants
+  at both levels) were run on commit 43b2bf3 and pass.
 
 ## Building
 
@@ -131,7 +128,7 @@ and runs the floorplan check; `make check-route-port check-route-top` checks
 the routed levels. `make gds-top` merges the GDS of both levels, and
 `make signoff` rebuilds every level to GDS and runs the sign-off command at
 each level and the project's own checks (outside CI; a whole run of the top
-takes over two hours).
+takes about four and a half hours).
 `make test` runs the unit benches, and is the test command that CI calls.
 `make targets` runs the project's own checks of the targets that the sign-off
 command does not measure (doc/targets.rst), `make scan-shift` and
