@@ -62,10 +62,9 @@ Top
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN kobellite_rob (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
 
-The top's whole run ended after 4 hours 17 minutes (its last check at
-15,428 s) with SIGNOFF OPEN: 28
-checks pass, and the one open item is the link stall goal, which
-``signoff/pending`` lists. It is the first whole run of the routed top with a
+The top's whole run ended 4 hours 25 minutes after its start (its last check
+reported at 15,428 s) with SIGNOFF OPEN: 28 checks pass, and the one open
+item is the link stall goal, which ``signoff/pending`` lists. It is the first whole run of the routed top with a
 verdict. sdc, constrained, exceptions, clocks, routing and levels report on
 the routed top for the first time, all passing, and the top's 14 figures are
 now in ``runs/signoff.csv`` (setup +33.3 ps and hold +5.7 ps over both modes
