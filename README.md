@@ -113,12 +113,9 @@ Open items and their figures are in `signoff/pending`. The main ones:
   The other (92) gives the ring a fresher counter value, which the interface
   allows, and stays until the specification fixes the value at the request or
   a crossing check covers it.
-- CI: a trial of `.ci/run` in a fresh clone of commit cbed755, with an empty
-  HOME, passed 27 of 27 steps (one open and listed) in about an hour. No
-  full trial has been run since, as it cannot share the machine with the
-  top's sign-off run. The landing CI of commit 56432f5 passed, and the CI
-  steps that the later bench changes touch (lock, design, bench and mutants
-  at both levels) were run on commit 43b2bf3 and pass.
+- CI: a trial of `.ci/run` in a fresh clone of commit c7e8bc0, with an empty
+  HOME, passed 27 of 27 steps (one open and listed, all_levels_cells) in 40
+  minutes, after the top's sign-off run had ended.
 
 ## Building
 
