@@ -95,3 +95,9 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_link_stall_cycles"
 max = 0
+
+# outline at RTL freeze: eight partitions at 64% utilization in a column with
+# their channels, 3:1 (226.37 x 665.28 um)
+[[goal]]
+figure = "die_area_um2"
+max = 150600

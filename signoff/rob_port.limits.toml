@@ -52,3 +52,8 @@ name = "ring_clk"
 modes = ["func"]
 period_ns = 4.0
 uncertainty_ns = [0.010, 0.100]
+
+# outline at RTL freeze: the partition at 64% utilization (125.28 x 77.76 um)
+[[goal]]
+figure = "die_area_um2"
+max = 9750
