@@ -124,7 +124,15 @@ tick can come in the first cycle of a gap and a timer expires between
 reaches ``GAP_LIMIT`` ticks it expires: with a present
 message, E skips to the first present sequence number and that run is
 released (``GAP_SKIPS``); with none, the stream is taken out of sync and
-takes its next arrival as in order (``RESYNCS``). An in-order arrival that
+takes its next arrival as in order (``RESYNCS``).
+
+The expiry is decided in the third core cycle after the tick that brings the
+timer to ``GAP_LIMIT``, whatever the arrivals of the port. Timers of one port
+that fall due together are decided one a cycle, lowest stream number first,
+so the ``n``-th of them is decided ``n - 1`` cycles later. A skip needs a
+free run queue entry and, while the queue is full, is decided in the first
+cycle that has one. The run that a skip opens then follows the pool path of
+a held message. An in-order arrival that
 leaves no present message clears the stream's far drop and resets its timer,
 while a skip keeps the far drop.
 
@@ -394,8 +402,10 @@ Requests that meet
                                                    takes the pointers of earlier decisions only,
                                                    never the new arrival's, even where both use
                                                    one window position
-   a gap-timer expiry and an arrival on one        the arrival is decided first; the expiry is
-   stream in one cycle                             taken in a later cycle if the timer still runs
+   a gap-timer expiry due and a header waiting     the expiry is decided first and the header in
+   to be decided                                   the next cycle, against the state that the
+                                                   expiry left; only an in-order arrival of the
+                                                   expiring stream is decided first
    a slot freed and allocated in one cycle         the slot is free from the next cycle; the
                                                    allocation takes another free slot
    a pointer written and its word read in one      a write of an earlier decision is forwarded

@@ -131,9 +131,26 @@ The gap timer runs while the stream has a present message or its far flag is
 set, and while the channel is not held back by credit. The far flag is set by
 an arrival 16 to 127 ahead and is cleared only by a resynchronization or a
 core reset. A skip leaves it set, so the timer runs on and can resynchronize
-a sender that is still far ahead. An expiry is taken only in a cycle without
-an arrival decision, and an expiry that would open a run waits while the run
-queue is full.
+a sender that is still far ahead.
+
+Expiries reach the decision through two registers. In the cycle after a tick
+the table shows the timer at ``GAP_LIMIT``, and the lowest-numbered stream
+that is due and was not chosen in the previous cycle is registered as the
+candidate. In the next cycle its entry is read into the expiry working
+register, and in the third cycle after the tick the expiry is decided. The
+expiry takes that cycle from a waiting header whenever it can act, which is
+always for a resynchronization and for a skip when the run queue has room.
+The header is decided in the next cycle, from a working copy that the
+expiry's write has updated. Only an in-order arrival of the expiring stream
+is decided first, since a skip past it would make it stale, and its decision
+fills or shortens the gap. A port's arrivals therefore never delay an
+expiry, which is the bound of the Kobellite-ROB interface, section "Stream
+decision". Each expiry costs the link one decision cycle, and the link FIFO
+absorbs it (see "Link FIFO depth").
+
+A stream whose own header has just been decided can show a stale timer for a
+cycle. Such a candidate is read and found not due, and then takes no cycle
+from a header.
 
 Pointer reads
 ~~~~~~~~~~~~~
@@ -290,7 +307,7 @@ Stalled in-order arrival
 An in-order arrival of a draining stream must go through the pool to keep its
 stream's order. When no slot is offered, the FIFO read stalls and the arrival
 waits at the FIFO head until a slot is offered. Gap-timer expiries of other
-streams are taken during the stall, in every other cycle. An expiry of the
+streams are taken during the stall, as they fall due. An expiry of the
 stalled stream itself waits, because skipping past the stalled arrival would
 make it stale.
 

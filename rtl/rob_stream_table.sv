@@ -172,22 +172,15 @@ module rob_stream_table
   logic [INDEX_W-1:0] expiry_stream;
   logic               expiry_ready;
   logic [INDEX_W-1:0] expiry_ready_stream;
-  logic               slot_stalled;
 
   // selection
   logic               header_turn;
+  logic               expiry_due;
+  logic               expiry_acts;
+  logic               own_in_order;
   logic [INDEX_W-1:0] select;
   logic               update;
 
-  // while an in-order arrival waits for a slot, every other cycle goes to the expiry of
-  // another stream, because those expiries are what frees the port's slots.
-  assign header_turn = header_valid && !(slot_stalled && expiry_ready && expiry_ready_stream != header_index);
-  assign select = header_turn ? header_index : expiry_ready_stream;
-  assign update = header_turn ? is_ordered && supported && beat_ready : expiry_ready && gap_limit != 6'd0;
-
-  // both pointer words of the selected stream are read in every decision cycle
-  assign lookup_valid = header_valid || expiry_ready;
-  assign lookup_stream = 6'(select);
 
   // arrival distance
   logic [15:0] header_window;
@@ -237,9 +230,23 @@ module rob_stream_table
   assign skip_length = skip_jump - {1'b0, skip_first};
   assign skip_window = 15'(expiry_window >> (skip_jump + 5'd1));
 
+  // an expiry that can act takes the cycle from a waiting header, so that arrivals at the full
+  // link rate cannot hold it off. Only an in-order arrival of the expiring stream goes first,
+  // because skipping past it would make it stale.
+  assign expiry_due = expiry_ready && gap_limit != 6'd0 && expiry_entry.timer >= gap_limit
+    && (skip_present || expiry_entry.far_armed);
+  assign expiry_acts = expiry_due && (!skip_present || run_space);
+  assign own_in_order = is_ordered && supported && in_order && expiry_ready_stream == header_index;
+  assign header_turn = header_valid && !(expiry_acts && !own_in_order);
+  assign select = header_turn ? header_index : expiry_ready_stream;
+  assign update = header_turn ? is_ordered && supported && beat_ready : expiry_ready && gap_limit != 6'd0;
+
+  // both pointer words of the selected stream are read in every decision cycle
+  assign lookup_valid = header_valid || expiry_ready;
+  assign lookup_stream = 6'(select);
+
   // arrival outcome
   logic ordered;
-  logic ordered_arrival;
   logic needs_slot;
   logic forms_run;
   logic held;
@@ -248,7 +255,6 @@ module rob_stream_table
   logic commit_arrival;
 
   assign ordered = is_ordered && supported;
-  assign ordered_arrival = header_turn && ordered;
   assign forms_run = header_entry.draining || header_entry.window[1];
   assign held = !in_order && near && !present;
   assign needs_slot = in_order ? header_entry.draining : held;
@@ -268,8 +274,7 @@ module rob_stream_table
   logic skip;
   logic resync_now;
 
-  assign expire = !header_turn && expiry_ready && gap_limit != 6'd0 && expiry_entry.timer >= gap_limit
-    && (skip_present || expiry_entry.far_armed);
+  assign expire = !header_turn && expiry_due;
   assign skip = expire && skip_present && run_space;
   assign resync_now = expire && !skip_present;
 
@@ -353,11 +358,15 @@ module rob_stream_table
   logic [INDEX_W-1:0] pending_stream;
   entry_t             pending_entry;
 
+  logic               pending_expiry;
+
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       pending_valid <= 1'b0;
+      pending_expiry <= 1'b0;
     end else begin
       pending_valid <= update;
+      pending_expiry <= update && !header_turn;
     end
   end
 
@@ -399,7 +408,8 @@ module rob_stream_table
         header_entry <= update && select == incoming_index ? next
           : idle(incoming_read, count_enable, gap_limit, pool_done, done_ticket);
       end else begin
-        header_entry <= idle(header_entry, count_enable, gap_limit, pool_done, done_ticket);
+        header_entry <= update && select == header_index ? next
+          : idle(header_entry, count_enable, gap_limit, pool_done, done_ticket);
       end
       expiry_entry <= update && select == expiry_stream ? next
         : idle(expiry_read, count_enable, gap_limit, pool_done, done_ticket);
@@ -443,8 +453,8 @@ module rob_stream_table
   always_comb begin
     for (int k = 0; k < STREAMS; k++) begin
       candidates[k] = gap_limit != 6'd0 && (entries[k].window != 15'd0 || entries[k].far_armed)
-        && entries[k].timer >= gap_limit && !(update && select == INDEX_W'(k))
-        && !(expiry_valid && expiry_stream == INDEX_W'(k)) && !(pending_valid && pending_stream == INDEX_W'(k));
+        && entries[k].timer >= gap_limit && !(update && !header_turn && select == INDEX_W'(k))
+        && !(expiry_valid && expiry_stream == INDEX_W'(k)) && !(pending_expiry && pending_stream == INDEX_W'(k));
     end
   end
 
@@ -459,14 +469,6 @@ module rob_stream_table
           expiry_stream <= INDEX_W'(k);
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      slot_stalled <= 1'b0;
-    end else begin
-      slot_stalled <= ordered_arrival && in_order && header_entry.draining && !slot_ready;
     end
   end
 
