@@ -18,12 +18,14 @@ prove = env BUILD=$(BUILD) tools/equivalence.sh $(1) $(2) "$(3)" "$(4)" $(5) $(6
 BENCH_FILES = $(RTL) sim/fakeram_256x64.v sim/fakeram7_256x32.v sim/fakeregfile_64x64.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/rob_reference.sv tb/kobellite_rob_tb.sv
 TEST ?= workload
+SEED ?= 1
 .PHONY: sim-bench
+# the simulator prints its own warnings after the bench's verdict, so they are left out of the check
 sim-bench:
 	@mkdir -p $(BUILD)/sim
-	poppy sim --timescale 1ns/1ps -nospecify --top kobellite_rob_tb $(BENCH_FILES) +test=$(TEST) +seed=1 +period_ns=0.833 \
-	  > $(BUILD)/sim/$(TEST).log 2>&1; status=$$?; tail -n 3 $(BUILD)/sim/$(TEST).log; \
-	  test $$status -eq 0 && tail -n 1 $(BUILD)/sim/$(TEST).log | grep -q "BENCH PASS"
+	poppy sim --timescale 1ns/1ps -nospecify --top kobellite_rob_tb $(BENCH_FILES) +test=$(TEST) +seed=$(SEED) +period_ns=0.833 \
+	  > $(BUILD)/sim/$(TEST).log 2>&1; status=$$?; grep -v '^poppy: ' $(BUILD)/sim/$(TEST).log | tail -n 3; \
+	  test $$status -eq 0 && grep -v '^poppy: ' $(BUILD)/sim/$(TEST).log | tail -n 1 | grep -q '^BENCH PASS'
 
 # scan shift through every chain of the placed netlists, in the four-state simulator:
 # make scan-shift runs both levels, and scan-shift-broken must fail on a netlist with a chain broken
