@@ -46,7 +46,7 @@ set_false_path -hold -from [get_ports lnk_rst_n]
 # core ports toward the top
 set core_reference [at_mean_arrival core_clk]
 set core_inputs [get_ports {core_srst_n beat_hold slot_valid slot_id* read_hold pool_done channel_held}]
-set core_outputs [get_ports {beat_valid beat_pool beat_sop beat_eop beat_index* beat_stream* beat_slot* beat_data* slot_take read_valid read_slot* read_stream*}]
+set core_outputs [get_ports {beat_valid beat_pool beat_defer beat_sop beat_eop beat_index* beat_stream* beat_slot* beat_data* slot_take read_valid read_slot* read_stream*}]
 set_input_delay {*}$core_reference -max 200 $core_inputs
 set_input_delay {*}$core_reference -min 0 $core_inputs
 set_output_delay {*}$core_reference -max 130 $core_outputs

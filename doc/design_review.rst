@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below gives the failing case that
 they showed, and the plan was fixed as stated. Findings DR-14 to DR-18 came
 from a second review of the plan, and DR-19 and DR-20 are the counterexamples
-of the protocol models. DR-14 is still open.
+of the protocol models. DR-21 to DR-30 came from a review of the changed
+specification (deferred messages, which settle DR-14, and the gap-timer
+expiry's turn), by a reviewer who had only the requirements and the changed
+specification and interface.
 
 The bench runs are those of ``kobellite_rob_tb``, selected by ``+test=NAME``.
 The protocol models are run by ``make model``. Runs named in the last column
@@ -164,10 +167,12 @@ script or run yet.
        pool. One such stream on every port needs 13.3 bank accesses per cycle
        against five.
      - serious
-     - Open. Full link rate holds while under about 37% of the beats pass
-       through the pool. The planned fix is a small ordered buffer beside the
-       bypass lane for a draining stream's in-order arrivals.
-     - not covered. The ``workload`` run stays inside the limit.
+     - In-order arrivals of a draining stream are deferred: they wait in
+       the top's input queue for the stream's last pool ticket and use no
+       bank (specification, "Deferred messages"). DR-21 to DR-30 review the
+       change.
+     - ``busy_stream`` (one such stream on every port at full link rate,
+       zero link stalls required)
    * - DR-15
      - After a core reset each stream took its first arrival as in order. When
        the first messages after the reset arrived out of order, the earlier
@@ -228,3 +233,91 @@ script or run yet.
        and only that earlier write is forwarded to a read of its row.
      - ``window_reuse`` (1, then 0, then 17 on back-to-back FIFO reads), the
        forwarding assertion of ``rob_pointer_store``, the pipeline model
+   * - DR-21
+     - The stream table's count of returned tickets lags the top's by up to
+       five. A deferred message whose ticket the top has already counted
+       gets a negative distance, which a two-bit count would hold as two, so
+       a later bypass message of its stream overtakes it.
+     - serious
+     - The distance is taken modulo 256, and one of 128 or more means that
+       the ticket has left, so the message is eligible at once. The
+       specification states the lag.
+     - the ``defer_in_reach`` assertion of ``rob_top_input_queue``,
+       ``busy_stream``, the per-stream order check of every run
+   * - DR-22
+     - A busy stream whose in-order arrivals have gone to the pool keeps
+       about four tickets outstanding, since each such message needs at
+       least 25 cycles before its ticket returns, so with a limit of two it
+       never returns to deferral and one such stream on every port loads the
+       banks with 13.3 accesses a cycle.
+     - serious
+     - The limit is three, which covers a run of three held messages in a
+       back-to-back stream. A stream that goes to the pool after a longer
+       run stays there until it pauses, which the specification states.
+     - ``busy_stream``; a back-to-back stream after a run of four or more
+       is not covered
+   * - DR-23
+     - A filler that opens a run in a draining stream went to the pool, so
+       with two early messages in eight the pool carried three in eight
+       beats and the banks were at 100% load.
+     - serious
+     - A filler is deferred like any in-order arrival, and its run takes the
+       next tickets. The run's pool messages wait for it at the pool head.
+     - ``busy_stream``, ``drain``, ``workload_mix``
+   * - DR-24
+     - An expiry decided before an early arrival of its own stream skips
+       past it, and the arrival, which would have been held and released by
+       the skip, is dropped as stale.
+     - serious
+     - A header of the expiring stream is decided first, an in-order one
+       always and any other once for each expiry, so a flooding sender
+       cannot hold off its own expiry.
+     - ``expiry_full_rate``, ``resync``
+   * - DR-25
+     - When a header of the expiring stream goes first, an expiry decided
+       afterwards from its old working copy skips to a message that the
+       header's run has already released.
+     - serious (as documented)
+     - No change to the design: the expiry is dropped when its stream's
+       header goes first and read again from the table, through the write
+       register. The specification now says so.
+     - ``resync``, ``window_reuse``
+   * - DR-26
+     - With only the last candidate excluded, a stream chosen two cycles
+       earlier is chosen again while its expiry is being decided, so timers
+       due together are decided one every two cycles.
+     - minor (documentation)
+     - The candidate rule already excludes a stream while its expiry is
+       read, decided or written back. The specification states the rule.
+     - ``resync`` (64 timers due in one cycle leave one a cycle)
+   * - DR-27
+     - 64 expiries that fall due together take 64 decision cycles, more than
+       the link FIFO's margin of about 19.
+     - minor
+     - Expiries are listed among the causes of a read stall in "Link FIFO
+       depth", with the limit.
+     - not covered by a run
+   * - DR-28
+     - A pool message behind the awaited ticket in the pool lane could start
+       before the deferred message becomes eligible, and a drain request
+       could pass a deferred header held by ``beat_hold``.
+     - minor (documentation)
+     - A deferred message is eligible in the cycle after its ticket's last
+       beat, a new pool head starts at once only with no deferred message
+       queued, and a deferred header is decided only while the output stage
+       can send. The specification states these.
+     - ``busy_stream``, ``drain``, ``pool_race``
+   * - DR-29
+     - Deferred beats waiting in the input queue's shared entries raise
+       ``beat_hold`` and were left out of the queue budget.
+     - minor
+     - The link stall analysis of the workload runs counts them (see the
+       specification, "Link stalls in the workload run").
+     - ``workload``, ``workload_mix``, ``busy_stream``
+   * - DR-30
+     - Requirement 13 gave no bound for a deferred message.
+     - minor
+     - A deferred message waits behind its stream's pool messages, which is
+       contention. Without other traffic it leaves two cycles after its
+       awaited ticket's last beat.
+     - not measured by a run

@@ -90,14 +90,18 @@ read from the FIFO is decided in one core cycle, with ``d = (seq - E) mod 256``:
    d = 0, stream not draining      passes on the bypass lane; E advances past the arrival and
                                    every present message behind it (the run), which is drained
                                    from the pool
-   d = 0, stream draining          written to the pool and released behind the stream's pool
-                                   messages; E advances as above
+   d = 0, stream draining          deferred: passes on the bypass lane, but leaves only after
+                                   the stream's pool messages; E advances as above, and a run
+                                   behind it is drained from the pool. It goes through the pool
+                                   at the head of its run instead when more than three of the
+                                   port's pool messages, its stream's last one included, are
+                                   still to leave
    1 <= d <= 15, bit clear         held: written to a pool slot, presence bit set
    1 <= d <= 15, bit set           dropped as a duplicate (DROP_STALE)
    16 <= d <= 127                  dropped as too far ahead (DROP_FAR); arms the gap timer
    128 <= d <= 255                 dropped as stale (DROP_STALE)
    early arrival, no slot          dropped (DROP_NO_SLOT)
-   in order, draining, no slot     the FIFO read stalls until a slot is offered
+   in order, to the pool, no slot  the FIFO read stalls until a slot is offered
    stream not in sync              taken as d = 0 and the stream is in sync again, unless
                                    128 <= d <= 255: dropped as stale, and the stream stays
                                    out of sync
@@ -111,9 +115,13 @@ taken as stale until they wrap).
 
 A stream is draining from the cycle that it first sends a message to the pool
 for release until the last such message has left the release channel. While
-it is draining, its in-order arrivals also go through the pool, so that the
-stream's order is kept. Other streams and responses of the same port keep the
-bypass lane.
+it is draining, its in-order arrivals are deferred, or go through the pool as
+the table says, and in both cases leave after the stream's earlier pool
+messages. A deferred message does not extend the drain. The stream table
+counts the pool messages still to leave from ``pool_done``, which reaches it
+a few cycles after the channel, so whether a given arrival is deferred
+depends on timing, and the release order does not. Other streams and
+responses of the same port keep the bypass lane.
 
 The gap timer of a stream runs while the stream has a present message or has
 dropped a message as too far ahead, and while the release channel of its port
@@ -127,12 +135,14 @@ released (``GAP_SKIPS``); with none, the stream is taken out of sync and
 takes its next arrival as in order (``RESYNCS``).
 
 The expiry is decided in the third core cycle after the tick that brings the
-timer to ``GAP_LIMIT``, whatever the arrivals of the port. Timers of one port
-that fall due together are decided one a cycle, lowest stream number first,
-so the ``n``-th of them is decided ``n - 1`` cycles later. A skip needs a
-free run queue entry and, while the queue is full, is decided in the first
-cycle that has one. The run that a skip opens then follows the pool path of
-a held message. An in-order arrival that
+timer to ``GAP_LIMIT``. Arrivals of other streams never delay it. A header of
+the expiring stream that waits in that cycle is decided first and puts the
+expiry back by two cycles: an in-order arrival each time, and any other
+arrival once for each expiry. Timers of one port that fall due together are
+decided one a cycle, lowest stream number first, so the ``n``-th of them is
+decided ``n - 1`` cycles later. A skip needs a free run queue entry and,
+while the queue is full, is decided in the first cycle that has one. The run
+that a skip opens then follows the pool path of a held message. An in-order arrival that
 leaves no present message clears the stream's far drop and resets its timer,
 while a skip keeps the far drop.
 
@@ -172,7 +182,7 @@ only while it holds a credit, and each beat uses one.
    11:7    source              from the header
    19:12   seq                 from the header
    20      has_data            from the header
-   21      from_pool           the message was held in the pool
+   21      from_pool           the message was held in the pool (0 for a deferred message)
    22      ecc_corrected       a single-bit pool error was corrected in this beat
    23      ecc_uncorrectable   a double-bit pool error was found; the beat is not to be used
    39:24   tag                 from the header
@@ -197,11 +207,13 @@ a pipeline of equal depth for every partition.
    station[3:0]           in     ring station number, tied to N for ``u_portN``
    beat_valid             out    a beat is sent to the top
    beat_pool              out    1: write the beat to pool slot beat_slot; 0: bypass lane
+   beat_defer             out    with beat_pool 0: a deferred message, which leaves after
+                                 the pool message whose ticket is beat_slot
    beat_sop               out    header beat
    beat_eop               out    last beat of the message
    beat_index[2:0]        out    0 for the header, 1 to 4 for data beats
    beat_stream[5:0]       out    stream of the message; 0 for a response
-   beat_slot[7:0]         out    pool slot, with beat_pool
+   beat_slot[7:0]         out    pool slot, with beat_pool; the awaited ticket, with beat_defer
    beat_data[127:0]       out    the beat
    beat_hold              in     the top can take at most four more beats; the port sends
                                  none from the second cycle after this is seen high
@@ -216,6 +228,13 @@ a pipeline of equal depth for every partition.
                                  channel, in the order of the requests
    channel_held           in     the channel has a beat to send and no credit
    =====================  =====  ===============================================================
+
+Pool messages are numbered by tickets in the order of their drain requests,
+from 1 after a core reset and modulo 256, so ``pool_done`` returns ticket 1,
+2 and so on. A deferred message names the ticket of its stream's last pool
+message, which is at most three tickets after the last one that the port
+has seen returned, and the top holds it until that ticket has left the
+channel.
 
 A message's pool write beats go to the top no later than its drain request
 (the written flag holds the read back), and a drain request of a stream is
@@ -402,10 +421,12 @@ Requests that meet
                                                    takes the pointers of earlier decisions only,
                                                    never the new arrival's, even where both use
                                                    one window position
-   a gap-timer expiry due and a header waiting     the expiry is decided first and the header in
-   to be decided                                   the next cycle, against the state that the
-                                                   expiry left; only an in-order arrival of the
-                                                   expiring stream is decided first
+   a gap-timer expiry due and a header of          the expiry is decided first and the header in
+   another stream waiting                          the next cycle
+   a gap-timer expiry due and a header of its      the header is decided first, and the expiry
+   own stream waiting                              is decided against the state that it left;
+                                                   after one arrival that is not in order, the
+                                                   expiry goes first
    a slot freed and allocated in one cycle         the slot is free from the next cycle; the
                                                    allocation takes another free slot
    a pointer written and its word read in one      a write of an earlier decision is forwarded
@@ -413,6 +434,12 @@ Requests that meet
                                                    not
    a read of a slot whose beats are not all        not granted until the last beat is written
    written
+   a deferred message whose pool messages have     the deferred message leaves first
+   left and a later bypass message of its stream
+   a deferred message and a later pool message of  the deferred message leaves first
+   its stream
+   deferred messages of different streams          they leave in the order of their decisions,
+                                                   each once its pool messages have left
    an in-order arrival stalled for a slot and a    expiries of other streams are taken during
    gap-timer expiry                                the stall; the stalled stream's own expiry
                                                    waits until the arrival is decided

@@ -95,9 +95,9 @@ Each arrival is decided by the table in Kobellite-ROB interface, section
 "Stream decision". The design depends on the following points of it.
 
 * Order is kept per stream, not per port. A stream that has pool messages
-  queued for release is draining, and its in-order arrivals are written to
-  the pool and released behind them. Other streams and responses keep the
-  bypass lane during the drain.
+  queued for release is draining, and its in-order arrivals are deferred
+  behind them (see "Deferred messages"). Other streams and responses keep
+  the bypass lane during the drain.
 * After a core reset every stream expects sequence number 0 and is in sync,
   and the senders restart at 0. Taking the next arrival as in order is used
   only after a gap-timer expiry that finds nothing present (``RESYNCS``).
@@ -107,9 +107,9 @@ Each arrival is decided by the table in Kobellite-ROB interface, section
 * An early arrival that finds no slot is dropped and counted in
   ``DROP_NO_SLOT``. The FIFO read never waits for a slot on behalf of an
   early arrival, so a filler is not blocked behind one.
-* An in-order arrival of a draining stream that finds no slot is not dropped.
-  The FIFO read stalls until a slot is offered (see "Stalled in-order
-  arrival" below).
+* An in-order arrival of a draining stream that goes to the pool and finds
+  no slot is not dropped. The FIFO read stalls until a slot is offered (see
+  "Stalled in-order arrival" below).
 
 The presence window is kept in rotated form. Bit ``i`` (1 to 15) is set when
 sequence number ``E + i`` is present. An in-order arrival advances ``E`` by
@@ -135,22 +135,119 @@ a sender that is still far ahead.
 
 Expiries reach the decision through two registers. In the cycle after a tick
 the table shows the timer at ``GAP_LIMIT``, and the lowest-numbered stream
-that is due and was not chosen in the previous cycle is registered as the
-candidate. In the next cycle its entry is read into the expiry working
-register, and in the third cycle after the tick the expiry is decided. The
-expiry takes that cycle from a waiting header whenever it can act, which is
-always for a resynchronization and for a skip when the run queue has room.
-The header is decided in the next cycle, from a working copy that the
-expiry's write has updated. Only an in-order arrival of the expiring stream
-is decided first, since a skip past it would make it stale, and its decision
-fills or shortens the gap. A port's arrivals therefore never delay an
-expiry, which is the bound of the Kobellite-ROB interface, section "Stream
-decision". Each expiry costs the link one decision cycle, and the link FIFO
-absorbs it (see "Link FIFO depth").
+that is due is registered as the candidate. A stream is not a candidate
+while it is the registered candidate, while its expiry is decided or while
+that decision is on its way into the table, so timers that fall due together
+are decided one a cycle. In the next cycle the candidate's entry is read
+into the expiry working register, from the write register where the table
+is a cycle behind, and in the third cycle after the tick the expiry is
+decided.
 
-A stream whose own header has just been decided can show a stale timer for a
-cycle. Such a candidate is read and found not due, and then takes no cycle
-from a header.
+The expiry takes that cycle from a waiting header whenever it can act, which
+is always for a resynchronization and for a skip when the run queue has
+room. The header is decided in the next cycle, from a working copy that the
+expiry's write has updated. A header of the expiring stream itself is
+decided first, because a skip past it would make it stale: an in-order
+arrival always, since it fills or shortens the gap, and any other arrival
+once for each expiry, so that a sender that floods its stream cannot hold
+off its own expiry. The expiry is then dropped and read again from the
+table two cycles later. Arrivals of other streams therefore never delay an
+expiry (Kobellite-ROB interface, section "Stream decision"). Each expiry
+costs the link one decision cycle, which the link FIFO absorbs (see "Link
+FIFO depth"). A stream whose own header has just been decided can show a
+stale timer for a cycle. Such a candidate is read, found not due, and takes
+no cycle from a header.
+
+Deferred messages
+~~~~~~~~~~~~~~~~~
+
+An in-order arrival of a draining stream must leave after the stream's pool
+messages. If it were written to the pool, a stream that receives messages
+back to back would never stop draining, since each arrival would be queued
+behind the previous one, and all of its traffic would pass through the
+banks. The load on the banks is 13.3 ``f`` accesses per cycle when a share
+``f`` of the beats passes through the pool (see "Bandwidth"), so one such
+stream on every port would need 13.3 accesses against five.
+
+Such an arrival is therefore deferred. It travels on the bypass path to the
+top, carrying the ticket of its stream's last pool message, and waits in the
+input queue until that ticket has left the channel. It uses no slot, no bank
+and no run queue entry, and the stream's ticket and draining bit do not
+change, so the stream leaves the drain once its last pool message is out.
+A filler that opens a run is deferred in the same way, and its run takes the
+next tickets. Only early arrivals then use the banks.
+
+An arrival is deferred only when its stream's last ticket is at most three
+after the last ticket that the stream table has seen returned. Otherwise it
+goes to the pool at the head of its own run, as an early arrival does, so
+that a deferred message never waits behind a long run while it holds input
+queue entries. The limit covers a run of three held messages in a stream
+that receives five-beat messages back to back: the arrival six cycles after
+the filler sees the three tickets of the run, none of them returned yet.
+Note that a stream whose own in-order arrivals have gone to the pool stays
+there while it keeps receiving back to back. Each such pool message needs at
+least 25 cycles from its decision until the stream table sees its ticket
+return (its last data beat is written before its read is granted), so about
+four of the stream's tickets are always outstanding. Only a pause in the
+stream, or a run of at most three, brings it back.
+
+Tickets are counted modulo 256. The top keeps its own count of returned
+tickets, which runs up to five ahead of the stream table's, because
+``pool_done`` passes two registers on its way to the table and a deferred
+beat three on its way to the queue. The queue works out the distance from
+its count to the awaited ticket as it stores each deferred beat. A distance
+of 128 or more means that the ticket has already left and the beat is
+eligible at once. Otherwise the distance is 0 to 3, and the entry counts it
+down with each ``pool_done``. A ``pool_done`` of the current cycle already
+counts, so a deferred message is eligible in the cycle after the last beat
+of its ticket has left.
+
+The input queue keeps deferred beats in its shared entries, in an order list
+of their own beside those of the bypass and write beats. At each message
+boundary of the bypass head register the queue loads an eligible deferred
+message first, and otherwise the next bypass message, unless that belongs
+to a stream with an eligible deferred message in the queue. The channel sees
+both as its bypass lane, with ``from_pool`` clear. Once a message has
+started in the head register, the register waits for its later beats, which
+``beat_hold`` can stop in the partition. A deferred message therefore starts
+only when all its beats are in the queue, and a bypass message only while
+fewer than six deferred beats are queued. The deferred beats cannot leave
+during a bypass message, but they stay below the hold threshold, so the pool
+writes alone bring the count under it and the bypass message's beats come
+in.
+
+Two checks keep the order of each stream, and both look only at eligible
+deferred messages. A pool message at the head of the pool lane waits while
+an eligible deferred message of its stream is queued, as it does for a
+bypass message of its stream. A deferred message with a count of 0 is
+earlier than every pool message of its stream still in the pool lane,
+because its ticket has already left, and one that still waits is later than
+the pool head, so the check never holds a pool message behind a later one.
+A bypass message of a stream is not loaded while an eligible deferred
+message of that stream is queued. It is later than that message, because
+its stream had stopped draining when it was decided, and a deferred message
+that is not yet eligible is always later than every bypass message of its
+stream that is still queued, since its ticket's pool message waits for them.
+
+The checks rely on the deferred message being in the queue first. Like a
+bypass message, a deferred message is decided only while the output stage
+can send, so its header leaves the partition in the next cycle, while a
+drain request decided later needs at least five more cycles to reach the
+pool lane. When a pool message leaves, the next one in the pool lane may
+start at once only if no deferred message is queued at all, because the
+registered check of the new pool head is a cycle late.
+
+No wait is circular. A deferred message waits only for tickets that were
+given out before its decision, and a pool message waits only for bypass and
+eligible deferred messages of its stream that were decided before it. The
+oldest pool message still to leave therefore waits only for messages that
+are already eligible, and each eligible deferred message waits only for
+those ahead of it in its order list, whose tickets are older still.
+
+A deferred message has no latency limit of its own, since it waits behind
+its stream's pool messages, which is contention in the sense of requirement
+13. Without other traffic it leaves two cycles after the last beat of its
+awaited ticket.
 
 Pointer reads
 ~~~~~~~~~~~~~
@@ -261,8 +358,10 @@ The link part is 13 link cycles (13.0 ns at 999.7 ps) and the core part
 2.5 ns, so the round trip is at most 15.5 ns, or 16 credits. The 32 entries
 leave 16 entries of margin, which absorb a core-side read stall of about
 19 core cycles without stalling the link. A full run queue, ``beat_hold``
-from the top and the stalled in-order arrival are the only causes of such a
-stall.
+from the top, the stalled in-order arrival and gap-timer expiries are the
+only causes of such a stall. Expiries take one decision cycle each, so more
+than about 19 that fall due together, as after a core reset that the senders
+did not follow, stall the link until they are decided.
 
 Note that the first entry of a commit is published in the same edge that
 writes it. This is safe only because the crossing from the FIFO words to the
@@ -304,8 +403,8 @@ which a port waits for a slot is bounded below.
 Stalled in-order arrival
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-An in-order arrival of a draining stream must go through the pool to keep its
-stream's order. When no slot is offered, the FIFO read stalls and the arrival
+An in-order arrival of a draining stream that is not deferred goes through
+the pool to keep its stream's order. When no slot is offered, the FIFO read stalls and the arrival
 waits at the FIFO head until a slot is offered. Gap-timer expiries of other
 streams are taken during the stall, as they fall due. An expiry of the
 stalled stream itself waits, because skipping past the stalled arrival would
@@ -335,7 +434,8 @@ limit of one beat per cycle, and must drain a run at one beat per cycle.
 The bank load grows with the share of beats that pass through the pool. If a
 fraction ``f`` of all beats passes through it, the load is 13.3 ``f``
 accesses per cycle, so full rate holds only for ``f`` up to 0.375. This limit
-matters for draining streams (see "Open items").
+is why in-order arrivals of a draining stream are deferred rather than
+written to the pool (see "Deferred messages").
 
 Stage budget
 ~~~~~~~~~~~~
@@ -712,24 +812,6 @@ given in Kobellite-ROB interface, section "Test ports".
 Open items
 ----------
 
-Busy draining streams
-~~~~~~~~~~~~~~~~~~~~~
-
-A stream that receives its messages back to back never stops draining after
-one early arrival, because each in-order arrival is queued in the pool behind
-the previous one. All its later traffic then passes through the pool. With
-one such stream on every port, carrying back-to-back five-beat messages, the
-banks would need 13.3 accesses per cycle against five. The design keeps full
-link rate only while the beats that pass through the pool stay under about
-37% of all beats (see "Bandwidth"). Beyond that, the input queues fill, the
-top asserts ``beat_hold`` and the links slow down. No message is lost or
-reordered.
-
-The planned fix is a small ordered buffer beside the bypass lane of each
-channel. A draining stream's in-order arrivals would wait there, in order,
-behind the stream's pool messages, and would no longer use the banks. It is
-not part of this version.
-
 Link stalls in the workload run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -773,8 +855,7 @@ open fix.
 Not yet in place
 ~~~~~~~~~~~~~~~~
 
-The busy draining stream of "Busy draining streams" has no fix in the RTL,
-the top misses ``core_clk`` setup (see "Top timing"), and the workload run
+The top misses ``core_clk`` setup (see "Top timing"), and the workload run
 still counts link stalls (see "Link stalls in the workload run"). The
 README and the pending list give the state of each sign-off item.
 

@@ -122,6 +122,7 @@ module kobellite_rob (
 
   logic [PORTS-1:0]                       beat_valid;
   logic [PORTS-1:0]                       beat_pool;
+  logic [PORTS-1:0]                       beat_defer;
   logic [PORTS-1:0]                       beat_sop;
   logic [PORTS-1:0]                       beat_eop;
   logic [PORTS-1:0][2:0]                  beat_index;
@@ -158,6 +159,7 @@ module kobellite_rob (
   logic [PORTS-1:0]                       write_has_data;
   logic [PORTS-1:0][127:0]                write_data;
   logic [PORTS-1:0]                       bypass_blocked;
+  logic [PORTS-1:0]                       deferred_queued;
   logic [PORTS-1:0][5:0]                  pool_stream;
   logic [PORTS-1:0]                       write_pop;
 
@@ -346,6 +348,7 @@ module kobellite_rob (
     .lnk_credit    (lnk_credit[0]),
     .beat_valid    (beat_valid[0]),
     .beat_pool     (beat_pool[0]),
+    .beat_defer    (beat_defer[0]),
     .beat_sop      (beat_sop[0]),
     .beat_eop      (beat_eop[0]),
     .beat_index    (beat_index[0]),
@@ -392,6 +395,7 @@ module kobellite_rob (
     .lnk_credit    (lnk_credit[1]),
     .beat_valid    (beat_valid[1]),
     .beat_pool     (beat_pool[1]),
+    .beat_defer    (beat_defer[1]),
     .beat_sop      (beat_sop[1]),
     .beat_eop      (beat_eop[1]),
     .beat_index    (beat_index[1]),
@@ -438,6 +442,7 @@ module kobellite_rob (
     .lnk_credit    (lnk_credit[2]),
     .beat_valid    (beat_valid[2]),
     .beat_pool     (beat_pool[2]),
+    .beat_defer    (beat_defer[2]),
     .beat_sop      (beat_sop[2]),
     .beat_eop      (beat_eop[2]),
     .beat_index    (beat_index[2]),
@@ -484,6 +489,7 @@ module kobellite_rob (
     .lnk_credit    (lnk_credit[3]),
     .beat_valid    (beat_valid[3]),
     .beat_pool     (beat_pool[3]),
+    .beat_defer    (beat_defer[3]),
     .beat_sop      (beat_sop[3]),
     .beat_eop      (beat_eop[3]),
     .beat_index    (beat_index[3]),
@@ -530,6 +536,7 @@ module kobellite_rob (
     .lnk_credit    (lnk_credit[4]),
     .beat_valid    (beat_valid[4]),
     .beat_pool     (beat_pool[4]),
+    .beat_defer    (beat_defer[4]),
     .beat_sop      (beat_sop[4]),
     .beat_eop      (beat_eop[4]),
     .beat_index    (beat_index[4]),
@@ -576,6 +583,7 @@ module kobellite_rob (
     .lnk_credit    (lnk_credit[5]),
     .beat_valid    (beat_valid[5]),
     .beat_pool     (beat_pool[5]),
+    .beat_defer    (beat_defer[5]),
     .beat_sop      (beat_sop[5]),
     .beat_eop      (beat_eop[5]),
     .beat_index    (beat_index[5]),
@@ -622,6 +630,7 @@ module kobellite_rob (
     .lnk_credit    (lnk_credit[6]),
     .beat_valid    (beat_valid[6]),
     .beat_pool     (beat_pool[6]),
+    .beat_defer    (beat_defer[6]),
     .beat_sop      (beat_sop[6]),
     .beat_eop      (beat_eop[6]),
     .beat_index    (beat_index[6]),
@@ -668,6 +677,7 @@ module kobellite_rob (
     .lnk_credit    (lnk_credit[7]),
     .beat_valid    (beat_valid[7]),
     .beat_pool     (beat_pool[7]),
+    .beat_defer    (beat_defer[7]),
     .beat_sop      (beat_sop[7]),
     .beat_eop      (beat_eop[7]),
     .beat_index    (beat_index[7]),
@@ -706,9 +716,9 @@ module kobellite_rob (
   // per-port units
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic         beat_edge_valid;
-    logic [147:0] beat_edge_word;
+    logic [148:0] beat_edge_word;
     logic         beat_near_valid;
-    logic [147:0] beat_near_word;
+    logic [148:0] beat_near_word;
     logic         read_edge_valid;
     logic [13:0]  read_edge_word;
     logic         read_near_valid;
@@ -739,7 +749,7 @@ module kobellite_rob (
     end
 
     always_ff @(posedge core_clk) begin
-      beat_edge_word <= {beat_pool[port], beat_sop[port], beat_eop[port], beat_index[port], beat_stream[port],
+      beat_edge_word <= {beat_defer[port], beat_pool[port], beat_sop[port], beat_eop[port], beat_index[port], beat_stream[port],
                          beat_slot[port], beat_data[port]};
       beat_near_word <= beat_edge_word;
     end
@@ -766,6 +776,7 @@ module kobellite_rob (
       .scan_en       (scan_en),
       .beat_valid    (beat_near_valid),
       .beat_pool     (beat_near_word[147]),
+      .beat_defer    (beat_near_word[148]),
       .beat_sop      (beat_near_word[146]),
       .beat_eop      (beat_near_word[145]),
       .beat_index    (beat_near_word[144:142]),
@@ -786,6 +797,8 @@ module kobellite_rob (
       .write_has_data(write_send_has_data),
       .write_data    (write_send_data),
       .write_room    (write_room),
+      .pool_done     (pool_done[port]),
+      .deferred_queued(deferred_queued[port]),
       .query_stream  (pool_stream[port]),
       .query_hit     (bypass_blocked[port])
     );
@@ -864,6 +877,7 @@ module kobellite_rob (
       .bypass_index      (bypass_index[port]),
       .bypass_data       (bypass_data[port]),
       .bypass_blocked    (bypass_blocked[port]),
+      .deferred_queued   (deferred_queued[port]),
       .bypass_pop        (bypass_pop[port]),
       .pool_stream       (pool_stream[port]),
       .lane_valid        (lane_valid[port]),

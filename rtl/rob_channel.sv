@@ -10,6 +10,7 @@ module rob_channel #(
   input  logic [2:0]   bypass_index,
   input  logic [127:0] bypass_data,
   input  logic         bypass_blocked,
+  input  logic         deferred_queued,
   output logic         bypass_pop,
   output logic [5:0]   pool_stream,
   input  logic         lane_valid,
@@ -73,9 +74,10 @@ module rob_channel #(
 
   // bypass lane checked for the pool head's stream
   // The check is registered, and it is known only for a head that stood in the previous cycle
-  // as well. A new head may still start at once when the bypass lane is empty. A bypass message
-  // that came in during the last cycle is later than the pool head in its stream, so the check
-  // may lag it.
+  // as well. A new head may still start at once when the bypass lane is empty and no deferred
+  // message waits, since one may become eligible as the previous pool message leaves. A bypass
+  // message that came in during the last cycle is later than the pool head in its stream, so the
+  // check may lag it.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       pool_blocked <= 1'b1;
@@ -86,7 +88,7 @@ module rob_channel #(
     end
   end
 
-  assign pool_free = pool_checked ? !pool_blocked : !bypass_valid;
+  assign pool_free = pool_checked ? !pool_blocked : !bypass_valid && !deferred_queued;
 
   // merge at message boundaries
   always_comb begin

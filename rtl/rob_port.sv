@@ -10,6 +10,7 @@ module rob_port
 
   output logic                   beat_valid,
   output logic                   beat_pool,
+  output logic                   beat_defer,
   output logic                   beat_sop,
   output logic                   beat_eop,
   output logic [2:0]             beat_index,
@@ -154,6 +155,8 @@ module rob_port
   logic        header_accept;
   logic        decide_drop;
   logic        decide_pool;
+  logic        decide_defer;
+  logic [7:0]  decide_ticket;
   logic [5:0]  decide_stream;
   logic        beat_ready;
   logic        eop_sent;
@@ -175,6 +178,8 @@ module rob_port
     .header_accept (header_accept),
     .decide_drop   (decide_drop),
     .decide_pool   (decide_pool),
+    .decide_defer  (decide_defer),
+    .decide_ticket (decide_ticket),
     .decide_stream (decide_stream),
     .decide_slot   (slot_next),
     .hold          (beat_hold_q),
@@ -183,6 +188,7 @@ module rob_port
     .message_open  (message_open),
     .beat_valid    (beat_valid),
     .beat_pool     (beat_pool),
+    .beat_defer    (beat_defer),
     .beat_sop      (beat_sop),
     .beat_eop      (beat_eop),
     .beat_index    (beat_index),
@@ -239,6 +245,8 @@ module rob_port
     .header_accept    (header_accept),
     .decide_drop      (decide_drop),
     .decide_pool      (decide_pool),
+    .decide_defer     (decide_defer),
+    .decide_ticket    (decide_ticket),
     .decide_stream    (decide_stream),
     .slot_valid       (slot_valid_q),
     .slot_id          (slot_id_q),

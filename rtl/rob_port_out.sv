@@ -16,6 +16,8 @@ module rob_port_out
   input  logic         header_accept,
   input  logic         decide_drop,
   input  logic         decide_pool,
+  input  logic         decide_defer,
+  input  logic [7:0]   decide_ticket,
   input  logic [5:0]   decide_stream,
   input  logic [7:0]   decide_slot,
 
@@ -26,6 +28,7 @@ module rob_port_out
 
   output logic         beat_valid,
   output logic         beat_pool,
+  output logic         beat_defer,
   output logic         beat_sop,
   output logic         beat_eop,
   output logic [2:0]   beat_index,
@@ -44,6 +47,7 @@ module rob_port_out
   logic         message_active;
   logic         message_drop;
   logic         message_pool;
+  logic         message_defer;
   logic [5:0]   message_stream;
   logic [7:0]   message_slot;
   logic [2:0]   message_index;
@@ -107,6 +111,7 @@ module rob_port_out
       message_active <= 1'b0;
       message_drop <= 1'b0;
       message_pool <= 1'b0;
+      message_defer <= 1'b0;
       message_stream <= '0;
       message_slot <= '0;
       message_index <= '0;
@@ -114,8 +119,9 @@ module rob_port_out
       message_active <= header_has_data;
       message_drop <= decide_drop;
       message_pool <= decide_pool;
+      message_defer <= decide_defer;
       message_stream <= decide_stream;
-      message_slot <= decide_slot;
+      message_slot <= decide_defer ? decide_ticket : decide_slot;
       message_index <= 3'd1;
     end else if (stage_body && stage_leaves && message_active) begin
       message_index <= message_index + 3'd1;
@@ -141,11 +147,12 @@ module rob_port_out
   // decision off their enables.
   always_ff @(posedge clk) begin
     beat_pool <= stage_header ? decide_pool : message_pool;
+    beat_defer <= stage_header ? decide_defer : message_defer;
     beat_sop <= stage_header;
     beat_eop <= stage_header ? !header_has_data : message_index == 3'd4;
     beat_index <= stage_header ? 3'd0 : message_index;
     beat_stream <= stage_header ? decide_stream : message_stream;
-    beat_slot <= stage_header ? decide_slot : message_slot;
+    beat_slot <= stage_header ? (decide_defer ? decide_ticket : decide_slot) : message_slot;
     beat_data <= stage_data;
   end
 
@@ -153,7 +160,7 @@ module rob_port_out
   // stage in cycle 2 and in the partition output register in cycle 3
   assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     $past(head_pop && head_sop && stage_load && !skid_valid) && header_accept && !decide_drop && !decide_pool
-    |=> beat_valid && beat_sop && !beat_pool && beat_data == $past(stage_data))
+    && !decide_defer |=> beat_valid && beat_sop && !beat_pool && !beat_defer && beat_data == $past(stage_data))
     else $error("bypass header missed the output register at cycle 3");
 
 endmodule

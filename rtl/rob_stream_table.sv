@@ -15,6 +15,8 @@ module rob_stream_table
   output logic        header_accept,
   output logic        decide_drop,
   output logic        decide_pool,
+  output logic        decide_defer,
+  output logic [7:0]  decide_ticket,
   output logic [5:0]  decide_stream,
 
   input  logic        slot_valid,
@@ -177,7 +179,9 @@ module rob_stream_table
   logic               header_turn;
   logic               expiry_due;
   logic               expiry_acts;
+  logic               own_header;
   logic               own_in_order;
+  logic               expiry_yielded;
   logic [INDEX_W-1:0] select;
   logic               update;
 
@@ -231,13 +235,15 @@ module rob_stream_table
   assign skip_window = 15'(expiry_window >> (skip_jump + 5'd1));
 
   // an expiry that can act takes the cycle from a waiting header, so that arrivals at the full
-  // link rate cannot hold it off. Only an in-order arrival of the expiring stream goes first,
-  // because skipping past it would make it stale.
+  // link rate cannot hold it off. A header of the expiring stream goes first, since a skip
+  // would make it stale: an in-order one always, and any other once, so that a sender that
+  // floods its stream cannot hold off its own expiry. The expiry is then read again.
   assign expiry_due = expiry_ready && gap_limit != 6'd0 && expiry_entry.timer >= gap_limit
     && (skip_present || expiry_entry.far_armed);
   assign expiry_acts = expiry_due && (!skip_present || run_space);
-  assign own_in_order = is_ordered && supported && in_order && expiry_ready_stream == header_index;
-  assign header_turn = header_valid && !(expiry_acts && !own_in_order);
+  assign own_header = is_ordered && supported && expiry_ready_stream == header_index;
+  assign own_in_order = own_header && in_order;
+  assign header_turn = header_valid && !(expiry_acts && !own_in_order && !(own_header && !expiry_yielded));
   assign select = header_turn ? header_index : expiry_ready_stream;
   assign update = header_turn ? is_ordered && supported && beat_ready : expiry_ready && gap_limit != 6'd0;
 
@@ -247,6 +253,8 @@ module rob_stream_table
 
   // arrival outcome
   logic ordered;
+  logic defer;
+  logic own_run;
   logic needs_slot;
   logic forms_run;
   logic held;
@@ -255,17 +263,24 @@ module rob_stream_table
   logic commit_arrival;
 
   assign ordered = is_ordered && supported;
-  assign forms_run = header_entry.draining || header_entry.window[1];
+
+  // an in-order arrival of a draining stream waits at the top for the stream's last pool ticket,
+  // unless more than three of the port's pool messages are still to leave; then it goes through
+  // the pool at the head of its own run
+  assign defer = in_order && header_entry.draining && header_entry.ticket - done_ticket < 8'd3;
+  assign own_run = header_entry.draining && !defer;
+  assign forms_run = own_run || header_entry.window[1];
   assign held = !in_order && near && !present;
-  assign needs_slot = in_order ? header_entry.draining : held;
-  assign arrival_stall = ordered && in_order
-    && ((header_entry.draining && !slot_ready) || (forms_run && !run_space));
+  assign needs_slot = in_order ? own_run : held;
+  assign arrival_stall = ordered && in_order && ((needs_slot && !slot_ready) || (forms_run && !run_space));
   assign arrival_commit = ordered && beat_ready && !arrival_stall;
   assign header_accept = header_turn && beat_ready && !arrival_stall;
   assign commit_arrival = header_turn && arrival_commit;
 
   assign decide_drop = !is_response && !(ordered && (in_order || (held && slot_ready)));
   assign decide_pool = ordered && needs_slot;
+  assign decide_defer = ordered && defer;
+  assign decide_ticket = header_entry.ticket;
   assign decide_stream = is_response ? 6'd0 : header_stream;
   assign slot_use = commit_arrival && needs_slot && slot_ready;
 
@@ -305,7 +320,7 @@ module rob_stream_table
           arrival_next.timer = '0;
           arrival_next.far_armed = 1'b0;
         end
-        if (header_entry.draining) begin
+        if (own_run) begin
           arrival_next.ticket = enqueued + 8'(arrival_jump);
           arrival_next.draining = 1'b1;
         end else if (header_entry.window[1]) begin
@@ -343,7 +358,7 @@ module rob_stream_table
     if (!header_turn) begin
       next_run_start = expiry_entry.expected[3:0] + skip_first;
       next_run_length = skip_length;
-    end else if (header_entry.draining) begin
+    end else if (own_run) begin
       next_run_start = base[3:0];
       next_run_length = arrival_jump;
     end else begin
@@ -472,6 +487,16 @@ module rob_stream_table
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      expiry_yielded <= 1'b0;
+    end else if (expire) begin
+      expiry_yielded <= 1'b0;
+    end else if (expiry_acts && header_turn && !own_in_order) begin
+      expiry_yielded <= 1'b1;
+    end
+  end
+
   // requests to the pointer store and the drain engine
   // a run waits only for pool beats still on their way: the data beats of a draining arrival that
   // opens its own run, or those of a held message at an expiry. the filler's header leaves in the
@@ -499,9 +524,9 @@ module rob_stream_table
       run_stream <= 6'(select);
       run_start <= next_run_start;
       run_length <= next_run_length;
-      run_own <= header_turn && header_entry.draining;
+      run_own <= header_turn && own_run;
       run_own_slot <= slot_next;
-      run_wait <= header_turn ? has_data && header_entry.draining : message_open;
+      run_wait <= header_turn ? has_data && own_run : message_open;
     end
   end
 

@@ -6,6 +6,7 @@ module rob_top_input_queue #(
   input  logic         scan_en,
   input  logic         beat_valid,
   input  logic         beat_pool,
+  input  logic         beat_defer,
   input  logic         beat_sop,
   input  logic         beat_eop,
   input  logic [2:0]   beat_index,
@@ -26,6 +27,8 @@ module rob_top_input_queue #(
   output logic         write_has_data,
   output logic [127:0] write_data,
   input  logic         write_room,
+  input  logic         pool_done,
+  output logic         deferred_queued,
   input  logic [5:0]   query_stream,
   output logic         query_hit
 );
@@ -42,6 +45,10 @@ module rob_top_input_queue #(
   logic                        has_data;
   logic [DEPTH-1:0]            entry_valid;
   logic [DEPTH-1:0]            entry_bypass;
+  logic [DEPTH-1:0]            entry_defer;
+  logic [DEPTH-1:0][1:0]       entry_waits;
+  logic [DEPTH-1:0]            entry_eligible;
+  logic [DEPTH-1:0]            defer_select;
   logic [DEPTH-1:0]            entry_response;
   logic [DEPTH-1:0][5:0]       entry_stream;
   logic [7:0]                  slot_or_stream;
@@ -55,6 +62,24 @@ module rob_top_input_queue #(
   logic                        next_bypass_valid;
   logic [ENTRY_WIDTH-1:0]      next_bypass_entry;
   logic                        next_bypass_pop;
+  logic                        next_defer_valid;
+  logic [ENTRY_WIDTH-1:0]      next_defer_entry;
+  logic                        next_defer_pop;
+  logic                        direct_candidate;
+  logic [5:0]                  plain_stream;
+  logic                        plain_response;
+  logic                        plain_blocked;
+  logic                        defer_ready;
+  logic                        defer_whole;
+  logic                        plain_room;
+  logic [COUNT_WIDTH-1:0]      defer_count;
+  logic                        take_defer;
+  logic                        take_plain;
+  logic                        in_message;
+  logic                        message_deferred;
+  logic [7:0]                  returned;
+  logic [7:0]                  ticket_distance;
+  logic [1:0]                  waits_new;
   logic                        bypass_direct;
   logic                        bypass_free;
   logic                        bypass_load;
@@ -71,6 +96,8 @@ module rob_top_input_queue #(
   logic [132:0]                bypass_word;
   logic                        bypass_word_response;
   logic [5:0]                  bypass_word_stream;
+  logic [132:0]                defer_word;
+  logic [5:0]                  defer_word_stream;
   logic [WIDTH-3:0]            write_word;
   logic [2:0]                  write_word_bank;
   logic [COUNT_WIDTH-1:0]      count;
@@ -115,6 +142,7 @@ module rob_top_input_queue #(
     logic             entry_clk;
     logic [WIDTH-1:0] word;
     logic             word_bypass;
+    logic             word_defer;
     logic [2:0]       word_bank;
 
     rob_clock_gate u_clock_gate (
@@ -126,16 +154,19 @@ module rob_top_input_queue #(
 
     always_ff @(posedge entry_clk) begin
       word <= {beat_sop, beat_eop, beat_index, slot_or_stream, data_or_response, beat_data};
-      word_bypass <= !beat_pool;
+      word_bypass <= !beat_pool && !beat_defer;
+      word_defer <= beat_defer;
       word_bank <= bank;
     end
 
     assign entry_data[entry] = word;
     assign entry_bypass[entry] = word_bypass;
+    assign entry_defer[entry] = word_defer;
     assign entry_response[entry] = word[128];
     assign entry_stream[entry] = word[134:129];
     assign entry_bank[entry] = word_bank;
     assign bypass_select[entry] = next_bypass_entry == ENTRY_WIDTH'(entry);
+    assign defer_select[entry] = next_defer_entry == ENTRY_WIDTH'(entry);
     assign order_select[entry] = order_entry == ENTRY_WIDTH'(entry);
   end
 
@@ -147,11 +178,25 @@ module rob_top_input_queue #(
     .clk       (clk),
     .srst_n    (srst_n),
     .scan_en   (scan_en),
-    .push      (beat_valid && !beat_pool && !bypass_direct),
+    .push      (beat_valid && !beat_pool && !beat_defer && !bypass_direct),
     .push_data (free_entry),
     .pop       (next_bypass_pop),
     .head_valid(next_bypass_valid),
     .head_data (next_bypass_entry)
+  );
+
+  rob_top_fifo #(
+    .WIDTH(ENTRY_WIDTH),
+    .DEPTH(DEPTH)
+  ) u_defer_order (
+    .clk       (clk),
+    .srst_n    (srst_n),
+    .scan_en   (scan_en),
+    .push      (beat_valid && beat_defer),
+    .push_data (free_entry),
+    .pop       (next_defer_pop),
+    .head_valid(next_defer_valid),
+    .head_data (next_defer_entry)
   );
 
   rob_top_fifo #(
@@ -175,8 +220,12 @@ module rob_top_input_queue #(
     bypass_word_stream = '0;
     write_word = '0;
     write_word_bank = '0;
+    defer_word = '0;
+    defer_word_stream = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       bypass_word = bypass_word | (bypass_select[entry] ? {entry_data[entry][WIDTH-1 -: 5], entry_data[entry][127:0]} : '0);
+      defer_word = defer_word | (defer_select[entry] ? {entry_data[entry][WIDTH-1 -: 5], entry_data[entry][127:0]} : '0);
+      defer_word_stream = defer_word_stream | (defer_select[entry] ? entry_stream[entry] : '0);
       bypass_word_response = bypass_word_response | (bypass_select[entry] && entry_response[entry]);
       bypass_word_stream = bypass_word_stream | (bypass_select[entry] ? entry_stream[entry] : '0);
       write_word = write_word | (order_select[entry] ? entry_data[entry][WIDTH-3:0] : '0);
@@ -184,19 +233,95 @@ module rob_top_input_queue #(
     end
   end
 
-  // bypass lane head register, loaded from an entry or else from the input beat, which then is
-  // not stored
+  // pool messages returned and still awaited
+  // A deferred entry keeps the number of pool messages that must still leave before it, from
+  // the awaited ticket and the count of returned ones, and counts down with each return. The
+  // return of the current cycle already counts, so a message is eligible in the cycle that its
+  // ticket's pool_done is seen.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      returned <= '0;
+    end else if (pool_done) begin
+      returned <= returned + 8'd1;
+    end
+  end
+
+  assign ticket_distance = beat_slot - returned - 8'(pool_done);
+  assign waits_new = ticket_distance[7] ? 2'd0 : ticket_distance > 8'd3 ? 2'd3 : 2'(ticket_distance);
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (stored && free_select[entry]) begin
+        entry_waits[entry] <= waits_new;
+      end else if (pool_done && entry_waits[entry] != 2'd0) begin
+        entry_waits[entry] <= entry_waits[entry] - 2'd1;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
+    assign entry_eligible[entry] = entry_valid[entry] && entry_defer[entry]
+      && (entry_waits[entry] == 2'd0 || (entry_waits[entry] == 2'd1 && pool_done));
+  end
+
+  assign deferred_queued = next_defer_valid;
+
+  // bypass lane head register
+  // At a message boundary an eligible deferred message goes first. A bypass message waits while
+  // a deferred message of its stream is eligible, because that one was decided before it. The
+  // input beat goes straight into the register when no bypass entry waits, and is then not
+  // stored; deferred beats are always stored.
+  // Once a message has started here, the register waits for its later beats, which beat_hold
+  // can stop in the partition. A deferred message therefore starts only with all its beats in
+  // the queue, and a bypass message only while the deferred entries, which cannot leave during
+  // it, stay below the hold threshold, so the pool writes alone bring the count back under it.
+  assign direct_candidate = beat_valid && !beat_pool && !beat_defer;
+  assign plain_stream = next_bypass_valid ? bypass_word_stream : beat_stream;
+  assign plain_response = next_bypass_valid ? bypass_word_response : response;
+  assign defer_whole = defer_word[131] || defer_count >= COUNT_WIDTH'(5);
+  assign defer_ready = next_defer_valid && (entry_eligible & defer_select) != '0 && defer_whole;
+  assign plain_room = defer_count < COUNT_WIDTH'(DEPTH - 4);
+
+  always_comb begin
+    plain_blocked = 1'b0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (entry_eligible[entry] && entry_stream[entry] == plain_stream) begin
+        plain_blocked = !plain_response;
+      end
+    end
+  end
+
   assign bypass_free = !bypass_valid || bypass_pop;
-  assign next_bypass_pop = next_bypass_valid && bypass_free;
-  assign bypass_direct = beat_valid && !beat_pool && !next_bypass_valid && bypass_free;
-  assign bypass_load = next_bypass_pop || bypass_direct;
+
+  always_comb begin
+    if (in_message) begin
+      take_defer = message_deferred && next_defer_valid;
+      take_plain = !message_deferred && (next_bypass_valid || direct_candidate);
+    end else begin
+      take_defer = defer_ready;
+      take_plain = !defer_ready && (next_bypass_valid || direct_candidate) && !plain_blocked && plain_room;
+    end
+  end
+
+  assign next_defer_pop = bypass_free && take_defer;
+  assign next_bypass_pop = bypass_free && take_plain && next_bypass_valid;
+  assign bypass_direct = bypass_free && take_plain && !next_bypass_valid;
+  assign bypass_load = next_bypass_pop || bypass_direct || next_defer_pop;
   assign stored = beat_valid && !bypass_direct;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       bypass_valid <= 1'b0;
-    end else if (bypass_free) begin
-      bypass_valid <= bypass_load;
+      in_message <= 1'b0;
+      message_deferred <= 1'b0;
+    end else begin
+      if (bypass_free) begin
+        bypass_valid <= bypass_load;
+      end
+      if (bypass_load) begin
+        in_message <= !(next_defer_pop ? defer_word[131] : next_bypass_pop ? bypass_word[131] : beat_eop);
+        message_deferred <= next_defer_pop;
+      end
     end
   end
 
@@ -208,10 +333,11 @@ module rob_top_input_queue #(
   );
 
   always_ff @(posedge bypass_clk) begin
-    {bypass_sop, bypass_eop, bypass_index, bypass_data} <= next_bypass_valid ? bypass_word
+    {bypass_sop, bypass_eop, bypass_index, bypass_data} <= next_defer_pop ? defer_word
+                                                           : next_bypass_pop ? bypass_word
                                                            : {beat_sop, beat_eop, beat_index, beat_data};
-    bypass_response <= next_bypass_valid ? bypass_word_response : response;
-    bypass_stream <= next_bypass_valid ? bypass_word_stream : beat_stream;
+    bypass_response <= next_defer_pop ? 1'b0 : next_bypass_pop ? bypass_word_response : response;
+    bypass_stream <= next_defer_pop ? defer_word_stream : next_bypass_pop ? bypass_word_stream : beat_stream;
   end
 
   // pool write head register
@@ -246,15 +372,18 @@ module rob_top_input_queue #(
   assign write_send = write_valid && write_room;
 
   // occupancy
-  assign count_next = count + COUNT_WIDTH'(stored) - COUNT_WIDTH'(next_bypass_pop) - COUNT_WIDTH'(order_pop);
+  assign count_next = count + COUNT_WIDTH'(stored) - COUNT_WIDTH'(next_bypass_pop) - COUNT_WIDTH'(next_defer_pop)
+                      - COUNT_WIDTH'(order_pop);
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       entry_valid <= '0;
       count <= '0;
+      defer_count <= '0;
     end else begin
-      entry_valid <= (entry_valid & ~(next_bypass_pop ? bypass_select : '0) & ~(order_pop ? order_select : '0))
-                     | (stored ? free_select : '0);
+      defer_count <= defer_count + COUNT_WIDTH'(beat_valid && beat_defer) - COUNT_WIDTH'(next_defer_pop);
+      entry_valid <= (entry_valid & ~(next_bypass_pop ? bypass_select : '0) & ~(next_defer_pop ? defer_select : '0)
+                      & ~(order_pop ? order_select : '0)) | (stored ? free_select : '0);
       count <= count_next;
     end
   end
@@ -270,12 +399,17 @@ module rob_top_input_queue #(
     end
   end
 
-  // queued bypass message of a stream
+  // queued bypass or eligible deferred message of a stream
+  // A deferred message that is not yet eligible is later than every pool message of its stream
+  // still to leave, so it must not hold one back.
   always_comb begin
-    query_hit = beat_valid && !beat_pool && !response && beat_stream == query_stream
+    query_hit = beat_valid && !beat_pool && !beat_defer && !response && beat_stream == query_stream
                 || bypass_valid && !bypass_response && bypass_stream == query_stream;
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (entry_valid[entry] && entry_bypass[entry] && !entry_response[entry] && entry_stream[entry] == query_stream) begin
+        query_hit = 1'b1;
+      end
+      if (entry_eligible[entry] && entry_stream[entry] == query_stream) begin
         query_hit = 1'b1;
       end
     end
@@ -288,13 +422,25 @@ module rob_top_input_queue #(
   bypass_pop_valid: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     bypass_pop |-> bypass_valid);
   bypass_head_latency: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
-    beat_valid && !beat_pool && !next_bypass_valid && (!bypass_valid || bypass_pop)
+    beat_valid && !beat_pool && !beat_defer && !next_bypass_valid && !next_defer_valid && !(in_message && message_deferred)
+    && (!bypass_valid || bypass_pop)
     |=> bypass_valid && bypass_data == $past(beat_data));
   write_send_valid: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     write_send |-> write_valid);
   bypass_order_valid: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     next_bypass_pop |-> (entry_valid & entry_bypass & bypass_select) != '0);
   order_pop_valid: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
-    order_pop |-> (entry_valid & ~entry_bypass & order_select) != '0);
+    order_pop |-> (entry_valid & ~entry_bypass & ~entry_defer & order_select) != '0);
+  defer_pop_valid: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    next_defer_pop |-> (entry_valid & entry_defer & defer_select) != '0);
+  defer_in_reach: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    beat_valid && beat_defer |-> ticket_distance[7] || ticket_distance <= 8'd2)
+    else $error("deferred beat awaits ticket %0d, more than two after the %0d returned", beat_slot, returned);
+  defer_boundary: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    next_defer_pop && !in_message |-> defer_word[132] && (entry_eligible & defer_select) != '0);
+  defer_count_matches: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    32'(defer_count) == $countones(entry_valid & entry_defer));
+  defer_not_stalled: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    in_message && message_deferred |-> next_defer_valid);
 
 endmodule
