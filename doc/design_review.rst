@@ -251,11 +251,13 @@ script or run yet.
        never returns to deferral and one such stream on every port loads the
        banks with 13.3 accesses a cycle.
      - serious
-     - The limit is three, which covers a run of three held messages in a
-       back-to-back stream. A stream that goes to the pool after a longer
-       run stays there until it pauses, which the specification states.
-     - ``busy_stream``; a back-to-back stream after a run of four or more
-       is not covered
+     - Not fixed. A limit of three, which would cover a run of three, let
+       deferred beats fill the input queue and stalled the links in two of
+       four workload seeds (8 and 6 cycles), so the limit stays at two, and
+       a back-to-back stream after a run of three or more passes through the
+       pool until it pauses. The specification states the limit.
+     - ``busy_stream`` (runs of one); a back-to-back stream after a run of
+       three or more is not covered and stays a listed weakness
    * - DR-23
      - A filler that opens a run in a draining stream went to the pool, so
        with two early messages in eight the pool carried three in eight

@@ -93,7 +93,7 @@ read from the FIFO is decided in one core cycle, with ``d = (seq - E) mod 256``:
    d = 0, stream draining          deferred: passes on the bypass lane, but leaves only after
                                    the stream's pool messages; E advances as above, and a run
                                    behind it is drained from the pool. It goes through the pool
-                                   at the head of its run instead when more than three of the
+                                   at the head of its run instead when more than two of the
                                    port's pool messages, its stream's last one included, are
                                    still to leave
    1 <= d <= 15, bit clear         held: written to a pool slot, presence bit set
@@ -232,8 +232,8 @@ a pipeline of equal depth for every partition.
 Pool messages are numbered by tickets in the order of their drain requests,
 from 1 after a core reset and modulo 256, so ``pool_done`` returns ticket 1,
 2 and so on. A deferred message names the ticket of its stream's last pool
-message, which is at most three tickets after the last one that the port
-has seen returned, and the top holds it until that ticket has left the
+message, which is at most two tickets after the last one that the port has
+seen returned, and the top holds it until that ticket has left the
 channel.
 
 A message's pool write beats go to the top no later than its drain request
@@ -415,7 +415,9 @@ Requests that meet
    two ports write one bank in one cycle           one is granted, round robin among the ports;
                                                    the other waits in its write queue
    a read and a write on one bank in one cycle     the read is granted, but a write that has
-                                                   waited three cycles is granted in the fourth
+                                                   waited three cycles is granted in the fourth,
+                                                   and a write with a second one staged behind
+                                                   it is granted at once
    a drain and a new early arrival on one stream   the arrival is decided against the state that
                                                    the drain left in the previous cycle; the run
                                                    takes the pointers of earlier decisions only,

@@ -175,32 +175,36 @@ input queue until that ticket has left the channel. It uses no slot, no bank
 and no run queue entry, and the stream's ticket and draining bit do not
 change, so the stream leaves the drain once its last pool message is out.
 A filler that opens a run is deferred in the same way, and its run takes the
-next tickets. Only early arrivals then use the banks.
+next tickets. Only early arrivals then use the banks, as long as the
+stream's backlog stays within the limit below.
 
-An arrival is deferred only when its stream's last ticket is at most three
+An arrival is deferred only when its stream's last ticket is at most two
 after the last ticket that the stream table has seen returned. Otherwise it
 goes to the pool at the head of its own run, as an early arrival does, so
-that a deferred message never waits behind a long run while it holds input
-queue entries. The limit covers a run of three held messages in a stream
-that receives five-beat messages back to back: the arrival six cycles after
-the filler sees the three tickets of the run, none of them returned yet.
-Note that a stream whose own in-order arrivals have gone to the pool stays
-there while it keeps receiving back to back. Each such pool message needs at
-least 25 cycles from its decision until the stream table sees its ticket
-return (its last data beat is written before its read is granted), so about
-four of the stream's tickets are always outstanding. Only a pause in the
-stream, or a run of at most three, brings it back.
+that a deferred message never waits long while it holds input queue entries.
+The limit is set by the queue. A deferred message that awaits two five-beat
+pool messages waits about 20 cycles, in which the link brings about 16
+beats, which the six entries below the hold threshold, the four of its skid
+and the 16 spare entries of the link FIFO just absorb. A limit of three let
+deferred beats fill the queue in the workload runs and stalled the links
+(see "Link stalls in the workload runs"). Note that a stream whose own
+in-order arrivals have gone to the pool stays there while it keeps receiving
+back to back. Each such pool message needs at least 25 cycles from its
+decision until the stream table sees its ticket return (its last data beat
+is written before its read is granted), so about four of the stream's
+tickets are always outstanding. A back-to-back stream after a run of three
+or more held messages therefore passes through the pool until it pauses,
+and only a run of one or two keeps it deferred.
 
 Tickets are counted modulo 256. The top keeps its own count of returned
 tickets, which runs up to five ahead of the stream table's, because
 ``pool_done`` passes two registers on its way to the table and a deferred
 beat three on its way to the queue. The queue works out the distance from
 its count to the awaited ticket as it stores each deferred beat. A distance
-of 128 or more means that the ticket has already left and the beat is
-eligible at once. Otherwise the distance is 0 to 3, and the entry counts it
-down with each ``pool_done``. A ``pool_done`` of the current cycle already
-counts, so a deferred message is eligible in the cycle after the last beat
-of its ticket has left.
+of 128 or more means that the ticket has already left. Otherwise the
+distance is 0 to 2, and the entry counts it down with each ``pool_done``.
+The entry's eligible flag is a register, so a deferred message is eligible
+two cycles after the last beat of its ticket has left the lane.
 
 The input queue keeps deferred beats in its shared entries, in an order list
 of their own beside those of the bypass and write beats. At each message
@@ -234,8 +238,9 @@ bypass message, a deferred message is decided only while the output stage
 can send, so its header leaves the partition in the next cycle, while a
 drain request decided later needs at least five more cycles to reach the
 pool lane. When a pool message leaves, the next one in the pool lane may
-start at once only if no deferred message is queued at all, because the
-registered check of the new pool head is a cycle late.
+start at once only if the bypass lane is empty and no deferred message is
+queued. Otherwise it waits two cycles, until the registered check covers
+the eligible flags that the previous message's ``pool_done`` has set.
 
 No wait is circular. A deferred message waits only for tickets that were
 given out before its decision, and a pool message waits only for bypass and
@@ -436,6 +441,47 @@ fraction ``f`` of all beats passes through it, the load is 13.3 ``f``
 accesses per cycle, so full rate holds only for ``f`` up to 0.375. This limit
 is why in-order arrivals of a draining stream are deferred rather than
 written to the pool (see "Deferred messages").
+
+Link stalls in the workload runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A link stalls when its sender has a beat and no credit, which happens when
+``beat_hold`` stops the partition's output stage for longer than the link
+FIFO's 16 spare entries last (about 19 core cycles). The hold register rises
+in cycle 0 and the partition registers it in cycle 1, so the beats that enter
+the partition's output register in cycles -2 to 1 still reach the queue,
+through the two top registers, in cycles 0 to 3. The four entries above the
+threshold of six are that skid and cannot be given up, so only six entries
+of the ten absorb a burst.
+
+A monitor of the input queues in the workload run (``make probe-hold``)
+counts, in each cycle with ``beat_hold`` high, the queue's bypass, pool write
+and deferred entries and what the bypass head register waits for. On the RTL
+in which the channel took the bypass and pool lanes in turn and a bank gave a
+waiting write one cycle in four, the queues held 4.0 to 6.3 bypass beats on
+average while held, and the bypass head register waited for the channel to
+send a pool message in about a third of those cycles. The links stalled 22
+cycles. Pool writes waiting for their banks were the second cause, in
+the ports whose queues held 2 to 3 pool beats.
+
+The fixes follow the causes, and the workload run gives 0 stall cycles with
+seeds 1 to 4 after all three.
+
+* The channel takes the bypass lane first at a message boundary, because a
+  bypass backlog fills the input queue and then the link FIFO, while a pool
+  backlog waits in the pool lane and the banks, which hold 256 messages. A
+  pool head that has waited 15 cycles goes next, so the pool lane gets at
+  least five beats in 20 cycles, a quarter, against the 0.21 beats a cycle
+  that a quarter of held beats needs. This took the run to 7 stall cycles.
+* A bank's write stage of two entries goes first when it is full, since a
+  full stage stops the ports' write registers and then their queues. A write
+  still gets at least one cycle in four otherwise. With 1.67 writes a cycle
+  on five banks, a bank takes 0.33 writes a cycle, more than the 0.25 that
+  one cycle in four gives during a burst of drain reads. This took the run to
+  2 stall cycles.
+* A deferred message waits for at most two tickets (see "Deferred
+  messages"). With three, the queues held up to nine deferred beats while
+  held, and seeds 3 and 4 stalled 8 and 6 cycles.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -808,56 +854,6 @@ Scan chains are stitched by location, one set for each clock domain. No chain
 crosses a domain and none ends on the first flop of a synchronizer. Clock
 gates are ICG cells whose test enable is ``scan_en``. The chain numbering is
 given in Kobellite-ROB interface, section "Test ports".
-
-Open items
-----------
-
-Link stalls in the workload run
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The sustained workload run counts link stall cycles in its measured window,
-against a goal of 0. The stalls come from ``beat_hold``, which the top's input
-queue asserts once six of its ten entries are in use. The partition's output
-stage then stops, its link FIFO fills and the link runs out of credit.
-
-The four entries above the threshold are the skid of the hold loop and cannot
-be given up. The hold register rises in cycle 0 and the partition registers it
-in cycle 1, so the beats that enter the partition's output register in cycles
--2 to 1 still reach the queue, through the two top registers, in cycles 0 to
-3. Only the entries below the threshold absorb a burst. A burst builds while
-pool beats wait for their banks, which give a waiting write only one cycle in
-four while drain reads keep them busy, and while the channel alternates
-between a drained run and the bypass lane. The partition's FIFO then absorbs
-about 19 core cycles of hold before the link stalls.
-
-The bypass and write head registers hold two more beats behind the entries.
-With ten entries the run counts 11 stalls, with eleven 2, and with twelve
-none. Each entry costs about 2,000 cells at the top (145 bits in eight queues
-with their multiplexers), so eleven entries give 101,127 cells and twelve
-about 103,200, against the 100,000 that the top is held to. The queue keeps
-ten entries until that is decided.
-
-Top timing
-~~~~~~~~~~
-
-The top misses ``core_clk`` at placement by 195.1 ps (TNS -24.0 ns, 600
-failing ends, top-place-24), against 42 ps, which placement aims at. The wire
-stages of "Pipeline and latency" are in place. The worst paths left are
-registers that the placer puts far from the logic in front of them, such as
-the bypass head register 573 um from the queue's order list, and wide
-multiplexers whose selects reach flops spread over several hundred
-micrometres (the pool lanes and the input queues). The read schedulers' flag
-lookup fails by up to 152 ps with its registers close together, because it
-runs through a 256-to-1 multiplexer in the free list. Placement guidance for
-the queue, lane and bank registers, which the flow does not yet give, is the
-open fix.
-
-Not yet in place
-~~~~~~~~~~~~~~~~
-
-The top misses ``core_clk`` setup (see "Top timing"), and the workload run
-still counts link stalls (see "Link stalls in the workload run"). The
-README and the pending list give the state of each sign-off item.
 
 Verification
 ------------

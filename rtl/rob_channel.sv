@@ -39,11 +39,13 @@ module rob_channel #(
   logic                        pool_uncorrectable;
   logic                        in_bypass;
   logic                        in_pool;
-  logic                        last_was_pool;
+  logic [3:0]                  pool_age;
+  logic                        pool_overdue;
   logic                        take_bypass;
   logic                        take_pool;
   logic                        pool_blocked;
   logic                        pool_checked;
+  logic                        pool_settled;
   logic                        pool_free;
   logic                        waiting;
   logic                        send;
@@ -73,24 +75,41 @@ module rob_channel #(
   );
 
   // bypass lane checked for the pool head's stream
-  // The check is registered, and it is known only for a head that stood in the previous cycle
-  // as well. A new head may still start at once when the bypass lane is empty and no deferred
-  // message waits, since one may become eligible as the previous pool message leaves. A bypass
-  // message that came in during the last cycle is later than the pool head in its stream, so the
-  // check may lag it.
+  // The check is registered, and a deferred message's eligible flag rises in the cycle after
+  // the pool_done of its ticket, so the check is known for a head that has stood two cycles. A
+  // new head may still start at once when the bypass lane is empty and no deferred message
+  // waits. A bypass message that came in during the last cycles is later than the pool head in
+  // its stream, so the check may lag it.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       pool_blocked <= 1'b1;
       pool_checked <= 1'b0;
+      pool_settled <= 1'b0;
     end else begin
       pool_blocked <= bypass_blocked;
       pool_checked <= pool_valid && !lane_pop;
+      pool_settled <= pool_checked && pool_valid && !lane_pop;
     end
   end
 
-  assign pool_free = pool_checked ? !pool_blocked : !bypass_valid && !deferred_queued;
+  assign pool_free = pool_settled ? !pool_blocked : !bypass_valid && !deferred_queued;
 
   // merge at message boundaries
+  // The bypass lane goes first, because its backlog fills the input queue and then stops the
+  // link, while a pool message waits in the pool lane and the banks. A pool head that has
+  // waited 15 cycles goes next, so the pool lane gets at least a quarter of the beats.
+  assign pool_overdue = pool_age == 4'd15;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      pool_age <= '0;
+    end else if (!pool_valid || lane_pop) begin
+      pool_age <= '0;
+    end else if (!pool_overdue) begin
+      pool_age <= pool_age + 4'd1;
+    end
+  end
+
   always_comb begin
     take_bypass = 1'b0;
     take_pool = 1'b0;
@@ -99,8 +118,8 @@ module rob_channel #(
     end else if (in_pool) begin
       take_pool = pool_valid;
     end else if (bypass_valid && pool_valid && pool_free) begin
-      take_pool = !last_was_pool;
-      take_bypass = last_was_pool;
+      take_pool = pool_overdue;
+      take_bypass = !pool_overdue;
     end else begin
       take_bypass = bypass_valid;
       take_pool = pool_valid && pool_free;
@@ -116,15 +135,12 @@ module rob_channel #(
     if (!srst_n) begin
       in_bypass <= 1'b0;
       in_pool <= 1'b0;
-      last_was_pool <= 1'b0;
     end else begin
       if (bypass_pop) begin
         in_bypass <= !bypass_eop;
-        last_was_pool <= 1'b0;
       end
       if (lane_pop) begin
         in_pool <= !pool_last;
-        last_was_pool <= 1'b1;
       end
     end
   end
@@ -192,7 +208,7 @@ module rob_channel #(
 
   // bypass latency, no contention
   bypass_latency: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
-    bypass_valid && !in_pool && credits != 7'd0 && !(pool_valid && pool_free && !in_bypass && !last_was_pool)
+    bypass_valid && !in_pool && credits != 7'd0 && !(pool_valid && pool_free && !in_bypass && pool_overdue)
     |=> rel_valid && rel_data == $past(bypass_data));
   boundary_bypass: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     !in_bypass && !in_pool && bypass_valid |-> bypass_sop);

@@ -283,9 +283,10 @@ module rob_link_fifo
   read_select_index: assert property (@(posedge core_clk) disable iff (both_reset_core !== 1'b0)
     read_select == FIFO_DEPTH'(1) << read_ptr[INDEX_W-1:0]);
 
-  // an entry read in cycle 0 is at the head in cycle 1
+  // an entry read in cycle 0 is at the head in cycle 1. A read in the last reset cycle is a
+  // discard, and the reset has already ended when the check starts, so the antecedent says so.
   head_load: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1)
-    read_take |=> head_full && {head_sop, head_data} == $past(read_word));
+    read_take && core_srst_n |=> head_full && {head_sop, head_data} == $past(read_word));
 
   // the link-domain pointer is read directly here. it only moves ahead of the
   // value that the reader has seen, which makes the check safe to sample.

@@ -125,10 +125,11 @@ module rob_pool_arbiter (
     assign stage_inject_bit[entry] = entry_inject_bit;
   end
 
-  // reads win, but a staged write that has waited three cycles takes the fourth
+  // reads win, but a staged write that has waited three cycles takes the fourth, and a full
+  // stage goes first, because it stops the ports' write registers and then their input queues
   assign read_pending = read_request != 8'd0;
   assign read_pick = round_robin(read_request, last_read);
-  assign write_wins = stage_valid && (!read_pending || stage_wait == 2'd3);
+  assign write_wins = stage_valid && (!read_pending || stage_wait == 2'd3 || stage_count == 2'd2);
   assign read_grant = write_wins ? 8'd0 : read_pick;
 
   always_ff @(posedge clk) begin

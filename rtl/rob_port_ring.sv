@@ -188,4 +188,8 @@ module rob_port_ring
     end
   end
 
+  config_hold_stable: assert property (@(posedge ring_clk) disable iff (ring_srst_n !== 1'b1)
+    config_request && !config_acknowledge_ring |=> $stable(config_hold))
+    else $error("config_hold changed between its request and the returned acknowledge");
+
 endmodule

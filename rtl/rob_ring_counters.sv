@@ -87,4 +87,10 @@ module rob_ring_counters #(
     end
   end
 
+  // the ring copies the snapshot once the acknowledge reaches it, so the snapshot holds still
+  // from the acknowledge rising until the withdrawn request lowers it
+  snapshot_stable: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    acknowledge |=> $stable(snapshot))
+    else $error("snapshot changed while its acknowledge was raised");
+
 endmodule

@@ -265,9 +265,9 @@ module rob_stream_table
   assign ordered = is_ordered && supported;
 
   // an in-order arrival of a draining stream waits at the top for the stream's last pool ticket,
-  // unless more than three of the port's pool messages are still to leave; then it goes through
+  // unless more than two of the port's pool messages are still to leave; then it goes through
   // the pool at the head of its own run
-  assign defer = in_order && header_entry.draining && header_entry.ticket - done_ticket < 8'd3;
+  assign defer = in_order && header_entry.draining && header_entry.ticket - done_ticket < 8'd2;
   assign own_run = header_entry.draining && !defer;
   assign forms_run = own_run || header_entry.window[1];
   assign held = !in_order && near && !present;

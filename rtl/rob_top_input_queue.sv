@@ -66,9 +66,11 @@ module rob_top_input_queue #(
   logic [ENTRY_WIDTH-1:0]      next_defer_entry;
   logic                        next_defer_pop;
   logic                        direct_candidate;
-  logic [5:0]                  plain_stream;
-  logic                        plain_response;
   logic                        plain_blocked;
+  logic                        head_blocked;
+  logic                        head_blocked_q;
+  logic                        head_checked;
+  logic                        any_eligible;
   logic                        defer_ready;
   logic                        defer_whole;
   logic                        plain_room;
@@ -93,11 +95,14 @@ module rob_top_input_queue #(
   logic                        write_valid;
   logic                        write_free;
   logic                        write_clk;
-  logic [132:0]                bypass_word;
+  logic                        bypass_word_eop;
   logic                        bypass_word_response;
   logic [5:0]                  bypass_word_stream;
-  logic [132:0]                defer_word;
+  logic                        defer_word_sop;
+  logic                        defer_word_eop;
   logic [5:0]                  defer_word_stream;
+  logic [DEPTH-1:0]            load_select;
+  logic [132:0]                load_word;
   logic [WIDTH-3:0]            write_word;
   logic [2:0]                  write_word_bank;
   logic [COUNT_WIDTH-1:0]      count;
@@ -215,16 +220,20 @@ module rob_top_input_queue #(
 
   // read muxes as and-or trees on decoded selects
   always_comb begin
-    bypass_word = '0;
+    bypass_word_eop = 1'b0;
+    load_word = '0;
     bypass_word_response = 1'b0;
     bypass_word_stream = '0;
     write_word = '0;
     write_word_bank = '0;
-    defer_word = '0;
+    defer_word_sop = 1'b0;
+    defer_word_eop = 1'b0;
     defer_word_stream = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      bypass_word = bypass_word | (bypass_select[entry] ? {entry_data[entry][WIDTH-1 -: 5], entry_data[entry][127:0]} : '0);
-      defer_word = defer_word | (defer_select[entry] ? {entry_data[entry][WIDTH-1 -: 5], entry_data[entry][127:0]} : '0);
+      bypass_word_eop = bypass_word_eop | (bypass_select[entry] && entry_data[entry][WIDTH-2]);
+      load_word = load_word | (load_select[entry] ? {entry_data[entry][WIDTH-1 -: 5], entry_data[entry][127:0]} : '0);
+      defer_word_sop = defer_word_sop | (defer_select[entry] && entry_data[entry][WIDTH-1]);
+      defer_word_eop = defer_word_eop | (defer_select[entry] && entry_data[entry][WIDTH-2]);
       defer_word_stream = defer_word_stream | (defer_select[entry] ? entry_stream[entry] : '0);
       bypass_word_response = bypass_word_response | (bypass_select[entry] && entry_response[entry]);
       bypass_word_stream = bypass_word_stream | (bypass_select[entry] ? entry_stream[entry] : '0);
@@ -235,9 +244,9 @@ module rob_top_input_queue #(
 
   // pool messages returned and still awaited
   // A deferred entry keeps the number of pool messages that must still leave before it, from
-  // the awaited ticket and the count of returned ones, and counts down with each return. The
-  // return of the current cycle already counts, so a message is eligible in the cycle that its
-  // ticket's pool_done is seen.
+  // the awaited ticket and the count of returned ones, and counts down with each return. Its
+  // eligible flag is a register, so it rises in the cycle after the pool_done of its ticket,
+  // and the channel lets a new pool head wait two cycles for the checks that use it.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       returned <= '0;
@@ -249,22 +258,28 @@ module rob_top_input_queue #(
   assign ticket_distance = beat_slot - returned - 8'(pool_done);
   assign waits_new = ticket_distance[7] ? 2'd0 : ticket_distance > 8'd3 ? 2'd3 : 2'(ticket_distance);
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (stored && free_select[entry]) begin
-        entry_waits[entry] <= waits_new;
-      end else if (pool_done && entry_waits[entry] != 2'd0) begin
-        entry_waits[entry] <= entry_waits[entry] - 2'd1;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_waits
+    logic [1:0] waits_next;
+
+    assign waits_next = stored && free_select[entry] ? waits_new
+                      : entry_waits[entry] - 2'(pool_done && entry_waits[entry] != 2'd0);
+
+    always_ff @(posedge clk) begin
+      entry_waits[entry] <= waits_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        entry_eligible[entry] <= 1'b0;
+      end else begin
+        entry_eligible[entry] <= waits_next == 2'd0 && (stored && free_select[entry] ? beat_defer
+          : entry_valid[entry] && entry_defer[entry] && !(next_defer_pop && defer_select[entry]));
       end
     end
   end
 
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
-    assign entry_eligible[entry] = entry_valid[entry] && entry_defer[entry]
-      && (entry_waits[entry] == 2'd0 || (entry_waits[entry] == 2'd1 && pool_done));
-  end
-
   assign deferred_queued = next_defer_valid;
+  assign any_eligible = entry_eligible != '0;
 
   // bypass lane head register
   // At a message boundary an eligible deferred message goes first. A bypass message waits while
@@ -276,20 +291,34 @@ module rob_top_input_queue #(
   // the queue, and a bypass message only while the deferred entries, which cannot leave during
   // it, stay below the hold threshold, so the pool writes alone bring the count back under it.
   assign direct_candidate = beat_valid && !beat_pool && !beat_defer;
-  assign plain_stream = next_bypass_valid ? bypass_word_stream : beat_stream;
-  assign plain_response = next_bypass_valid ? bypass_word_response : response;
-  assign defer_whole = defer_word[131] || defer_count >= COUNT_WIDTH'(5);
+  assign defer_whole = defer_word_eop || defer_count >= COUNT_WIDTH'(5);
   assign defer_ready = next_defer_valid && (entry_eligible & defer_select) != '0 && defer_whole;
   assign plain_room = defer_count < COUNT_WIDTH'(DEPTH - 4);
 
+  // The stream check of the bypass head entry is registered, so it is known for a head that
+  // stood in the previous cycle. A new head, or the input beat, waits while any deferred message
+  // is eligible. A deferred message that becomes eligible later is later than the bypass
+  // message, so the registered check can only be one cycle too cautious.
   always_comb begin
-    plain_blocked = 1'b0;
+    head_blocked = 1'b0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (entry_eligible[entry] && entry_stream[entry] == plain_stream) begin
-        plain_blocked = !plain_response;
+      if (entry_eligible[entry] && entry_stream[entry] == bypass_word_stream) begin
+        head_blocked = !bypass_word_response;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      head_checked <= 1'b0;
+      head_blocked_q <= 1'b1;
+    end else begin
+      head_checked <= next_bypass_valid && !next_bypass_pop;
+      head_blocked_q <= head_blocked;
+    end
+  end
+
+  assign plain_blocked = next_bypass_valid && head_checked ? head_blocked_q : any_eligible;
 
   assign bypass_free = !bypass_valid || bypass_pop;
 
@@ -304,6 +333,7 @@ module rob_top_input_queue #(
   end
 
   assign next_defer_pop = bypass_free && take_defer;
+  assign load_select = take_defer ? defer_select : bypass_select;
   assign next_bypass_pop = bypass_free && take_plain && next_bypass_valid;
   assign bypass_direct = bypass_free && take_plain && !next_bypass_valid;
   assign bypass_load = next_bypass_pop || bypass_direct || next_defer_pop;
@@ -319,7 +349,7 @@ module rob_top_input_queue #(
         bypass_valid <= bypass_load;
       end
       if (bypass_load) begin
-        in_message <= !(next_defer_pop ? defer_word[131] : next_bypass_pop ? bypass_word[131] : beat_eop);
+        in_message <= !(next_defer_pop ? defer_word_eop : next_bypass_pop ? bypass_word_eop : beat_eop);
         message_deferred <= next_defer_pop;
       end
     end
@@ -333,8 +363,7 @@ module rob_top_input_queue #(
   );
 
   always_ff @(posedge bypass_clk) begin
-    {bypass_sop, bypass_eop, bypass_index, bypass_data} <= next_defer_pop ? defer_word
-                                                           : next_bypass_pop ? bypass_word
+    {bypass_sop, bypass_eop, bypass_index, bypass_data} <= next_defer_pop || next_bypass_pop ? load_word
                                                            : {beat_sop, beat_eop, beat_index, beat_data};
     bypass_response <= next_defer_pop ? 1'b0 : next_bypass_pop ? bypass_word_response : response;
     bypass_stream <= next_defer_pop ? defer_word_stream : next_bypass_pop ? bypass_word_stream : beat_stream;
@@ -435,9 +464,9 @@ module rob_top_input_queue #(
     next_defer_pop |-> (entry_valid & entry_defer & defer_select) != '0);
   defer_in_reach: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     beat_valid && beat_defer |-> ticket_distance[7] || ticket_distance <= 8'd2)
-    else $error("deferred beat awaits ticket %0d, more than two after the %0d returned", beat_slot, returned);
+    else $error("deferred beat awaits ticket %0d, more than two after the %0d returned", $sampled(beat_slot), $sampled(returned));
   defer_boundary: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
-    next_defer_pop && !in_message |-> defer_word[132] && (entry_eligible & defer_select) != '0);
+    next_defer_pop && !in_message |-> defer_word_sop && (entry_eligible & defer_select) != '0);
   defer_count_matches: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     32'(defer_count) == $countones(entry_valid & entry_defer));
   defer_not_stalled: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)

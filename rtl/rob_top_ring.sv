@@ -227,4 +227,23 @@ module rob_top_ring (
     end
   end
 
+  // held copies across the crossings
+  config_data_stable: assert property (@(posedge ring_clk) disable iff (ring_srst_n !== 1'b1)
+    config_request != config_ack_ring |=> $stable(config_data))
+    else $error("config_data changed between its request toggle and the returned acknowledge");
+
+  // the core answers a ring request by loading the holds and toggling status_ack, and the ring
+  // takes them as it sends its next request, so until then the two toggles agree
+  corrected_hold_stable: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1)
+    status_request_core == status_ack |=> $stable(corrected_hold))
+    else $error("corrected_hold changed before the ring took it");
+
+  uncorrectable_hold_stable: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1)
+    status_request_core == status_ack |=> $stable(uncorrectable_hold))
+    else $error("uncorrectable_hold changed before the ring took it");
+
+  free_hold_stable: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1)
+    status_request_core == status_ack |=> $stable(free_hold))
+    else $error("free_hold changed before the ring took it");
+
 endmodule
