@@ -27,6 +27,14 @@ sim-bench:
 	  > $(BUILD)/sim/$(TEST).log 2>&1; status=$$?; grep -v '^poppy: ' $(BUILD)/sim/$(TEST).log | tail -n 3; \
 	  test $$status -eq 0 && grep -v '^poppy: ' $(BUILD)/sim/$(TEST).log | tail -n 1 | grep -q '^BENCH PASS'
 
+# the workload run with a monitor of what fills each input queue while it holds its partition
+.PHONY: probe-hold
+probe-hold:
+	@mkdir -p $(BUILD)/sim
+	poppy sim --timescale 1ns/1ps -nospecify --top kobellite_rob_tb --top rob_hold_monitor $(BENCH_FILES) tb/rob_hold_monitor.sv \
+	  +test=$(TEST) +seed=$(SEED) +period_ns=0.833 > $(BUILD)/sim/probe_hold.log 2>&1; status=$$?; \
+	  grep -E '^(HOLD|FIGURE)' $(BUILD)/sim/probe_hold.log; test $$status -eq 0 && grep -q '^HOLD port 7' $(BUILD)/sim/probe_hold.log
+
 # scan shift through every chain of the placed netlists, in the four-state simulator:
 # make scan-shift runs both levels, and scan-shift-broken must fail on a netlist with a chain broken
 SCAN = $(BUILD)/scan_shift
