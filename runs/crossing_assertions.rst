@@ -72,7 +72,10 @@ The first messages in the sign-off bench check's logs, from the first version bo
    [1254000] %Error: rob_crossing_assertions.sv:61: Assertion failed in kobellite_rob_tb.dut.u_ring.u_crossing_checks.uncorrectable_hold_stable: uncorrectable_hold changed before the ring took it
    [347000] %Error: rob_crossing_assertions.sv:65: Assertion failed in kobellite_rob_tb.dut.u_ring.u_crossing_checks.free_hold_stable: free_hold changed before the ring took it
 
-With mutant 92 the ``workload`` run fired ``snapshot_stable`` 2,622 times in
+With the assertions in the ring modules (commit 7a420a9) and the snapshot
+loaded in every cycle, the ``reset_ring`` run fired ``snapshot_stable`` 1,755
+times in the four-state simulator and exited 1. With the first, bound
+version, mutant 92 made the ``workload`` run fire it 2,622 times in
 the four-state simulator, in the link counters of all eight ports, from
 340 ns on. The bench's own checks still passed that run, including the reads
 of ``RX_MESSAGES`` under traffic, so the assertion is what catches it.

@@ -87,6 +87,19 @@ top's survivors: in the first of these runs it was stopped for memory, under
 an address-space limit of 22 GB that kept it from the whole run beside it, and
 in the second it ran and decided none of them.
 
+The top's mutant check was run once more alone, with ``-j 8`` and no other
+large job on the machine, on the RTL and bench of commit ddeffa3 (those of
+43b2bf3), in 616 s. It caught 27 of 30 and 20 of 20 again, with the same
+survivors, and its proof did not try them at all:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 616 s
+           note: survivors were not tried for differences that no output uses: the design is too large
+
+So 9, 22 and 26 stay equivalent by reasoning only, with the proof's status
+"not tried, design too large". Memory was not the limit in this run.
+
 ``resync`` grew from 9.7 to 10.3 us of simulated time and ``reset_core`` from
 2.3 to 4.4 us. All 12 sign-off runs pass without a mutant at both levels.
 
