@@ -25,6 +25,10 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* DHL* DLL* DFFL*}
 
 # design
+# a synthesis for the size of each unit keeps every module's borders
+if {[info exists ::env(KEEP_HIERARCHY)] && $::env(KEEP_HIERARCHY)} {
+  set_keep_hierarchy -all -across
+}
 read_rtl -top $top -ignore_assertions {*}[expr {$blackbox ne "-" ? [list -blackbox $blackbox] : {}}] {*}$sources
 set_memory_limit 65536
 set_design_rules -same_polarity

@@ -14,6 +14,14 @@ hooks = $(foreach name,$(1),$(wildcard tools/hooks/$(name).tcl))
 # $(call prove,LEVEL,NETLIST,CLOCKS,MACROS,BLACKBOX,THREADS)
 prove = env BUILD=$(BUILD) tools/equivalence.sh $(1) $(2) "$(3)" "$(4)" $(5) $(6) $(RTL)
 
+# the top synthesized with every module's borders kept, for its size by unit
+.PHONY: size-units
+size-units:
+	@mkdir -p $(BUILD)/size_units
+	env THREADS=$(THREADS) KEEP_HIERARCHY=1 gatesyn tools/synth.tcl kobellite_rob $(BUILD)/size_units $(TOP_SDC) rob_port $(RTL) \
+	  > $(BUILD)/size_units/synth.log 2>&1
+	python3 scripts/size_by_unit.py $(BUILD)/size_units/synth.v kobellite_rob | tee $(BUILD)/size_units/units.txt
+
 # the top-level bench in the four-state simulator, one run: make sim-bench TEST=latency
 BENCH_FILES = $(RTL) sim/fakeram_256x64.v sim/fakeram7_256x32.v sim/fakeregfile_64x64.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/rob_reference.sv tb/kobellite_rob_tb.sv
