@@ -138,6 +138,7 @@ module kobellite_rob (
   logic [PORTS-1:0][5:0]                  read_stream;
   logic [PORTS-1:0]                       read_hold;
   logic [PORTS-1:0]                       pool_done;
+  logic [PORTS-1:0]                       pool_start;
   logic [PORTS-1:0]                       channel_held;
 
   logic [PORTS:0]                         ring_valid;
@@ -160,6 +161,7 @@ module kobellite_rob (
   logic [PORTS-1:0][127:0]                write_data;
   logic [PORTS-1:0]                       bypass_blocked;
   logic [PORTS-1:0]                       deferred_queued;
+  logic [PORTS-1:0]                       deferred_eligible;
   logic [PORTS-1:0][5:0]                  pool_stream;
   logic [PORTS-1:0]                       write_pop;
 
@@ -797,8 +799,9 @@ module kobellite_rob (
       .write_has_data(write_send_has_data),
       .write_data    (write_send_data),
       .write_room    (write_room),
-      .pool_done     (pool_done[port]),
+      .pool_start    (pool_start[port]),
       .deferred_queued(deferred_queued[port]),
+      .deferred_eligible(deferred_eligible[port]),
       .query_stream  (pool_stream[port]),
       .query_hit     (bypass_blocked[port])
     );
@@ -878,6 +881,7 @@ module kobellite_rob (
       .bypass_data       (bypass_data[port]),
       .bypass_blocked    (bypass_blocked[port]),
       .deferred_queued   (deferred_queued[port]),
+      .deferred_eligible (deferred_eligible[port]),
       .bypass_pop        (bypass_pop[port]),
       .pool_stream       (pool_stream[port]),
       .lane_valid        (lane_valid[port]),
@@ -893,6 +897,7 @@ module kobellite_rob (
       .rel_sideband      (rel_sideband[port]),
       .rel_credit        (rel_credit[port]),
       .pool_done         (pool_done[port]),
+      .pool_start        (pool_start[port]),
       .channel_held      (channel_held[port])
     );
 

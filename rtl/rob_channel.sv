@@ -11,6 +11,7 @@ module rob_channel #(
   input  logic [127:0] bypass_data,
   input  logic         bypass_blocked,
   input  logic         deferred_queued,
+  input  logic         deferred_eligible,
   output logic         bypass_pop,
   output logic [5:0]   pool_stream,
   input  logic         lane_valid,
@@ -26,6 +27,7 @@ module rob_channel #(
   output logic [39:0]  rel_sideband,
   input  logic         rel_credit,
   output logic         pool_done,
+  output logic         pool_start,
   output logic         channel_held
 );
 
@@ -45,7 +47,7 @@ module rob_channel #(
   logic                        take_pool;
   logic                        pool_blocked;
   logic                        pool_checked;
-  logic                        pool_settled;
+  logic                        pool_start_late;
   logic                        pool_free;
   logic                        waiting;
   logic                        send;
@@ -75,24 +77,26 @@ module rob_channel #(
   );
 
   // bypass lane checked for the pool head's stream
-  // The check is registered, and a deferred message's eligible flag rises in the cycle after
-  // the pool_done of its ticket, so the check is known for a head that has stood two cycles. A
-  // new head may still start at once when the bypass lane is empty and no deferred message
-  // waits. A bypass message that came in during the last cycles is later than the pool head in
-  // its stream, so the check may lag it.
+  // The check is registered, so it is known for a head that stood in the previous cycle. A
+  // deferred message's eligible flag rises two cycles after its ticket's header has left, so
+  // after a header-only pool message the check waits one more cycle. A new head may start at
+  // once while the bypass lane is empty and no deferred message is eligible, unless a deferred
+  // message waits and a pool message started in the previous cycle. A bypass message that came in during the last
+  // cycles is later than the pool head in its stream, so the check may lag it.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       pool_blocked <= 1'b1;
       pool_checked <= 1'b0;
-      pool_settled <= 1'b0;
+      pool_start_late <= 1'b0;
     end else begin
       pool_blocked <= bypass_blocked;
       pool_checked <= pool_valid && !lane_pop;
-      pool_settled <= pool_checked && pool_valid && !lane_pop;
+      pool_start_late <= pool_start;
     end
   end
 
-  assign pool_free = pool_settled ? !pool_blocked : !bypass_valid && !deferred_queued;
+  assign pool_free = pool_checked && !pool_start_late ? !pool_blocked
+                   : !bypass_valid && !deferred_eligible && !(deferred_queued && pool_start);
 
   // merge at message boundaries
   // The bypass lane goes first, because its backlog fills the input queue and then stops the
@@ -193,10 +197,12 @@ module rob_channel #(
     if (!srst_n) begin
       rel_valid <= 1'b0;
       pool_done <= 1'b0;
+      pool_start <= 1'b0;
       channel_held <= 1'b0;
     end else begin
       rel_valid <= send;
       pool_done <= lane_pop && pool_last;
+      pool_start <= lane_pop && pool_beat == 3'd0;
       channel_held <= waiting && credits == 7'd0;
     end
   end

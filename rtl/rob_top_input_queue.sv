@@ -27,8 +27,9 @@ module rob_top_input_queue #(
   output logic         write_has_data,
   output logic [127:0] write_data,
   input  logic         write_room,
-  input  logic         pool_done,
+  input  logic         pool_start,
   output logic         deferred_queued,
+  output logic         deferred_eligible,
   input  logic [5:0]   query_stream,
   output logic         query_hit
 );
@@ -79,7 +80,7 @@ module rob_top_input_queue #(
   logic                        take_plain;
   logic                        in_message;
   logic                        message_deferred;
-  logic [7:0]                  returned;
+  logic [7:0]                  started;
   logic [7:0]                  ticket_distance;
   logic [1:0]                  waits_new;
   logic                        bypass_direct;
@@ -242,27 +243,29 @@ module rob_top_input_queue #(
     end
   end
 
-  // pool messages returned and still awaited
-  // A deferred entry keeps the number of pool messages that must still leave before it, from
-  // the awaited ticket and the count of returned ones, and counts down with each return. Its
-  // eligible flag is a register, so it rises in the cycle after the pool_done of its ticket,
-  // and the channel lets a new pool head wait two cycles for the checks that use it.
+  // pool messages started and still awaited
+  // A deferred message may follow its ticket into the bypass head register once the ticket's
+  // header has left, because the channel finishes a message before it takes another. A
+  // deferred entry keeps the number of pool messages that must still start before it, from the
+  // awaited ticket and the count of started ones, and counts down with each start. Its eligible
+  // flag is a register, so it rises two cycles after the ticket's header has left, and the
+  // channel lets a new pool head wait two cycles for the checks that use it.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      returned <= '0;
-    end else if (pool_done) begin
-      returned <= returned + 8'd1;
+      started <= '0;
+    end else if (pool_start) begin
+      started <= started + 8'd1;
     end
   end
 
-  assign ticket_distance = beat_slot - returned - 8'(pool_done);
-  assign waits_new = ticket_distance[7] ? 2'd0 : ticket_distance > 8'd3 ? 2'd3 : 2'(ticket_distance);
+  assign ticket_distance = beat_slot - started - 8'(pool_start);
+  assign waits_new = ticket_distance[7] ? 2'd0 : ticket_distance[1:0];
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_waits
     logic [1:0] waits_next;
 
     assign waits_next = stored && free_select[entry] ? waits_new
-                      : entry_waits[entry] - 2'(pool_done && entry_waits[entry] != 2'd0);
+                      : entry_waits[entry] - 2'(pool_start && entry_waits[entry] != 2'd0);
 
     always_ff @(posedge clk) begin
       entry_waits[entry] <= waits_next;
@@ -278,8 +281,9 @@ module rob_top_input_queue #(
     end
   end
 
-  assign deferred_queued = next_defer_valid;
   assign any_eligible = entry_eligible != '0;
+  assign deferred_eligible = any_eligible;
+  assign deferred_queued = next_defer_valid;
 
   // bypass lane head register
   // At a message boundary an eligible deferred message goes first. A bypass message waits while
@@ -287,11 +291,13 @@ module rob_top_input_queue #(
   // input beat goes straight into the register when no bypass entry waits, and is then not
   // stored; deferred beats are always stored.
   // Once a message has started here, the register waits for its later beats, which beat_hold
-  // can stop in the partition. A deferred message therefore starts only with all its beats in
-  // the queue, and a bypass message only while the deferred entries, which cannot leave during
-  // it, stay below the hold threshold, so the pool writes alone bring the count back under it.
+  // can stop in the partition. Only older entries are queued while they are missing, so a
+  // message may start while the deferred entries, which cannot leave during it, stay below the
+  // hold threshold, and the pool writes alone bring the count back under it. A deferred
+  // message starts early only while the whole queue is below the threshold, and otherwise
+  // waits for all its beats.
   assign direct_candidate = beat_valid && !beat_pool && !beat_defer;
-  assign defer_whole = defer_word_eop || defer_count >= COUNT_WIDTH'(5);
+  assign defer_whole = defer_word_eop || defer_count >= COUNT_WIDTH'(5) || !beat_hold;
   assign defer_ready = next_defer_valid && (entry_eligible & defer_select) != '0 && defer_whole;
   assign plain_room = defer_count < COUNT_WIDTH'(DEPTH - 4);
 
@@ -464,12 +470,10 @@ module rob_top_input_queue #(
     next_defer_pop |-> (entry_valid & entry_defer & defer_select) != '0);
   defer_in_reach: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     beat_valid && beat_defer |-> ticket_distance[7] || ticket_distance <= 8'd2)
-    else $error("deferred beat awaits ticket %0d, more than two after the %0d returned", $sampled(beat_slot), $sampled(returned));
+    else $error("deferred beat awaits ticket %0d, more than two after the %0d started", $sampled(beat_slot), $sampled(started));
   defer_boundary: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     next_defer_pop && !in_message |-> defer_word_sop && (entry_eligible & defer_select) != '0);
   defer_count_matches: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     32'(defer_count) == $countones(entry_valid & entry_defer));
-  defer_not_stalled: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
-    in_message && message_deferred |-> next_defer_valid);
 
 endmodule
