@@ -239,9 +239,9 @@ script or run yet.
        gets a negative distance, which a two-bit count would hold as two, so
        a later bypass message of its stream overtakes it.
      - serious
-     - The distance is taken modulo 256, and one of 128 or more means that
-       the ticket has left, so the message is eligible at once. The
-       specification states the lag.
+     - The distance is taken modulo 256 from the top's count of started
+       tickets, and one of 128 or more means that the ticket has started, so
+       the message is eligible at once. The specification states the lag.
      - the ``defer_in_reach`` assertion of ``rob_top_input_queue``,
        ``busy_stream``, the per-stream order check of every run
    * - DR-22
@@ -304,10 +304,12 @@ script or run yet.
        before the deferred message becomes eligible, and a drain request
        could pass a deferred header held by ``beat_hold``.
      - minor (documentation)
-     - A deferred message is eligible in the cycle after its ticket's last
-       beat, a new pool head starts at once only with no deferred message
-       queued, and a deferred header is decided only while the output stage
-       can send. The specification states these.
+     - A deferred message becomes eligible two cycles after its ticket's
+       header has left the pool lane and waits in the bypass head register
+       while the ticket is sent, a new pool head waits for the registered
+       check whenever a deferred message could have become eligible, and a
+       deferred header is decided only while the output stage can send. The
+       specification states these.
      - ``busy_stream``, ``drain``, ``pool_race``
    * - DR-29
      - Deferred beats waiting in the input queue's shared entries raise
@@ -320,6 +322,6 @@ script or run yet.
      - Requirement 13 gave no bound for a deferred message.
      - minor
      - A deferred message waits behind its stream's pool messages, which is
-       contention. Without other traffic it leaves two cycles after its
-       awaited ticket's last beat.
+       contention. Without other traffic it leaves right after its awaited
+       ticket's last beat, or two cycles after a header-only ticket.
      - not measured by a run

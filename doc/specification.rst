@@ -18,12 +18,12 @@ given in the Kobellite-ROB interface and are not repeated here.
    =========  =================  ===============  ===========  ==============  ==========================================
    level      module             instances        cells, plan  cells, latest   macros
    =========  =================  ===============  ===========  ==============  ==========================================
-   top        ``kobellite_rob``  1                92,000       92,145          10 ``fakeram_256x64``, 5 ``fakeram7_256x32``
-   partition  ``rob_port``       ``u_port0`` to   29,600 each  29,563          2 ``fakeregfile_64x64``
+   top        ``kobellite_rob``  1                105,000      104,951         10 ``fakeram_256x64``, 5 ``fakeram7_256x32``
+   partition  ``rob_port``       ``u_port0`` to   30,000 each  30,003          2 ``fakeregfile_64x64``
                                  ``u_port7``
    =========  =================  ===============  ===========  ==============  ==========================================
 
-The latest counts are those of runs top-place-6 and port-place-7. The plan
+The latest counts are those of the synthesis of commit 8a2c8d5. The plan
 figures replace the 35,000 and 32,000 cells of the Kobellite-ROB
 implementation requirements (item 5), as derived in "Size" below.
 
@@ -196,15 +196,20 @@ tickets are always outstanding. A back-to-back stream after a run of three
 or more held messages therefore passes through the pool until it pauses,
 and only a run of one or two keeps it deferred.
 
-Tickets are counted modulo 256. The top keeps its own count of returned
-tickets, which runs up to five ahead of the stream table's, because
-``pool_done`` passes two registers on its way to the table and a deferred
-beat three on its way to the queue. The queue works out the distance from
-its count to the awaited ticket as it stores each deferred beat. A distance
-of 128 or more means that the ticket has already left. Otherwise the
-distance is 0 to 2, and the entry counts it down with each ``pool_done``.
-The entry's eligible flag is a register, so a deferred message is eligible
-two cycles after the last beat of its ticket has left the lane.
+Tickets are counted modulo 256. The channel finishes a message before it
+takes another, so a deferred message may follow its ticket as soon as the
+ticket's header has left the pool lane, and wait in the bypass head register
+while the rest of the ticket is sent. The top therefore counts the pool
+messages that have started on the channel (``pool_start``). Its count runs
+up to about ten ahead of the stream table's count of returned tickets,
+because a five-beat message ends four cycles after it starts, ``pool_done``
+passes two registers on its way to the table and a deferred beat three on
+its way to the queue. The queue works out the distance from its count to
+the awaited ticket as it stores each deferred beat. A distance of 128 or
+more means that the ticket has already started. Otherwise the distance is 0
+to 2, and the entry counts it down with each ``pool_start``. The entry's
+eligible flag is a register, so a deferred message is eligible two cycles
+after the header of its ticket has left the lane.
 
 The input queue keeps deferred beats in its shared entries, in an order list
 of their own beside those of the bypass and write beats. At each message
@@ -213,12 +218,14 @@ message first, and otherwise the next bypass message, unless that belongs
 to a stream with an eligible deferred message in the queue. The channel sees
 both as its bypass lane, with ``from_pool`` clear. Once a message has
 started in the head register, the register waits for its later beats, which
-``beat_hold`` can stop in the partition. A deferred message therefore starts
-only when all its beats are in the queue, and a bypass message only while
-fewer than six deferred beats are queued. The deferred beats cannot leave
-during a bypass message, but they stay below the hold threshold, so the pool
-writes alone bring the count under it and the bypass message's beats come
-in.
+``beat_hold`` can stop in the partition. While a message is in progress only
+older entries are queued, because the partition sends the beats of a
+message together. A bypass message therefore starts only while fewer than
+six deferred beats are queued. The deferred beats cannot leave during it,
+but they stay below the hold threshold, so the pool writes alone bring the
+count under it and the message's beats come in. A deferred message starts
+while ``beat_hold`` is low, or else only when all its beats are in the
+queue.
 
 Two checks keep the order of each stream, and both look only at eligible
 deferred messages. A pool message at the head of the pool lane waits while
@@ -237,10 +244,12 @@ The checks rely on the deferred message being in the queue first. Like a
 bypass message, a deferred message is decided only while the output stage
 can send, so its header leaves the partition in the next cycle, while a
 drain request decided later needs at least five more cycles to reach the
-pool lane. When a pool message leaves, the next one in the pool lane may
-start at once only if the bypass lane is empty and no deferred message is
-queued. Otherwise it waits two cycles, until the registered check covers
-the eligible flags that the previous message's ``pool_done`` has set.
+pool lane. The check of a pool head is registered, so it covers a head that
+stood in the previous cycle, and after a header-only pool message it waits a
+further cycle for the eligible flags that the message's start has set. A new
+pool head may start at once while the bypass lane is empty and no deferred
+message is eligible, unless a deferred message is queued and a pool message
+started in the previous cycle.
 
 No wait is circular. A deferred message waits only for tickets that were
 given out before its decision, and a pool message waits only for bypass and
@@ -251,8 +260,8 @@ those ahead of it in its order list, whose tickets are older still.
 
 A deferred message has no latency limit of its own, since it waits behind
 its stream's pool messages, which is contention in the sense of requirement
-13. Without other traffic it leaves two cycles after the last beat of its
-awaited ticket.
+13. Without other traffic it leaves right after the last beat of its awaited
+ticket when that has data beats, and two cycles after a header-only one.
 
 Pointer reads
 ~~~~~~~~~~~~~
@@ -516,22 +525,81 @@ Size
 ~~~~
 
 The first synthesis gave 27,569 cells for the partition and 135,680 cells for
-the top (runs port-synth-1 and top-synth-1). The partition has since stayed
-near 29,600 cells with ``STREAMS`` = 64. That value is the top of the
-accepted range and the one nearest the requirements' 32,000 cells, so
-``STREAMS`` stays at 64.
+the top (runs port-synth-1 and top-synth-1). The partition now synthesizes to
+30,003 cells with ``STREAMS`` = 64, the top of the accepted range and the
+value nearest the requirements' 32,000 cells, so ``STREAMS`` stays at 64.
 
-The top was revised to 67,859 cells (top-synth-2) and has grown with the
-completed RTL to 92,145 cells and 29,256 registers (top-place-6), against the
-plan's 10,800 registers and the requirements' 35,000 cells. The planned size
-of the top is therefore about 92,000 cells. Most of its registers hold beats
-in flight: the pool lanes of the eight release channels (seven beats each),
-the eight input queues (ten beats each) and the register stages and skid
-entries between the partitions and the banks. The top stays under the 110,000
-cells that sign-off handles in one level.
+The top synthesizes to 104,951 cells and 37,231 registers (commit 8a2c8d5),
+against the 35,000 cells of the requirements and the plan's 10,800
+registers. That register count left out the beats in flight. The planned
+size of the top is therefore about 105,000 synthesized cells, which is also
+the limit that the top is held to, below the 110,000 that sign-off handles in
+one level. Most of the registers hold beats in flight, and the buffers that
+hold them are sized in the table after the next.
 
-Counted flat, the design is 8 x 29,563 + 92,145 = 328,649 cells, about
-329,000 against the 290,000 of the requirements.
+.. table:: Top cells and registers by unit (``make size-units``, commit 8a2c8d5)
+
+   =================================  =========  =======  =========  ====================================
+   unit                               instances  cells    registers  register groups
+   =================================  =========  =======  =========  ====================================
+   input queues                       8          40,272   15,944     ten beat entries, bypass and write
+                                                                     head registers, three order lists
+   write crossbar, bank arbiters      5          4,659    1,580      write stage of two entries a bank
+   bank logic and ECC                 5          10,124   2,605      bank input, read data, syndrome and
+                                                                     result registers
+   free list                          1          10,085   984        slot flags, slots given ahead
+   read schedulers                    8          7,601    1,080      request queue of eight a channel
+   release channels                   8          21,790   9,712      seven-beat pool lane, output
+                                                                     registers, credit counter
+   ring (station 8)                   1          761      255
+   register stages, read crossbar     1          11,983   5,009      beat bus and drain requests, two
+                                                                     stages each, two write registers a
+                                                                     port beside the banks
+   reset synchronizers and pipelines  4          97       62
+   total                                         107,372  37,231
+   =================================  =========  =======  =========  ====================================
+
+The count comes from a synthesis that keeps every module's borders and
+therefore gives 2.3% more cells than the flat one. The read crossbar has no
+registers and comes out merged into the top level's own logic, so its cells
+stand in the row of the register stages.
+
+.. table:: Buffers at the top
+
+   ===========================  ======================  ====================================================
+   buffer                       depth                   covers
+   ===========================  ======================  ====================================================
+   beat bus stages              2 registers a port      the wire from the partition edge to the input queue,
+                                                        cycles 4 and 5 of a bypass beat
+   drain request stages         2 registers a port      the wire from the partition edge to the banks,
+                                                        cycles 5 and 6 of a held message
+   input queue                  10 entries a port       ``beat_hold`` rises at six entries in use. The four
+                                                        above are the hold loop (see "Link stalls in the
+                                                        workload runs"), and the six below absorb bursts
+   order lists                  3 of 10 entries a port  one entry for each queue entry, one list for each
+                                                        of the bypass, deferred and write beats
+   write registers beside the   2 a port                the room flag is registered and sees a bank's pop
+   banks                                                a cycle late, so two registers keep one write a
+                                                        cycle
+   bank write stage             2 entries a bank        a write is taken only while an entry is free at
+                                                        the start of the cycle, so two entries take one
+                                                        write in every cycle
+   read request queue           8 requests a channel    ``read_hold`` rises at four requests, and the four
+                                                        above are the same four-cycle hold loop as the
+                                                        input queue's
+   pool lane                    7 beats a channel       the lane credit loop. A read granted in cycle 7 is
+                                                        at the lane head in cycle 12, its credit is
+                                                        registered in cycle 13 and can be granted again in
+                                                        cycle 14, so seven credits keep one read a cycle
+   slots given ahead            4 a port                a slot used by a decision in cycle ``d`` is
+                                                        replaced at the partition in ``d + 4`` (edge,
+                                                        free list, gift register, partition register), so
+                                                        four keep one early arrival in every cycle
+   ===========================  ======================  ====================================================
+
+Counted flat, the synthesized design is 8 x 30,003 + 104,951 = 344,975
+cells. The flow adds clock tree, repair, hold and port buffer cells at both
+levels, which the placed-cell table of "Placed cells" counts.
 
 Clocks and modes
 ----------------
@@ -807,27 +875,25 @@ The ring runs from the north edge through the top's ring stop and then through
 ``u_port0`` to ``u_port7``, crossing each channel from a partition's south
 edge to the next one's north edge, and returns to the north edge.
 
-The floorplan scripts size the outline from the synthesized netlists. The
-figures below are those of runs port-place-7 and top-place-6.
+The outline was sized from the synthesized netlists and frozen with the RTL.
+New logic has to fit it, and the limits hold both areas as goals.
 
 .. table:: Outline
 
-   ==========================================  ==================  ==============================================
-   item                                        value               derivation
-   ==========================================  ==================  ==============================================
-   partition cells                             5,512 um2           flops counted at the area of their scan twins
-   partition macros with halos                 635 um2             2 x ``fakeregfile_64x64``, 1.08 um halos
-   partition core                              9,604 um2           (cells + macros + halos) / 0.64
-   partition outline                           127.44 x 75.60 um   64.1% utilization as placed
-   die height                                  648.00 um           8 x 75.60 + 7 x 4.32 + 2 x 6.48 um
-   die width                                   216.00 um           height / 3
-   east region width                           88.56 um            216.00 - 127.44 um
-   east region utilization                     50.4%               top-place-6
-   ==========================================  ==================  ==============================================
+   ==========================================  ===================  ==============================================
+   item                                        value                derivation
+   ==========================================  ===================  ==============================================
+   partition outline                           125.28 x 77.76 um    64.1% utilization as placed (commit 8a2c8d5)
+   die height                                  665.28 um            8 x 77.76 + 7 x 4.32 + 2 x 6.48 um
+   die width                                   226.37 um            height / 3, and the 4.32 um link strip
+   partition area goal                         at most 9,750 um2    9,742 um2 as frozen
+   die area goal                               at most 150,600 um2  150,598 um2 as frozen
+   ==========================================  ===================  ==============================================
 
 Utilization counts cells and macros over the core. The die height is set by
-the partition column and its width by the 3:1 outline. The outline joins the
-limits as a goal on the die area at RTL freeze, which has not been reached.
+the partition column and its width by the 3:1 outline. The partitions stand
+4.32 um off the west edge, and the strip between holds the link ports'
+buffers.
 
 Partitions route on M1 to M5, and the top on M1 to M7. Partition pins are on
 M4 on the west and east edges and on M5 on the north and south edges. The
