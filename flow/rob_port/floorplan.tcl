@@ -1,7 +1,9 @@
 set block [ord::get_db_block]
 
-# outline from the synthesized area
-# flops are counted at the area of their scan twins, which replace them after this stage.
+# outline
+# it was sized from the synthesized area at the RTL freeze and stays frozen, so the area is
+# summed here only to report the utilization that it gives. Flops are counted at the area of
+# their scan twins, which replace them after this stage.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -18,11 +20,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {ceil(sqrt($core_area * $aspect_ratio) / 2.16) * 2.16}]
-set width [expr {ceil($core_area / $height / 0.432) * 0.432}]
-puts [format "outline: cells %.0f um2, macros with halos %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $width $height]
+lassign $outline width height
+puts [format "outline: cells %.0f um2, macros with halos %.0f um2, core %.2f x %.2f um, %.1f%% used" \
+  $cell_area $macro_area $width $height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "0 0 $width $height"
 source $::platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

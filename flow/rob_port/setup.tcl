@@ -6,6 +6,8 @@ set expected_macros {u_pointers_low u_pointers_high}
 # floorplan
 set utilization 0.64
 set aspect_ratio [expr {72.0 / 122.0}]
+# the outline that the netlist of the RTL freeze gave, which later netlists keep
+set outline {125.28 77.76}
 set macro_halo 1.08
 set pin_sides {
   lnk_* left
