@@ -15,9 +15,10 @@ LIB_SCRIPTS := flow/lib/setup.tcl flow/lib/report.tcl
 
 include tools/tools.mk
 include scripts/targets.mk
+include scripts/handoff.mk
 
 .PHONY: flow equivalence-port equivalence-top synth-port floorplan-port scan-port place-port clock-port abstract-port \
-	synth-top floorplan-top scan-top place-top pictures check-floorplan test
+	synth-top floorplan-top scan-top place-top pictures check-floorplan test handoff
 
 # both levels through detailed routing and their final stage, with the placed pictures and the
 # floorplan check; the GDS merge and sign-off are left to make signoff
