@@ -61,7 +61,7 @@
     "top": "kobellite_rob_tb",
     "files": ["tb/rob_reference.sv", "tb/kobellite_rob_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=workload", "+test=latency", "+test=drain", "+test=errors", "+test=reset_core", "+test=reset_link", "+test=reset_ring", "+test=pool_race", "+test=window_reuse", "+test=exhaustion", "+test=credit_stall", "+test=resync", "+test=expiry_full_rate"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=drain", "+test=errors", "+test=reset_core", "+test=reset_link", "+test=reset_ring", "+test=pool_race", "+test=window_reuse", "+test=exhaustion", "+test=credit_stall", "+test=resync"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/rob_reference.sv",

@@ -16,7 +16,12 @@ module kobellite_rob_tb;
   localparam int SYNC_READ_EDGES = 3;
   localparam int BYPASS_CYCLES = 9;
   localparam int HELD_CYCLES = 13;
-  localparam int EXPIRY_CYCLES = 4;
+
+  // The held header is decided in cycle 2 and its gap starts in cycle 3, so the tick that brings the
+  // timer to GAP_LIMIT comes by cycle 2 + GAP_LIMIT x (GAP_TICK + 1). The expiry is decided in the
+  // third cycle after that tick, and its run leaves as a held message does, 11 cycles after the
+  // decision that finds it.
+  localparam int EXPIRY_CYCLES = 3;
 
   localparam int RX_IDLE = 0;
   localparam int RX_FULL = 1;
@@ -257,6 +262,8 @@ module kobellite_rob_tb;
   bit tx_await_credit [PORTS];
   longint tx_last_beat_ps [PORTS];
   int stall_cycles [PORTS];
+  int window_beats [PORTS];
+  int window_cycles [PORTS];
   bit measuring;
 
   // traffic generator
@@ -541,10 +548,12 @@ module kobellite_rob_tb;
             tx_driven_beat[p] = tx_beat[p];
             tx_beat[p]++;
             if (tx_beat[p] == tx_current[p].beats_on_link()) tx_current[p] = null;
+            if (measuring) window_beats[p]++;
           end else if (measuring) begin
             stall_cycles[p]++;
           end
         end
+        if (measuring) window_cycles[p]++;
       end
     end
   end
@@ -1116,29 +1125,127 @@ module kobellite_rob_tb;
   endtask
 
   // runs
-  task automatic run_workload();
-    int total;
+  int share_start [5];
+
+  function automatic void share_mark();
+    share_start = '{model.released_messages, model.held_beats, model.total_beats, model.pool_beats, model.released_beats};
+  endfunction
+
+  // messages and beats since share_mark, with the part of them that went through the pool
+  function automatic void share_report(string label);
+    $display("%s: %0d messages, %0d of %0d beats arrived early, %0d of %0d released beats came from the pool", label,
+             model.released_messages - share_start[0], model.held_beats - share_start[1], model.total_beats - share_start[2],
+             model.pool_beats - share_start[3], model.released_beats - share_start[4]);
+  endfunction
+
+  // stall cycles of every link over a window in which each sender has a beat in every cycle
+  task automatic measure_stalls(real length_ns, output int total);
+    for (int p = 0; p < PORTS; p++) begin
+      stall_cycles[p] = 0;
+      window_beats[p] = 0;
+      window_cycles[p] = 0;
+    end
+    measuring = 1;
+    wait_ns(length_ns);
+    measuring = 0;
+    total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      total += stall_cycles[p];
+      if (window_beats[p] + stall_cycles[p] != window_cycles[p]) begin
+        fail($sformatf("bench: link %0d sent %0d beats and stalled %0d cycles in a window of %0d link cycles", p, window_beats[p],
+                       stall_cycles[p], window_cycles[p]));
+      end
+    end
+  endtask
+
+  // random streams on every port at the full link rate, with counter reads under the traffic
+  task automatic window_workload(output int total);
+    share_mark();
     for (int p = 0; p < PORTS; p++) begin
       traffic(p, 45, 10, 40, 0);
       gen_enable[p] = 1;
     end
     wait_ns(200);
-    for (int p = 0; p < PORTS; p++) stall_cycles[p] = 0;
-    measuring = 1;
     fork
-      begin
-        wait_ns(1500);
-        measuring = 0;
-      end
+      measure_stalls(1500, total);
       check_counter_age(1400);
     join
-    total = 0;
-    for (int p = 0; p < PORTS; p++) total += stall_cycles[p];
     wait_quiet(2500);
-    $display("workload: %0d messages, %0d of %0d beats arrived early, %0d of %0d released beats came from the pool",
-             model.released_messages, model.held_beats, model.total_beats, model.pool_beats, model.released_beats);
-    $display("FIGURE link_stall_cycles %0d", total);
+    share_report("workload");
     check_counters();
+  endtask
+
+  // eight streams a port in longer groups, with longer gaps, more responses and mostly
+  // header-only messages
+  task automatic window_mix(output int total);
+    share_mark();
+    for (int p = 0; p < PORTS; p++) begin
+      gen_random[p] = new(64'(seed) * 64'd6700417 + 64'(p) * 64'd15485863 + 64'd29);
+      traffic(p, 38, 25, 30, 0);
+      gen_group_max[p] = 6;
+      gen_defer_max[p] = 10;
+      gen_source_low[p] = (4 * p) % (model.streams_per_port / 2);
+      gen_source_high[p] = gen_source_low[p] + 3;
+      gen_enable[p] = 1;
+    end
+    wait_ns(200);
+    measure_stalls(1200, total);
+    wait_quiet(2500);
+    share_report("workload_mix");
+    check_counters();
+  endtask
+
+  // one stream a port in five-beat messages at the full link rate. Of every four messages the third
+  // is sent ahead of the second, which fills its gap, so a quarter of the beats are held.
+  task automatic window_busy(output int total);
+    rob_message group [4];
+    share_mark();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 80; k++) begin
+        foreach (group[i]) group[i] = stream_message(p, 2'(p % 2), 2 * p + 1, 1);
+        send(group[0]);
+        send(group[2]);
+        send(group[1]);
+        send(group[3]);
+      end
+    end
+    wait_ns(250);
+    measure_stalls(1250, total);
+    wait_quiet(6000);
+    share_report("busy_stream");
+    check_counters();
+  endtask
+
+  // Three loads in turn, each measured over its own window. The goal on link stalls covers all
+  // three, so the figure is their sum, and stalls alone do not fail this run.
+  task automatic run_workload();
+    string names [3] = '{"workload", "mix", "busy"};
+    int stalls [3];
+    int total;
+    window_workload(stalls[0]);
+    window_mix(stalls[1]);
+    window_busy(stalls[2]);
+    total = 0;
+    foreach (stalls[i]) begin
+      $display("workload: window %s stalled %0d link cycles", names[i], stalls[i]);
+      total += stalls[i];
+    end
+    $display("FIGURE link_stall_cycles %0d", total);
+  endtask
+
+  // the mix and busy windows as runs of their own, in which any stall fails
+  task automatic run_workload_mix();
+    int total;
+    window_mix(total);
+    $display("FIGURE link_stall_cycles %0d", total);
+    if (total > 0) fail($sformatf("links stalled %0d cycles in the mixed workload", total));
+  endtask
+
+  task automatic run_busy_stream();
+    int total;
+    window_busy(total);
+    $display("FIGURE link_stall_cycles %0d", total);
+    if (total > 0) fail($sformatf("links stalled %0d cycles with one busy stream a port", total));
   endtask
 
   task automatic run_latency();
@@ -1294,8 +1401,9 @@ module kobellite_rob_tb;
     end
 
     // on every stream of every port, an in-order arrival a few cycles after its filler finds the
-    // stream draining and follows the run through the pool. It is sent late enough that the
-    // stream's entry is read back from the table, not passed on from the filler's decision.
+    // stream draining, and is deferred behind the run or follows it through the pool. It is sent
+    // late enough that the stream's entry is read back from the table, not passed on from the
+    // filler's decision.
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < model.streams_per_port; s++) begin
         rob_message later;
@@ -1304,12 +1412,119 @@ module kobellite_rob_tb;
         send(stream_message(p, 2'(s % 2), s / 2, 0));
         send(filler);
         later = stream_message(p, 2'(s % 2), s / 2, s % 4 == 1);
-        later.while_draining = 1;
         send(later, 6);
       end
     end
     wait_quiet(4000);
+
+    run_deferred_order();
     check_counters();
+  endtask
+
+  // each channel spends the 127 credits that it holds when idle and is left without credit
+  task automatic spend_channel_credit();
+    for (int p = 0; p < PORTS; p++) rx_mode[p] = RX_NONE;
+    wait_core(8);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < rx_outstanding[p] / 5; i++) send(response_message(p, 1, bench_random));
+      for (int i = 0; i < rx_outstanding[p] % 5; i++) send(response_message(p, 0, bench_random));
+    end
+    wait_quiet(2000);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_outstanding[p] != 0) fail($sformatf("bench: channel %0d still holds %0d credits", p, rx_outstanding[p]));
+    end
+  endtask
+
+  // an in-order arrival of a draining stream that opens no run, decided with at most two of its port's
+  // pool messages to leave, must be deferred
+  function automatic void check_deferred(rob_message message);
+    if (message.released && message.from_pool) begin
+      fail($sformatf("%s went through the pool, although at most two pool messages of its port were to leave", message.name()));
+    end
+  endfunction
+
+  // Deferred messages against later pool and bypass messages of their streams, with every case queued
+  // behind a channel that has no credit. Each port runs the same case on its own streams.
+  task automatic run_deferred_order();
+    rob_message held [PORTS];
+    rob_message deferred_first [PORTS];
+    rob_message deferred_second [PORTS];
+    rob_message later [PORTS];
+    longint deadline;
+
+    // a deferred message becomes eligible while a response holds the bypass lane, and a later
+    // pool message of its stream, a filler that opens a run, is at the head of the pool lane
+    spend_channel_credit();
+    for (int p = 0; p < PORTS; p++) begin
+      rob_message filler;
+      rob_message early_second;
+      filler = stream_message(p, REQUEST, 12, 0);
+      held[p] = stream_message(p, REQUEST, 12, 1);
+      deferred_first[p] = stream_message(p, REQUEST, 12, 0);
+      later[p] = stream_message(p, REQUEST, 12, 0);
+      early_second = stream_message(p, REQUEST, 12, 0);
+      send(held[p]);
+      send(filler);
+      send(deferred_first[p]);
+      send(early_second);
+      send(later[p]);
+      send(response_message(p, 1, bench_random));
+      send(response_message(p, 1, bench_random));
+    end
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    wait_core(40);
+    for (int p = 0; p < PORTS; p++) rx_mode[p] = RX_FULL;
+    wait_quiet(2000);
+    for (int p = 0; p < PORTS; p++) check_deferred(deferred_first[p]);
+
+    // two streams deferred behind their own runs, the first decided waiting for the later ticket.
+    // The channel sends both fillers and the first stream's run and stops, so that the second
+    // stream's deferred message is eligible behind the first, and its stream then passes a new
+    // arrival on the bypass lane, which must wait for it.
+    spend_channel_credit();
+    for (int p = 0; p < PORTS; p++) begin
+      rob_message filler;
+      rob_message other_filler;
+      rob_message other_held;
+      filler = stream_message(p, REQUEST, 13, 0);
+      held[p] = stream_message(p, REQUEST, 13, 1);
+      deferred_second[p] = stream_message(p, REQUEST, 13, 0);
+      later[p] = stream_message(p, REQUEST, 13, 0);
+      other_filler = stream_message(p, REQUEST, 14, 0);
+      other_held = stream_message(p, REQUEST, 14, 1);
+      deferred_first[p] = stream_message(p, REQUEST, 14, 0);
+      send(held[p]);
+      send(other_held);
+      send(filler);
+      send(other_filler);
+      send(deferred_first[p]);
+      send(deferred_second[p]);
+    end
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    wait_core(40);
+    for (int p = 0; p < PORTS; p++) begin
+      rx_budget[p] = 7;
+      rx_mode[p] = RX_COUNT;
+    end
+    deadline = now_ps() + 400 * core_period_ps;
+    for (int p = 0; p < PORTS; p++) begin
+      while (!held[p].released && now_ps() < deadline) wait_core(4);
+      if (!held[p].released) fail($sformatf("%s did not leave on the seven credits of its channel", held[p].name()));
+    end
+    for (int p = 0; p < PORTS; p++) send(later[p]);
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    wait_core(40);
+    for (int p = 0; p < PORTS; p++) rx_mode[p] = RX_FULL;
+    wait_quiet(2000);
+    for (int p = 0; p < PORTS; p++) begin
+      check_deferred(deferred_first[p]);
+      check_deferred(deferred_second[p]);
+      if (deferred_first[p].released && deferred_second[p].released && !deferred_first[p].from_pool
+          && !deferred_second[p].from_pool && deferred_second[p].release_ps[0] < deferred_first[p].release_ps[0]) begin
+        fail($sformatf("deferred %s left before %s, which was decided before it", deferred_second[p].name(),
+                       deferred_first[p].name()));
+      end
+    end
   endtask
 
   function automatic bit [31:0] inject_value(int kind, int bit_index);
@@ -1856,6 +2071,10 @@ module kobellite_rob_tb;
 
   // a gap is measured from the pin edge of the first early message's last beat to the first beat of
   // the released run. The prescaler runs freely, so the first tick can come in the first cycle of the gap.
+  // later_beats counts the beats of other messages that can take the channel before the run.
+  longint expiry_slack_worst_ps;
+  rob_message expiry_worst;
+
   function automatic void check_expiry_time(rob_message first, int tick, int limit, int later_beats);
     longint start_ps;
     longint elapsed_ps;
@@ -1877,6 +2096,16 @@ module kobellite_rob_tb;
     end else begin
       $display("resync: gap of %s released after %0d core cycles, limit %0d x %0d", first.name(), elapsed_ps / core_period_ps,
                limit, tick + 1);
+    end
+    if (first.released && (expiry_worst == null || latest_ps - elapsed_ps < expiry_slack_worst_ps)) begin
+      expiry_slack_worst_ps = latest_ps - elapsed_ps;
+      expiry_worst = first;
+    end
+  endfunction
+
+  function automatic void report_expiry_slack(string label);
+    if (expiry_worst != null) begin
+      $display("%s: worst gap expiry %0d ps inside its bound (%s)", label, expiry_slack_worst_ps, expiry_worst.name());
     end
   endfunction
 
@@ -1972,7 +2201,7 @@ module kobellite_rob_tb;
       for (int p = 0; p < PORTS; p++) wait_sent(p);
       wait_released(first, 400);
       wait_quiet(1000);
-      foreach (first[s]) check_expiry_time(first[s], 5, 12, beats);
+      foreach (first[s]) check_expiry_time(first[s], 5, 12, beats - first[s].length);
     end
 
     // six streams of one port expire in the same few cycles and their runs share the channel
@@ -1984,14 +2213,16 @@ module kobellite_rob_tb;
       first.push_back(stream_message(0, 2'(s % 2), 1 + s / 2, 0));
       send(first[s]);
     end
+    beats = 0;
     for (int s = 0; s < streams; s++) begin
       send(stream_message(0, 2'(s % 2), 1 + s / 2, s % 3 == 0));
       send(stream_message(0, 2'(s % 2), 1 + s / 2, 0));
+      beats += s % 3 == 0 ? 7 : 3;
     end
     wait_sent(0);
     wait_released(first, 200);
     wait_quiet(1000);
-    foreach (first[s]) check_expiry_time(first[s], 0, 40, 4 * streams + streams);
+    foreach (first[s]) check_expiry_time(first[s], 0, 40, beats - (s % 3 == 0 ? 7 : 3));
 
     // duplicates of a held message, each behind a response, so that its stream's entry is read
     // into the decision stage afresh for each one, in cycles that all tick
@@ -2024,6 +2255,7 @@ module kobellite_rob_tb;
     wait_released(first, 400);
     wait_quiet(1000);
     check_expiries_together(first);
+    report_expiry_slack("resync");
   endtask
 
   // a skip whose run is still on the channel when the far drop resynchronizes the stream; once the
@@ -2134,17 +2366,30 @@ module kobellite_rob_tb;
     run_expiry_timing();
     run_expiry_draining();
     check_counters();
+
+    run_expiry_full_rate();
   endtask
 
-  // each run is a process of its own, which keeps the simulator's generated code in small pieces
+  // The channel takes the bypass lane first, so a run can wait in the pool lane behind the in-order
+  // stream's headers, at most 15 of them. Each beat that the channel sent in the cycles just before
+  // the run is counted as one that went ahead of it.
+  function automatic int channel_beats_before(int port, rob_message message);
+    int beats;
+    beats = 0;
+    while (beats < 15 && channel_busy[port].exists(message.release_cycle[0] - 1 - beats)) beats++;
+    return beats;
+  endfunction
+
+  // also the last part of the resync run, whose earlier parts leave every stream in sync and the links quiet
   task automatic run_expiry_full_rate();
     rob_message first [$];
 
+    expiry_worst = null;
     for (int p = 0; p < PORTS; p++) model.expiry_allowed[p] = 1;
 
     // gaps on every fourth stream reach their limits one after another while another stream
-    // arrives in order at the full link rate. The link leaves the table a cycle without an
-    // arrival decision every few cycles, and each expiry must take the first of them.
+    // arrives in order at the full link rate. Each expiry takes its decision cycle from a waiting
+    // header, so the arrivals must not delay it.
     set_gap_timer(0, 40);
     for (int s = 3; s < model.streams_per_port; s += 4) begin
       next_seq[0][s] = model.expected(0, s);
@@ -2157,10 +2402,12 @@ module kobellite_rob_tb;
     wait_sent(0);
     wait_released(first, 200);
     wait_quiet(1000);
-    foreach (first[i]) check_expiry_time(first[i], 0, 40, 1);
+    foreach (first[i]) check_expiry_time(first[i], 0, 40, channel_beats_before(0, first[i]));
+    report_expiry_slack("expiry_full_rate");
     check_counters();
   endtask
 
+  // each run is a process of its own, which keeps the simulator's generated code in small pieces
   bit run_started = 0;
   bit run_finished = 0;
 
@@ -2169,7 +2416,7 @@ module kobellite_rob_tb;
     if (test_name != "workload" && test_name != "latency" && test_name != "drain" && test_name != "errors"
         && test_name != "reset_core" && test_name != "reset_link" && test_name != "reset_ring" && test_name != "pool_race"
         && test_name != "window_reuse" && test_name != "exhaustion" && test_name != "credit_stall" && test_name != "resync"
-        && test_name != "expiry_full_rate") begin
+        && test_name != "expiry_full_rate" && test_name != "busy_stream" && test_name != "workload_mix") begin
       fail($sformatf("unknown test %s", test_name));
       run_finished = 1;
     end
@@ -2279,6 +2526,22 @@ module kobellite_rob_tb;
     end
   end
 
+  initial begin
+    wait (run_started);
+    if (test_name == "busy_stream") begin
+      run_busy_stream();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload_mix") begin
+      run_workload_mix();
+      run_finished = 1;
+    end
+  end
+
   // the crc against the catalogue check value of "123456789", bit by bit and by table
   function automatic void crc_self_test();
     bit [7:0] text [$];
@@ -2368,6 +2631,8 @@ module kobellite_rob_tb;
       tx_await_credit[p] = 1;
       tx_last_beat_ps[p] = 0;
       stall_cycles[p] = 0;
+      window_beats[p] = 0;
+      window_cycles[p] = 0;
       rx_mode[p] = RX_IDLE;
       rx_outstanding[p] = 0;
       rx_budget[p] = 0;

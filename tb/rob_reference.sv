@@ -160,7 +160,7 @@ package rob_reference;
     int outcome;
     int drop_counter;
     bit pool_expected;
-    bit while_draining;
+    bit pool_ahead;
     bit maybe;
     int ecc_expect;
     bit released;
@@ -188,7 +188,7 @@ package rob_reference;
       outcome = UNDECIDED;
       drop_counter = -1;
       pool_expected = 0;
-      while_draining = 0;
+      pool_ahead = 0;
       maybe = 0;
       ecc_expect = ECC_NONE;
       released = 0;
@@ -253,7 +253,6 @@ package rob_reference;
     bit [7:0] expected_seq [PORT_COUNT * STREAM_COUNT];
     bit in_sync [PORT_COUNT * STREAM_COUNT];
     bit far_drop [PORT_COUNT * STREAM_COUNT];
-    bit last_from_pool [PORT_COUNT * STREAM_COUNT];
     rob_message window [PORT_COUNT * STREAM_COUNT * WINDOW_SIZE];
     rob_message release_order [PORT_COUNT * STREAM_COUNT][$];
     rob_message responses [int unsigned];
@@ -316,7 +315,6 @@ package rob_reference;
         expected_seq[i] = 0;
         in_sync[i] = 1;
         far_drop[i] = 0;
-        last_from_pool[i] = 0;
         release_order[i].delete();
       end
       for (int i = 0; i < PORT_COUNT * STREAM_COUNT * WINDOW_SIZE; i++) window[i] = null;
@@ -347,6 +345,12 @@ package rob_reference;
     function void expect_release(int index, rob_message message, bit from_pool);
       message.pool_expected = from_pool;
       release_order[index].push_back(message);
+    endfunction
+
+    // a message of the stream that is still to leave and went, or may have gone, through the pool
+    function bit pool_queued(int index);
+      foreach (release_order[index][k]) if (release_order[index][k].pool_expected || release_order[index][k].pool_ahead) return 1;
+      return 0;
     endfunction
 
     function bit present(int index);
@@ -407,6 +411,7 @@ package rob_reference;
 
       if (distance == 0) begin
         message.outcome = PASSED;
+        message.pool_ahead = pool_queued(index);
         expect_release(index, message, 0);
         expected_seq[index] = expected_seq[index] + 1;
         take_run(index, message);
@@ -617,15 +622,10 @@ package rob_reference;
           if (message.pool_expected && !from_pool) begin
             fail($sformatf("%s %s was held but released without from_pool", where, message.name()));
           end
-          if (message.while_draining && !from_pool) begin
-            fail($sformatf("%s in-order %s was decided while its stream was draining but did not go through the pool", where,
-                           message.name()));
-          end
-          if (!message.pool_expected && from_pool && !last_from_pool[index]) begin
+          if (!message.pool_expected && from_pool && !message.pool_ahead) begin
             fail($sformatf("%s in-order %s marked from_pool although its stream had no pool message ahead", where, message.name()));
           end
           if (message.outcome == HELD && pool_use[port] > 0) pool_use[port]--;
-          last_from_pool[index] = from_pool;
         end
         default: begin
           fail($sformatf("%s released %s, which the model dropped (%s)", where, message.name(),
