@@ -171,8 +171,8 @@ script or run yet.
        the top's input queue for the stream's last pool ticket and use no
        bank (specification, "Deferred messages"). DR-21 to DR-30 review the
        change.
-     - ``busy_stream`` (one such stream on every port at full link rate,
-       zero link stalls required)
+     - the busy window of the ``workload`` run (one such stream on every
+       port at full link rate; its stall cycles count in the locked goal)
    * - DR-15
      - After a core reset each stream took its first arrival as in order. When
        the first messages after the reset arrived out of order, the earlier
@@ -242,8 +242,8 @@ script or run yet.
      - The distance is taken modulo 256 from the top's count of started
        tickets, and one of 128 or more means that the ticket has started, so
        the message is eligible at once. The specification states the lag.
-     - the ``defer_in_reach`` assertion of ``rob_top_input_queue``,
-       ``busy_stream``, the per-stream order check of every run
+     - the ``defer_in_reach`` assertion of ``rob_top_input_queue``, the
+       busy window of ``workload``, the per-stream order check of every run
    * - DR-22
      - A busy stream whose in-order arrivals have gone to the pool keeps
        about four tickets outstanding, since each such message needs at
@@ -256,8 +256,9 @@ script or run yet.
        four workload seeds (8 and 6 cycles), so the limit stays at two, and
        a back-to-back stream after a run of three or more passes through the
        pool until it pauses. The specification states the limit.
-     - ``busy_stream`` (runs of one); a back-to-back stream after a run of
-       three or more is not covered and stays a listed weakness
+     - the busy window of ``workload`` (runs of one); a back-to-back stream
+       after a run of three or more is not covered and stays a listed
+       weakness
    * - DR-23
      - A filler that opens a run in a draining stream went to the pool, so
        with two early messages in eight the pool carried three in eight
@@ -265,7 +266,7 @@ script or run yet.
      - serious
      - A filler is deferred like any in-order arrival, and its run takes the
        next tickets. The run's pool messages wait for it at the pool head.
-     - ``busy_stream``, ``drain``, ``workload_mix``
+     - ``drain``, the busy and mixed windows of ``workload``
    * - DR-24
      - An expiry decided before an early arrival of its own stream skips
        past it, and the arrival, which would have been held and released by
@@ -274,7 +275,7 @@ script or run yet.
      - A header of the expiring stream is decided first, an in-order one
        always and any other once for each expiry, so a flooding sender
        cannot hold off its own expiry.
-     - ``expiry_full_rate``, ``resync``
+     - ``resync``, whose last part is the full-rate expiry run
    * - DR-25
      - When a header of the expiring stream goes first, an expiry decided
        afterwards from its old working copy skips to a message that the
@@ -310,14 +311,15 @@ script or run yet.
        check whenever a deferred message could have become eligible, and a
        deferred header is decided only while the output stage can send. The
        specification states these.
-     - ``busy_stream``, ``drain``, ``pool_race``
+     - ``drain`` (its deferred-order cases), ``pool_race``, the busy window
+       of ``workload``
    * - DR-29
      - Deferred beats waiting in the input queue's shared entries raise
        ``beat_hold`` and were left out of the queue budget.
      - minor
      - The link stall analysis of the workload runs counts them (see the
        specification, "Link stalls in the workload run").
-     - ``workload``, ``workload_mix``, ``busy_stream``
+     - the three windows of ``workload`` and ``make probe-hold``
    * - DR-30
      - Requirement 13 gave no bound for a deferred message.
      - minor

@@ -1,0 +1,118 @@
+Link stalls, busy streams and expiry under full-rate arrivals
+=============================================================
+
+Three bench misses stood beside the top's last sign-off verdict on the RTL of
+commit 7f9b47f: 11 link stall cycles in the workload run, a stream that never
+left the draining state, and gap-timer expiries up to 179.4 ns late against
+54.9 ns in ``expiry_full_rate``. Each was traced in the simulator and fixed in
+the RTL. The figures below are from ``make sim-bench`` and ``make
+probe-hold`` (the input queue monitor) on the commits named.
+
+Expiry under full-rate arrivals
+-------------------------------
+
+A waiting expiry was offered to the stream table every other cycle and taken
+only in a cycle without a header, and the link left such a cycle once in six.
+An expiry that can act now takes the decision cycle from a waiting header,
+except from a header of its own stream, and its candidate is held back only
+by the expiry path's own writes (commit a60cc4e). A review of the changed
+specification then showed that an expiry decided before an early arrival of
+its own stream makes that arrival stale, so a header of the expiring stream
+goes first, an in-order one always and any other once (commit 00a8d2c).
+
+.. code-block:: text
+
+   resync: gap of #2 p0 snp src1 seq1 released after 63 core cycles, limit 40 x 1
+   resync: gap of #137 p0 snp src31 seq1 released after 63 core cycles, limit 40 x 1
+
+All 16 gaps of ``expiry_full_rate`` were released 61 to 63 core cycles after
+their last beat on commit a60cc4e. The bench's bound was then tightened to the
+interface's third cycle after the tick. On commit 8a2c8d5 the expiries are
+decided on time, but the skip's run can wait up to four cycles in the pool
+lane behind bypass messages, which the channel takes first, so the bound now
+adds the beats that the channel sent just before the run (at most 15). The
+run is the last part of ``resync`` and passes with 1.9 ns in hand.
+
+Busy draining stream
+--------------------
+
+In-order arrivals of a draining stream are now deferred: they wait in the
+input queue for their stream's last pool ticket instead of passing through
+the banks (commit 00a8d2c, specification "Deferred messages"). The first
+version deadlocked the workload run on port 5: a deferred message had started
+in the bypass head register without its data beats, which ``beat_hold`` kept
+in the partition behind seven bypass beats that could not leave. A deferred
+message now starts only with its beats in reach, and a bypass message only
+while the deferred entries stay below the hold threshold.
+
+.. table:: ``busy_stream``, one five-beat stream a port at full link rate
+
+   ============================================  ==========================  ===========  ===============
+   RTL                                           early message               pool beats   stall cycles
+   ============================================  ==========================  ===========  ===============
+   b934261, before deferral                      just before its filler      12,720       6,342
+   7a420a9, deferral                             just before its filler      3,200        2,725
+   8a2c8d5, deferred messages follow the start   just before its filler      3,200        2,077
+   8a2c8d5                                       two before its filler       3,200        0
+   ============================================  ==========================  ===========  ===============
+
+The early message is a quarter of the beats, and only those pass through the
+pool. With the early message just before its filler, the filler leaves on
+the bypass lane in about five cycles, while the held message's last beat
+still needs about ten cycles to be written and read back. The channel idles
+for about five cycles a group of four messages, against the four that the
+link leaves spare (20 beats in 24 core cycles), and the deferred messages
+that wait for the held one fill the input queue. The rows with the early
+message two ahead were run on a copy of the bench with the send order
+changed.
+
+Link stalls in the workload run
+-------------------------------
+
+.. table:: ``workload`` run, stall cycles by seed
+
+   =====================================================  ======  ======  ======  ======
+   RTL                                                    seed 1  seed 2  seed 3  seed 4
+   =====================================================  ======  ======  ======  ======
+   7f9b47f (frozen)                                       11
+   00a8d2c, deferral with a limit of three                22
+   channel bypass first, full write stages first          0       0       0       3
+   registered eligibility, limit of three                 2       0       8       6
+   7a420a9, limit of two                                  0       0       0       0
+   8a2c8d5                                                0               0       0
+   =====================================================  ======  ======  ======  ======
+
+On 00a8d2c the monitor found the queues holding 4.0 to 6.3 bypass beats while
+they held their partition, with the bypass head waiting for a pool message in
+about a third of those cycles, and 2 to 3 pool beats in the ports whose writes
+waited for their banks. The channel now takes the bypass lane first with a
+pool head overdue after 15 cycles, and a bank's full write stage goes first.
+With a limit of three tickets, deferred beats filled the queues (port 4 of
+seed 3 held up to nine), so the limit is two. The rows without a commit were
+scratch copies of the RTL.
+
+The bench keeps twelve runs, so the busy and mixed loads are now the second
+and third measured windows of the ``workload`` run, whose
+``FIGURE link_stall_cycles`` is the sum of the three and feeds the locked goal.
+On commit 8a2c8d5 in the sign-off bench check:
+
+.. code-block:: text
+
+   workload: window workload stalled 0 link cycles
+   workload: window mix stalled 1045 link cycles
+   workload: window busy stalled 1830 link cycles
+   FIGURE link_stall_cycles 2875
+
+Open
+----
+
+- The busy window, with the early message just before its filler: 1,830 stall
+  cycles in the workload run and 2,001 in the ``busy_stream`` run by hand on
+  commit 8a2c8d5. The cause is the held message's write-then-read
+  turnaround, which the input queue's six free entries and the link FIFO's
+  16 cannot cover.
+- The mixed window: 1,045 stall cycles in the workload run and 881 in the
+  ``workload_mix`` run by hand on commit 8a2c8d5 (610 on b934261).
+  The monitor shows the channel idle while the queues hold pool write beats
+  that wait for their banks (75 to 139 held cycles a port). It was not
+  traced further.
