@@ -114,5 +114,11 @@ Open
 - The mixed window: 1,045 stall cycles in the workload run and 881 in the
   ``workload_mix`` run by hand on commit 8a2c8d5 (610 on b934261).
   The monitor shows the channel idle while the queues hold pool write beats
-  that wait for their banks (75 to 139 held cycles a port). It was not
-  traced further.
+  that wait for their banks. A count of the bank operations over the
+  measured window of the ``workload_mix`` run (1,428 cycles) gives each bank
+  about 645 reads and 660 writes, busy 91% of the cycles, or 2.3 writes a
+  cycle against the 1.67 that a quarter of held beats needs. The mix holds
+  fillers back by up to ten messages, so runs are long, and the in-order
+  arrivals behind a run of more than two tickets go through the pool (see
+  the specification, "Deferred messages"). The banks, not the channel, are
+  the limit of this mix.
