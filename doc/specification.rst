@@ -599,7 +599,28 @@ stand in the row of the register stages.
 
 Counted flat, the synthesized design is 8 x 30,003 + 104,951 = 344,975
 cells. The flow adds clock tree, repair, hold and port buffer cells at both
-levels, which the placed-cell table of "Placed cells" counts.
+levels.
+
+.. table:: Placed cells by origin (``scripts/cell_origin.tcl`` on runs top-route-13 and port-route-11)
+
+   ===================  =========  ==========  ======  =========  ==========  ======
+   origin               top cells  top um2     area    partition  partition   area
+                                                       cells      um2
+   ===================  =========  ==========  ======  =========  ==========  ======
+   synthesis            102,783    20,645.2    88.0%   28,852     5,445.7     89.9%
+   clock tree           3,026      552.4       2.4%    535        123.1       2.0%
+   timing repair        19,927     1,689.8     7.2%    3,436      293.7       4.8%
+   electrical repair    1,321      111.2       0.5%    11         0.9         0.0%
+   hold cells           5,313      323.3       1.4%    2,941      181.3       3.0%
+   port buffers         2,583      150.9       0.6%    273        16.2        0.3%
+   standard cells       134,953    23,472.8            36,048     6,060.8
+   ===================  =========  ==========  ======  =========  ==========  ======
+
+A synthesized cell that a repair resized keeps its name and counts as
+synthesis. Taps, end caps and fillers are left out. Counted flat, the layout
+holds 134,953 + 8 x 36,048 = 423,337 standard cells, 23% more than the
+synthesized count and 46% more than the requirements' 290,000, which the
+sizes above explain.
 
 Clocks and modes
 ----------------
