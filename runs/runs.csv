@@ -84,3 +84,8 @@ top-route-11,kobellite_rob,final,131491,32.2,0.0,146.2,0.0,met,4.9,none short (1
 top-place-39,kobellite_rob,placement,118698,40.7,0.0,194.6,0.0,met,22.4,not routed,not routed,108805,1.5,committed flow of 23e463b: partitions 4.32 um off the west edge with the port buffers in the strip between; synthesis of top-place-38,top_route_3.rst
 top-clock-9,kobellite_rob,clock tree,120906,19.5,0.0,141.8,0.0,met,3.1,not routed,not routed,109340,0.8,as top-place-39; hold cells 0.21%,top_route_3.rst
 top-route-12,kobellite_rob,final,132675,24.2,0.0,97.9,0.0,met,5.8,none short (1865 gcell edges over the adjusted capacity),0,110136,0.6,as top-clock-9; global route +5.6 ps after repair (-71.5 ps before); 1109 input and 1479 output port buffers; 0 router violations; extracted; hold cells 2.39%; GDS,top_route_3.rst
+port-synth-2,rob_port,synthesis,30003,,,,,,,,,,,RTL of 8a2c8d5 (deferred messages and the expiry turn),throughput.rst
+top-synth-3,kobellite_rob,synthesis,104951,,,,,,,,,26928.4,,RTL of 8a2c8d5; 107372 with module borders kept (make size-units),throughput.rst
+top-global-13,kobellite_rob,global route,,,,,,,,congested (1045 nets across a link strip edge of 946 tracks),not routed,,,partition sized from its netlist to 128.30 x 75.60 um and die 648 um; the outline is frozen since (cda3bd4),throughput.rst
+port-route-11,rob_port,final,36048,10.5,0.0,78.7,0.0,met,5.5,none short (35 gcell edges over the adjusted capacity),0,6060.8,0.3,RTL of 8a2c8d5 in the frozen outline (64.0% utilization); hold cells 2.99%,throughput.rst
+top-route-13,kobellite_rob,final,134953,11.7,0.0,99.1,0.0,met,6.2,none short (1631 gcell edges over the adjusted capacity),0,110698,0.8,RTL of 8a2c8d5 and flow of cda3bd4; hold cells 1.38%; GDS,throughput.rst

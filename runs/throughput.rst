@@ -103,6 +103,40 @@ On commit 8a2c8d5 in the sign-off bench check:
    workload: window busy stalled 1830 link cycles
    FIGURE link_stall_cycles 2875
 
+Layouts of the changed RTL
+--------------------------
+
+The first rebuild (top-global-13) failed global routing of the top:
+
+.. code-block:: text
+
+   [WARNING GRT-1285] 1045 nets must cross the edge of the area from (0.0, 184.7) to (35.9, 481.1) um,
+   but at these settings the router counts 946 tracks across it, so the route can't finish.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The partition floorplan had sized the outline from the new netlist, and the
+slightly larger area took the height down one step of 2.16 um, to 128.30 x
+75.60 um. The die followed at 648 um, and the link strip and the top's
+east region lost room. The outline is frozen with the RTL, so the floorplan
+now takes 125.28 x 77.76 um from its settings and reports the utilization
+(64.0% as placed). The rebuild then closed at both levels (port-route-11 and
+top-route-13).
+
+.. table:: Routed levels, before and after the RTL change
+
+   =====================  ===============  ===============  ==============  ==============
+   figure                 port-route-10    port-route-11    top-route-12    top-route-13
+   =====================  ===============  ===============  ==============  ==============
+   ``core_clk`` worst     +19.8 ps         +10.5 ps         +24.2 ps        +11.7 ps
+   hold worst             +9.7 ps          +5.5 ps          +5.8 ps         +6.2 ps
+   router violations      0                0                0               0
+   hold cells             4.20%            2.99%            2.39%           1.38%
+   standard cells         38,111           36,048           132,675         134,953
+   =====================  ===============  ===============  ==============  ==============
+
+The figures are the flow's own, from extracted parasitics at SS and FF. The
+sign-off command's judgement of the new layouts is recorded with its runs.
+
 Open
 ----
 
