@@ -2,49 +2,63 @@
 -- sequence space and window scaled from 256 and 16 to 16 and 4, so that an
 -- arrival 1 to 3 ahead is held, 4 to 7 ahead is far and 8 to 15 ahead is stale
 const
-  MESSAGES: 5;
-  RESPONSES: 1;
+  STREAMS: 2;
+  FIRST_MESSAGES: 5;
+  SECOND_MESSAGES: 3;
+  MESSAGES: 8;
   SEQ_SPACE: 16;
   WINDOW: 4;
   STALE_FROM: 8;
-  SLOTS: 3;
+  SLOTS: 2;
   GUARANTEED: 1;
   SHARED: 1;
   IN_FLIGHT: 2;
-  REPLAYS: 1;
-  LANE_DEPTH: 2;
+  BYPASS_DEPTH: 2;
+  DEFER_DEPTH: 2;
+  POOL_DEPTH: 2;
+  DEFER_BACKLOG: 2;
   CREDITS: 1;
+  TICKETS: 8;
 
 type
-  id_t: 0..MESSAGES + RESPONSES - 1;
-  message_t: 0..MESSAGES - 1;
+  id_t: 0..MESSAGES - 1;
+  stream_t: 0..STREAMS - 1;
   seq_t: 0..SEQ_SPACE - 1;
   offset_t: 1..WINDOW - 1;
   position_t: 0..WINDOW - 1;
   slot_t: scalarset(SLOTS);
   count_t: 0..8;
+  ticket_t: 0..TICKETS;
   status_t: enum { UNSENT, FLYING, ARRIVED };
   owner_t: enum { FREE, PORT, OTHER };
+  deferred_t: record
+    id: id_t;
+    wait: ticket_t;
+  end;
 
 var
   -- senders and fabric
   status: array [id_t] of status_t;
-  next_message: 0..MESSAGES;
-  next_response: 0..RESPONSES;
-  replays: 0..REPLAYS;
+  next_seq: array [stream_t] of 0..FIRST_MESSAGES;
 
   -- released by the channel
-  last_released: -1..MESSAGES - 1;
-  response_released: array [0..RESPONSES - 1] of boolean;
+  last_released: array [stream_t] of -1..FIRST_MESSAGES - 1;
+  accepted: array [id_t] of boolean;
+  released: array [id_t] of boolean;
 
   -- port
   head: id_t;
-  expected: seq_t;
-  present: array [offset_t] of boolean;
-  pointer: array [position_t] of slot_t;
-  far: boolean;
-  in_sync: boolean;
-  outstanding: count_t;
+  expected: array [stream_t] of seq_t;
+  present: array [stream_t] of array [offset_t] of boolean;
+  pointer: array [stream_t] of array [position_t] of slot_t;
+  far: array [stream_t] of boolean;
+  in_sync: array [stream_t] of boolean;
+  ticket: array [stream_t] of ticket_t;
+  enqueued: ticket_t;
+  done_seen: ticket_t;
+
+  -- pool_done on its way to the port
+  done_pending: ticket_t;
 
   -- top
   owner: array [slot_t] of owner_t;
@@ -53,25 +67,45 @@ var
   written: array [slot_t] of boolean;
   read_queue: array [0..SLOTS - 1] of slot_t;
   read_count: 0..SLOTS;
-  bypass_lane: array [0..LANE_DEPTH - 1] of id_t;
-  bypass_count: 0..LANE_DEPTH;
-  pool_lane: array [0..LANE_DEPTH - 1] of id_t;
-  pool_count: 0..LANE_DEPTH;
+  bypass_lane: array [0..BYPASS_DEPTH - 1] of id_t;
+  bypass_count: 0..BYPASS_DEPTH;
+  deferred: array [0..DEFER_DEPTH - 1] of deferred_t;
+  defer_count: 0..DEFER_DEPTH;
+  bypass_head: id_t;
+  pool_lane: array [0..POOL_DEPTH - 1] of id_t;
+  pool_count: 0..POOL_DEPTH;
+  top_returned: ticket_t;
   credit: 0..CREDITS;
 
-function is_response(id: id_t): boolean;
+function stream_of(id: id_t): stream_t;
 begin
-  return id >= MESSAGES;
+  return id < FIRST_MESSAGES ? 0 : 1;
 end;
 
-function distance(seq: seq_t): seq_t;
+function seq_of(id: id_t): seq_t;
 begin
-  return (seq - expected + SEQ_SPACE) % SEQ_SPACE;
+  return id < FIRST_MESSAGES ? id : id - FIRST_MESSAGES;
 end;
 
-function draining(): boolean;
+function stream_length(s: stream_t): count_t;
 begin
-  return outstanding > 0;
+  return s = 0 ? FIRST_MESSAGES : SECOND_MESSAGES;
+end;
+
+function first_id(s: stream_t): id_t;
+begin
+  return s = 0 ? 0 : FIRST_MESSAGES;
+end;
+
+function distance(s: stream_t; seq: seq_t): seq_t;
+begin
+  return (seq - expected[s] + SEQ_SPACE) % SEQ_SPACE;
+end;
+
+-- the port sees a returned ticket only once pool_done has reached it
+function draining(s: stream_t): boolean;
+begin
+  return ticket[s] > done_seen;
 end;
 
 function in_flight(): count_t;
@@ -84,10 +118,10 @@ begin
   return n;
 end;
 
-function has_present(): boolean;
+function has_present(s: stream_t): boolean;
 begin
   for k: offset_t do
-    if present[k] then return true; endif;
+    if present[s][k] then return true; endif;
   end;
   return false;
 end;
@@ -97,31 +131,49 @@ function used(who: owner_t): count_t;
 var n: count_t;
 begin
   n := 0;
-  for s: slot_t do
-    if owner[s] = who then n := n + 1; endif;
+  for slot: slot_t do
+    if owner[slot] = who then n := n + 1; endif;
   end;
   return n;
 end;
 
+-- the second port's own slots are left out, so every slot that it holds is
+-- a shared one
 function may_take(who: owner_t): boolean;
 var shared: count_t;
 begin
-  shared := 0;
+  shared := used(OTHER);
   if used(PORT) > GUARANTEED then shared := shared + used(PORT) - GUARANTEED; endif;
-  if used(OTHER) > GUARANTEED then shared := shared + used(OTHER) - GUARANTEED; endif;
-  return used(who) < GUARANTEED | shared < SHARED;
+  return (who = PORT & used(PORT) < GUARANTEED) | shared < SHARED;
 end;
 
 function channel_held(): boolean;
 begin
-  return (bypass_count > 0 | pool_count > 0) & credit = 0;
+  return (!isundefined(bypass_head) | bypass_count > 0 | pool_count > 0)
+    & credit = 0;
 end;
 
-function stream_in_bypass_lane(): boolean;
+-- order checks at the top
+function eligible_deferred(s: stream_t): boolean;
 begin
-  for i: 0..LANE_DEPTH - 1 do
+  for i: 0..DEFER_DEPTH - 1 do
+    if i < defer_count then
+      if deferred[i].wait = 0 & stream_of(deferred[i].id) = s then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+function bypass_queued(s: stream_t): boolean;
+begin
+  if !isundefined(bypass_head) then
+    if stream_of(bypass_head) = s then return true; endif;
+  endif;
+  for i: 0..BYPASS_DEPTH - 1 do
     if i < bypass_count then
-      if !is_response(bypass_lane[i]) then return true; endif;
+      if stream_of(bypass_lane[i]) = s then return true; endif;
     endif;
   end;
   return false;
@@ -130,29 +182,39 @@ end;
 -- arrival classes
 -- a stream out of sync still drops an arrival behind its expected number,
 -- because taking it in order would release a late copy a second time
-function arrival_distance(): seq_t;
+function arrival_distance(id: id_t): seq_t;
+var s: stream_t;
 begin
-  if in_sync then
-    return distance(head % SEQ_SPACE);
-  elsif distance(head % SEQ_SPACE) >= STALE_FROM then
-    return distance(head % SEQ_SPACE);
+  s := stream_of(id);
+  if in_sync[s] then
+    return distance(s, seq_of(id));
+  elsif distance(s, seq_of(id)) >= STALE_FROM then
+    return distance(s, seq_of(id));
   else
     return 0;
   endif;
 end;
 
--- a draining in-order arrival waits for a slot, while an early arrival
--- without one is dropped
+function defers(s: stream_t): boolean;
+begin
+  return draining(s) & ticket[s] - done_seen <= DEFER_BACKLOG;
+end;
+
+-- an in-order arrival bound for the pool waits for a slot, while an early
+-- arrival without one is dropped
 function may_decide(slot: slot_t): boolean;
+var s: stream_t;
 var d: seq_t;
 begin
-  if is_response(head) then return bypass_count < LANE_DEPTH; endif;
-  d := arrival_distance();
-  if d = 0 & draining() then
+  s := stream_of(head);
+  d := arrival_distance(head);
+  if d = 0 & defers(s) then
+    return defer_count < DEFER_DEPTH;
+  elsif d = 0 & draining(s) then
     return owner[slot] = FREE & may_take(PORT);
   elsif d = 0 then
-    return bypass_count < LANE_DEPTH;
-  elsif d < WINDOW & !present[d] then
+    return bypass_count < BYPASS_DEPTH;
+  elsif d < WINDOW & !present[s][d] then
     return owner[slot] = FREE | !may_take(PORT);
   endif;
   return true;
@@ -167,191 +229,195 @@ begin
   endif;
   read_queue[read_count] := slot;
   read_count := read_count + 1;
-  outstanding := outstanding + 1;
+  enqueued := enqueued + 1;
 end;
 
-procedure shift_window(amount: count_t);
+procedure shift_window(s: stream_t; amount: count_t);
 begin
   for k: offset_t do
     if k + amount <= WINDOW - 1 then
-      present[k] := present[k + amount];
+      present[s][k] := present[s][k + amount];
     else
-      present[k] := false;
+      present[s][k] := false;
     endif;
   end;
-  expected := (expected + amount) % SEQ_SPACE;
+  expected[s] := (expected[s] + amount) % SEQ_SPACE;
 end;
 
 -- drain the run that starts at offset first and move the window past it
-procedure drain_run(first: offset_t);
+procedure drain_run(s: stream_t; first: offset_t);
 var length: count_t;
 var position: position_t;
 begin
   length := 0;
-  while first + length <= WINDOW - 1 & present[first + length] do
-    position := (expected + first + length) % WINDOW;
-    request_read(pointer[position]);
-    undefine pointer[position];
+  while first + length <= WINDOW - 1 & present[s][first + length] do
+    position := (expected[s] + first + length) % WINDOW;
+    request_read(pointer[s][position]);
+    undefine pointer[s][position];
     length := length + 1;
   end;
-  shift_window(first + length);
+  if length > 0 then ticket[s] := enqueued; endif;
+  shift_window(s, first + length);
 end;
 
-procedure write_pool(slot: slot_t);
+procedure write_pool(slot: slot_t; id: id_t);
 begin
   if owner[slot] != FREE then
     error "port took a slot that is not free";
   endif;
   owner[slot] := PORT;
-  pending[slot] := head;
+  pending[slot] := id;
 end;
 
-procedure bypass();
+procedure bypass(id: id_t);
 begin
-  assert bypass_count < LANE_DEPTH "bypass lane overflow";
-  bypass_lane[bypass_count] := head;
+  assert bypass_count < BYPASS_DEPTH "bypass list overflow";
+  bypass_lane[bypass_count] := id;
   bypass_count := bypass_count + 1;
 end;
 
+-- the top counts the tickets still to leave when the beat arrives
+procedure defer(id: id_t);
+var s: stream_t;
+begin
+  s := stream_of(id);
+  assert defer_count < DEFER_DEPTH "deferred list overflow";
+  deferred[defer_count].id := id;
+  deferred[defer_count].wait := ticket[s] > top_returned ? ticket[s] - top_returned : 0;
+  if deferred[defer_count].wait > DEFER_BACKLOG then
+    error "deferred message waits for more than two tickets";
+  endif;
+  defer_count := defer_count + 1;
+end;
+
 procedure decide(slot: slot_t);
+var s: stream_t;
 var seq: seq_t;
 var d: seq_t;
 begin
-  if is_response(head) then
-    bypass();
-    return;
-  endif;
-
-  seq := head % SEQ_SPACE;
-  d := arrival_distance();
-  if !in_sync & d = 0 then
-    expected := seq;
-    in_sync := true;
+  s := stream_of(head);
+  seq := seq_of(head);
+  d := arrival_distance(head);
+  if !in_sync[s] & d = 0 then
+    expected[s] := seq;
+    in_sync[s] := true;
   endif;
 
   if d = 0 then
-    if draining() then
-      write_pool(slot);
+    accepted[head] := true;
+    if defers(s) then
+      defer(head);
+    elsif draining(s) then
+      write_pool(slot, head);
       request_read(slot);
+      ticket[s] := enqueued;
     else
-      bypass();
+      bypass(head);
     endif;
-    drain_run(1);
+    drain_run(s, 1);
   elsif d < WINDOW then
-    if present[d] | !may_take(PORT) then
+    if present[s][d] | !may_take(PORT) then
       return;
     endif;
-    if !isundefined(pointer[seq % WINDOW]) then
+    if !isundefined(pointer[s][seq % WINDOW]) then
       error "window position reused while its pointer is live";
     endif;
-    write_pool(slot);
-    pointer[seq % WINDOW] := slot;
-    present[d] := true;
+    accepted[head] := true;
+    write_pool(slot, head);
+    pointer[s][seq % WINDOW] := slot;
+    present[s][d] := true;
   elsif d < STALE_FROM then
-    far := true;
+    far[s] := true;
   endif;
 end;
 
 -- fabric
-rule "send message"
-  next_message < MESSAGES & in_flight() < IN_FLIGHT
-==>
-begin
-  status[next_message] := FLYING;
-  next_message := next_message + 1;
+ruleset s: stream_t do
+  rule "send message"
+    next_seq[s] < stream_length(s) & in_flight() < IN_FLIGHT
+  ==>
+  begin
+    status[first_id(s) + next_seq[s]] := FLYING;
+    next_seq[s] := next_seq[s] + 1;
+  end;
 end;
 
-rule "send response"
-  next_response < RESPONSES & in_flight() < IN_FLIGHT
-==>
-begin
-  status[MESSAGES + next_response] := FLYING;
-  next_response := next_response + 1;
-end;
-
-ruleset m: message_t do
-  rule "crc error"
-    status[m] = FLYING
+ruleset m: id_t do
+  rule "fifo read"
+    status[m] = FLYING & isundefined(head)
   ==>
   begin
     status[m] := ARRIVED;
-  end;
-
-  rule "replay"
-    status[m] = ARRIVED & replays < REPLAYS & in_flight() < IN_FLIGHT
-  ==>
-  begin
-    status[m] := FLYING;
-    replays := replays + 1;
-  end;
-end;
-
-ruleset i: id_t do
-  rule "fifo read"
-    status[i] = FLYING & isundefined(head)
-  ==>
-  begin
-    status[i] := ARRIVED;
-    head := i;
+    head := m;
   end;
 end;
 
 -- port
-ruleset s: slot_t do
+ruleset slot: slot_t do
   rule "stream update"
-    !isundefined(head) & may_decide(s)
+    !isundefined(head) & may_decide(slot)
   ==>
   begin
-    decide(s);
+    decide(slot);
     undefine head;
   end;
 end;
 
-rule "gap timer expires"
-  (has_present() | far) & !channel_held()
+ruleset s: stream_t do
+  rule "gap timer expires"
+    (has_present(s) | far[s]) & !channel_held()
+  ==>
+  var first: offset_t;
+  begin
+    if has_present(s) then
+      first := 1;
+      while !present[s][first] do first := first + 1; end;
+      drain_run(s, first);
+    else
+      in_sync[s] := false;
+      far[s] := false;
+    endif;
+  end;
+end;
+
+rule "pool_done reaches the stream table"
+  done_pending > 0
 ==>
-var first: offset_t;
 begin
-  if has_present() then
-    first := 1;
-    while !present[first] do first := first + 1; end;
-    drain_run(first);
-  else
-    in_sync := false;
-    far := false;
-  endif;
+  done_pending := done_pending - 1;
+  done_seen := done_seen + 1;
 end;
 
 -- top
-ruleset s: slot_t do
+ruleset slot: slot_t do
   rule "bank write"
-    !isundefined(pending[s])
+    !isundefined(pending[slot])
   ==>
   begin
-    data[s] := pending[s];
-    written[s] := true;
-    undefine pending[s];
+    data[slot] := pending[slot];
+    written[slot] := true;
+    undefine pending[slot];
   end;
 
   rule "other port takes slot"
-    owner[s] = FREE & may_take(OTHER)
+    owner[slot] = FREE & may_take(OTHER)
   ==>
   begin
-    owner[s] := OTHER;
+    owner[slot] := OTHER;
   end;
 
   rule "other port frees slot"
-    owner[s] = OTHER
+    owner[slot] = OTHER
   ==>
   begin
-    owner[s] := FREE;
+    owner[slot] := FREE;
   end;
 end;
 
 -- the data of a freed slot is left undefined, so that a read granted before
 -- its write fails as a read of an undefined value
 rule "bank read"
-  read_count > 0 & pool_count < LANE_DEPTH & written[read_queue[0]]
+  read_count > 0 & pool_count < POOL_DEPTH & written[read_queue[0]]
 ==>
 var slot: slot_t;
 begin
@@ -368,51 +434,81 @@ begin
   undefine read_queue[read_count];
 end;
 
-procedure release(id: id_t);
-begin
-  if is_response(id) then
-    if response_released[id - MESSAGES] then
-      error "response released twice";
-    endif;
-    response_released[id - MESSAGES] := true;
-  else
-    if status[id] = UNSENT then
-      error "released a message that was never sent";
-    endif;
-    if id <= last_released then
-      error "stream released out of order or twice";
-    endif;
-    last_released := id;
-  endif;
-  credit := credit - 1;
-end;
-
-rule "channel sends bypass message"
-  credit > 0 & bypass_count > 0
+-- the deferred list is kept in decision order and only its head is loaded
+rule "bypass head loads a deferred message"
+  isundefined(bypass_head) & defer_count > 0 & deferred[0].wait = 0
 ==>
 begin
-  release(bypass_lane[0]);
-  for i: 0..LANE_DEPTH - 2 do
+  bypass_head := deferred[0].id;
+  for i: 0..DEFER_DEPTH - 2 do
+    if i + 1 < defer_count then deferred[i] := deferred[i + 1]; endif;
+  end;
+  defer_count := defer_count - 1;
+  undefine deferred[defer_count];
+end;
+
+rule "bypass head loads a bypass message"
+  isundefined(bypass_head) & bypass_count > 0
+  & !(defer_count > 0 & deferred[0].wait = 0)
+  & !eligible_deferred(stream_of(bypass_lane[0]))
+==>
+begin
+  bypass_head := bypass_lane[0];
+  for i: 0..BYPASS_DEPTH - 2 do
     if i + 1 < bypass_count then bypass_lane[i] := bypass_lane[i + 1]; endif;
   end;
   bypass_count := bypass_count - 1;
   undefine bypass_lane[bypass_count];
 end;
 
+procedure release(id: id_t);
+var s: stream_t;
+begin
+  s := stream_of(id);
+  if status[id] = UNSENT then
+    error "released a message that was never sent";
+  endif;
+  if !accepted[id] then
+    error "released a message that the port did not take";
+  endif;
+  if seq_of(id) <= last_released[s] then
+    error "stream released out of order or twice";
+  endif;
+  last_released[s] := seq_of(id);
+  released[id] := true;
+  credit := credit - 1;
+end;
+
+rule "channel sends bypass message"
+  credit > 0 & !isundefined(bypass_head)
+==>
+begin
+  release(bypass_head);
+  undefine bypass_head;
+end;
+
 rule "channel sends pool message"
-  credit > 0 & pool_count > 0 & !stream_in_bypass_lane()
+  credit > 0 & pool_count > 0
+  & !bypass_queued(stream_of(pool_lane[0]))
+  & !eligible_deferred(stream_of(pool_lane[0]))
 ==>
 begin
   release(pool_lane[0]);
-  for i: 0..LANE_DEPTH - 2 do
+  for i: 0..POOL_DEPTH - 1 do
     if i + 1 < pool_count then pool_lane[i] := pool_lane[i + 1]; endif;
   end;
   pool_count := pool_count - 1;
   undefine pool_lane[pool_count];
-  if outstanding = 0 then
-    error "pool_done with no pool message outstanding";
+  if top_returned = enqueued then
+    error "pool message left with no ticket outstanding";
   endif;
-  outstanding := outstanding - 1;
+  top_returned := top_returned + 1;
+  for i: 0..DEFER_DEPTH - 1 do
+    if i < defer_count then
+      if deferred[i].wait > 0 then deferred[i].wait := deferred[i].wait - 1; endif;
+    endif;
+  end;
+  done_pending := done_pending + 1;
 end;
 
 rule "channel credit"
@@ -424,24 +520,30 @@ end;
 
 startstate "reset"
 begin
-  for i: id_t do status[i] := UNSENT; end;
-  next_message := 0;
-  next_response := 0;
-  replays := 0;
-  last_released := -1;
-  for r: 0..RESPONSES - 1 do response_released[r] := false; end;
+  for i: id_t do
+    status[i] := UNSENT;
+    accepted[i] := false;
+    released[i] := false;
+  end;
+  for s: stream_t do
+    next_seq[s] := 0;
+    last_released[s] := -1;
+    expected[s] := 0;
+    for k: offset_t do present[s][k] := false; end;
+    far[s] := false;
+    in_sync[s] := true;
+    ticket[s] := 0;
+  end;
 
   undefine head;
-  expected := 0;
-  for k: offset_t do present[k] := false; end;
   undefine pointer;
-  far := false;
-  in_sync := true;
-  outstanding := 0;
+  enqueued := 0;
+  done_seen := 0;
+  done_pending := 0;
 
-  for s: slot_t do
-    owner[s] := FREE;
-    written[s] := false;
+  for slot: slot_t do
+    owner[slot] := FREE;
+    written[slot] := false;
   end;
   undefine pending;
   undefine data;
@@ -449,8 +551,12 @@ begin
   read_count := 0;
   undefine bypass_lane;
   bypass_count := 0;
+  undefine deferred;
+  defer_count := 0;
+  undefine bypass_head;
   undefine pool_lane;
   pool_count := 0;
+  top_returned := 0;
   credit := 0;
 end;
 
@@ -459,10 +565,12 @@ function holders(slot: slot_t): count_t;
 var n: count_t;
 begin
   n := 0;
-  for k: offset_t do
-    if present[k] then
-      if pointer[(expected + k) % WINDOW] = slot then n := n + 1; endif;
-    endif;
+  for s: stream_t do
+    for k: offset_t do
+      if present[s][k] then
+        if pointer[s][(expected[s] + k) % WINDOW] = slot then n := n + 1; endif;
+      endif;
+    end;
   end;
   for i: 0..SLOTS - 1 do
     if i < read_count then
@@ -473,24 +581,33 @@ begin
 end;
 
 invariant "a port slot has exactly one holder and a free slot none"
-  forall s: slot_t do
-    owner[s] = OTHER | holders(s) = (owner[s] = PORT ? 1 : 0)
+  forall slot: slot_t do
+    owner[slot] = OTHER | holders(slot) = (owner[slot] = PORT ? 1 : 0)
   end;
 
 invariant "pointers are defined exactly at present positions"
-  (forall k: offset_t do
-    present[k] = !isundefined(pointer[(expected + k) % WINDOW])
-  end)
-  & isundefined(pointer[expected % WINDOW]);
+  forall s: stream_t do
+    (forall k: offset_t do
+      present[s][k] = !isundefined(pointer[s][(expected[s] + k) % WINDOW])
+    end)
+    & isundefined(pointer[s][expected[s] % WINDOW])
+  end;
 
-invariant "outstanding count matches pool messages in flight"
-  outstanding = read_count + pool_count;
+invariant "tickets not yet left match pool messages queued"
+  enqueued - top_returned = read_count + pool_count
+  & top_returned - done_seen = done_pending;
 
 function settled(): boolean;
 begin
-  return in_flight() = 0 & isundefined(head) & !has_present()
-    & read_count = 0 & bypass_count = 0 & pool_count = 0 & used(PORT) = 0;
+  return in_flight() = 0 & isundefined(head)
+    & (forall s: stream_t do !has_present(s) end)
+    & read_count = 0 & bypass_count = 0 & defer_count = 0
+    & isundefined(bypass_head) & pool_count = 0 & used(PORT) = 0
+    & done_pending = 0;
 end;
+
+invariant "a settled port has released every message that it took"
+  settled() -> forall i: id_t do accepted[i] = released[i] end;
 
 liveness "every held message is released or dropped"
   settled();

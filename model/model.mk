@@ -1,5 +1,5 @@
 MODEL_BUILD ?= build/model
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 4
 MODEL_NAMES := messages pipeline
 
 .PHONY: model $(MODEL_NAMES:%=model-%)
@@ -10,7 +10,7 @@ $(MODEL_BUILD):
 	mkdir -p $@
 
 $(MODEL_BUILD)/%.c: model/%.m | $(MODEL_BUILD)
-	rumur --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
+	rumur --threads $(MODEL_THREADS) --deadlock-detection off --pack-state off --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread

@@ -8,8 +8,10 @@ const
   SLOTS: 3;
   RUN_DEPTH: 3;
   BYPASS_DEPTH: 2;
+  DEFER_DEPTH: 2;
   WRITE_DEPTH: 2;
   POOL_DEPTH: 1;
+  DEFER_BACKLOG: 2;
   CREDITS: 1;
   -- with 1 the pointer is written in the decision cycle and forwarded into a
   -- run read of that cycle, which lets a new arrival replace a run's pointer
@@ -23,11 +25,18 @@ type
   position_t: 0..WINDOW - 1;
   slot_t: 0..SLOTS - 1;
   count_t: 0..8;
+  ticket_t: 0..MESSAGES;
   slot_state_t: enum { FREE, OFFERED, TAKEN };
   beat_t: record
     pool: boolean;
+    defer: boolean;
     id: id_t;
     slot: slot_t;
+    ticket: ticket_t;
+  end;
+  deferred_t: record
+    id: id_t;
+    wait: ticket_t;
   end;
   pointer_write_t: record
     position: position_t;
@@ -47,6 +56,8 @@ var
   -- sender and checker
   arrived: array [id_t] of boolean;
   last_released: -1..MESSAGES - 1;
+  accepted: array [id_t] of boolean;
+  released: array [id_t] of boolean;
   message_in: array [slot_t] of id_t;
 
   -- stream table
@@ -54,7 +65,8 @@ var
   present: array [offset_t] of boolean;
   far: boolean;
   in_sync: boolean;
-  outstanding: count_t;
+  enqueued: ticket_t;
+  done_seen: ticket_t;
 
   -- pointer store and drain engine
   pointer: array [position_t] of slot_t;
@@ -66,7 +78,7 @@ var
   -- partition edge
   port_beat: beat_t;
   port_read: slot_t;
-  pool_done: boolean;
+  done_pending: ticket_t;
 
   -- top
   slot_state: array [slot_t] of slot_state_t;
@@ -78,10 +90,17 @@ var
   written: array [slot_t] of boolean;
   top_read: slot_t;
   read_data: id_t;
-  bypass_lane: array [0..BYPASS_DEPTH - 1] of beat_t;
+  bypass_lane: array [0..BYPASS_DEPTH - 1] of id_t;
   bypass_count: 0..BYPASS_DEPTH;
+  deferred: array [0..DEFER_DEPTH - 1] of deferred_t;
+  defer_count: 0..DEFER_DEPTH;
+  bypass_head: id_t;
+  top_returned: ticket_t;
   pool_lane: array [0..POOL_DEPTH - 1] of id_t;
   pool_count: 0..POOL_DEPTH;
+  pool_done: boolean;
+  pool_wait: 0..2;
+  check_clear: boolean;
   credit: 0..CREDITS;
 
 function distance(seq: seq_t): seq_t;
@@ -129,7 +148,18 @@ end;
 function top_has_room(): boolean;
 begin
   return bypass_count + beats_in_flight() < BYPASS_DEPTH
+    & defer_count + beats_in_flight() < DEFER_DEPTH
     & write_count + beats_in_flight() < WRITE_DEPTH;
+end;
+
+function eligible_deferred(): boolean;
+begin
+  for i: 0..DEFER_DEPTH - 1 do
+    if i < defer_count then
+      if deferred[i].wait = 0 then return true; endif;
+    endif;
+  end;
+  return false;
 end;
 
 procedure shift_window(amount: count_t);
@@ -146,21 +176,34 @@ end;
 
 procedure release(id: id_t);
 begin
+  if !accepted[id] then
+    error "released a message that the port did not take";
+  endif;
   if id <= last_released then
     error "stream released out of order or twice";
   endif;
   last_released := id;
+  released[id] := true;
+  credit := credit - 1;
 end;
 
 -- one firing is one core cycle, and its parameters are the inputs of that
 -- cycle (arrival MESSAGES stands for an empty FIFO head)
 ruleset arrival: arrival_t; expire: boolean; credit_in: boolean;
-        write_grant: boolean; read_grant: boolean do
+        write_grant: boolean; read_grant: boolean; done_in: boolean;
+        pool_turn: boolean do
 rule "core cycle"
   (arrival = MESSAGES | !arrived[arrival])
-  & !(expire & arrival != MESSAGES)
+  & !(expire & (arrival != MESSAGES | !(has_present() | far)))
+  & !(write_grant & write_count = 0)
+  & !(read_grant & isundefined(top_read))
+  & !(done_in & done_pending = 0)
+  & !(pool_turn & (pool_count = 0 | isundefined(bypass_head) | credit = 0))
 ==>
 var draining: boolean;
+var defers: boolean;
+var check_now: boolean;
+var pool_ready: boolean;
 var freed: array [slot_t] of boolean;
 var sent_pool: boolean;
 var slot: slot_t;
@@ -175,39 +218,51 @@ var new_write: pointer_write_t;
 var this_write: pointer_write_t;
 begin
   for s: slot_t do freed[s] := false; end;
-  draining := outstanding > 0;
+  undefine beat;
+  draining := enqueued != done_seen;
+  defers := draining & enqueued - done_seen <= DEFER_BACKLOG;
+  check_now := isundefined(bypass_head) & bypass_count = 0 & !eligible_deferred();
   request := run_request;
   undefine run_request;
   undefine new_write;
   undefine this_write;
 
   -- channel
+  -- The bypass head goes first unless the pool head has its turn. A pool
+  -- head starts at once only while the bypass lane is empty and no deferred
+  -- message is queued. Otherwise it goes on the registered check, which sees
+  -- the eligible flags set by a pool_done only two cycles after the previous
+  -- pool message.
+  pool_ready := pool_count > 0
+    & ((isundefined(bypass_head) & bypass_count = 0 & defer_count = 0)
+       | (pool_wait = 0 & check_clear));
   sent_pool := false;
   if credit > 0 then
-    if pool_count > 0 & bypass_count = 0 then
+    if pool_ready & (isundefined(bypass_head) | pool_turn) then
+      if top_returned + (pool_done ? 1 : 0) = enqueued then
+        error "pool message left with no ticket outstanding";
+      endif;
       release(pool_lane[0]);
       undefine pool_lane[0];
       pool_count := 0;
-      credit := credit - 1;
       sent_pool := true;
-    elsif bypass_count > 0 then
-      release(bypass_lane[0].id);
-      if bypass_count > 1 then bypass_lane[0] := bypass_lane[1]; endif;
-      bypass_count := bypass_count - 1;
-      undefine bypass_lane[bypass_count];
-      credit := credit - 1;
+    elsif !isundefined(bypass_head) then
+      release(bypass_head);
+      undefine bypass_head;
     endif;
   endif;
   if credit_in & credit < CREDITS then credit := credit + 1; endif;
 
-  -- pool_done to the port
-  if pool_done then
-    if outstanding = 0 then
-      error "pool_done with no pool message outstanding";
-    endif;
-    outstanding := outstanding - 1;
+  -- pool_done to the top's ticket count, and on to the port at least one
+  -- cycle later
+  if done_in & done_pending > 0 then
+    done_pending := done_pending - 1;
+    done_seen := done_seen + 1;
   endif;
-  pool_done := sent_pool;
+  if pool_done then
+    top_returned := top_returned + 1;
+    done_pending := done_pending + 1;
+  endif;
 
   -- bank read and decode
   if !isundefined(read_data) & pool_count < POOL_DEPTH then
@@ -245,6 +300,36 @@ begin
     undefine write_queue[write_count];
   endif;
 
+  -- bypass head register, loaded at a message boundary from the lists as
+  -- they stand at the start of the cycle, or straight from the input
+  -- register when both lists are empty
+  if isundefined(bypass_head) then
+    if defer_count > 0 & deferred[0].wait = 0 then
+      bypass_head := deferred[0].id;
+      if defer_count > 1 then deferred[0] := deferred[1]; endif;
+      defer_count := defer_count - 1;
+      undefine deferred[defer_count];
+    elsif bypass_count > 0 & !eligible_deferred() then
+      bypass_head := bypass_lane[0];
+      if bypass_count > 1 then bypass_lane[0] := bypass_lane[1]; endif;
+      bypass_count := bypass_count - 1;
+      undefine bypass_lane[bypass_count];
+    elsif !isundefined(top_beat.id) & !top_beat.pool & !top_beat.defer
+          & !eligible_deferred() then
+      bypass_head := top_beat.id;
+      undefine top_beat;
+    endif;
+  endif;
+
+  -- deferred counts fall with each pool_done
+  if pool_done then
+    for i: 0..DEFER_DEPTH - 1 do
+      if i < defer_count then
+        if deferred[i].wait > 0 then deferred[i].wait := deferred[i].wait - 1; endif;
+      endif;
+    end;
+  endif;
+
   -- beats into the top
   if !isundefined(top_beat.id) then
     if top_beat.pool then
@@ -252,9 +337,20 @@ begin
       write_queue[write_count].slot := top_beat.slot;
       write_queue[write_count].id := top_beat.id;
       write_count := write_count + 1;
+    elsif top_beat.defer then
+      -- the count takes in a pool_done of this cycle, which the stored entry
+      -- would otherwise miss
+      assert defer_count < DEFER_DEPTH "deferred list overflow";
+      deferred[defer_count].id := top_beat.id;
+      deferred[defer_count].wait := top_beat.ticket > top_returned
+        ? top_beat.ticket - top_returned : 0;
+      if deferred[defer_count].wait > DEFER_BACKLOG then
+        error "deferred message waits for more than two tickets";
+      endif;
+      defer_count := defer_count + 1;
     else
-      assert bypass_count < BYPASS_DEPTH "bypass lane overflow";
-      bypass_lane[bypass_count] := top_beat;
+      assert bypass_count < BYPASS_DEPTH "bypass list overflow";
+      bypass_lane[bypass_count] := top_beat.id;
       bypass_count := bypass_count + 1;
     endif;
     undefine top_beat;
@@ -284,36 +380,43 @@ begin
 
     if d = 0 then
       length := run_length(1);
-      if run_count + pending_run() + length + (draining ? 1 : 0) <= RUN_DEPTH
-         & (!draining | !isundefined(offer)) then
+      if run_count + pending_run() + length + (draining & !defers ? 1 : 0) <= RUN_DEPTH
+         & (!draining | defers | !isundefined(offer)) then
         arrived[arrival] := true;
+        accepted[arrival] := true;
         if !in_sync then
           expected := seq;
           in_sync := true;
         endif;
         beat.id := arrival;
-        if draining then
+        beat.defer := false;
+        if defers then
+          beat.pool := false;
+          beat.defer := true;
+          beat.ticket := enqueued;
+        elsif draining then
           beat.pool := true;
           beat.slot := offer;
           slot_state[offer] := TAKEN;
           message_in[offer] := arrival;
           run_request.own := offer;
           undefine offer;
-          outstanding := outstanding + 1;
+          enqueued := enqueued + 1;
         else
           beat.pool := false;
-          undefine beat.slot;
         endif;
         port_beat := beat;
         run_request.first := (expected + 1) % SEQ_SPACE;
         run_request.length := length;
-        outstanding := outstanding + length;
+        enqueued := enqueued + length;
         shift_window(length + 1);
       endif;
     elsif d < WINDOW then
       arrived[arrival] := true;
       if !present[d] & !isundefined(offer) then
+        accepted[arrival] := true;
         beat.pool := true;
+        beat.defer := false;
         beat.id := arrival;
         beat.slot := offer;
         port_beat := beat;
@@ -333,14 +436,14 @@ begin
 
   -- gap timer, only in a cycle without an arrival
   elsif expire & (has_present() | far)
-        & !((bypass_count > 0 | pool_count > 0) & credit = 0) then
+        & !((!isundefined(bypass_head) | pool_count > 0) & credit = 0) then
     if has_present() then
       first := first_present();
       length := run_length(first);
       if run_count + pending_run() + length <= RUN_DEPTH then
         run_request.first := (expected + first) % SEQ_SPACE;
         run_request.length := length;
-        outstanding := outstanding + length;
+        enqueued := enqueued + length;
         shift_window(first + length);
       endif;
     else
@@ -397,12 +500,25 @@ begin
       endif;
     end;
   endif;
+
+  -- channel registers
+  pool_done := sent_pool;
+  if sent_pool then
+    pool_wait := 2;
+  elsif pool_wait > 0 then
+    pool_wait := pool_wait - 1;
+  endif;
+  check_clear := check_now;
 end;
 end;
 
 startstate "reset"
 begin
-  for i: id_t do arrived[i] := false; end;
+  for i: id_t do
+    arrived[i] := false;
+    accepted[i] := false;
+    released[i] := false;
+  end;
   last_released := -1;
   undefine message_in;
 
@@ -410,7 +526,8 @@ begin
   for k: offset_t do present[k] := false; end;
   far := false;
   in_sync := true;
-  outstanding := 0;
+  enqueued := 0;
+  done_seen := 0;
 
   undefine pointer;
   undefine pointer_write;
@@ -420,7 +537,7 @@ begin
 
   undefine port_beat;
   undefine port_read;
-  pool_done := false;
+  done_pending := 0;
 
   for s: slot_t do
     slot_state[s] := FREE;
@@ -435,8 +552,15 @@ begin
   undefine read_data;
   undefine bypass_lane;
   bypass_count := 0;
+  undefine deferred;
+  defer_count := 0;
+  undefine bypass_head;
+  top_returned := 0;
   undefine pool_lane;
   pool_count := 0;
+  pool_done := false;
+  pool_wait := 0;
+  check_clear := false;
   credit := 0;
 end;
 
@@ -478,12 +602,22 @@ invariant "a taken slot has exactly one holder and any other slot none"
 function settled(): boolean;
 begin
   return !has_present() & isundefined(run_request.length) & run_count = 0
-    & isundefined(port_beat.id) & isundefined(port_read) & !pool_done
+    & isundefined(port_beat.id) & isundefined(port_read) & done_pending = 0
     & isundefined(top_beat.id) & write_count = 0 & isundefined(top_read)
-    & isundefined(read_data) & bypass_count = 0 & pool_count = 0
-    & outstanding = 0
+    & isundefined(read_data) & bypass_count = 0 & defer_count = 0
+    & isundefined(bypass_head) & pool_count = 0 & !pool_done
+    & enqueued = done_seen
     & (forall s: slot_t do slot_state[s] != TAKEN end);
 end;
+
+invariant "tickets not yet left match pool messages queued"
+  enqueued - top_returned = pending_run() + run_count
+    + (isundefined(port_read) ? 0 : 1) + (isundefined(top_read) ? 0 : 1)
+    + (isundefined(read_data) ? 0 : 1) + pool_count + (pool_done ? 1 : 0)
+  & top_returned - done_seen = done_pending;
+
+invariant "a settled stream has released every message that it took"
+  settled() -> forall i: id_t do accepted[i] = released[i] end;
 
 liveness "every held message is released or dropped"
   settled();
