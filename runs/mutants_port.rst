@@ -64,6 +64,36 @@ waits in a holding register, a hazard that a zero-delay simulation cannot
 show. It stays a survivor until the specification fixes the value at the
 request or a crossing check covers it.
 
+Candidate exclusion (102)
+-------------------------
+
+Mutant 102 excludes a stream from the gap timers' expiry candidates in every
+cycle in which one of its headers is decided, not only in a cycle whose write
+comes from the expiry path. A stream whose own headers are decided back to
+back is then never a candidate, and its expiry waits until the headers stop.
+No run sent a stream its own headers while its gap was open, which is also
+why the expiry's one yield to such a header (``rob_stream_table.sv`` lines
+495 and 496) was not covered.
+
+The ``resync`` run gained a part that sends, on every stream, a held message
+and then 48 copies of it back to back on its link, from the gap through the
+expiry, under a limit of 16 ticks of one cycle. The copies are dropped as
+duplicates before the skip and as stale after it, and the part checks that
+they reached the pins one link cycle apart and that the last came after the
+stream's run had left. ``resync`` now simulates 11.7 us.
+
+.. table:: Bench check with the flood part, ``signoff run --only bench``
+
+   =========================================  =======================================
+   RTL                                        result
+   =========================================  =======================================
+   commit 9f4c857, both levels                PASS, 17 of 17 and 24 of 24 items;
+                                              worst flooded expiry 1,078 ps inside
+                                              its bound
+   the same with mutant 102 typed in          FAIL in ``resync``: expiry 38,178 ps
+                                              after the gap, bound 34,858 ps
+   =========================================  =======================================
+
 Results
 -------
 

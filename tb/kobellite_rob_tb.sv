@@ -23,6 +23,10 @@ module kobellite_rob_tb;
   // decision that finds it.
   localparam int EXPIRY_CYCLES = 3;
 
+  // A header of the expiring stream that waits in that cycle is decided first and puts the expiry
+  // back by two cycles, only once for each expiry unless it is in order.
+  localparam int OWN_YIELD_CYCLES = 2;
+
   localparam int RX_IDLE = 0;
   localparam int RX_FULL = 1;
   localparam int RX_NONE = 2;
@@ -2365,6 +2369,7 @@ module kobellite_rob_tb;
     // exact expiry times on streams that the sections above left untouched
     run_expiry_timing();
     run_expiry_draining();
+    run_expiry_flood(16);
     check_counters();
 
     run_expiry_full_rate();
@@ -2379,6 +2384,74 @@ module kobellite_rob_tb;
     while (beats < 15 && channel_busy[port].exists(message.release_cycle[0] - 1 - beats)) beats++;
     return beats;
   endfunction
+
+  // the copies must reach the pins one a link cycle behind the held message, and the last of them
+  // after the run has left, so that the stream's own headers fill the decision at the tick. Gives
+  // the time from the run's first beat to the last copy's pin edge.
+  function automatic longint check_flood(rob_message held, rob_message flood [$]);
+    longint link_ps;
+    longint previous_ps;
+    link_ps = longint'(LINK_PERIOD_PS + 0.5);
+    previous_ps = held.pin_ps[0];
+    foreach (flood[i]) begin
+      if (flood[i].outcome != DROPPED || flood[i].drop_counter != DROP_STALE) begin
+        fail($sformatf("copy %s of the held message was not dropped as stale", flood[i].name()));
+      end
+      if (flood[i].pin_ps[0] - previous_ps > link_ps + link_ps / 2) begin
+        fail($sformatf("copy %s reached the pins %0d ps after the message before it, not back to back", flood[i].name(),
+                       flood[i].pin_ps[0] - previous_ps));
+      end
+      previous_ps = flood[i].pin_ps[0];
+    end
+    if (held.released && previous_ps <= held.release_ps[0]) begin
+      fail($sformatf("the copies of %s ended %0d ps before its run left, so they did not cover the expiry", held.name(),
+                     held.release_ps[0] - previous_ps));
+    end
+    return previous_ps - held.release_ps[0];
+  endfunction
+
+  // The sender of a stream with a gap sends copies of its held message back to back from the gap
+  // through the expiry. Each copy is a duplicate before the skip and stale after it, and the expiry
+  // yields to the copies only once, so they must not hold it off. Every stream number is flooded on
+  // one of the ports, eight ports at once, under the one-cycle tick and the limit already set; 48
+  // copies last past the run of a limit of 16.
+  task automatic run_expiry_flood(int limit);
+    rob_message held [STREAM_COUNT];
+    rob_message flood [STREAM_COUNT][$];
+    rob_message first [$];
+    longint margin_ps;
+    longint least_ps;
+    int streams;
+    int port;
+
+    expiry_worst = null;
+    streams = model.streams_per_port;
+    for (int s = 0; s < streams; s++) begin
+      port = s % PORTS;
+      next_seq[port][s] = model.expected(port, s);
+      void'(stream_message(port, 2'(s % 2), s / 2, 0));
+      held[s] = stream_message(port, 2'(s % 2), s / 2, 0);
+      send(held[s]);
+      for (int i = 0; i < 48; i++) begin
+        flood[s].push_back(make_message(port, 2'(s % 2), s / 2, held[s].seq, 0, bench_random));
+        send(flood[s][i]);
+      end
+      first.push_back(held[s]);
+    end
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    wait_released(first, 200);
+    wait_quiet(1000);
+
+    least_ps = 0;
+    for (int s = 0; s < streams; s++) begin
+      check_expiry_time(held[s], 0, limit, OWN_YIELD_CYCLES + channel_beats_before(s % PORTS, held[s]));
+      margin_ps = check_flood(held[s], flood[s]);
+      if (s == 0 || margin_ps < least_ps) least_ps = margin_ps;
+    end
+    $display("resync: %0d streams flooded with copies of their held message, the last copy at least %0d ps after the run",
+             streams, least_ps);
+    report_expiry_slack("expiry_flood");
+  endtask
 
   // also the last part of the resync run, whose earlier parts leave every stream in sync and the links quiet
   task automatic run_expiry_full_rate();
@@ -2403,6 +2476,7 @@ module kobellite_rob_tb;
     wait_released(first, 200);
     wait_quiet(1000);
     foreach (first[i]) check_expiry_time(first[i], 0, 40, channel_beats_before(0, first[i]));
+
     report_expiry_slack("expiry_full_rate");
     check_counters();
   endtask
