@@ -1,7 +1,9 @@
 # sign-off runs for each level, from the project root
 SIGNOFF_LEVELS := rob_port kobellite_rob
 SIGNOFF_FLAGS ?= -j 8
-SIGNOFF := signoff run $(SIGNOFF_FLAGS)
+# RELEASE=1 applies the command's release bars, under which an open item fails; RECORD=1 writes a
+# whole run's figures to runs/signoff.csv
+SIGNOFF := signoff run $(SIGNOFF_FLAGS) $(if $(RELEASE),--release)
 
 SIGNOFF_SOURCES := $(addprefix signoff-sources-,$(SIGNOFF_LEVELS))
 SIGNOFF_MUTANTS := $(addprefix signoff-mutants-,$(SIGNOFF_LEVELS))
@@ -23,4 +25,4 @@ $(SIGNOFF_EARLY): signoff-early-%:
 
 # every check, on the routed level
 $(SIGNOFF_FULL): signoff-%:
-	$(SIGNOFF) signoff/$*.toml
+	$(SIGNOFF) $(if $(RECORD),--record) signoff/$*.toml
