@@ -27,8 +27,10 @@ register loads the head of the deferred list when that is eligible, and
 otherwise the head of the bypass list unless an eligible deferred message of
 its stream is queued. A pool head waits while a bypass message or an
 eligible deferred message of its stream is queued, the bypass head register
-included. ``pool_done`` reaches the stream table at least one step after it
-leaves the channel, with the delay chosen freely.
+included. The top counts the pool messages that have started on the channel
+(``pool_start``), and a deferred message stores the number still to start
+when it is queued. ``pool_done`` reaches the stream table at least one step
+after the message leaves the channel, with the delay chosen freely.
 
 Message model
 -------------
@@ -45,9 +47,9 @@ guaranteed slot and a shared one, which a second port takes and frees at any
 time. A pool write reaches the bank in a later event than the one that sent
 it, and a read is granted only once its slot is written. The channel sends
 one message per credit, holds at most one credit, and takes the bypass head
-register or an allowed pool head in either order. The top counts the tickets
-that have left the channel, and a deferred message stores the number still
-to leave when it is queued. The gap timer of each stream may expire at any
+register or an allowed pool head in either order. A pool message starts and
+ends in one event, so the top's count of started tickets rises as it is
+sent. The gap timer of each stream may expire at any
 time while it runs.
 
 .. table:: Message model sizes
@@ -96,15 +98,42 @@ out.
    6      read data in the pool lane
    =====  =====================================================================
 
-The channel timing follows the specification. The channel's ``pool_done``
-register is set in the cycle after a pool message leaves, the deferred
-counts and the top's ticket count fall in that cycle, and a message whose
-count reaches 0 is eligible from the next, two cycles after its ticket
-left. The bypass head register goes first at a message boundary unless the
-pool head has its turn, which stands for the pool head's wait of 15 cycles.
-In the two cycles after a pool message leaves, the next pool head starts
-only while the bypass lane is empty and no deferred message is queued.
-Otherwise it starts on a check registered in the previous cycle.
+The channel timing follows the RTL. The channel's ``pool_start`` register
+is set in the cycle after a pool message's header leaves the lane, and the
+top's count of started tickets and the two-bit counts of the deferred
+entries fall in that cycle. A deferred beat stored in that cycle takes the
+start into its count. The eligible flag of an entry is a register loaded
+from the count's next value, so a message is eligible from the cycle after
+its count reaches 0, two cycles after the header of its ticket left. Every
+pool message is header only, so ``pool_done`` is set together with
+``pool_start``.
+
+The bypass head register goes first at a message boundary unless the pool
+head has its turn. The turn stands for the overdue flag, which the RTL
+raises for a head that has waited 15 cycles. In the model it may be given
+in any cycle in which the head is checked, that is, it stood in the
+previous cycle and no pool message started two cycles before, which covers
+every cycle in which the flag can be set. A pool head is let through as
+follows.
+
+.. table:: Pool head check
+
+   ==========  ============================================================
+   pool head   starts when
+   ==========  ============================================================
+   checked     the check registered in the previous cycle found no bypass
+               message and no eligible deferred message
+   unchecked   the bypass head register is empty, no deferred message is
+               eligible, and ``pool_start`` is low or no deferred message
+               is queued
+   ==========  ============================================================
+
+The registered check covers the top input register, the bypass list, the
+bypass head register and the eligible deferred entries. A bypass message
+is loaded into the bypass head register, from its list or straight from the
+input register, only while fewer deferred messages than the limit
+``DEFER_LIMIT`` are queued. The RTL's limit is six deferred beats in a queue
+of ten entries, which at the model's scale is a full deferred list of two.
 
 The run queue holds three entries, the bypass and deferred lists two each
 and the pool lane one. A decision whose run, counted with the run being read
@@ -134,9 +163,9 @@ Both models check the following.
   window position, a pointer write, the run queue, a drain request or a read
   in progress), and a free or offered slot has none. A slot that nothing
   holds is a leak.
-* Tickets. The tickets given out and not yet left match the pool messages
-  queued, and a deferred message never waits for more than two tickets when
-  it is queued.
+* Tickets. The tickets given out and not yet started match the pool
+  messages queued, and a deferred message never waits for more than two
+  tickets when it is queued.
 * Deadlock. From every reachable state a state can be reached in which no
   message is held, queued or being read, the port holds no slot and every
   ``pool_done`` has reached the stream table. This is the liveness property
@@ -149,52 +178,77 @@ Both models check the following.
 Results
 -------
 
-The figures below were produced by ``make model`` on this machine with four
-verifier threads. Most of the pipeline model's time is the final
-liveness pass, which runs on one thread.
+The figures below come from the model runs of this change, made with ``make
+model-messages model-pipeline`` and four verifier threads, and from copies
+of the pipeline model run with the same commands. Times are those that the
+verifier reports. Most of the pipeline model's time is the final liveness
+pass, which runs on one thread.
+
+The pipeline model fails its order check with the RTL's limit on bypass
+loads (see "Bypass message held by the deferred count" below). The row
+"limit out" is a copy with ``DEFER_LIMIT`` set to 3, above the size of the
+deferred list, which checks every other rule. With four threads the number
+of states explored before an error varies from run to run (578,686 in
+another run of the same model).
 
 .. table:: Model runs
 
-   =========  ===========  =============  ========  ========
-   model      states       rules fired    time      result
-   =========  ===========  =============  ========  ========
-   messages   5,933,690    28,860,045     118 s     no error
-   pipeline   1,098,981    13,119,242     181 s     no error
-   =========  ===========  =============  ========  ========
+   ===================  ===========  =============  ========  ================
+   model                states       rules fired    time      result
+   ===================  ===========  =============  ========  ================
+   messages             5,933,690    28,860,045     132 s     no error
+   pipeline             660,748      6,267,466      16 s      order, 17 cycles
+   pipeline, limit out  989,798      11,133,250     135 s     no error
+   ===================  ===========  =============  ========  ================
 
-With a filler that opens a run sent to the pool instead of deferred, both
-models also find no error (5,917,426 and 1,035,778 states).
+A copy of the pipeline model in which a pool message may carry one data beat
+behind its header, chosen at the bank read, found no error with the limit
+out, in 2,601,965 states and 856 s. That is beyond the five-minute limit of
+``make model``, so the model keeps header-only pool messages.
 
-Each check was seen to fail on a changed copy of a model. The first rows
-break the release rule, the next ones the checks of loss and tickets, and
-the last rows earlier rules that the models still carry.
+Each check was seen to fail on a changed copy of a model. The pipeline rows
+come from the model runs of this change, each on the limit-out copy with one
+rule changed. The first rows break the release rule and its timing, the
+next ones the checks of loss and tickets, and the last rows earlier rules
+that the model still carries.
 
-.. table:: Checks seen to fail
+.. table:: Checks seen to fail in the pipeline model
 
-   ========  ======================================================  ===============================
-   model     change                                                  failure
-   ========  ======================================================  ===============================
-   messages  pool head not held by an eligible deferred message      order, 24 steps
-   messages  bypass message loaded past an eligible deferred one     order, 54 steps
-   messages  deferred message eligible one ticket early              order, 16 steps
-   pipeline  pool head not held by an eligible deferred message      order, 15 cycles
-   pipeline  deferred message eligible one ticket early              order, 10 cycles
-   pipeline  deferred count stored without a pool_done of its cycle  order, 17 cycles
-   pipeline  pool head starts at once with deferred messages queued  order, 13 cycles
-   pipeline  registered check used one cycle after a pool message    order, 14 cycles
-   messages  deferred message lost on its way to the bypass head     loss
-   pipeline  deferred message lost on its way to the bypass head     loss
-   messages  deferral allowed three tickets after the returned one   deferred count over two
-   pipeline  deferral allowed three tickets after the returned one   deferred count over two
-   messages  in-order arrival written to the pool without a ticket   tickets
-   messages  resynchronization takes any arrival in order            order
-   messages  pool read granted without the written flag              read of undefined data
-   messages  pool message sent with a bypass message of its stream   order
-   messages  gap timer removed                                       liveness
-   pipeline  pointer write in the decision cycle, forwarded          ownership
-   pipeline  pool read granted without the written flag              read of undefined data
-   pipeline  pool message sent with a bypass message queued          order
-   ========  ======================================================  ===============================
+   ===============================================================  ===================================
+   change                                                           failure
+   ===============================================================  ===================================
+   pool head not held by an eligible deferred message               order, 15 cycles
+   deferred message eligible one ticket early                       order, 11 cycles
+   deferred count stored without the ``pool_start`` of its cycle    order, 17 cycles
+   unchecked pool head not held by an eligible deferred message     order, 15 cycles
+   unchecked pool head starts while ``pool_start`` is high          order, 14 cycles
+   registered check used in the second cycle after a start          order, 13 cycles
+   deferred message lost on its way to the bypass head              loss, 12 cycles
+   deferral allowed three tickets after the returned one            deferred count over two, 12 cycles
+   pointer write in the decision cycle, forwarded                   ownership, 4 cycles
+   pool read granted without the written flag                       read of undefined data, 7 cycles
+   pool message sent with a bypass message queued                   order, 12 cycles
+   ===============================================================  ===================================
+
+The message model is not changed by this change, and its rows are those of
+its earlier runs, which were not repeated.
+
+.. table:: Checks seen to fail in the message model
+
+   ======================================================  ===============================
+   change                                                  failure
+   ======================================================  ===============================
+   pool head not held by an eligible deferred message      order, 24 steps
+   bypass message loaded past an eligible deferred one     order, 54 steps
+   deferred message eligible one ticket early              order, 16 steps
+   deferred message lost on its way to the bypass head     loss
+   deferral allowed three tickets after the returned one   deferred count over two
+   in-order arrival written to the pool without a ticket   tickets
+   resynchronization takes any arrival in order            order
+   pool read granted without the written flag              read of undefined data
+   pool message sent with a bypass message of its stream   order
+   gap timer removed                                       liveness
+   ======================================================  ===============================
 
 The traces of the release rule's failures are these, with stream numbers
 given where there are two.
@@ -202,9 +256,11 @@ given where there are two.
 * Pool head check. Stream 0 holds 1, the gap timer skips to it (ticket 1),
   and 3 is held. 2 arrives while the stream drains and is deferred on
   ticket 1, and its run, 3, takes ticket 2. Once 1 has left, 2 is eligible,
-  and 3 leaves the pool lane before it. The pipeline model finds the same
-  case one number higher, where 4 takes its turn at the channel while 3
-  waits in the bypass head register.
+  and 3 leaves the pool lane before it. In the pipeline model 1 is held
+  and drained behind 0 (ticket 1), the timer skips to a held 3 (ticket 2),
+  and 4 fills the gap in front of a held 5, so 4 is deferred on ticket 2
+  and 5 takes ticket 3. 4 is eligible two cycles after 3 starts, and 5,
+  which reaches the lane in that cycle, starts before it.
 * Bypass check. Stream 0 passes 0, holds 2 and drains it behind 1 (ticket
   1). Stream 1 holds 1 and drains it behind 0 (ticket 2). Ticket 1 leaves.
   Stream 1's 2 is deferred on ticket 2, and stream 0's 3 on ticket 1 behind
@@ -214,13 +270,14 @@ given where there are two.
 * Early eligibility. A stream holds 1 and drains it behind 0 (ticket 1),
   and 2, deferred on ticket 1, is eligible at once and leaves before 0 and
   1.
-* The pipeline model's timing changes fail on the pool head check's case.
-  A count stored without the ``pool_done`` of its cycle waits for one ticket
-  too many, so the deferred message is not eligible when the next pool
-  message of its stream starts. A pool head that starts at once with only
-  the bypass lane empty, or on a check registered one cycle after the
-  previous pool message, starts in the cycle in which the deferred message
-  becomes eligible.
+* The pipeline model's timing changes fail on cases with one deferred
+  message between two pool messages of its stream. A count stored without
+  the ``pool_start`` of its cycle waits for one start too many, so the
+  deferred message is not eligible when the next pool message starts. An
+  unchecked head that ignores the eligible flags or starts while
+  ``pool_start`` is high, and a checked head that uses the registered check
+  in the second cycle after a start, start before the flag that the
+  previous start sets is seen.
 
 The bypass check never fails in the pipeline model, since one stream's
 deferred messages become eligible in the order of their list.
@@ -285,6 +342,35 @@ deferred message is eligible to hold back 5, which leaves first. The model
 stores the count from the top's ticket count after that cycle's
 ``pool_done``.
 
+Bypass message held by the deferred count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model found that the limit on bypass loads lets a pool head
+pass a bypass message of its stream. In the trace, 0 passes and waits in
+the bypass head register for a credit. 2 is held and 1 fills the gap, so 1
+is queued in the bypass list behind 0, and its run, 2, takes ticket 1. 4 is
+held and 3 fills the gap, so 3 is deferred on ticket 1 and 4 takes ticket 2,
+and 5 is deferred on ticket 2. With the deferred list full, the register
+cannot load 1 once 0 has left. 2 reaches the pool lane in that cycle, and in
+the next it starts as an unchecked head, which sees an empty bypass head
+register and no eligible deferred message, so 2 leaves before 1.
+
+The RTL has the same rules. The input queue loads no bypass message while
+six or more deferred beats are queued, and an unchecked pool head looks at
+the bypass head register but not at the queued bypass entries. Six deferred beats fit beside a queued bypass
+message because of the four beats of skid, for example a one-beat bypass
+message and a five-beat deferred message, which reach the hold threshold,
+and the header of a second deferred message.
+
+Checking the bypass list for an unchecked head as well is not enough. A copy
+of the model with that check fails the liveness check after 10 cycles, with
+1 held by the limit, 2 standing in the lane behind 1, and both deferred
+messages waiting for tickets behind 2. A bypass message that was queued
+before the deferred messages already has all its beats in the queue, since
+the partition sends the beats of a message together, so the limit is needed
+only for a bypass message whose beats are still to come. The model keeps the
+RTL's limit and fails until the RTL is changed.
+
 Decisions
 ---------
 
@@ -302,8 +388,8 @@ and were settled in the models.
   last ticket that the stream table has seen returned. A new pool message
   and a ``pool_done`` in one cycle are both applied, and the decision of
   that cycle sees the state of the previous cycle.
-* A deferred message whose ticket has already left is stored with a count
-  of 0.
+* A deferred message whose ticket has already started is stored with a
+  count of 0.
 * In the pipeline model the bypass head register is loaded from the lists
   as they stand at the start of the cycle. A bypass beat that finds both
   lists empty and no eligible deferred message goes straight into the
@@ -327,13 +413,19 @@ The message model leaves out lost and repeated messages, responses, the
 second port's own slots, every reset, the timing of each step, data beats
 and ``beat_hold``. Its lists have sizes of their own rather than the input
 queue's shared entries, and it checks the order rules without the timing of
-the eligible flags and the registered checks. The pipeline model leaves out
-responses, a second stream, lost and repeated messages, the pool quota,
-data beats and the bank arbitration, whose grants are free inputs (the
-one-in-four write rule is not modelled). With data beats left out, the rules
-that a deferred message starts only whole and a bypass message only while
-fewer than six deferred beats are queued are not checked, and neither is the
-registered stream check of the bypass head register. The attribution of
+the eligible flags, the registered checks and the limit on bypass loads. The
+pipeline model leaves out responses, a second stream, lost and repeated
+messages, the pool quota, data beats and the bank arbitration, whose grants
+are free inputs (the one-in-four write rule is not modelled). With data
+beats left out, a pool message starts and ends in one cycle, so a deferred
+message that waits in the bypass head register while the data beats of its
+ticket are sent is not checked, and neither is the rule that a deferred
+message starts only whole. The limit on bypass loads is checked only at its
+scaled size. The registered stream check of the bypass head register is not
+modelled, and the model's bypass list waits for an eligible deferred message
+in every cycle, so it allows fewer orders than the RTL there. The overdue
+flag of the pool head is a free input rather than a count of 15 cycles. The
+attribution of
 ``pool_done`` to streams in request order is checked only in the message
 model, with two streams. In both models a gap timer may expire while a
 header of its own stream waits at the FIFO head, which the design decides

@@ -12,6 +12,8 @@ const
   WRITE_DEPTH: 2;
   POOL_DEPTH: 1;
   DEFER_BACKLOG: 2;
+  -- bypass loads stop at six deferred beats, here a full deferred list
+  DEFER_LIMIT: 2;
   CREDITS: 1;
   -- with 1 the pointer is written in the decision cycle and forwarded into a
   -- run read of that cycle, which lets a new arrival replace a run's pointer
@@ -19,13 +21,14 @@ const
 
 type
   id_t: 0..MESSAGES - 1;
-  arrival_t: 0..MESSAGES;
+  arrival_t: 0..MESSAGES + 1;
   seq_t: 0..SEQ_SPACE - 1;
   offset_t: 1..WINDOW - 1;
   position_t: 0..WINDOW - 1;
   slot_t: 0..SLOTS - 1;
   count_t: 0..8;
   ticket_t: 0..MESSAGES;
+  wait_t: 0..3;
   slot_state_t: enum { FREE, OFFERED, TAKEN };
   beat_t: record
     pool: boolean;
@@ -36,7 +39,7 @@ type
   end;
   deferred_t: record
     id: id_t;
-    wait: ticket_t;
+    wait: wait_t;
   end;
   pointer_write_t: record
     position: position_t;
@@ -95,12 +98,13 @@ var
   deferred: array [0..DEFER_DEPTH - 1] of deferred_t;
   defer_count: 0..DEFER_DEPTH;
   bypass_head: id_t;
-  top_returned: ticket_t;
+  started: ticket_t;
   pool_lane: array [0..POOL_DEPTH - 1] of id_t;
   pool_count: 0..POOL_DEPTH;
-  pool_done: boolean;
-  pool_wait: 0..2;
-  check_clear: boolean;
+  pool_start: boolean;
+  pool_start_late: boolean;
+  pool_checked: boolean;
+  pool_blocked: boolean;
   credit: 0..CREDITS;
 
 function distance(seq: seq_t): seq_t;
@@ -152,6 +156,8 @@ begin
     & write_count + beats_in_flight() < WRITE_DEPTH;
 end;
 
+-- the eligible flag is a register loaded from the count's next value, so it
+-- is set exactly while the count stands at 0
 function eligible_deferred(): boolean;
 begin
   for i: 0..DEFER_DEPTH - 1 do
@@ -160,6 +166,16 @@ begin
     endif;
   end;
   return false;
+end;
+
+-- what the registered check of the pool head looks for: a bypass message of
+-- its stream from the input register to the bypass head register, or an
+-- eligible deferred one
+function pool_head_blocked(): boolean;
+begin
+  return !isundefined(bypass_head) | bypass_count > 0
+    | (!isundefined(top_beat.id) & !top_beat.pool & !top_beat.defer)
+    | eligible_deferred();
 end;
 
 procedure shift_window(amount: count_t);
@@ -188,24 +204,30 @@ begin
 end;
 
 -- one firing is one core cycle, and its parameters are the inputs of that
--- cycle (arrival MESSAGES stands for an empty FIFO head)
-ruleset arrival: arrival_t; expire: boolean; credit_in: boolean;
-        write_grant: boolean; read_grant: boolean; done_in: boolean;
-        pool_turn: boolean do
+-- cycle (arrival MESSAGES stands for an empty FIFO head, and MESSAGES + 1 for
+-- an empty head with a gap-timer expiry). pool_turn stands for the overdue
+-- flag, which only a head that has stood since before the last start can have.
+ruleset arrival: arrival_t; credit_in: boolean; write_grant: boolean;
+        read_grant: boolean; done_in: boolean; pool_turn: boolean do
 rule "core cycle"
-  (arrival = MESSAGES | !arrived[arrival])
-  & !(expire & (arrival != MESSAGES | !(has_present() | far)))
+  (arrival >= MESSAGES | !arrived[arrival])
+  & !(arrival = MESSAGES + 1 & !(has_present() | far))
   & !(write_grant & write_count = 0)
   & !(read_grant & isundefined(top_read))
   & !(done_in & done_pending = 0)
-  & !(pool_turn & (pool_count = 0 | isundefined(bypass_head) | credit = 0))
+  & !(pool_turn & (pool_count = 0 | isundefined(bypass_head) | credit = 0
+                   | !pool_checked | pool_start_late))
 ==>
+var expire: boolean;
 var draining: boolean;
 var defers: boolean;
 var check_now: boolean;
-var pool_ready: boolean;
+var lane_standing: boolean;
+var pool_free: boolean;
 var freed: array [slot_t] of boolean;
-var sent_pool: boolean;
+var sent_start: boolean;
+var checked: boolean;
+var waits: ticket_t;
 var slot: slot_t;
 var beat: beat_t;
 var seq: seq_t;
@@ -219,33 +241,35 @@ var this_write: pointer_write_t;
 begin
   for s: slot_t do freed[s] := false; end;
   undefine beat;
+  expire := arrival = MESSAGES + 1;
   draining := enqueued != done_seen;
   defers := draining & enqueued - done_seen <= DEFER_BACKLOG;
-  check_now := isundefined(bypass_head) & bypass_count = 0 & !eligible_deferred();
+  check_now := pool_head_blocked();
+  lane_standing := pool_count > 0;
   request := run_request;
   undefine run_request;
   undefine new_write;
   undefine this_write;
 
   -- channel
-  -- The bypass head goes first unless the pool head has its turn. A pool
-  -- head starts at once only while the bypass lane is empty and no deferred
-  -- message is queued. Otherwise it goes on the registered check, which sees
-  -- the eligible flags set by a pool_done only two cycles after the previous
-  -- pool message.
-  pool_ready := pool_count > 0
-    & ((isundefined(bypass_head) & bypass_count = 0 & defer_count = 0)
-       | (pool_wait = 0 & check_clear));
-  sent_pool := false;
+  -- A pool head that stood in the previous cycle goes on the registered
+  -- check, except in the second cycle after a pool message started, when the
+  -- eligible flags that its start sets are not yet in that check. Otherwise it
+  -- starts only while the bypass head register is empty and no deferred
+  -- message is eligible, and not in the cycle after a pool message started
+  -- while a deferred message is queued.
+  pool_free := (pool_checked & !pool_start_late) ? !pool_blocked
+    : isundefined(bypass_head) & !eligible_deferred() & !(defer_count > 0 & pool_start);
+  sent_start := false;
   if credit > 0 then
-    if pool_ready & (isundefined(bypass_head) | pool_turn) then
-      if top_returned + (pool_done ? 1 : 0) = enqueued then
+    if pool_count > 0 & pool_free & (isundefined(bypass_head) | pool_turn) then
+      if started + (pool_start ? 1 : 0) = enqueued then
         error "pool message left with no ticket outstanding";
       endif;
       release(pool_lane[0]);
       undefine pool_lane[0];
       pool_count := 0;
-      sent_pool := true;
+      sent_start := true;
     elsif !isundefined(bypass_head) then
       release(bypass_head);
       undefine bypass_head;
@@ -253,14 +277,15 @@ begin
   endif;
   if credit_in & credit < CREDITS then credit := credit + 1; endif;
 
-  -- pool_done to the top's ticket count, and on to the port at least one
-  -- cycle later
+  -- pool_start to the top's count of started tickets, and pool_done, which a
+  -- header-only message raises with it, to the port and on to the stream
+  -- table at least one cycle later
   if done_in & done_pending > 0 then
     done_pending := done_pending - 1;
     done_seen := done_seen + 1;
   endif;
-  if pool_done then
-    top_returned := top_returned + 1;
+  if pool_start then
+    started := started + 1;
     done_pending := done_pending + 1;
   endif;
 
@@ -309,20 +334,20 @@ begin
       if defer_count > 1 then deferred[0] := deferred[1]; endif;
       defer_count := defer_count - 1;
       undefine deferred[defer_count];
-    elsif bypass_count > 0 & !eligible_deferred() then
+    elsif bypass_count > 0 & !eligible_deferred() & defer_count < DEFER_LIMIT then
       bypass_head := bypass_lane[0];
       if bypass_count > 1 then bypass_lane[0] := bypass_lane[1]; endif;
       bypass_count := bypass_count - 1;
       undefine bypass_lane[bypass_count];
     elsif !isundefined(top_beat.id) & !top_beat.pool & !top_beat.defer
-          & !eligible_deferred() then
+          & !eligible_deferred() & defer_count < DEFER_LIMIT then
       bypass_head := top_beat.id;
       undefine top_beat;
     endif;
   endif;
 
-  -- deferred counts fall with each pool_done
-  if pool_done then
+  -- deferred counts fall with each pool_start
+  if pool_start then
     for i: 0..DEFER_DEPTH - 1 do
       if i < defer_count then
         if deferred[i].wait > 0 then deferred[i].wait := deferred[i].wait - 1; endif;
@@ -338,15 +363,15 @@ begin
       write_queue[write_count].id := top_beat.id;
       write_count := write_count + 1;
     elsif top_beat.defer then
-      -- the count takes in a pool_done of this cycle, which the stored entry
+      -- the count takes in a pool_start of this cycle, which the stored entry
       -- would otherwise miss
       assert defer_count < DEFER_DEPTH "deferred list overflow";
-      deferred[defer_count].id := top_beat.id;
-      deferred[defer_count].wait := top_beat.ticket > top_returned
-        ? top_beat.ticket - top_returned : 0;
-      if deferred[defer_count].wait > DEFER_BACKLOG then
+      waits := top_beat.ticket > started ? top_beat.ticket - started : 0;
+      if waits > DEFER_BACKLOG then
         error "deferred message waits for more than two tickets";
       endif;
+      deferred[defer_count].id := top_beat.id;
+      deferred[defer_count].wait := waits;
       defer_count := defer_count + 1;
     else
       assert bypass_count < BYPASS_DEPTH "bypass list overflow";
@@ -371,7 +396,7 @@ begin
   endif;
 
   -- stream update, cycle 1
-  if arrival != MESSAGES & top_has_room() then
+  if arrival < MESSAGES & top_has_room() then
     seq := arrival % SEQ_SPACE;
     d := distance(seq);
     if !in_sync & d < STALE_FROM then
@@ -502,13 +527,14 @@ begin
   endif;
 
   -- channel registers
-  pool_done := sent_pool;
-  if sent_pool then
-    pool_wait := 2;
-  elsif pool_wait > 0 then
-    pool_wait := pool_wait - 1;
-  endif;
-  check_clear := check_now;
+  -- pool_start_late and pool_blocked are read only while pool_checked is
+  -- set, so they take fixed values while it is clear to keep the state
+  -- count down
+  checked := lane_standing & !sent_start;
+  pool_start_late := checked & pool_start;
+  pool_blocked := checked & !pool_start ? check_now : true;
+  pool_checked := checked;
+  pool_start := sent_start;
 end;
 end;
 
@@ -555,12 +581,13 @@ begin
   undefine deferred;
   defer_count := 0;
   undefine bypass_head;
-  top_returned := 0;
+  started := 0;
   undefine pool_lane;
   pool_count := 0;
-  pool_done := false;
-  pool_wait := 0;
-  check_clear := false;
+  pool_start := false;
+  pool_start_late := false;
+  pool_checked := false;
+  pool_blocked := true;
   credit := 0;
 end;
 
@@ -605,16 +632,16 @@ begin
     & isundefined(port_beat.id) & isundefined(port_read) & done_pending = 0
     & isundefined(top_beat.id) & write_count = 0 & isundefined(top_read)
     & isundefined(read_data) & bypass_count = 0 & defer_count = 0
-    & isundefined(bypass_head) & pool_count = 0 & !pool_done
+    & isundefined(bypass_head) & pool_count = 0 & !pool_start
     & enqueued = done_seen
     & (forall s: slot_t do slot_state[s] != TAKEN end);
 end;
 
-invariant "tickets not yet left match pool messages queued"
-  enqueued - top_returned = pending_run() + run_count
+invariant "tickets not yet started match pool messages queued"
+  enqueued - started = pending_run() + run_count
     + (isundefined(port_read) ? 0 : 1) + (isundefined(top_read) ? 0 : 1)
-    + (isundefined(read_data) ? 0 : 1) + pool_count + (pool_done ? 1 : 0)
-  & top_returned - done_seen = done_pending;
+    + (isundefined(read_data) ? 0 : 1) + pool_count + (pool_start ? 1 : 0)
+  & started - done_seen = done_pending;
 
 invariant "a settled stream has released every message that it took"
   settled() -> forall i: id_t do accepted[i] = released[i] end;
