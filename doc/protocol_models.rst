@@ -129,11 +129,13 @@ follows.
    ==========  ============================================================
 
 The registered check covers the top input register, the bypass list, the
-bypass head register and the eligible deferred entries. A bypass message
-is loaded into the bypass head register, from its list or straight from the
-input register, only while fewer deferred messages than the limit
-``DEFER_LIMIT`` are queued. The RTL's limit is six deferred beats in a queue
-of ten entries, which at the model's scale is a full deferred list of two.
+bypass head register and the eligible deferred entries. A bypass message in
+its list has all its beats queued, since every message is header only, and
+is loaded at any deferred count. Straight from the input register it is
+loaded only while fewer deferred messages than the limit ``DEFER_LIMIT``
+are queued, because the RTL cannot tell whether the input beat is a whole
+message. The RTL's limit is six deferred beats in a queue of ten entries,
+which at the model's scale is a full deferred list of two.
 
 The run queue holds three entries, the bypass and deferred lists two each
 and the pool lane one. A decision whose run, counted with the run being read
@@ -184,33 +186,41 @@ of the pipeline model run with the same commands. Times are those that the
 verifier reports. Most of the pipeline model's time is the final liveness
 pass, which runs on one thread.
 
-The pipeline model fails its order check with the RTL's limit on bypass
-loads (see "Bypass message held by the deferred count" below). The row
-"limit out" is a copy with ``DEFER_LIMIT`` set to 3, above the size of the
-deferred list, which checks every other rule. With four threads the number
-of states explored before an error varies from run to run (578,686 in
-another run of the same model).
+The row "earlier load rule" is a copy of the pipeline model in which a
+listed bypass message also waits for ``DEFER_LIMIT``, as the RTL did before
+the change described in "Bypass message held by the deferred count" below.
+With four threads the number of states explored before an error and the
+length of the trace vary from run to run, and the row gives the range of
+three runs.
 
 .. table:: Model runs
 
-   ===================  ===========  =============  ========  ================
-   model                states       rules fired    time      result
-   ===================  ===========  =============  ========  ================
-   messages             5,933,690    28,860,045     132 s     no error
-   pipeline             660,748      6,267,466      16 s      order, 17 cycles
-   pipeline, limit out  989,798      11,133,250     135 s     no error
-   ===================  ===========  =============  ========  ================
+   =======================  =================  =============  ========  =======================
+   model                    states             rules fired    time      result
+   =======================  =================  =============  ========  =======================
+   messages                 5,933,690          28,860,045     132 s     no error
+   pipeline                 989,798            11,133,250     133 s     no error
+   pipeline, earlier rule   339,920 to         2,790,470 to   6 to      order, 16 to 18 cycles
+                            448,733            4,011,190      10 s
+   =======================  =================  =============  ========  =======================
+
+The pipeline model explores the same states as an earlier copy with
+``DEFER_LIMIT`` set to 3, above the size of the deferred list. The limit
+that remains, on loads straight from the input register, therefore never
+decides a load in the model (see "Limits").
 
 A copy of the pipeline model in which a pool message may carry one data beat
 behind its header, chosen at the bank read, found no error with the limit
 out, in 2,601,965 states and 856 s. That is beyond the five-minute limit of
 ``make model``, so the model keeps header-only pool messages.
 
-Each check was seen to fail on a changed copy of a model. The pipeline rows
-come from the model runs of this change, each on the limit-out copy with one
-rule changed. The first rows break the release rule and its timing, the
-next ones the checks of loss and tickets, and the last rows earlier rules
-that the model still carries.
+Each check was seen to fail on a changed copy of a model. The last pipeline
+row comes from the runs of this change. The others come from earlier runs,
+each on the copy with ``DEFER_LIMIT`` set to 3 with one rule changed, and
+were not repeated, since that copy explores the same states as the present
+model. The first rows break the release rule and its timing, the next ones
+the checks of loss and tickets, and the last rows earlier rules that the
+model still carries.
 
 .. table:: Checks seen to fail in the pipeline model
 
@@ -228,6 +238,7 @@ that the model still carries.
    pointer write in the decision cycle, forwarded                   ownership, 4 cycles
    pool read granted without the written flag                       read of undefined data, 7 cycles
    pool message sent with a bypass message queued                   order, 12 cycles
+   listed bypass message held by ``DEFER_LIMIT``                    order, 16 to 18 cycles
    ===============================================================  ===================================
 
 The message model is not changed by this change, and its rows are those of
@@ -355,21 +366,36 @@ cannot load 1 once 0 has left. 2 reaches the pool lane in that cycle, and in
 the next it starts as an unchecked head, which sees an empty bypass head
 register and no eligible deferred message, so 2 leaves before 1.
 
-The RTL has the same rules. The input queue loads no bypass message while
-six or more deferred beats are queued, and an unchecked pool head looks at
-the bypass head register but not at the queued bypass entries. Six deferred beats fit beside a queued bypass
-message because of the four beats of skid, for example a one-beat bypass
-message and a five-beat deferred message, which reach the hold threshold,
-and the header of a second deferred message.
+The RTL had the same rules. The input queue loaded no bypass message while
+six or more deferred beats were queued, and an unchecked pool head looks at
+the bypass head register but not at the queued bypass entries. Six deferred
+beats fit beside a queued bypass message because of the four beats of skid,
+for example a one-beat bypass message and a five-beat deferred message,
+which reach the hold threshold, and the header of a second deferred message.
+Where the pool message reached the lane only after the register had been
+loaded, the checked head waited for the queued bypass message instead, and
+the three waited for each other.
 
 Checking the bypass list for an unchecked head as well is not enough. A copy
-of the model with that check fails the liveness check after 10 cycles, with
-1 held by the limit, 2 standing in the lane behind 1, and both deferred
-messages waiting for tickets behind 2. A bypass message that was queued
-before the deferred messages already has all its beats in the queue, since
-the partition sends the beats of a message together, so the limit is needed
-only for a bypass message whose beats are still to come. The model keeps the
-RTL's limit and fails until the RTL is changed.
+of the model with that check and the earlier load rule fails the liveness
+check after 10 cycles, with 1 held by the limit, 2 standing in the lane
+behind 1, and both deferred messages waiting for tickets behind 2.
+
+A bypass message that was queued before the deferred messages already has
+all its beats in the queue, since the partition sends the beats of a message
+together, so the limit is needed only for a bypass message whose beats are
+still to come. The input queue now loads a bypass message at any deferred
+count once the last beat of any queued bypass message is stored, because
+only the newest one can be incomplete. The model loads a listed bypass
+message at any count and keeps the limit for a beat straight from the input
+register, and finds no error. A copy that also checks the bypass list for an
+unchecked head finds no error either, in the same 989,798 states. The
+last part of the testbench run ``credit_stall`` covers the case on all eight ports, with the
+channel's credit returned so that the first message leaves before the sixth
+deferred beat is queued, before the pool message reaches the lane, or after
+it. Before the change it released the pool message ahead of the filler on
+ports 2 to 5, and on ports 6 and 7 it never released the filler or the
+messages behind it.
 
 Decisions
 ---------
@@ -420,8 +446,12 @@ are free inputs (the one-in-four write rule is not modelled). With data
 beats left out, a pool message starts and ends in one cycle, so a deferred
 message that waits in the bypass head register while the data beats of its
 ticket are sent is not checked, and neither is the rule that a deferred
-message starts only whole. The limit on bypass loads is checked only at its
-scaled size. The registered stream check of the bypass head register is not
+message starts only whole. For the same reason a listed bypass message is
+always whole, so neither the limit for a bypass message whose beats are
+still to come nor the test of its last beat is checked. The limit on loads
+straight from the input register never decides a load, because the model
+reads the FIFO only while the deferred list has room for every beat in
+flight. The registered stream check of the bypass head register is not
 modelled, and the model's bypass list waits for an eligible deferred message
 in every cycle, so it allows fewer orders than the RTL there. The overdue
 flag of the pool head is a free input rather than a count of 15 cycles. The

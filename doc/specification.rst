@@ -220,12 +220,16 @@ both as its bypass lane, with ``from_pool`` clear. Once a message has
 started in the head register, the register waits for its later beats, which
 ``beat_hold`` can stop in the partition. While a message is in progress only
 older entries are queued, because the partition sends the beats of a
-message together. A bypass message therefore starts only while fewer than
-six deferred beats are queued. The deferred beats cannot leave during it,
-but they stay below the hold threshold, so the pool writes alone bring the
-count under it and the message's beats come in. A deferred message starts
-while ``beat_hold`` is low, or else only when all its beats are in the
-queue.
+message together. A bypass message whose beats are still to come therefore
+starts only while fewer than six deferred beats are queued. The deferred
+beats cannot leave during it, but they stay below the hold threshold, so the
+pool writes alone bring the count under it and the message's beats come in.
+A bypass message with all its beats in the queue starts at any deferred
+count. Only the newest bypass message in the queue can lack beats, so the
+head of the bypass order list is whole whenever the last beat of any queued
+bypass message is stored. A beat that goes straight into the register is
+treated as the first of a longer message. A deferred message starts while
+``beat_hold`` is low, or else only when all its beats are in the queue.
 
 Two checks keep the order of each stream, and both look only at eligible
 deferred messages. A pool message at the head of the pool lane waits while
@@ -257,6 +261,20 @@ eligible deferred messages of its stream that were decided before it. The
 oldest pool message still to leave therefore waits only for messages that
 are already eligible, and each eligible deferred message waits only for
 those ahead of it in its order list, whose tickets are older still.
+
+A bypass message waits for the head register, for eligible deferred
+messages and, while some of its beats are still to come, for the deferred
+count. A whole bypass message must not wait for that count. Its stream's
+next pool message, such as the run that it fills, waits for it, and the
+deferred messages of that run's stream wait for the pool message's ticket,
+so six of their beats queued behind it would hold all three for good. If
+the bypass head register emptied in the meantime, the pool message could
+also start as an unchecked head and leave before the bypass message. A
+bypass message with beats still to come is the newest message in the queue,
+so every queued deferred message was decided before it. Those wait only for
+tickets given out before its decision, whose pool messages were decided
+before it too and therefore never wait for it, and the deferred count falls
+once they have left.
 
 A deferred message has no latency limit of its own, since it waits behind
 its stream's pool messages, which is contention in the sense of requirement

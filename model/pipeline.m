@@ -12,7 +12,8 @@ const
   WRITE_DEPTH: 2;
   POOL_DEPTH: 1;
   DEFER_BACKLOG: 2;
-  -- bypass loads stop at six deferred beats, here a full deferred list
+  -- a bypass message that is not yet whole loads only below six deferred
+  -- beats, here a full deferred list
   DEFER_LIMIT: 2;
   CREDITS: 1;
   -- with 1 the pointer is written in the decision cycle and forwarded into a
@@ -328,13 +329,16 @@ begin
   -- bypass head register, loaded at a message boundary from the lists as
   -- they stand at the start of the cycle, or straight from the input
   -- register when both lists are empty
+  -- A listed bypass message has all its beats queued and loads at any
+  -- deferred count. The input register's beat is treated as the first of a
+  -- longer message, as the queue cannot tell.
   if isundefined(bypass_head) then
     if defer_count > 0 & deferred[0].wait = 0 then
       bypass_head := deferred[0].id;
       if defer_count > 1 then deferred[0] := deferred[1]; endif;
       defer_count := defer_count - 1;
       undefine deferred[defer_count];
-    elsif bypass_count > 0 & !eligible_deferred() & defer_count < DEFER_LIMIT then
+    elsif bypass_count > 0 & !eligible_deferred() then
       bypass_head := bypass_lane[0];
       if bypass_count > 1 then bypass_lane[0] := bypass_lane[1]; endif;
       bypass_count := bypass_count - 1;

@@ -51,6 +51,7 @@ module rob_top_input_queue #(
   logic [DEPTH-1:0]            entry_eligible;
   logic [DEPTH-1:0]            defer_select;
   logic [DEPTH-1:0]            entry_response;
+  logic [DEPTH-1:0]            entry_eop;
   logic [DEPTH-1:0][5:0]       entry_stream;
   logic [7:0]                  slot_or_stream;
   logic                        data_or_response;
@@ -75,6 +76,7 @@ module rob_top_input_queue #(
   logic                        defer_ready;
   logic                        defer_whole;
   logic                        plain_room;
+  logic                        plain_whole;
   logic [COUNT_WIDTH-1:0]      defer_count;
   logic                        take_defer;
   logic                        take_plain;
@@ -168,6 +170,7 @@ module rob_top_input_queue #(
     assign entry_data[entry] = word;
     assign entry_bypass[entry] = word_bypass;
     assign entry_defer[entry] = word_defer;
+    assign entry_eop[entry] = word[WIDTH-2];
     assign entry_response[entry] = word[128];
     assign entry_stream[entry] = word[134:129];
     assign entry_bank[entry] = word_bank;
@@ -230,7 +233,9 @@ module rob_top_input_queue #(
     defer_word_sop = 1'b0;
     defer_word_eop = 1'b0;
     defer_word_stream = '0;
+    plain_whole = 1'b0;
     for (int entry = 0; entry < DEPTH; entry++) begin
+      plain_whole = plain_whole | (entry_valid[entry] && entry_bypass[entry] && entry_eop[entry]);
       bypass_word_eop = bypass_word_eop | (bypass_select[entry] && entry_data[entry][WIDTH-2]);
       load_word = load_word | (load_select[entry] ? {entry_data[entry][WIDTH-1 -: 5], entry_data[entry][127:0]} : '0);
       defer_word_sop = defer_word_sop | (defer_select[entry] && entry_data[entry][WIDTH-1]);
@@ -296,10 +301,14 @@ module rob_top_input_queue #(
   // hold threshold, and the pool writes alone bring the count back under it. A deferred
   // message starts early only while the whole queue is below the threshold, and otherwise
   // waits for all its beats.
+  // A bypass message with all its beats queued starts at any deferred count, because the
+  // deferred messages can wait for the ticket of a pool message that waits for it. Only the
+  // newest bypass message can be incomplete, so any queued bypass end beat means the order
+  // head is whole.
   assign direct_candidate = beat_valid && !beat_pool && !beat_defer;
   assign defer_whole = defer_word_eop || defer_count >= COUNT_WIDTH'(5) || !beat_hold;
   assign defer_ready = next_defer_valid && (entry_eligible & defer_select) != '0 && defer_whole;
-  assign plain_room = defer_count < COUNT_WIDTH'(DEPTH - 4);
+  assign plain_room = plain_whole || defer_count < COUNT_WIDTH'(DEPTH - 4);
 
   // The stream check of the bypass head entry is registered, so it is known for a head that
   // stood in the previous cycle. A new head, or the input beat, waits while any deferred message

@@ -1531,6 +1531,60 @@ module kobellite_rob_tb;
     end
   endtask
 
+  // A bypass message that waits in its order list while six deferred beats of its stream are
+  // queued, and the pool message of its run that the deferred messages await. Six responses and
+  // the stream's first message fill the input queue of a channel without credit, so that the
+  // filler, its held message and two in-order arrivals wait in the link FIFO and then reach the
+  // top back to back once six credits have let the first message into the bypass head register.
+  // The channel gets credit again 14 to 28 cycles later, two cycles later on each port, so that
+  // the first message leaves before the sixth deferred beat is queued, between that and the
+  // held message's arrival in the pool lane, or after it.
+  task automatic run_deferred_room();
+    rob_message first [PORTS];
+    rob_message filler [PORTS];
+    rob_message held [PORTS];
+    rob_message deferred_first [PORTS];
+    rob_message deferred_second [PORTS];
+
+    spend_channel_credit();
+    for (int p = 0; p < PORTS; p++) begin
+      first[p] = stream_message(p, REQUEST, 20, 0);
+      filler[p] = stream_message(p, REQUEST, 20, 0);
+      held[p] = stream_message(p, REQUEST, 20, 1);
+      deferred_first[p] = stream_message(p, REQUEST, 20, 1);
+      deferred_second[p] = stream_message(p, REQUEST, 20, 0);
+      for (int i = 0; i < 6; i++) send(response_message(p, 0, bench_random));
+      send(first[p]);
+    end
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    wait_core(40);
+
+    for (int p = 0; p < PORTS; p++) begin
+      send(held[p]);
+      send(filler[p]);
+      send(deferred_first[p]);
+      send(deferred_second[p]);
+    end
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    wait_core(40);
+
+    for (int p = 0; p < PORTS; p++) begin
+      rx_budget[p] = 6;
+      rx_mode[p] = RX_COUNT;
+    end
+    for (int cycle = 0; cycle <= 14 + 2 * (PORTS - 1); cycle++) begin
+      for (int p = 0; p < PORTS; p++) if (cycle == 14 + 2 * p) rx_mode[p] = RX_FULL;
+      wait_core(1);
+    end
+    wait_quiet(3000);
+
+    for (int p = 0; p < PORTS; p++) begin
+      check_deferred(deferred_first[p]);
+      check_deferred(deferred_second[p]);
+    end
+    check_counters();
+  endtask
+
   function automatic bit [31:0] inject_value(int kind, int bit_index);
     bit [31:0] value;
     value = 32'(bit_index & 63);
@@ -2071,6 +2125,10 @@ module kobellite_rob_tb;
     rx_mode[6] = RX_FULL;
     wait_quiet(2500);
     check_counters();
+
+    // a bypass message beside six deferred beats, with expiry off so that only credit decides
+    set_gap_timer(0, 0);
+    run_deferred_room();
   endtask
 
   // a gap is measured from the pin edge of the first early message's last beat to the first beat of
@@ -2490,7 +2548,8 @@ module kobellite_rob_tb;
     if (test_name != "workload" && test_name != "latency" && test_name != "drain" && test_name != "errors"
         && test_name != "reset_core" && test_name != "reset_link" && test_name != "reset_ring" && test_name != "pool_race"
         && test_name != "window_reuse" && test_name != "exhaustion" && test_name != "credit_stall" && test_name != "resync"
-        && test_name != "expiry_full_rate" && test_name != "busy_stream" && test_name != "workload_mix") begin
+        && test_name != "expiry_full_rate" && test_name != "busy_stream" && test_name != "workload_mix"
+        && test_name != "deferred_room") begin
       fail($sformatf("unknown test %s", test_name));
       run_finished = 1;
     end
@@ -2612,6 +2671,14 @@ module kobellite_rob_tb;
     wait (run_started);
     if (test_name == "workload_mix") begin
       run_workload_mix();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "deferred_room") begin
+      run_deferred_room();
       run_finished = 1;
     end
   end
