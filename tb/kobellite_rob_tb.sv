@@ -1422,6 +1422,7 @@ module kobellite_rob_tb;
     wait_quiet(4000);
 
     run_deferred_order();
+    run_merge_order();
     check_counters();
   endtask
 
@@ -1583,6 +1584,52 @@ module kobellite_rob_tb;
       check_deferred(deferred_second[p]);
     end
     check_counters();
+  endtask
+
+  // Pool heads against the bypass fillers of their own streams, on every port at once. Nine
+  // streams each hold one message together, which takes the port's four given slots and the
+  // five lowest of the rest, so that the held messages start in every bank. The channel then
+  // takes one credit every 24 cycles, so that each pool head has waited 15 cycles and may go
+  // before every bypass message except the filler of its stream.
+  task automatic run_merge_order();
+    rob_message fillers [PORTS][$];
+    rob_message held [PORTS][$];
+
+    spend_channel_credit();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int source = 1; source <= 9; source++) begin
+        fillers[p].push_back(stream_message(p, REQUEST, source, 0));
+        held[p].push_back(stream_message(p, REQUEST, source, 0));
+        send(held[p][source - 1]);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    wait_decided();
+    for (int p = 0; p < PORTS; p++) foreach (fillers[p][i]) send(fillers[p][i]);
+    for (int p = 0; p < PORTS; p++) wait_sent(p);
+    wait_core(40);
+
+    // filler and held message in turn
+    for (int step = 0; step < 18; step++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        rx_budget[p] = 1;
+        rx_mode[p] = RX_COUNT;
+      end
+      wait_core(24);
+    end
+    for (int p = 0; p < PORTS; p++) rx_mode[p] = RX_FULL;
+    wait_quiet(2000);
+
+    // A held message that leaves after the next filler cannot have waited 15 cycles at the pool
+    // head behind its own filler, and then the check of its stream was not reached.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i + 1 < held[p].size(); i++) begin
+        if (held[p][i].released && fillers[p][i + 1].released && fillers[p][i + 1].release_ps[0] < held[p][i].release_ps[0]) begin
+          fail($sformatf("held %s left after %s, so it had not waited 15 cycles at the pool head", held[p][i].name(),
+                         fillers[p][i + 1].name()));
+        end
+      end
+    end
   endtask
 
   function automatic bit [31:0] inject_value(int kind, int bit_index);
