@@ -18,12 +18,13 @@ given in the Kobellite-ROB interface and are not repeated here.
    =========  =================  ===============  ===========  ==============  ==========================================
    level      module             instances        cells, plan  cells, latest   macros
    =========  =================  ===============  ===========  ==============  ==========================================
-   top        ``kobellite_rob``  1                105,000      104,951         10 ``fakeram_256x64``, 5 ``fakeram7_256x32``
+   top        ``kobellite_rob``  1                105,000      104,659         10 ``fakeram_256x64``, 5 ``fakeram7_256x32``
    partition  ``rob_port``       ``u_port0`` to   30,000 each  30,003          2 ``fakeregfile_64x64``
                                  ``u_port7``
    =========  =================  ===============  ===========  ==============  ==========================================
 
-The latest counts are those of the synthesis of commit 8a2c8d5. The plan
+The latest counts are those of the synthesis of commit 6eca61d, whose
+partition equals that of commit 8a2c8d5. The plan
 figures replace the 35,000 and 32,000 cells of the Kobellite-ROB
 implementation requirements (item 5), as derived in "Size" below.
 
@@ -547,7 +548,7 @@ the top (runs port-synth-1 and top-synth-1). The partition now synthesizes to
 30,003 cells with ``STREAMS`` = 64, the top of the accepted range and the
 value nearest the requirements' 32,000 cells, so ``STREAMS`` stays at 64.
 
-The top synthesizes to 104,951 cells and 37,231 registers (commit 8a2c8d5),
+The top synthesizes to 104,659 cells and 37,231 registers (commit 6eca61d),
 against the 35,000 cells of the requirements and the plan's 10,800
 registers. That register count left out the beats in flight. The planned
 size of the top is therefore about 105,000 synthesized cells, which is also
@@ -615,28 +616,28 @@ stand in the row of the register stages.
                                                         four keep one early arrival in every cycle
    ===========================  ======================  ====================================================
 
-Counted flat, the synthesized design is 8 x 30,003 + 104,951 = 344,975
+Counted flat, the synthesized design is 8 x 30,003 + 104,659 = 344,683
 cells. The flow adds clock tree, repair, hold and port buffer cells at both
 levels.
 
-.. table:: Placed cells by origin (``scripts/cell_origin.tcl`` on runs top-route-13 and port-route-11)
+.. table:: Placed cells by origin (``scripts/cell_origin.tcl`` on runs top-route-14 and port-route-11)
 
    ===================  =========  ==========  ======  =========  ==========  ======
    origin               top cells  top um2     area    partition  partition   area
                                                        cells      um2
    ===================  =========  ==========  ======  =========  ==========  ======
-   synthesis            102,783    20,645.2    88.0%   28,852     5,445.7     89.9%
-   clock tree           3,026      552.4       2.4%    535        123.1       2.0%
-   timing repair        19,927     1,689.8     7.2%    3,436      293.7       4.8%
-   electrical repair    1,321      111.2       0.5%    11         0.9         0.0%
-   hold cells           5,313      323.3       1.4%    2,941      181.3       3.0%
-   port buffers         2,583      150.9       0.6%    273        16.2        0.3%
-   standard cells       134,953    23,472.8            36,048     6,060.8
+   synthesis            101,752    20,557.3    87.4%   28,852     5,445.7     89.9%
+   clock tree           2,796      526.4       2.2%    535        123.1       2.0%
+   timing repair        22,119     1,871.5     8.0%    3,436      293.7       4.8%
+   electrical repair    1,354      115.1       0.5%    11         0.9         0.0%
+   hold cells           5,035      312.4       1.3%    2,941      181.3       3.0%
+   port buffers         2,595      151.6       0.6%    273        16.2        0.3%
+   standard cells       135,651    23,534.2            36,048     6,060.8
    ===================  =========  ==========  ======  =========  ==========  ======
 
 A synthesized cell that a repair resized keeps its name and counts as
 synthesis. Taps, end caps and fillers are left out. Counted flat, the layout
-holds 134,953 + 8 x 36,048 = 423,337 standard cells, 23% more than the
+holds 135,651 + 8 x 36,048 = 424,035 standard cells, 23% more than the
 synthesized count and 46% more than the requirements' 290,000, which the
 sizes above explain.
 

@@ -89,3 +89,4 @@ top-synth-3,kobellite_rob,synthesis,104951,,,,,,,,,26928.4,,RTL of 8a2c8d5; 1073
 top-global-13,kobellite_rob,global route,,,,,,,,congested (1045 nets across a link strip edge of 946 tracks),not routed,,,partition sized from its netlist to 128.30 x 75.60 um and die 648 um; the outline is frozen since (cda3bd4),throughput.rst
 port-route-11,rob_port,final,36048,10.5,0.0,78.7,0.0,met,5.5,none short (35 gcell edges over the adjusted capacity),0,6060.8,0.3,RTL of 8a2c8d5 in the frozen outline (64.0% utilization); hold cells 2.99%,throughput.rst
 top-route-13,kobellite_rob,final,134953,11.7,0.0,99.1,0.0,met,6.2,none short (1631 gcell edges over the adjusted capacity),0,110698,0.8,RTL of 8a2c8d5 and flow of cda3bd4; hold cells 1.38%; GDS,throughput.rst
+top-route-14,kobellite_rob,final,135651,29.6,0.0,99.2,0.0,met,6.5,none short (3847 gcell edges over the adjusted capacity),0,110759,0.7,RTL of 6eca61d (a whole bypass message loads at any deferred count) and flow of cda3bd4 with the partition of port-route-11; hold cells 1.33%; GDS,release_1_0.rst
