@@ -43,11 +43,11 @@ timing views carry it, without derate.
    ``ring_clk``  109.3 to 119.3 ps  62.7 to 68.3 ps
    ============  =================  =================
 
-The pointer-store macros and their input registers stay on the balanced tree,
-and the offset S2 of the skew schedule is not applied. Without it the
-partition's hold cells took 1.17% of its cell area in run port-clock-2, far
-below the 6% limit, so the offset would save little and would take hold
-margin from the registers' own inputs.
+The partition applies no offset. The pointer-store macros and the registers
+that drive them stay on the balanced tree, because an offset there would take
+hold margin from the registers' own inputs and is not needed. Without it,
+hold cells take 2.99% of the partition's cell area in the routed layout of run
+port-route-11 (``make targets-hold-port``), under the 6% limit.
 
 Top trees
 ---------
@@ -74,7 +74,8 @@ The top's clock stage (``flow/kobellite_rob/clock.tcl``, run by
    the macro nearest its offset in the skew schedule. The climb stops at the
    first net that makes the macro early enough. Nets behind a clock gate are
    never used. The buffers are marked don't-touch so that the repairs keep
-   them.
+   them, and they are named ``macro_clock`` with a number, by which the clock
+   check tells an offset from the balanced tree.
 4. Setup and hold are repaired at SS and FF together, and the arrivals at the
    registers, the macro pins and the partition pins are written to
    ``build/kobellite_rob/clock.sinks``.
@@ -124,33 +125,42 @@ Skew schedule
 -------------
 
 Intentional offsets on ``core_clk`` are allowed only at SRAM clock pins, the
-registers that drive or capture the SRAMs, and the stream loop. Each is
-within 100 ps of the balanced arrival, which is the mean arrival at the top's
-own registers. An offset is positive when the pins are clocked later than the
-balanced arrival. It is set and measured at SS, and at FF the same tree gives
-about two thirds of it.
+registers that drive or capture the SRAMs, and the stream loop. Each must lie
+within 100 ps of balanced arrival (Kobellite-ROB specification, "Skew
+schedule"). An offset is positive when the pins are clocked later than
+balanced arrival. It is set at SS, and at FF the same buffers and wires give
+about 60% of it.
+
+One offset is applied, S1 at the clock pins of the 15 pool macros. The
+specification's S2, at the pointer-store macros of each partition, is given
+no offset and has no row in the schedule file (see "Partition trees"). The
+measured values are those of the routed layouts of runs port-route-11 and
+top-route-13 (rebuilt at commit 4ebf39d), from ``make targets-clocks`` (see
+"Measured figures").
 
 .. table:: Skew schedule
 
-   ===  ================================================  ======  ======================  =========================================
-   id   pins                                              offset  level, state            path served
-   ===  ================================================  ======  ======================  =========================================
-   S1   ``g_bank[*].u_bank.u_*.u_macro/clk``, the clock   -60 ps  top, applied            ``g_bank[*].u_bank.op_*`` to the macro
-        pins of the 15 pool macros                                                        input pins, hold at FF; macro read data
-                                                                                          to ``g_bank[*].u_bank.raw_*``, setup at
-                                                                                          SS
-   S2   registers that drive the inputs of each           +60 ps  partition, not applied  register to macro input pins, hold at FF
-        pointer-store macro
-   ===  ================================================  ======  ======================  =========================================
+   ===  ================================  ======  ==============================  ===================  ===================
+   id   pins                              offset  path served                     SS, mean (range)     FF, mean (range)
+   ===  ================================  ======  ==============================  ===================  ===================
+   S1   ``g_bank[*].u_bank.u_*.u_macro``  -60 ps  ``g_bank[*].u_bank.op_*`` to    -63.4 ps (-82.2 to   -38.9 ps (-50.3 to
+        ``/clk``, the clock pins of the           the macro input pins, hold at   -44.9 ps)            -30.6 ps), against
+        15 pool macros, each driven by            FF; macro read data to                               -32.8 ps scaled
+        a ``macro_clock`` buffer of its           ``g_bank[*].u_bank.raw_*``,
+        own                                       setup at SS
+   ===  ================================  ======  ==============================  ===================  ===================
+
+Every S1 pin lies within 83 ps of balanced arrival at SS and 51 ps at FF,
+inside the 100 ps limit.
 
 S1 gives the macro inputs the margin of the specification's plan, with the
 clock moved at the macro rather than at its input registers. The input
 registers (``op_*``) take their data from the arbiter's write stage registers
 through one multiplexer, so delaying them would move the hold misses onto
 those paths. Moving the macro clock changes no register path, and it also
-gives the macro's read data, which is captured at the balanced arrival, the
-same margin for setup. The table counts the ends that miss hold at FF on the
-same tree before repair.
+gives the macro's read data, which is captured at balanced arrival, the
+same margin for setup. The table counts the ends that missed hold at FF
+before repair on one tree (run top-clock-3).
 
 .. table:: Hold at FF before repair, by the form of the offset
 
@@ -162,70 +172,109 @@ same tree before repair.
    scan inputs (SI)             19,595, -181.3 ns   19,588, -192.8 ns   19,571, -183.0 ns
    ===========================  ==================  ==================  ==================
 
-``flow/kobellite_rob/skew_schedule.tsv`` holds the applied offsets for the
-clock script and for checks, one row each, with the columns ``pins`` (a
-pattern over hierarchical clock pins, in which brackets stand for themselves
-and a star for any text), ``offset_ps`` and ``path``. The clock script reads
-the offsets from that file and applies them at the pool macros' clock pins,
-and it stops on a row that names none of those pins.
+In the routed layout of run top-route-13, hold cells take 1.38% of the top's
+cell area (``make targets-hold-top``), under the 6% limit.
+
+``flow/kobellite_rob/skew_schedule.tsv`` holds the applied offsets, one row
+each, with the columns ``pins`` (a pattern over hierarchical clock pins, in
+which brackets stand for themselves and a star for any text), ``offset_ps``
+and ``path``. The top's clock stage reads the offsets from that file, applies
+them at the pool macros' clock pins, and stops on a row that names none of
+those pins.
+
+The clock check (``make targets-clocks``) holds the routed layout to the same
+file in both directions. An offset buffer is known by its ``macro_clock``
+name. The check fails in these cases:
+
+* a sink hangs on an offset buffer and no row names it, so the layout has an
+  offset that the file does not list,
+* a sink that a row names hangs on the ordinary tree, so the row is not
+  applied,
+* a sink of a row lies more than 100 ps from balanced arrival, at SS or FF,
+* the mean of a row's sinks lies more than 25 ps from the row's offset, scaled
+  at FF by the ratio of balanced arrivals,
+* at SS, the sinks outside the schedule that share a driver (a leaf group)
+  have a mean more than 50 ps from balanced arrival.
+
+The leaf groups catch an offset made without an offset buffer. The routed
+tree's 3,513 groups lie within 29 ps of balanced arrival, and a group offset
+by half the 120 ps skew limit would still pass the skew limit, so the bound
+lies between the two. ``make targets-negative-clocks`` runs a bad schedule
+or a changed layout against every rule except the one on a row's mean (see
+Kobellite-ROB target checks, "Negative cases").
 
 Measured figures
 ----------------
 
-The figures are from runs top-clock-3 and top-clock-4, whose reports are the
-same (``make BUILD=build/topclock clock-top``), on the placed top of the same
-build, whose partition views were written from the partition's clock stage.
-Arrivals are taken midway between the early and the late arrival, at each
-corner alone. Partition figures add the view's latency to the arrival at the
-partition's pin.
+The figures are those of ``make targets-clocks`` on the routed layouts of
+runs port-route-11 and top-route-13 (rebuilt at commit 4ebf39d), timed flat
+from the netlists and parasitics of their sign-off runs. An arrival is the
+late arrival of the rising clock edge, with the derates of the constraints,
+at each corner alone. Balanced arrival is the mean arrival of the sinks of
+both levels outside the schedule. Insertion delay is the latest arrival, and
+skew is the spread of the arrivals once each S1 pin's offset, scaled to the
+corner, is removed.
 
-.. table:: ``core_clk`` arrivals after the top's clock stage
+.. table:: ``core_clk``
 
-   ======================================  =================  =================
-   sinks                                   SS                 FF
-   ======================================  =================  =================
-   top registers (37,302)                  548.3 to 600.8 ps  290.2 to 330.4 ps
-   top registers, mean                     560.6 ps           306.0 ps
-   partition clock pins                    322.5 to 338.2 ps  171.1 to 191.8 ps
-   partition registers                     537.8 to 577.4 ps  288.1 to 327.8 ps
-   both levels                             537.8 to 600.8 ps  288.1 to 330.4 ps
-   skew over both levels                   63.0 ps            42.3 ps
-   pool macro clock pins, offset           -68.3 to -35.7 ps  -46.5 to -34.1 ps
-   ======================================  =================  =================
+   ==============================================  ==========  ==========
+   quantity                                        SS          FF
+   ==============================================  ==========  ==========
+   sinks, both levels                              71,434      71,434
+   balanced arrival                                531.1 ps    290.6 ps
+   insertion delay, limit 640 ps                   560.7 ps    312.3 ps
+   skew, limit 120 ps                              51.8 ps     42.7 ps
+   top sinks (37,066): insertion delay, skew       560.7 ps,   312.3 ps,
+                                                   51.8 ps     42.7 ps
+   partition sinks (34,368): insertion delay,      542.1 ps,   310.0 ps,
+   skew                                            26.6 ps     27.3 ps
+   leaf group means outside the schedule           -21.9 to    not judged
+   (3,513 groups), limit 50 ps                     +28.3 ps
+   ==============================================  ==========  ==========
 
-.. table:: Link and ring clock arrivals
+.. table:: Pool macro clock offsets from balanced arrival (S1)
 
-   ==========================================  =================  =================
-   sinks                                       SS                 FF
-   ==========================================  =================  =================
-   ``lnkN_clk`` at the partition pin           11.7 ps            5.6 ps
-   ``lnkN_clk`` at the partition registers     173.9 to 204.9 ps  93.2 to 115.0 ps
-   ``ring_clk`` at the top registers           574.9 to 580.8 ps  321.2 to 331.1 ps
-   ``ring_clk`` at the partition registers     551.8 to 570.4 ps  311.4 to 330.2 ps
-   ==========================================  =================  =================
+   =====  ==================  ==================  ==================
+   bank   ``u_data_high``     ``u_data_low``      ``u_side``
+          SS, FF              SS, FF              SS, FF
+   =====  ==================  ==================  ==================
+   0      -65.9, -37.6 ps     -67.7, -38.2 ps     -82.2, -48.4 ps
+   1      -65.8, -40.5 ps     -58.0, -36.9 ps     -44.9, -30.6 ps
+   2      -77.0, -50.3 ps     -52.5, -31.2 ps     -58.0, -39.9 ps
+   3      -61.8, -37.3 ps     -63.9, -38.9 ps     -50.4, -34.6 ps
+   4      -73.1, -44.1 ps     -65.0, -38.9 ps     -64.4, -35.7 ps
+   =====  ==================  ==================  ==================
 
-Bank 3's macros stop at -36 to -40 ps at SS, since the next net up takes them
-further from the target. The taps add a buffer input and a short wire to
-nets above the leaves, which widened the spread of the top's registers at SS
-from 37.6 ps, in a run that used nets behind clock gates, to 52.5 ps. Before
-hold repair, 2 macro input pins missed hold at FF, by 7 ps in all.
+The 15 pool macro clock pins are the only sinks on ``macro_clock`` buffers,
+one pin to a buffer. The clock stage aims these offsets at the mean arrival
+of the top's own registers in the placed layout, so the measured offsets also
+carry the difference between that mean and balanced arrival over both levels.
 
-Open items
-~~~~~~~~~~
+A link clock reaches only the registers of its own partition, so both of its
+figures are the partition's. The eight link clocks differ by no more than
+0.2 ps. The sign-off parasitics are the same at SS and FF, because the kit has
+one set of wire rules, so the part of the skew that comes from the wires does
+not shrink at FF, and the link and partition trees keep about the same skew
+at both corners.
 
-Hold cells take 8.68% of the top's cell area after top-clock-4, over the 6%
-limit, and 36 ps of hold is still missed at FF. Nearly all misses before
-repair are scan inputs. A scan input is fed straight from the previous flop of
-its chain, and the chains are stitched by location before the tree is built,
-so neighbours in a chain often hang on branches that part near the root, with
-up to 50 ps of skew at FF between them. Every failing scan input is fed from a
-flop on another leaf net, and none from one on its own leaf. The chains should
-therefore be stitched again after the tree, leaf by leaf. In a trial session
-outside the flow, on a tree built as in top-clock-3, the top's chains were reordered
-so that each walks the flops of one leaf before the next, with the same flops
-at both ends. The ends that missed hold at FF before repair fell from 19,571
-to 1,691 scan inputs, and the repairs then met hold at both corners (+1.5 ps)
-with hold cells at 1.81% of the cell area.
+.. table:: Link clocks (each of ``lnk0_clk`` to ``lnk7_clk``)
 
-The link clocks have no buffer at the top, and whether sign-off accepts a
-clock that reaches only a partition pin without one has not been checked.
+   ==========================================  ==================  ==================
+   quantity                                    SS                  FF
+   ==========================================  ==================  ==================
+   sinks, in one partition                     4,781               4,781
+   balanced arrival                            202.1 to 202.2 ps   108.5 ps
+   insertion delay, limit 380 ps               208.9 to 209.1 ps   116.0 ps
+   skew, limit 60 ps                           12.5 ps             12.6 ps
+   ==========================================  ==================  ==================
+
+``ring_clk`` has no limit in the requirements, and the check prints its
+figures without judging them: over the 2,164 sinks of both levels, insertion
+delay is 560.0 ps at SS and 330.7 ps at FF, and skew 33.4 ps and 22.5 ps.
+
+The leaf groups are judged only for ``core_clk`` at SS, where the tree is
+slowest. The check knows an offset buffer by its name alone, so a buffer of
+another name that makes an offset is caught only through its leaf group. The
+sign-off runs that supplied the netlists and parasitics ran only parasitics,
+slack, power and IR drop, so whether sign-off's own clock checks accept a
+link clock with no buffer at the top was not checked on these layouts.

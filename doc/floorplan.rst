@@ -147,8 +147,11 @@ Outline
 
 The partitions set the height: eight partitions, seven channels of 4.32 um
 between them and a margin of 6.48 um at the north and south edges, which the
-ring and scan wires use to reach the partitions. The width gives 3:1 unless the
-partition, the pool column and the strips beside it need more.
+ring and scan wires use to reach the partitions. The width is a third of the
+height, unless the partition, the pool column and the strips beside it need
+more, plus the 4.32 um link strip west of the partitions. The figures are
+those of the routed layouts of runs port-route-11 and top-route-13 (rebuilt at
+commit 4ebf39d).
 
 .. table:: Top outline
 
@@ -157,10 +160,14 @@ partition, the pool column and the strips beside it need more.
    ==================================  ==================================
    height                              8 x 77.76 + 7 x 4.32 + 2 x 6.48
                                        = 665.28 um
-   width                               665.28 / 3 = 221.76 um, rounded
-                                       up to the 0.432 um grid: 222.05 um
-   east region                         96.77 um wide
-   pool column                         16.72 um wide at x 181.44 um,
+   width                               665.28 / 3 + 4.32 = 226.08 um,
+                                       rounded up to the 0.432 um grid:
+                                       226.368 um
+   die                                 226.368 x 665.28 um
+   partitions                          125.28 x 77.76 um, ``u_portN`` at
+                                       (4.32, 581.04 - 82.08 N) um
+   east region                         96.77 um wide, from x 129.60 um
+   pool column                         16.72 um wide at x 185.76 um,
                                        15 x 42 + 14 x 1.2 = 646.80 um
                                        tall
    strip west of the column            56.16 um (write side)

@@ -176,11 +176,13 @@ the sinks outside the schedule alone must meet the same limit. A row's
 measured offset is the mean arrival of its sinks less balanced arrival. It
 must lie within 25 ps of the row's offset at that corner, which is about the delay of one
 buffer of the tree at SS, and within 100 ps of balanced arrival (item 10), as
-must the offset written in the row. A schedule with no rows leaves every sink
-balanced. A row that matches no sink, a row that cannot be parsed and a
-missing schedule fail the check. When the schedule is
-missing, the clocks are still measured and printed. ``ring_clk`` has no limit
-in the requirements and is not judged.
+must the offset written in the row. A row that matches no sink, a row that
+cannot be parsed and a missing schedule fail the check. When the schedule is
+missing, the clocks are still measured and printed. The check also holds the
+layout to the schedule in both directions, by the offset buffers of the top's
+clock stage and by leaf groups, as Kobellite-ROB clocking, "Skew schedule"
+gives. ``ring_clk`` has no limit in the requirements, so its insertion delay
+and skew are printed but not judged.
 
 Worst paths
 ~~~~~~~~~~~
@@ -233,3 +235,31 @@ unless every check fails on its case with a ``FAIL`` line.
    clocks       a skew schedule with an offset of 150 ps
    flat timing  a sign-off folder without parasitics
    ===========  ==============================================================
+
+``make targets-negative-clocks`` holds the clock check to the layout. Its
+cases are timed flat on the sign-off runs that ``targets-clocks`` reads, so
+each takes a whole timing session, and each must fail with the ``FAIL`` lines
+that the table names.
+
+.. table:: Negative cases of the clock check
+
+   ==================  ===================================================  ===========================
+   case                bad input                                            expected failure
+   ==================  ===================================================  ===========================
+   schedule_empty      a skew schedule with no rows                         ``FAIL unscheduled``
+   schedule_unlisted   a skew schedule whose row names only the data        ``FAIL unscheduled``
+                       macros, so the side macros' offsets are not listed
+   schedule_unapplied  the skew schedule with a row of +20 ps for the       ``FAIL applied``
+                       banks' ``op_*`` registers, which hang on the
+                       ordinary tree
+   clock_moved         the top's sign-off layout with the buffer of bank    ``FAIL offset`` and
+                       0's high data macro fed two nets higher in the       ``FAIL group``
+                       tree, and the leaf buffer of
+                       ``u_core_reset_pipe.stage[18]`` two nets higher
+   ==================  ===================================================  ===========================
+
+The buffers of ``clock_moved`` are found by walking up the tree from the
+macro's and the register's clock pins, since the tree's names change with
+every build. Each moved input pin is added to the parasitics of its new net
+through 1 ohm from the net's driver, so that every loaded driver stays
+annotated, and its node in the old net is kept with its wire.

@@ -27,15 +27,21 @@ check = mkdir -p $(TARGETS_OUT) && { $(2) > $(TARGETS_OUT)/$(1).log 2>&1; status
   grep -E '^(PASS|FAIL|note)' $(TARGETS_OUT)/$(1).log; \
   test $$status -eq 0 && grep -q '^PASS' $(TARGETS_OUT)/$(1).log && ! grep -q '^FAIL' $(TARGETS_OUT)/$(1).log; }
 
-# $(call must_fail,NAME,COMMAND) is a negative case, which passes only when the check fails
+# $(call must_fail,NAME,COMMAND[,WORDS]) is a negative case, which passes only when the check fails,
+# and with WORDS only when each word opens a FAIL line
 must_fail = mkdir -p $(TARGETS_OUT)/negative && { $(2) > $(TARGETS_OUT)/negative/$(1).log 2>&1; status=$$?; \
   grep -E '^FAIL' $(TARGETS_OUT)/negative/$(1).log; \
-  if test $$status -ne 0 && grep -q '^FAIL' $(TARGETS_OUT)/negative/$(1).log; then echo "negative case $(1) failed as it must"; \
+  if test $$status -ne 0 && grep -q '^FAIL' $(TARGETS_OUT)/negative/$(1).log \
+    $(foreach word,$(3),&& grep -q '^FAIL $(word) ' $(TARGETS_OUT)/negative/$(1).log); then echo "negative case $(1) failed as it must"; \
   else echo "FAIL negative case $(1) was not caught"; exit 1; fi; }
+
+# $(call clock_check,SCHEDULE,TOP_OUT,PARASITICS) times the clock trees flat against a skew schedule
+clock_check = env BUILD=$(TARGETS_LEVELS) SCHEDULE=$(1) TOP_OUT=$(2) PORT_OUT=$(FLAT_PORT) FLAT_PARASITICS=$(3) \
+  $(TIMING_SESSION) scripts/clock_tree.tcl
 
 .PHONY: targets targets-rob_port targets-kobellite_rob targets-hold-port targets-hold-top targets-utilization \
 	targets-channels targets-outline targets-slvt targets-cells targets-latency targets-clocks targets-flat \
-	targets-flat-func targets-flat-shift targets-stub targets-negative
+	targets-flat-func targets-flat-shift targets-stub targets-negative targets-negative-clocks
 
 targets: targets-rob_port targets-kobellite_rob
 targets-rob_port: targets-hold-port targets-utilization
@@ -74,8 +80,7 @@ targets-latency:
 
 # flat timing of the whole hierarchy from sign-off runs of both levels
 targets-clocks:
-	@$(call check,clocks,env BUILD=$(TARGETS_LEVELS) SCHEDULE=$(SKEW_SCHEDULE) TOP_OUT=$(FLAT_TOP) PORT_OUT=$(FLAT_PORT) FLAT_PARASITICS=$(FLAT_PARASITICS) \
-	  $(TIMING_SESSION) scripts/clock_tree.tcl)
+	@$(call check,clocks,$(call clock_check,$(SKEW_SCHEDULE),$(FLAT_TOP),$(FLAT_PARASITICS)))
 
 targets-flat: targets-flat-func targets-flat-shift
 
@@ -111,11 +116,19 @@ targets-negative:
 	@$(call must_fail,slvt,scripts/slvt_share.sh $(TOP_LAYOUT).threshold $(CASES)/slvt_over.threshold)
 	@$(call must_fail,cells,scripts/placed_cells.sh $(TOP_LAYOUT).def $(TOP_LAYOUT).def)
 	@$(call must_fail,latency,scripts/latency.sh $(CASES)/latency_over.log)
-	@$(call must_fail,schedule,env BUILD=$(TARGETS_LEVELS) SCHEDULE=$(CASES)/schedule_over.tsv FLAT_PARASITICS=$(FLAT_PARASITICS) \
-	  $(TIMING_SESSION) scripts/clock_tree.tcl)
+	@$(call must_fail,schedule,$(call clock_check,$(CASES)/schedule_over.tsv,$(FLAT_TOP),$(FLAT_PARASITICS)))
 	@$(call must_fail,route_unrouted,env BUILD=$(TARGETS_LEVELS) LEVEL=rob_port DEF=$(CASES)/route_unrouted.def \
 	  $(LAYOUT_SESSION) scripts/check_route.tcl)
 	@$(call must_fail,route_drc,env BUILD=$(TARGETS_LEVELS) LEVEL=rob_port DRC=$(CASES)/route_short.drc \
 	  $(LAYOUT_SESSION) scripts/check_route.tcl)
 	@$(call must_fail,flat,env BUILD=$(TARGETS_LEVELS) MODE=func TOP_OUT=$(CASES)/no_parasitics PORT_OUT=$(CASES)/no_parasitics \
 	  $(TIMING_SESSION) scripts/flat_timing.tcl)
+
+# the clock check's cases, timed on the sign-off runs that the check reads
+# the case with moved clock buffers has parasitics of its own, which it merges into its own folder
+targets-negative-clocks:
+	@mkdir -p $(CASES) && scripts/negative_cases.sh $(TARGETS_LEVELS) $(CASES) $(FLAT_TOP)
+	@$(call must_fail,schedule_empty,$(call clock_check,$(CASES)/schedule_empty.tsv,$(FLAT_TOP),$(FLAT_PARASITICS)),unscheduled)
+	@$(call must_fail,schedule_unapplied,$(call clock_check,$(CASES)/schedule_unapplied.tsv,$(FLAT_TOP),$(FLAT_PARASITICS)),applied)
+	@$(call must_fail,schedule_unlisted,$(call clock_check,$(CASES)/schedule_unlisted.tsv,$(FLAT_TOP),$(FLAT_PARASITICS)),unscheduled)
+	@$(call must_fail,clock_moved,$(call clock_check,$(SKEW_SCHEDULE),$(CASES)/clock_moved,$(CASES)/clock_moved/flat_parasitics),offset group)
