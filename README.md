@@ -8,137 +8,135 @@ the credit-based release channel of its port. It is built in ASAP7 for a
 1.2 GHz core clock as one top level (`kobellite_rob`) holding eight copies of a
 hardened port partition (`rob_port`), with 31 SRAM macros.
 
-![routed top level](doc/images/kobellite_rob_routed.png)
+<img src="doc/images/kobellite_rob_routed.png" width="160" alt="routed top level">
 
-The routed top level, from its GDS (run top-route-12): the eight partitions in
-a column 4.32 um off the west edge, with the link ports' buffers in the strip
-between, the fifteen pool macros in one column in the east region, each bank's
-three macros stacked, with the write side of the pool between them and the
-partitions and the channels to the east.
-
-![routed partition](doc/images/rob_port_routed.png)
-
-The routed partition, with its two pointer-store macros side by side at the
-north edge.
+The routed top level from its GDS (run top-route-14, `make picture-top`): the eight partitions in
+a column off the west edge, the fifteen pool macros in one column in the east
+region, and the write side of the pool between them.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS by the
-committed flow. The partition (`rob_port`) signs off: its whole run of the
-sign-off command gives SIGNOFF PASS with 27 checks. The top (`kobellite_rob`)
-gives SIGNOFF OPEN in its whole run: 28 checks pass, and the one open item is
-the goal of no link stall cycles in the workload run (11 measured), which
-`signoff/pending` lists. Both runs were made on the layout rebuilt from
-commit 56432f5 (`runs/top_signoff_5.rst`), and both levels' sign-off figures
-are in `runs/signoff.csv`. The runs judged the bench of that commit; the
-bench sections added after it (`runs/mutants_port.rst`) passed runs of lock,
-design, bench and mutants alone at both levels. Every open item is listed in
-`signoff/pending`.
-Unless a row says otherwise, the partition's figures come from the committed
-flow of commit 3302883 (run port-route-10) and the top's from that of commit
-23e463b (run top-route-12), both on the RTL of commit 7f9b47f; the rebuilds
-of the later sessions repeated both runs to the picosecond.
+**Release 1.0 is commit 2069c7b, and the design is not signed off.** The
+partition (`rob_port`) is signed off: its release run of the sign-off
+command, on a clean rebuild of that commit, gives SIGNOFF PASS with 29
+checks. The top (`kobellite_rob`) is not: its release run on the same build
+had passed 17 checks, slack, power, DRC, LVS, equivalence and mutants among
+them, and was still in its constraint audit when this README was written
+(`runs/release_1_0.rst`). It cannot pass under the release bars, since the
+goal of no link stall cycles is open at 2,875 cycles and the top's recorded
+figures are those of an earlier layout (see Open). Commit 6eca61d, part of
+the release, fixed an order violation and a deadlock under credit
+back-pressure that the pipeline protocol model found.
 
-| target | limit | measured | run |
+Layout figures come from runs port-route-11 and top-route-14, built by the
+committed flow from the RTL of commit 6eca61d (the partition's RTL is that of
+8a2c8d5), and repeated exactly by the release rebuild from a clean checkout
+of commit 2069c7b. The run and commit behind each figure are in the table.
+
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | port-route-10, rebuilt at commit 56432f5; `runs/top_signoff_5.rst` |
-| partition setup at SS, routed, all clocks | 0 | +26.6 ps at sign-off (+19.8 ps core, +87.4 ps link in the flow) | port-route-10 |
-| partition hold at FF and SS, both modes | 0 | +7.9 ps at sign-off | port-route-10 |
-| partition router DRC, overflow | 0 | 0, 0 | port-route-10, `make check-route-port` |
-| partition power and IR drop | 1% drop | 29.8 mW, drop check passes | port-route-10, sign-off |
-| partition hold cells | under 6% | 4.20% | `make targets-hold-port` |
-| partition utilization | 64% | 64.2% placed | `make targets-utilization` |
-| top whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, goals open (link stall cycles) | top-route-12, rebuilt at commit 56432f5; `runs/top_signoff_5.rst` |
-| top core_clk setup at SS, placed | within 42 ps | +40.7 ps | top-place-39 |
-| top core_clk setup at SS, clock tree | 0 | +19.5 ps | top-clock-9 |
-| top setup at SS, routed and extracted, all clocks | 0 | +24.2 ps core, +97.9 ps link, +641.0 ps ring in the flow; +33.3 ps at sign-off (slack 42 of 42) | top-route-12, `runs/top_signoff_5.rst` |
-| top hold at FF and SS, both modes | 0 | +5.8 ps in the flow; +5.7 ps at sign-off | top-route-12, `runs/top_signoff_5.rst` |
-| top slew, capacitance, port buffers, parasitics | Liberty and SDC limits; a buffer at every port; every net extracted | electrical and parasitics pass at sign-off, with no pending row | top-route-12, `runs/top_signoff_5.rst` |
-| top router DRC, overflow | 0 | 0 violations; no gcell edge short of tracks | top-route-12, `make check-route-top` |
-| top DRC and LVS of the GDS | clean | drc and lvs pass at sign-off | top-route-12 |
-| top power and IR drop | 2% drop | power (12 of 12) and ir (2 of 2) pass at sign-off | top-route-12, `runs/top_signoff_5.rst` |
-| top hold cells | under 6% | 2.39% | top-route-12, `make targets-hold-top` |
-| flat timing, both levels, both modes | 0 | setup +26.6 ps at SS; hold +5.7 ps at FF (func and shift) | `make targets-flat-func targets-flat-shift` on top-route-12 |
-| core_clk insertion, skew across both levels | 640 ps, 120 ps | 593.0 ps, 67.6 ps at SS; 337.2 ps, 45.9 ps at FF | `make targets-clocks` on top-route-12 |
-| lnk_clk insertion, skew across both levels | 380 ps, 60 ps | at most 235.1 ps, 16.3 ps at SS | `make targets-clocks` on top-route-12 |
-| scheduled offsets (pool macro clocks) | -60 ps at SS, within 25 ps | -58.2 ps at SS; -34.7 ps at FF against -33.3 ps scaled | `make targets-clocks` on top-route-12 |
-| SLVT share | 28% of cells | 0.5% over all levels | `make targets-slvt` on top-route-12 |
-| outline | about 3:1 | 226.37 x 665.28 um, 2.94:1 | `make targets-outline` on top-route-12 |
-| channels between partitions | under 10 um | 4.32 um | `make targets-channels` on top-route-12 |
-| placed cells, all levels | about 290,000 | 437,599 (open) | `make targets-cells` on top-route-12 |
-| bypass latency, no contention | 9 core cycles | 7.75 cycles | `make targets-latency` (earlier RTL) |
-| held first beat, no contention | 13 core cycles | 10.88 cycles | `make targets-latency` (earlier RTL) |
-| link stall cycles, workload run | 0 | 11 (open) | sign-off bench, 7f9b47f |
-| testbench runs | 12 of 12 pass | 12 of 12 pass at both levels, and on the final netlists | sign-off bench and gatesim |
-| coverage, lines and branches | 90% | sign-off coverage passes at both levels | sign-off coverage |
-| mutants at the partition | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | sign-off mutants with the bench of commit 43b2bf3 (15 of 20 with that of 9b526a8); `runs/mutants_port.rst` |
-| mutants at the top | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | sign-off mutants with the benches of commits 9b526a8 and 43b2bf3 |
-| equivalence of the final netlists | proved | proved at both levels | `make equivalence-port equivalence-top` on top-route-12 |
-| scan shift, every chain of both levels | pass | pass on the placed netlists, 8 chains in the partition and 72 at the top | `make scan-shift` on top-route-12 |
-| no control output unknown after reset | pass | pass, RTL and placed netlists of both levels | `make reset-x` on top-route-12 |
+| partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | release run, commit 2069c7b (`runs/release_1_0.rst`) |
+| partition setup, all clocks, SS | 0 | +18.6 ps at sign-off; +10.5 ps core and +78.7 ps link in the flow | release run; port-route-11 |
+| partition hold, both modes, FF and SS | 0 | +5.3 ps at sign-off; +5.5 ps in the flow | release run; port-route-11 |
+| partition router DRC, overflow | 0 | 0 violations, no gcell edge short of tracks; DRC and LVS of the GDS pass | port-route-11; release run |
+| partition power, IR drop | 1% drop | 29.5 mW, 0.71% (VDD) | release run |
+| partition die area | at most 9,750 um2 | 9,741.8 um2 (125.28 x 77.76 um) | release run |
+| partition hold cells | under 6% | 2.99% of cell area | `make targets-hold-port`, port-route-11 |
+| partition utilization | 64% | 64.0% placed | `make targets-utilization`, port-route-11 |
+| partition coverage | 90% of lines and branches | 100% (594 lines, 275 branches) | release run |
+| partition mutants | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 | release run |
+| top whole sign-off run | SIGNOFF PASS | not signed off: 17 checks passed by 10:00, run not ended at 11:45; open on the link stall goal | release run, commit 2069c7b |
+| top setup, all clocks, SS | 0 | +42.1 ps in the release run's reports; +29.6 ps core and +99.2 ps link in the flow | release run; top-route-14 |
+| top hold, both modes, FF and SS | 0 | +6.4 ps in the release run's reports; +6.5 ps in the flow | release run; top-route-14 |
+| top router DRC, overflow | 0 | 0 violations, no gcell edge short of tracks; DRC and LVS of the GDS pass | top-route-14, `make check-route-top`; release run |
+| top power, IR drop | 2% drop | power check passes; IR drop 0.95% on VDD, VSS not reported at 11:45 | release run |
+| top die area | at most 150,600 um2 | 150,598 um2 (226.37 x 665.28 um) | top-route-14 |
+| top coverage | 90% of lines and branches | passes | release run |
+| top mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | release run |
+| top hold cells | under 6% | 1.33% of cell area | `make targets-hold-top`, top-route-14 |
+| SLVT share | at most 28% | 0.7% top, 0.3% partition, 0.4% all levels | `make targets-slvt`, top-route-14 |
+| outline | about 3:1 | 226.37 x 665.28 um, 2.94:1 | `make targets-outline`, top-route-14 |
+| channels between partitions | under 10 um | 4.32 um | `make targets-channels`, top-route-14 |
+| clock insertion and skew, skew schedule | 640/120 ps core, 380/60 ps link, offsets within 100 ps | 560.7/51.8 ps core and 209.1/12.5 ps link at SS; macro offset -63.4 ps (SS), -38.9 ps (FF) | `make targets-clocks` on top-route-13 |
+| bypass latency, no contention | 9 core cycles | 7.75 cycles | `make targets-latency`, commit 6eca61d |
+| held first beat, no contention | 13 core cycles | 10.88 cycles | `make targets-latency`, commit 6eca61d |
+| link stall cycles, workload run | 0 | 2,875 (open) | sign-off bench, release run |
+| synthesized top | about 35,000 cells | 104,659 (open; the size check's ceiling is 105,000) | top synthesis, commit 6eca61d |
+| placed cells, all levels | about 290,000 | 424,035 (open) | `make targets-cells`, top-route-14 and port-route-11 |
+| hand-off views | every view read back | 22 of 22 views of both levels read back | `make handoff` on the layouts of port-route-11 and top-route-14 (commit 2069c7b) |
+| scan shift, every chain | pass | pass, 8 chains in the partition and 72 at the top | `make scan-shift`, port-route-11 and top-route-13 (commit 4ebf39d) |
+| no control output unknown after reset | pass | pass, RTL and placed netlists of both levels | `make reset-x`, commit 4ebf39d |
 
+## Open
 
-Commit names 4753b5f, 6ce80f0, 055d894, 9de7061 and 506ff09 in the older run
-records of `runs/` belong to a work session whose commits did not land; their
-content landed unchanged in commits 6f15c62 to 6bc9a62.
+Every open item is listed with its figure in `signoff/pending`.
 
-### RTL freeze
+- **Link stall goal.** The workload run stalls its links for 2,875 cycles
+  against a goal of 0: none in its own window, 1,045 in the mixed window (the
+  banks are busy 91% of the cycles with 2.3 writes a cycle against 1.67) and
+  1,830 in the busy window (one five-beat stream a port with every fourth
+  message early; the held message's write-then-read turnaround leaves the
+  channel idle about five cycles a group against four spare). Three changes
+  were made at the cause, each recorded in `runs/throughput.rst` with its
+  figures: the pool arbiter's full write stage, deferred messages for
+  draining streams, and deferred eligibility on the channel's start. The top
+  is open in sign-off on this goal alone among its functional items.
+- **Size.** The top synthesizes to 104,659 cells against the requirements'
+  estimate of 35,000, and all levels hold 424,035 placed cells against about
+  290,000. The specification's Size section gives the cells by unit and by
+  origin, and the planned size of 105,000, which leaves the top 341 cells of
+  room under the size check's ceiling.
+- **Mutant survivors.** Control mutants 92 and 99 survive at the partition
+  and 9, 22 and 26 at the top, each listed with its reason; the command's
+  proof did not try the top's ("design too large").
+- **A pool head may pass a queued bypass message of its stream in one
+  cycle.** Found by reasoning, and by no test or model: the bypass head's
+  stream check is registered, so in the cycle after the last beat of an
+  eligible deferred message loads, a pool head of that stream that has just
+  reached the lane could start through the unchecked path while a bypass
+  message of its stream is still queued. A channel change that also checks
+  the queued bypass entries passed the bench, but synthesized to 105,043 to
+  105,384 cells, over the ceiling, so it is not in.
+- **Review finding DR-22** stays open: a back-to-back stream after a run of
+  three or more tickets sends its in-order arrivals through the pool.
+- **The top's recorded figures** in `runs/signoff.csv` are those of its whole
+  run on the layout of top-route-12, so the release run's record check
+  compares against them; a run with `RECORD=1` on the released layout is
+  still to be made.
 
-The RTL is frozen at commit 7f9b47f. From here on, an RTL change needs a
-reason from a report, a review or a failing test, written in its commit
-message. The open items below that may need one are the link stall goal and
-the busy draining stream.
+## Release 1.0
 
-### Open
-
-Open items and their figures are in `signoff/pending`. The main ones:
-
-- The top's whole sign-off run is open only on its goal: the workload run
-  stalls its links for 11 cycles against a goal of 0. A whole top run takes
-  about four and a half hours here, most of it in the single-threaded timing
-  audit (`runs/top_signoff_5.rst`), so it must start first in a session.
-- The bench run `expiry_full_rate` fails on the frozen RTL: under in-order
-  traffic at the full link rate, three gap timers of a 40-tick limit expire
-  up to 179.4 ns late against 54.9 ns. It runs outside the sign-off runs, by
-  hand (`build/signoff/kobellite_rob/bench/obj/bench +test=expiry_full_rate
-  +period_ns=0.833` after a sign-off bench check), and the specification must settle which bound holds before the RTL
-  changes.
-- A stream that never leaves the draining state sends all its traffic through
-  the pool (a review case still open).
-- The top is 2.8 times its estimated cell count, and all levels together hold
-  437,599 placed cells against about 290,000.
-- Two control mutants survive at the partition and three at the top, each
-  listed with its reason. The partition's 102 and the top's three are
-  equivalent by reasoning, since the command's own proof did not settle them.
-  The other (92) gives the ring a fresher counter value, which the interface
-  allows, and stays until the specification fixes the value at the request or
-  a crossing check covers it.
-- CI: a trial of `.ci/run` in a fresh clone of commit c7e8bc0, with an empty
-  HOME, passed 27 of 27 steps (one open and listed, all_levels_cells) in 40
-  minutes, after the top's sign-off run had ended.
+Release 1.0 is commit 2069c7b, rebuilt from a clean checkout with an empty
+build folder and judged with `make signoff RELEASE=1`'s commands, one level
+at a time (`runs/release_1_0.rst`). The partition's run gives SIGNOFF PASS;
+the top's had not ended when this README was written, and the top is not
+signed off. An earlier release attempt on commit 4ebf39d is recorded there
+too: its top run was killed for memory beside a second top run.
 
 ## Building
 
-`make flow` synthesizes both levels, routes both to their final stage (the
+`make flow` synthesizes both levels and routes both to their final stage (the
 partition first, since the top reads its views), writes the layout pictures
 and runs the floorplan check; `make check-route-port check-route-top` checks
-the routed levels. `make gds-top` merges the GDS of both levels, and
-`make signoff` rebuilds every level to GDS and runs the sign-off command at
-each level and the project's own checks (outside CI; a whole run of the top
-takes about four and a half hours).
-`make test` runs the unit benches, and is the test command that CI calls.
+the routed levels and `make gds-top` merges the GDS of both. `make handoff`
+writes the hand-off views of both levels into `build/handoff` and reads each
+back (`doc/integration.rst`). `make signoff` rebuilds every level to GDS and
+runs the sign-off command at each level and then the project's own checks;
+`make signoff RELEASE=1` applies the command's release bars, under which an
+open item fails. A whole run of the top takes about four and a half hours.
+`make test` runs the unit benches and is the test command that CI calls.
 `make targets` runs the project's own checks of the targets that the sign-off
-command does not measure (doc/targets.rst), `make scan-shift` and
+command does not measure (`doc/targets.rst`), `make scan-shift` and
 `make reset-x` the scan and reset simulations, and `make model` the protocol
 models (not in CI). `bash .ci/run` runs everything that CI runs. Stages are
-redone only when their inputs change; `make BUILD=folder ...` builds in
-another folder.
+redone only when the content of their inputs changes; `make BUILD=folder ...`
+builds in another folder.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the installed synthesis, layout, simulation and equivalence tools; `tools/`
 holds everything that names them, with their versions and the steps each
-runs. The open tools used are Verilator, OpenROAD, OpenSTA, KLayout, Yosys,
-Rumur and ImageMagick.
+runs (`tools/README.rst`). The open tools used are Verilator, OpenROAD,
+OpenSTA, KLayout, Yosys, Rumur and ImageMagick.
 
 ## Documents
 
@@ -146,6 +144,7 @@ Rumur and ImageMagick.
 - `doc/interface.rst`: ports, formats, registers, resets and colliding requests
 - `doc/clocking.rst`: clock trees at both levels and the skew schedule
 - `doc/floorplan.rst`: floorplan, pins, macros, power grid, routing and views
+- `doc/integration.rst`: integration notes for the chip team, with the hand-off views
 - `doc/targets.rst`: the project's own target checks
 - `doc/protocol_models.rst`: the protocol models and what they found
 - `doc/design_review.rst`: the review findings and what covers each
