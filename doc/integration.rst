@@ -111,22 +111,22 @@ straps), and the two drops add at a partition's cells.
    =====  ==============================  ==========================================
    rail   top (limit 2%)                  partition (limit 1%)
    =====  ==============================  ==========================================
-   VDD    0.95%, 6.62 mV                  0.708%, 4.95 mV, at the pointer-store
+   VDD    0.945%, 6.62 mV, at ``u_port0``  0.708%, 4.95 mV, at the pointer-store
                                           macro ``u_pointer_store.u_high``
-   VSS    not reported yet                0.691%, 4.83 mV, at the pointer-store
+   VSS    1.053%, 7.37 mV, at ``u_port0``  0.691%, 4.83 mV, at the pointer-store
                                           macro ``u_pointer_store.u_low``
    =====  ==============================  ==========================================
 
 The figures are those of the release runs of the sign-off command, the top
 with its supply at its M7 straps and the partition at its 29 M5 pin shapes
 of each rail. The worst partition drop and the top's worst drop can meet at
-one partition's cells, which gives at most 1.66% on VDD, within the block's
-3%. The block's 3% is counted from its M7 straps, so the drop in the chip's
+one partition's cells, which gives at most 1.65% on VDD and 1.74% on VSS,
+within the block's 3%. The block's 3% is counted from its M7 straps, so the drop in the chip's
 grid above them is the chip's own share.
 
 One partition draws 29.5 mW at TT in the workload run, by the same run.
-The top's power check passed in its release run, which reports the block's
-total only at its end, so no total is given here yet.
+The whole block draws 385.1 mW at TT in the workload run, by the top's
+release run, which counts each partition with the 29.5 mW of its own run.
 
 Clocks
 ------

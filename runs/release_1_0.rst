@@ -66,8 +66,8 @@ its whole run on commit 52f8a13, and the record check found all 16 within
 Top
 ---
 
-The top's release run started at 07:57 and had reported these checks at
-10:00, all passing:
+The top's release run started at 07:57 and ended at 12:05 (15,012 s), with
+SIGNOFF FAIL: 28 checks pass, and it fails only on goals and record.
 
 .. code-block:: text
 
@@ -109,12 +109,35 @@ of the run on commit 4ebf39d is caught by the new part of ``drain``, and 9,
 VDD was 0.95% (6.62 mV, limit 2%) by the IR check's own log, whose VSS
 analysis had not run by then.
 
-At 11:45 the run was in its constraint audit (sdc, constrained, exceptions,
-clocks), which took about two and a half hours in the earlier whole top run,
-and routing, ir, goals and record had not reported. Under the release bars
-the run cannot give SIGNOFF PASS: the goal of no link stall cycles is open
-at 2,875 cycles, and ``runs/signoff.csv`` still holds the top's figures of
-its whole run on top-route-12, against which the record check compares.
+The later checks:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 14214 s
+   PASS  clocks       16 of 16 items passed, 14215 s
+   PASS  constrained  19 of 19 items passed, 14215 s
+   PASS  sdc          31 of 31 items passed, 14216 s
+   PASS  ir           2 of 2 items passed, 14368 s
+   PASS  routing      6 of 6 items passed, 15012 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail bench_link_stall_cycles: 2875 (at most 0) [open: ...]
+   FAIL  record       11 of 16 items passed, 0 s
+           fail bench_link_stall_cycles: 2875, recorded as 11 (within 0.22)
+           fail cell_area_um2: 23534, recorded as 22911 (within 458)
+           fail synth_cells: 1.0464e+05, recorded as 99411 (within 1.99e+03)
+           fail timed_endpoints: 1.5775e+05, recorded as 1.5372e+05 (within 3.07e+03)
+           fail wire_length_um: 2.1122e+06, recorded as 2.0298e+06 (within 4.06e+04)
+   SIGNOFF FAIL kobellite_rob (not signed off): 28 passed; failed: goals, record; not applicable: frozen, antenna, rebuilt, faults
+
+The goal failure is the open link stall goal of ``signoff/pending``; without
+the release bars it would leave the run open. The record failure is the
+project's: ``runs/signoff.csv`` holds the top's figures of its whole run on
+top-route-12, and the command refuses to record in a release run, so a whole
+run with ``RECORD=1`` on the released layout is needed before the next
+release. The top's figures: 385.1 mW, IR drop 0.945% (VDD) and 1.053% (VSS)
+at ``u_port0``, 100% of lines and branches covered, 104,636 synthesized and
+135,651 placed cells, setup +42.1 ps and hold +6.4 ps.
 
 Project checks
 --------------

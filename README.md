@@ -20,11 +20,10 @@ region, and the write side of the pool between them.
 partition (`rob_port`) is signed off: its release run of the sign-off
 command, on a clean rebuild of that commit, gives SIGNOFF PASS with 29
 checks. The top (`kobellite_rob`) is not: its release run on the same build
-had passed 17 checks, slack, power, DRC, LVS, equivalence and mutants among
-them, and was still in its constraint audit when this README was written
-(`runs/release_1_0.rst`). It cannot pass under the release bars, since the
-goal of no link stall cycles is open at 2,875 cycles and the top's recorded
-figures are those of an earlier layout (see Open). Commit 6eca61d, part of
+gives SIGNOFF FAIL with 28 checks passing (`runs/release_1_0.rst`): it fails
+only on the goal of no link stall cycles, open at 2,875 cycles, and on the
+record check, since the top's recorded figures are those of an earlier
+layout (see Open). Commit 6eca61d, part of
 the release, fixed an order violation and a deadlock under credit
 back-pressure that the pipeline protocol model found.
 
@@ -45,13 +44,13 @@ of commit 2069c7b. The run and commit behind each figure are in the table.
 | partition utilization | 64% | 64.0% placed | `make targets-utilization`, port-route-11 |
 | partition coverage | 90% of lines and branches | 100% (594 lines, 275 branches) | release run |
 | partition mutants | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 | release run |
-| top whole sign-off run | SIGNOFF PASS | not signed off: 17 checks passed by 10:00, run not ended at 11:45; open on the link stall goal | release run, commit 2069c7b |
+| top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL with the release bars: 28 checks pass; goals (link stall) and record (stale) fail | release run, commit 2069c7b |
 | top setup, all clocks, SS | 0 | +42.1 ps in the release run's reports; +29.6 ps core and +99.2 ps link in the flow | release run; top-route-14 |
 | top hold, both modes, FF and SS | 0 | +6.4 ps in the release run's reports; +6.5 ps in the flow | release run; top-route-14 |
 | top router DRC, overflow | 0 | 0 violations, no gcell edge short of tracks; DRC and LVS of the GDS pass | top-route-14, `make check-route-top`; release run |
-| top power, IR drop | 2% drop | power check passes; IR drop 0.95% on VDD, VSS not reported at 11:45 | release run |
+| top power, IR drop | 2% drop | 385.1 mW; 0.945% (VDD), 1.053% (VSS) | release run |
 | top die area | at most 150,600 um2 | 150,598 um2 (226.37 x 665.28 um) | top-route-14 |
-| top coverage | 90% of lines and branches | passes | release run |
+| top coverage | 90% of lines and branches | 100% of lines and branches | release run |
 | top mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | release run |
 | top hold cells | under 6% | 1.33% of cell area | `make targets-hold-top`, top-route-14 |
 | SLVT share | at most 28% | 0.7% top, 0.3% partition, 0.4% all levels | `make targets-slvt`, top-route-14 |
@@ -102,15 +101,16 @@ Every open item is listed with its figure in `signoff/pending`.
 - **The top's recorded figures** in `runs/signoff.csv` are those of its whole
   run on the layout of top-route-12, so the release run's record check
   compares against them; a run with `RECORD=1` on the released layout is
-  still to be made.
+  still to be made; the release run failed its record check for this reason.
 
 ## Release 1.0
 
 Release 1.0 is commit 2069c7b, rebuilt from a clean checkout with an empty
 build folder and judged with `make signoff RELEASE=1`'s commands, one level
 at a time (`runs/release_1_0.rst`). The partition's run gives SIGNOFF PASS;
-the top's had not ended when this README was written, and the top is not
-signed off. An earlier release attempt on commit 4ebf39d is recorded there
+the top's gives SIGNOFF FAIL on goals and record alone, and the top is not
+signed off. The project's target checks, scan-shift and reset-x runs that
+follow it on the release build had not ended when this README was written. An earlier release attempt on commit 4ebf39d is recorded there
 too: its top run was killed for memory beside a second top run.
 
 ## Building
