@@ -142,8 +142,14 @@ at ``u_port0``, 100% of lines and branches covered, 104,636 synthesized and
 Project checks
 --------------
 
-``make -k targets scan-shift reset-x`` follows the top's run on the same
-build folder and had not started at 11:45. On the same layouts rebuilt
+``make -k targets scan-shift reset-x`` followed the top's run on the same
+build folder. By 12:30 its clock check had passed on the release runs
+(``core_clk`` insertion 536.2 ps and skew 66.8 ps at SS, 305.2 ps and 53.0 ps
+at FF; pool macro clocks -65.2 ps at SS and -38.8 ps at FF against -60 ps
+scheduled; every link clock 209.1 ps and 12.5 ps at SS), with the check of
+commit 2069c7b, which predates the schedule rules of commit 106f96e. Its
+layout checks gave the figures below again, and the flat timing, scan-shift
+and reset-x runs had not ended when this record was written. On the same layouts rebuilt
 outside the release (run top-route-14, and port-route-11), the layout target
 checks gave hold cells 2.99% and 1.33%, partition utilization 64.0%,
 channels 4.32 um, outline 2.94:1, SLVT 0.7% at the top and 0.4% over all

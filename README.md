@@ -56,7 +56,7 @@ of commit 2069c7b. The run and commit behind each figure are in the table.
 | SLVT share | at most 28% | 0.7% top, 0.3% partition, 0.4% all levels | `make targets-slvt`, top-route-14 |
 | outline | about 3:1 | 226.37 x 665.28 um, 2.94:1 | `make targets-outline`, top-route-14 |
 | channels between partitions | under 10 um | 4.32 um | `make targets-channels`, top-route-14 |
-| clock insertion and skew, skew schedule | 640/120 ps core, 380/60 ps link, offsets within 100 ps | 560.7/51.8 ps core and 209.1/12.5 ps link at SS; macro offset -63.4 ps (SS), -38.9 ps (FF) | `make targets-clocks` on top-route-13 |
+| clock insertion and skew, skew schedule | 640/120 ps core, 380/60 ps link, offsets within 100 ps | 536.2/66.8 ps core and 209.1/12.5 ps link at SS, 305.2/53.0 ps core at FF; macro offset -65.2 ps (SS), -38.8 ps (FF) | `make targets-clocks` of commit 2069c7b on the release runs (top-route-14) |
 | bypass latency, no contention | 9 core cycles | 7.75 cycles | `make targets-latency`, commit 6eca61d |
 | held first beat, no contention | 13 core cycles | 10.88 cycles | `make targets-latency`, commit 6eca61d |
 | link stall cycles, workload run | 0 | 2,875 (open) | sign-off bench, release run |
