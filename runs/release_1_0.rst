@@ -148,8 +148,19 @@ build folder. By 12:30 its clock check had passed on the release runs
 at FF; pool macro clocks -65.2 ps at SS and -38.8 ps at FF against -60 ps
 scheduled; every link clock 209.1 ps and 12.5 ps at SS), with the check of
 commit 2069c7b, which predates the schedule rules of commit 106f96e. Its
-layout checks gave the figures below again, and the flat timing, scan-shift
-and reset-x runs had not ended when this record was written. On the same layouts rebuilt
+layout checks gave the figures below again. Scan shift passed on all 8 and
+72 chains, and reset-x on the RTL and placed netlists of both levels. Flat
+timing passed in the functional mode and failed in the shift mode:
+
+.. code-block:: text
+
+   FAIL shift FF hold      -10.6 ps  core_clk -> core_clk  u_port7/u_port_out.skid_data[15]$_DFFE_PP_/SI
+   FAIL flat shift: 1 of 42 worst paths with negative slack, paths in build/targets/flat_shift.rpt
+
+The partition alone meets hold by +5.3 ps and the top with the partition's
+views by +6.4 ps, so the flat session reads this scan path about 16 ps worse
+than the partition's own timing. It is listed in ``signoff/pending`` and not
+fixed. On the same layouts rebuilt
 outside the release (run top-route-14, and port-route-11), the layout target
 checks gave hold cells 2.99% and 1.33%, partition utilization 64.0%,
 channels 4.32 um, outline 2.94:1, SLVT 0.7% at the top and 0.4% over all

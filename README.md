@@ -96,6 +96,12 @@ Every open item is listed with its figure in `signoff/pending`.
   message of its stream is still queued. A channel change that also checks
   the queued bypass entries passed the bench, but synthesized to 105,043 to
   105,384 cells, over the ceiling, so it is not in.
+- **Flat hold in the shift mode.** Timed flat across both levels at FF, one
+  scan path inside `u_port7` (to `u_port_out.skid_data[15]`, scan input)
+  misses hold by 10.6 ps, while the partition alone and the top with the
+  partition's timing views both pass; the functional mode passes flat
+  (`make targets-flat` on the release runs). The sign-off command times each
+  level alone, so this miss is the project's own check's.
 - **Review finding DR-22** stays open: a back-to-back stream after a run of
   three or more tickets sends its in-order arrivals through the pool.
 - **The top's recorded figures** in `runs/signoff.csv` are those of its whole
@@ -109,8 +115,9 @@ Release 1.0 is commit 2069c7b, rebuilt from a clean checkout with an empty
 build folder and judged with `make signoff RELEASE=1`'s commands, one level
 at a time (`runs/release_1_0.rst`). The partition's run gives SIGNOFF PASS;
 the top's gives SIGNOFF FAIL on goals and record alone, and the top is not
-signed off. The project's target checks, scan-shift and reset-x runs that
-follow it on the release build had not ended when this README was written. An earlier release attempt on commit 4ebf39d is recorded there
+signed off. Of the project's checks on the release build, the layout, clock, latency,
+scan-shift and reset-x checks pass, placed cells is a listed miss, and flat
+timing fails in the shift mode by 10.6 ps of hold (see Open). An earlier release attempt on commit 4ebf39d is recorded there
 too: its top run was killed for memory beside a second top run.
 
 ## Building
