@@ -79,6 +79,8 @@ module rob_stream_path_tb;
   logic         header_accept;
   logic         decide_drop;
   logic         decide_pool;
+  logic         decide_defer;
+  logic [7:0]   decide_ticket;
   logic [5:0]   decide_stream;
   logic         beat_ready;
   logic         eop_sent;
@@ -109,6 +111,7 @@ module rob_stream_path_tb;
 
   logic         beat_valid;
   logic         beat_pool;
+  logic         beat_defer;
   logic         beat_sop;
   logic         beat_eop;
   logic [2:0]   beat_index;
@@ -133,6 +136,8 @@ module rob_stream_path_tb;
     .header_accept (header_accept),
     .decide_drop   (decide_drop),
     .decide_pool   (decide_pool),
+    .decide_defer  (decide_defer),
+    .decide_ticket (decide_ticket),
     .decide_stream (decide_stream),
     .decide_slot   (slot_next),
     .hold          (beat_hold),
@@ -141,6 +146,7 @@ module rob_stream_path_tb;
     .message_open  (message_open),
     .beat_valid    (beat_valid),
     .beat_pool     (beat_pool),
+    .beat_defer    (beat_defer),
     .beat_sop      (beat_sop),
     .beat_eop      (beat_eop),
     .beat_index    (beat_index),
@@ -163,6 +169,8 @@ module rob_stream_path_tb;
     .header_accept    (header_accept),
     .decide_drop      (decide_drop),
     .decide_pool      (decide_pool),
+    .decide_defer     (decide_defer),
+    .decide_ticket    (decide_ticket),
     .decide_stream    (decide_stream),
     .slot_valid       (slot_valid),
     .slot_id          (slot_id),
@@ -284,8 +292,8 @@ module rob_stream_path_tb;
       if (pointer_valid) $display("%0d pointer stream %0d position %0d slot %0d", cycle, pointer_stream,
         pointer_position, pointer_slot);
       if (read_valid) $display("%0d read slot %0d stream %0d", cycle, read_slot, read_stream);
-      if (beat_valid && beat_sop) $display("%0d beat stream %0d seq %0d pool %0d slot %0d", cycle, beat_stream,
-        beat_data[HDR_SEQ_LSB +: 8], beat_pool, beat_slot);
+      if (beat_valid && beat_sop) $display("%0d beat stream %0d seq %0d pool %0d defer %0d slot %0d", cycle,
+        beat_stream, beat_data[HDR_SEQ_LSB +: 8], beat_pool, beat_defer, beat_slot);
     end
   end
 
@@ -309,7 +317,41 @@ module rob_stream_path_tb;
   int       open_slot = 0;
   int       bypass_decided [64];
   int       bypass_sent [64];
+  int       deferred_sent [64];
   int       beat_data_errors = 0;
+
+  // deferred messages are released in the order of their decisions, each once the pool message
+  // of its ticket has been requested. tickets count drain requests from 1, modulo 256
+  typedef struct {
+    int stream;
+    int seq;
+    int ticket;
+  } deferred_t;
+
+  deferred_t deferred [$];
+  int        requested = 0;
+  int        returned = 0;
+  int        ticket_stream [256];
+  bit        deferred_open [64];
+  int        deferred_ticket [64];
+
+  function automatic bit ticket_reached(int ticket, int count);
+    int distance;
+    distance = (ticket - count + 256) % 256;
+    return distance == 0 || distance >= 128;
+  endfunction
+
+  task automatic release_deferred();
+    while (deferred.size() != 0 && ticket_reached(deferred[0].ticket, requested)) begin
+      if (ticket_stream[deferred[0].ticket] != deferred[0].stream) begin
+        $display("ERROR %0d: deferred message of stream %0d awaits ticket %0d of stream %0d", cycle,
+          deferred[0].stream, deferred[0].ticket, ticket_stream[deferred[0].ticket]);
+        errors++;
+      end
+      release_log[deferred[0].stream].push_back(deferred[0].seq);
+      void'(deferred.pop_front());
+    end
+  endtask
 
   function automatic int field_seq(logic [127:0] data);
     return int'(data[HDR_SEQ_LSB +: 8]);
@@ -347,7 +389,21 @@ module rob_stream_path_tb;
           pool[beat_slot].has_data = beat_data[HDR_HAS_DATA];
           pool[beat_slot].beats = 1;
           pool[beat_slot].id = open_id;
+        end else if (beat_defer) begin
+          deferred.push_back('{stream: int'(beat_stream), seq: field_seq(beat_data), ticket: int'(beat_slot)});
+          deferred_sent[beat_stream]++;
+          bypass_sent[beat_stream]++;
+          deferred_open[beat_stream] = 1'b1;
+          deferred_ticket[beat_stream] = int'(beat_slot);
+          release_deferred();
         end else if (beat_data[1:0] != CLASS_RESPONSE) begin
+          // the stream drains until the pool message of its last deferred ticket has left
+          if (deferred_open[beat_stream] && !ticket_reached(deferred_ticket[beat_stream], returned)) begin
+            $display("ERROR %0d: bypass message of stream %0d before ticket %0d has left", cycle, beat_stream,
+              deferred_ticket[beat_stream]);
+            errors++;
+          end
+          deferred_open[beat_stream] = 1'b0;
           release_log[beat_stream].push_back(field_seq(beat_data));
           bypass_sent[beat_stream]++;
         end
@@ -404,12 +460,16 @@ module rob_stream_path_tb;
         pool_log[pool[read_slot].stream].push_back(pool[read_slot].seq);
         request_slot.push_back(int'(read_slot));
         request_due.push_back(cycle + READ_LATENCY);
+        requested = (requested + 1) % 256;
+        ticket_stream[requested] = pool[read_slot].stream;
+        release_deferred();
       end
     end
     if (channel_slot >= 0) begin
       channel_busy--;
       if (channel_busy == 0) begin
         pool_done_pin <= 1'b1;
+        returned = (returned + 1) % 256;
         pool_busy[channel_slot] = 1'b0;
         owned[channel_slot] = 1'b0;
         free_slots.push_back(channel_slot);
@@ -481,6 +541,7 @@ module rob_stream_path_tb;
   int count_unsupported = 0;
   int stall_cycles = 0;
   int slot_stall_cycles = 0;
+  int port_slots = 0;
 
   always @(posedge clk) begin
     count_stale <= count_stale + int'(drop_stale);
@@ -492,9 +553,14 @@ module rob_stream_path_tb;
     if (header_valid && beat_ready && !header_accept && !run_space) begin
       stall_cycles <= stall_cycles + 1;
     end
-    if (header_valid && beat_ready && !header_accept && u_table.slot_stalled) begin
+    if (header_valid && beat_ready && !header_accept && run_space && port_slots == 0 && !slot_valid) begin
       slot_stall_cycles <= slot_stall_cycles + 1;
     end
+  end
+
+  // given slots that the port holds, counted at its pins
+  always @(posedge clk) begin
+    port_slots <= srst_n ? port_slots + int'(slot_valid) - int'(slot_use) : 0;
   end
 
   // stimulus
@@ -645,16 +711,28 @@ module rob_stream_path_tb;
       $display("ok    latency: drain request 3 cycles after the data filler's pop, ahead of its last beat");
     end
 
-    // a draining arrival with data opens its own run, whose request waits for its last pool beat
+    // a draining arrival with data is deferred behind the one pool message of its stream
     beat_spacing = 2;
     send(17, 1);
     settle();
     send(17, 0);
     send(17, 2, 1);
     settle();
+    expect_log("deferred", 17, '{0, 1, 2});
+    expect_log("deferred pool", 17, '{1}, 1);
+    expect_count("deferred", deferred_sent[17], 1);
+
+    // with three pool messages still to leave it opens its own run instead, whose request waits
+    // for its last pool beat
+    for (int q = 4; q <= 6; q++) send(17, q);
+    settle();
+    send(17, 3);
+    send(17, 7, 1);
+    settle();
     beat_spacing = 0;
-    expect_log("own run", 17, '{0, 1, 2});
-    expect_log("own run pool", 17, '{1, 2}, 1);
+    expect_log("own run", 17, '{0, 1, 2, 3, 4, 5, 6, 7});
+    expect_log("own run pool", 17, '{1, 4, 5, 6, 7}, 1);
+    expect_count("own run deferred", deferred_sent[17], 1);
 
     // window reuse: 17 takes the position of 1 on the FIFO read right after the filler
     send(18, 1);
@@ -843,9 +921,10 @@ module rob_stream_path_tb;
     for (int s = 1; s <= 7; s += 2) expect_log("given slots", s, '{0, 1});
     expect_log("empty queue", 9, '{0});
 
-    // an in-order arrival of a draining stream waits for a given slot
+    // an in-order arrival of a draining stream with three pool messages to leave waits for a
+    // given slot
     read_hold_pin = 1'b1;
-    send(11, 1);
+    for (int q = 1; q <= 3; q++) send(11, q);
     send(11, 0);
     settle(20);
     give_enable = 1'b0;
@@ -856,7 +935,7 @@ module rob_stream_path_tb;
     repeat (20) @(posedge clk);
     stall_before = slot_stall_cycles;
     no_slot_before = count_no_slot;
-    send(11, 2);
+    send(11, 4);
     send(29, 0);
     repeat (30) @(posedge clk);
     expect_count("slot stall drops", count_no_slot - no_slot_before, 0);
@@ -872,8 +951,8 @@ module rob_stream_path_tb;
     send(19, 0);
     send(27, 0);
     settle();
-    expect_log("slot stall", 11, '{0, 1, 2});
-    expect_log("slot stall pool", 11, '{1, 2}, 1);
+    expect_log("slot stall", 11, '{0, 1, 2, 3, 4});
+    expect_log("slot stall pool", 11, '{1, 2, 3, 4}, 1);
     expect_log("slot stall behind", 29, '{0});
     expect_log("slot stall other", 27, '{0, 1});
 
@@ -922,6 +1001,12 @@ module rob_stream_path_tb;
       errors++;
     end else begin
       $display("ok    forwarding: %0d pointers forwarded", forwards);
+    end
+
+    if (deferred.size() != 0) begin
+      $display("ERROR %0d deferred messages never released, the first of stream %0d", deferred.size(),
+        deferred[0].stream);
+      errors++;
     end
 
     for (int s = 0; s < 256; s++) begin

@@ -200,7 +200,8 @@ module rob_top_arbiter_tb;
     #1;
     srst_n = 1'b1;
 
-    // reads from every channel and writes from every port: writes take one cycle in four
+    // reads from every channel and writes from every port: the stage fills behind each write
+    // that waits, and a full stage goes first, so writes take every other cycle
     read_request = '1;
     write_request = '1;
     clear();
@@ -208,25 +209,42 @@ module rob_top_arbiter_tb;
     writes = total(write_count);
     reads = total(read_count);
     $display("saturated: %0d reads, %0d writes, longest write wait %0d", reads, writes, longest_wait);
-    if (writes < 199 || writes > 200 || reads + writes != 800 || longest_wait > 3) begin
-      $display("write share %0d of 800, expected 200", writes);
+    if (writes < 399 || writes > 400 || reads + writes != 800 || longest_wait > 1) begin
+      $display("write share %0d of 800, expected 400", writes);
       failures++;
     end
     for (int source = 0; source < 8; source++) begin
-      if (read_count[source] < 74 || read_count[source] > 76 || write_count[source] < 24 || write_count[source] > 26) begin
-        $display("source %0d: %0d reads, %0d writes, expected 75 and 25", source, read_count[source], write_count[source]);
+      if (read_count[source] < 49 || read_count[source] > 51 || write_count[source] < 49 || write_count[source] > 51) begin
+        $display("source %0d: %0d reads, %0d writes, expected 50 and 50", source, read_count[source], write_count[source]);
         failures++;
       end
     end
 
-    // one read stream and one write: still one in four
+    // one read stream and one write: still every other cycle
     settle();
     read_request = 8'b0000_0100;
     write_request = 8'b0100_0000;
     clear();
     run(400);
-    if (write_count[6] < 99 || write_count[6] > 100 || read_count[2] + write_count[6] != 400) begin
+    if (write_count[6] < 199 || write_count[6] > 200 || read_count[2] + write_count[6] != 400) begin
       $display("single pair: %0d reads, %0d writes", read_count[2], write_count[6]);
+      failures++;
+    end
+
+    // a lone staged write behind reads waits three cycles and takes the fourth
+    settle();
+    read_request = '1;
+    clear();
+    for (int write = 0; write < 50; write++) begin
+      write_request = 8'(1 << (write % 8));
+      run(1);
+      write_request = '0;
+      run(7);
+    end
+    writes = total(write_count);
+    reads = total(read_count);
+    if (writes != 50 || reads != 350 || longest_wait != 3) begin
+      $display("lone writes: %0d reads, %0d writes, longest write wait %0d", reads, writes, longest_wait);
       failures++;
     end
 

@@ -40,6 +40,9 @@ module rob_top_channel_tb;
   logic [39:0]  rel_sideband;
   logic         rel_credit;
   logic         pool_done;
+  logic         pool_started;
+  logic         deferred_queued;
+  logic         deferred_eligible;
   logic         channel_held;
 
   int           failures;
@@ -55,6 +58,7 @@ module rob_top_channel_tb;
     .scan_en      (1'b0),
     .beat_valid   (beat_valid),
     .beat_pool    (beat_pool),
+    .beat_defer   (1'b0),
     .beat_sop     (beat_sop),
     .beat_eop     (beat_eop),
     .beat_index   (beat_index),
@@ -75,6 +79,9 @@ module rob_top_channel_tb;
     .write_has_data(write_has_data),
     .write_data    (write_data),
     .write_room    (1'b0),
+    .pool_start    (pool_started),
+    .deferred_queued(deferred_queued),
+    .deferred_eligible(deferred_eligible),
     .query_stream (pool_stream),
     .query_hit    (bypass_blocked)
   );
@@ -89,6 +96,8 @@ module rob_top_channel_tb;
     .bypass_index      (bypass_index),
     .bypass_data       (bypass_data),
     .bypass_blocked    (bypass_blocked),
+    .deferred_queued   (deferred_queued),
+    .deferred_eligible (deferred_eligible),
     .bypass_pop        (bypass_pop),
     .pool_stream       (pool_stream),
     .lane_valid        (lane_valid),
@@ -104,6 +113,7 @@ module rob_top_channel_tb;
     .rel_sideband      (rel_sideband),
     .rel_credit        (rel_credit),
     .pool_done         (pool_done),
+    .pool_start        (pool_started),
     .channel_held      (channel_held)
   );
 
@@ -188,6 +198,8 @@ module rob_top_channel_tb;
   bit           pool_first;
   int           bypass_start;
   int           pool_start;
+  int           push_cycle;
+  int           overdue_position;
 
   initial begin
     failures = 0;
@@ -214,7 +226,7 @@ module rob_top_channel_tb;
     srst_n = 1'b1;
     @(negedge clk);
 
-    // a pool message waits for the bypass message of its stream, whatever the turn
+    // a pool message waits for the bypass message of its stream, even once its head is overdue
     bypass_header = header(0, 2, 9, 1'b0, 'h1111);
     pool_header = header(0, 2, 10, 1'b0, 'h2222);
     other_header = header(1, 3, 4, 1'b0, 'h3333);
@@ -226,6 +238,7 @@ module rob_top_channel_tb;
       $display("channel_held low with beats waiting and no credit");
       failures++;
     end
+    repeat (16) @(negedge clk);
     credits(3);
     repeat (4) @(negedge clk);
     expect_beat(0, bypass_header, 1'b0, "same stream");
@@ -236,7 +249,7 @@ module rob_top_channel_tb;
       failures++;
     end
 
-    // another stream's pool message takes its turn ahead of a waiting bypass message
+    // waiting bypass messages go ahead of another stream's pool message
     first = sent_data.size();
     port_beat(1'b0, 0, 1'b1, 4, bypass_header);
     port_beat(1'b0, 0, 1'b1, 4, other_header);
@@ -244,9 +257,51 @@ module rob_top_channel_tb;
     repeat (2) @(negedge clk);
     credits(3);
     repeat (4) @(negedge clk);
-    expect_beat(first, bypass_header, 1'b0, "turns");
-    expect_beat(first + 1, pool_header, 1'b1, "turns");
-    expect_beat(first + 2, other_header, 1'b0, "turns");
+    expect_beat(first, bypass_header, 1'b0, "bypass first");
+    expect_beat(first + 1, other_header, 1'b0, "bypass first");
+    expect_beat(first + 2, pool_header, 1'b1, "bypass first");
+
+    // a pool head that has waited 15 cycles goes next, though a bypass beat waits in every cycle.
+    // it is at the lane head in the cycle after its push and at the pins in the cycle after it is
+    // taken, which is 17 cycles after the push
+    credits(4);
+    first = sent_data.size();
+    rel_credit = 1'b1;
+    for (int beat = 0; beat < 30; beat++) begin
+      if (beat == 5) begin
+        push_cycle = cycle;
+        lane_valid = 1'b1;
+        lane_beat = 3'd0;
+        lane_last = 1'b1;
+        lane_stream = 6'd9;
+        lane_data = pool_header;
+        lane_corrected = 1'b0;
+      end
+      port_beat(1'b0, 0, 1'b1, 12, header(0, 6, beat, 1'b0, beat));
+      lane_valid = 1'b0;
+    end
+    repeat (4) @(negedge clk);
+    rel_credit = 1'b0;
+    overdue_position = -1;
+    for (int position = first; position < sent_data.size(); position++) begin
+      if (sent_sideband[position][SB_FROM_POOL]) begin
+        overdue_position = position;
+      end
+    end
+    if (overdue_position < first + 15 || sent_cycle[overdue_position] - push_cycle != 17
+        || sent_data[overdue_position] != pool_header || sent_data.size() - first != 31) begin
+      $display("overdue pool head: beat %0d of %0d, %0d cycles after its push", overdue_position - first,
+        sent_data.size() - first, overdue_position < 0 ? -1 : sent_cycle[overdue_position] - push_cycle);
+      failures++;
+    end else begin
+      for (int position = overdue_position - 15; position < overdue_position; position++) begin
+        if (sent_sideband[position][SB_FROM_POOL] || sent_cycle[position + 1] - sent_cycle[position] != 1) begin
+          $display("overdue pool head: bypass lane idle at beat %0d", position - first);
+          failures++;
+          break;
+        end
+      end
+    end
 
     // a bypass message with gaps keeps its beats together, and data beats carry its header fields
     first = sent_data.size();
