@@ -87,11 +87,17 @@ picture-port: gds-port
 	convert $(PORT)/final.png -resize 900x900 -colors 64 doc/images/rob_port_routed.png
 
 # the views leave out the driving cells, which would otherwise be counted into every arc of
-# the block, and the derates, which the top applies to the block as to its own cells
+# the block, and the derates, which the top applies to the block as to its own cells.
+# they also leave out the functional mode's hold on scan_en and test_mode and its false paths
+# on the scan ports, so that one view serves both modes: written from the functional
+# constraints alone, it carried no arc from scan_in, and the top's timing in the shift mode
+# never saw the scan inputs of the partitions, three of which missed hold in flat timing.
+VIEW_SDC_FILTER := -e set_driving_cell -e set_timing_derate -e set_case_analysis \
+  -e 'set_false_path -from \[get_ports scan_in' -e 'set_false_path -to \[get_ports scan_out'
 .PHONY: $(PORT)/abstract.sdc
 $(PORT)/abstract.sdc: $(PORT_SDC)
 	@mkdir -p $(PORT)
-	grep -v -e set_driving_cell -e set_timing_derate $< > $@
+	grep -v $(VIEW_SDC_FILTER) $< > $@
 
 abstract-port: place-port $(PORT)/abstract.sdc
 	@$(foreach corner,SS TT FF,$(STAGE) $(PORT)/abstract_$(corner).stamp $(PORT)/abstract_$(corner).log \

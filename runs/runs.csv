@@ -90,3 +90,4 @@ top-global-13,kobellite_rob,global route,,,,,,,,congested (1045 nets across a li
 port-route-11,rob_port,final,36048,10.5,0.0,78.7,0.0,met,5.5,none short (35 gcell edges over the adjusted capacity),0,6060.8,0.3,RTL of 8a2c8d5 in the frozen outline (64.0% utilization); hold cells 2.99%,throughput.rst
 top-route-13,kobellite_rob,final,134953,11.7,0.0,99.1,0.0,met,6.2,none short (1631 gcell edges over the adjusted capacity),0,110698,0.8,RTL of 8a2c8d5 and flow of cda3bd4; hold cells 1.38%; GDS,throughput.rst
 top-route-14,kobellite_rob,final,135651,29.6,0.0,99.2,0.0,met,6.5,none short (3847 gcell edges over the adjusted capacity),0,110759,0.7,RTL of 6eca61d (a whole bypass message loads at any deferred count) and flow of cda3bd4 with the partition of port-route-11; hold cells 1.33%; GDS,release_1_0.rst
+top-route-15,kobellite_rob,final,135915,27.4,0.0,99.1,0.0,met,6.5,none short (3754 gcell edges over the adjusted capacity),0,110801,0.7,RTL of 6eca61d with partition views that carry the scan arcs and a 25 ps hold margin on the scan inputs in the shift mode; scan inputs into u_port7 at FF +41.3 ps with the partition views; hold cells 1.43%; GDS,flat_shift_hold.rst

@@ -35,7 +35,7 @@ handoff-top:
 	@$(call require,$(TOP)/final.stamp $(TOP)/gds.stamp $(TOP)/final.odb)
 	@$(call deliver,kobellite_rob)
 	@mkdir -p $(HANDOFF_RUN)
-	@grep -v -e set_driving_cell -e set_timing_derate $(TOP_SDC) > $(HANDOFF_RUN)/kobellite_rob.abstract.sdc
+	@grep -v $(VIEW_SDC_FILTER) $(TOP_SDC) > $(HANDOFF_RUN)/kobellite_rob.abstract.sdc
 	@$(foreach corner,$(HANDOFF_CORNERS),$(STAGE) $(HANDOFF_RUN)/kobellite_rob_$(corner).stamp $(HANDOFF_RUN)/kobellite_rob_$(corner).log \
 	  $(TOP)/final.def $(TOP)/final.spef $(HANDOFF_RUN)/kobellite_rob.abstract.sdc $(PORT)/rob_port.lef $(PORT)/rob_port_$(corner).lib \
 	  $(LIB_SCRIPTS) flow/kobellite_rob/setup.tcl flow/lib/handoff.tcl $(call hooks,abstract_setup) -- \

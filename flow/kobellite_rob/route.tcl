@@ -41,3 +41,29 @@ set repair_hold 1
 # net, so test_mode, which reaches all eight partitions, is freed here as scan_en is, until the
 # constraints are read again after design repair
 unset_case_analysis [get_ports test_mode]
+
+# scan inputs
+# the top times a partition's scan inputs through the partition's views, whose budget counts
+# from the mean clock arrival over the top's own registers. flat timing of the whole hierarchy
+# counts it from the mean over every register, the partitions' too, which lay 11 ps earlier at
+# FF in the release layout, where u_port7, the partition latest on the tree, missed hold flat by
+# up to 10.6 ps on three scan inputs. the shift mode's scan inputs are therefore repaired
+# against a minimum input delay 25 ps below the constraints' own, which also leaves the 4 to 6
+# ps that hold inside a partition reads worse flat.
+set scan_hold_margin 25
+set_mode shift
+set references {}
+foreach clock [concat core_clk ring_clk [lmap n {0 1 2 3 4 5 6 7} {string cat lnk $n _clk}]] {
+  dict set references $clock [at_mean_arrival $clock]
+}
+foreach port [get_ports scan_in*] {
+  regexp {\[(\d+)\]} [get_full_name $port] -> bit
+  set chain [expr {$bit % 8}]
+  if {$bit >= 64} {
+    set clock [expr {$bit < 71 ? "core_clk" : "ring_clk"}]
+  } else {
+    set clock [expr {$chain < 4 ? "core_clk" : $chain < 7 ? "lnk[expr {$bit / 8}]_clk" : "ring_clk"}]
+  }
+  set_input_delay {*}[dict get $references $clock] -min -$scan_hold_margin $port
+}
+set_mode func

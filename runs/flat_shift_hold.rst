@@ -1,0 +1,62 @@
+Flat shift hold at the partitions' scan inputs (run top-route-15)
+=================================================================
+
+Flat timing of the release layouts (top-route-14 and port-route-11, commit
+2069c7b) failed in the shift mode at FF on three scan inputs of ``u_port7``:
+
+.. code-block:: text
+
+   FF scan_in[58] -10.6 u_port7/u_port_out.skid_data[15]$_DFFE_PP_/SI
+   FF scan_in[59]  -6.0 u_port7/u_link_fifo.u_publish_sync.first_stage[4]$_DFF_P_/SI
+   FF scan_in[56]  -5.4 u_port7/u_port_out.beat_data[104]$_DFF_P_/SI
+
+Cause
+-----
+
+The top did not time these paths at all. The partition's views were written
+from its functional constraints, which hold ``scan_en`` low and cut the scan
+ports by false paths, so the views had no arc from ``scan_in``. A timing
+session of the top with the views found no path from ``scan_in[58]``, in
+either mode, and neither the flow's repairs nor the sign-off run saw the scan
+inputs of the partitions. The partition alone meets hold on them against its
+own port budget, which counts from the partition's own mean clock arrival.
+At the top, the budget of a ``scan_in`` port counts from the mean arrival
+over the top's registers (flat timing: over every register), and ``u_port7``
+is the partition latest on the top's tree, 36 ps after ``u_port2`` at its
+clock pin at FF. The flat reference lay 11 ps before the top's own.
+
+Fix
+---
+
+* The views are written from the functional constraints without the case
+  analysis on ``scan_en`` and ``test_mode`` and without the false paths on
+  the scan ports (``VIEW_SDC_FILTER`` in the Makefile, also used for the
+  top's hand-off views). The partition's FF view gains setup and hold arcs
+  on ``scan_in`` and ``scan_en`` (871 timing groups against 849).
+* The top repairs the shift mode's scan inputs against a minimum input
+  delay 25 ps below the constraints' own (the top's route settings), for the
+  11 ps between the two references and the 4 to 6 ps by which hold inside a
+  partition reads worse flat.
+
+Result
+------
+
+Timing of the routed top with the partition's FF view and the shift
+constraints as signed off, on the final database and parasitics of the
+flow:
+
+.. table::
+
+   ==========================  ====================  ====================
+   scan input                  top-route-14          top-route-15
+   ==========================  ====================  ====================
+   ``u_port7/scan_in[2]``      not timed             +41.3 ps
+   ``u_port7/scan_in[3]``      not timed             +46.2 ps
+   ``u_port7/scan_in[0]``      not timed             +44.8 ps
+   ``u_port6/scan_in[0]``      not timed             +38.1 ps
+   ==========================  ====================  ====================
+
+The flow's figures moved little: ``core_clk`` setup +27.4 ps (from +29.6),
+hold +6.5 ps, hold cells 1.43% (from 1.33%), 135,915 placed cells at the top
+(from 135,651), 0 router violations, SLVT 0.7%. The flat check on the sign-off
+run of this layout is in the README's status.
