@@ -11,10 +11,8 @@ Unless a table or row says otherwise, every figure is taken from the final
 layouts of runs top-route-14 (the top, which holds eight copies of the
 partition) and port-route-11 (the partition), which the release rebuild of
 commit 2069c7b reproduced exactly, and sign-off figures from the release
-runs of the sign-off command on them. Where a row names top-route-13, the
-earlier layout of the same floorplan (RTL of commit 8a2c8d5), the figure was
-measured there and not yet again on top-route-14. Timing is signed
-off at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), power at TT (0.70 V, 25 C).
+runs of the sign-off command on them. Timing is signed off at SS (0.63 V,
+100 C) and FF (0.77 V, 0 C), power at TT (0.70 V, 25 C).
 
 Outline
 -------
@@ -52,9 +50,10 @@ order from the north. Within a band, the pins are placed for the shortest
 wire to their logic, not in bit order. The east, north and south pins are placed
 again in every run of the flow, so their positions within a band and the
 band's ends can move between layouts (the ``rel0_*`` band ended at y 657.660
-on top-route-13), and the chip must take them from the LEF abstract of the
-release. East and west pins are 0.084 x
-0.024 um shapes on M4, north and south pins 0.024 x 0.084 um shapes on M5.
+on top-route-13, the earlier layout of the same floorplan), and the chip must
+take them from the LEF abstract of the release. East and west pins are
+0.084 x 0.024 um shapes on M4, north and south pins 0.024 x 0.084 um shapes
+on M5.
 
 .. table:: Signal pins (final DEF of top-route-14)
 
@@ -108,14 +107,14 @@ straps), and the two drops add at a partition's cells.
 
 .. table:: Static IR drop (TT, workload activity)
 
-   =====  ==============================  ==========================================
-   rail   top (limit 2%)                  partition (limit 1%)
-   =====  ==============================  ==========================================
+   =====  ===============================  ==========================================
+   rail   top (limit 2%)                   partition (limit 1%)
+   =====  ===============================  ==========================================
    VDD    0.945%, 6.62 mV, at ``u_port0``  0.708%, 4.95 mV, at the pointer-store
-                                          macro ``u_pointer_store.u_high``
+                                           macro ``u_pointer_store.u_high``
    VSS    1.053%, 7.37 mV, at ``u_port0``  0.691%, 4.83 mV, at the pointer-store
-                                          macro ``u_pointer_store.u_low``
-   =====  ==============================  ==========================================
+                                           macro ``u_pointer_store.u_low``
+   =====  ===============================  ==========================================
 
 The figures are those of the release runs of the sign-off command, the top
 with its supply at its M7 straps and the partition at its 29 M5 pin shapes
@@ -157,43 +156,49 @@ arrival of the rising edge at a register's clock pin, counted from the
 block's pin through the trees of both levels, with the derates of the
 constraints.
 
-.. table:: Insertion delay from each clock pin (ps, top-route-13)
+.. table:: Insertion delay from each clock pin (ps, release runs on top-route-14 and port-route-11)
 
    ============  ===============  ==============  =====  ===============  ==============  =====
    clock         SS mean          SS latest       skew   FF mean          FF latest       skew
    ============  ===============  ==============  =====  ===============  ==============  =====
-   ``core_clk``  531.1            560.7           51.8   290.6            312.3           42.7
-   ``lnkN_clk``  202.1 to 202.2   208.9 to 209.1  12.5   108.5            116.0           12.6
-   ``ring_clk``  537.6            560.0           33.4   318.9            330.7           22.5
+   ``core_clk``  500.9            536.2           66.8   275.5            305.2           53.0
+   ``lnkN_clk``  202.1 to 202.2   209.0 to 209.1  12.5   108.5            116.0           12.6
+   ``ring_clk``  522.9            551.7           44.7   316.1            338.5           40.5
    ============  ===============  ==============  =====  ===============  ==============  =====
 
-The ``core_clk`` and ``lnkN_clk`` rows are those of ``make targets-clocks`` on
-the netlists and parasitics of the two sign-off runs, timed flat, which
-passed. The mean is taken over the sinks of both levels outside the skew
-schedule, and the skew is the spread once each scheduled offset is taken out.
-``core_clk`` has 71,434 sinks (registers and macro clock pins) and each link
-clock 4,781. The limits are 640 ps of insertion and 120 ps of skew for
-``core_clk``, and 380 ps and 60 ps for each link clock. The clock pins of the
-15 pool macros are scheduled 60 ps early (Kobellite-ROB clocking, section
-"Skew schedule") and lie 63.4 ps early on average at SS and 38.9 ps at FF.
+The ``core_clk`` and ``lnkN_clk`` rows are those of ``make targets-clocks``
+(the check of commit 2069c7b), which timed the netlists and parasitics of the
+two release runs flat and passed. The mean is taken over the sinks of both
+levels outside the skew schedule, and the skew is the spread once each
+scheduled offset is taken out. ``core_clk`` has 71,434 sinks (registers and
+macro clock pins) and each link clock 4,781. The limits are 640 ps of
+insertion and 120 ps of skew for ``core_clk``, and 380 ps and 60 ps for each
+link clock. The clock pins of the 15 pool macros are scheduled 60 ps early
+(Kobellite-ROB clocking, section "Skew schedule") and lie 65.2 ps early on
+average at SS and 38.8 ps at FF.
 
 ``ring_clk`` has no limit, and the clock check does not judge it. Its row
-comes from a flat timing session of the same netlists and parasitics, over
-its 2,164 registers (180 at the top, 248 in each partition), without offsets.
+comes from a flat timing session of the same netlists and parasitics, set up
+as for the flat checks, over its 2,164 registers (180 at the top, 248 in each
+partition), without offsets.
 
 The top's trees end at the partitions' clock pins, where the partition's
 trees start. ``lnkN_clk`` is not buffered at the top and reaches its
 partition's pin across the link strip.
 
-.. table:: Arrival at the clock pins of ``u_port0`` to ``u_port7`` (ps), timing of top-route-13 with the partition's views
+.. table:: Arrival at the clock pins of ``u_port0`` to ``u_port7`` (ps, release run of the top on top-route-14 with the partition's views)
 
    ============  ==============  ==============
    pin           SS              FF
    ============  ==============  ==============
-   ``core_clk``  289.6 to 295.8  163.0 to 168.2
+   ``core_clk``  259.3 to 271.7  141.1 to 163.5
    ``lnk_clk``   12.7            6.1
-   ``ring_clk``  443.4 to 462.0  263.2 to 282.5
+   ``ring_clk``  422.7 to 448.6  252.5 to 286.9
    ============  ==============  ==============
+
+These arrivals come from a timing session on the netlist and parasitics of
+the top's release run in the functional mode, in which each partition is its
+timing view of port-route-11.
 
 Port budgets
 ------------
@@ -250,10 +255,10 @@ first flop of its synchronizer and has no hold check. ``scan_en`` and
 The partitions are timed by their timing views in these sessions, and the
 slack check passed with all 42 items. The flow's own timing of the same
 layout, on its extracted parasitics at SS and FF together, gives
-``core_clk`` setup +29.6 ps and hold +6.5 ps (run top-route-14). On
-top-route-13, in the functional mode at SS, the smallest margins at an
-output pin were 99.3 ps of setup on ``lnk7_credit`` and 116.6 ps of hold on
-``rel1_data[30]``.
+``core_clk`` setup +29.6 ps and hold +6.5 ps (run top-route-14). In the
+functional mode at SS, the smallest margins at an output pin are 99.3 ps of
+setup on ``lnk5_credit`` and 113.5 ps of hold on ``rel7_data[38]``, by the
+timing of the top's release run.
 
 Resets
 ------
@@ -290,7 +295,7 @@ synchronizers that have an asynchronous clear (two at the top for each of
 ``core_rst_n`` and ``ring_rst_n``, two in each partition for its link reset)
 are not scan flops and are on no chain.
 
-.. table:: Scan chains (final netlists of top-route-13 and port-route-11, the top's counts not traced again on top-route-14)
+.. table:: Scan chains (final netlists of the release runs on top-route-14 and port-route-11)
 
    ================================  ==============  =====================
    chains                            clock           flops a chain
@@ -303,11 +308,12 @@ are not scan flops and are on no chain.
    71                                ``ring_clk``    178
    ================================  ==============  =====================
 
-Each chain was traced in the final netlists from its ``scan_in`` pin through
-the buffers and flops to its ``scan_out`` pin, with the same counts as the
-stitching logs of both levels. The longest chain, 70, takes 5,297 shift
-cycles, 53.0 us at the 10 ns shift period. The block holds 111,779 scan flops
-in all.
+Each chain was traced in the final netlists of both release runs, from its
+``scan_out`` pin back through buffers, pairs of inverters and flops to its
+``scan_in`` pin, with the same counts as the stitching logs of both levels,
+and every scan flop lies on one chain. The longest chain, 70, takes 5,297
+shift cycles, 53.0 us at the 10 ns shift period. The block holds 111,779 scan
+flops in all, 37,227 at the top and 9,319 in each partition.
 
 .. table:: Test controls
 
@@ -380,6 +386,14 @@ those of the tree.
    ``kobellite_rob.shift.sdc``          shift
    ===================================  =========  ====================================================
 
+The timing models of release 1.0 were written with ``scan_en`` and
+``test_mode`` held low and the scan ports cut by false paths, as in the
+functional mode, so they carry no arc on ``scan_in`` and time no scan input
+in the shift mode. From commit e58d713 on, both levels' models are written
+without that hold and those false paths, and carry setup and hold arcs on
+``scan_in`` and ``scan_en``. The chip should time the shift mode with the
+later views.
+
 The read-back opens each view in a session of its own with the kit, and for
 the top with the partition's views. Every item passed at both levels.
 
@@ -428,10 +442,9 @@ and no layout in the kit. The figures below rest on them and are estimates.
 
 The following was not measured or checked on these layouts.
 
-* The insertion delays, the arrivals at the partitions' clock pins and the
-  scan chain lengths of the top were measured on top-route-13 and not yet
-  again on top-route-14, whose clock tree and scan stitching were rebuilt by
-  the same flow.
+* The clock check of the release runs was that of commit 2069c7b. The later
+  rules of the check for offset buffers, schedule rows and leaf groups were
+  not run on them.
 * IR drop was analysed statically with ideal supplies at each level's pins.
   Dynamic drop and electromigration were not analysed.
 * Shifting through the chains was simulated on the placed netlists
