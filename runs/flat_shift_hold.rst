@@ -56,6 +56,28 @@ flow:
    ``u_port6/scan_in[0]``      not timed             +38.1 ps
    ==========================  ====================  ====================
 
+The flat check itself
+---------------------
+
+The flat check read the shift constraints with ``scan_en`` held at 1, and the
+timing tool passes no rising edge through a clock gate whose test enable is
+held at 1. Every register behind a top clock gate was therefore left out of
+the check and out of the mean clock arrival from which the scan ports'
+budgets count (the top's reference register, ``g_port[6].u_input_queue.
+g_entry[6].word[28]``, showed no rising arrival at all). The check now reads
+the shift constraints with ``scan_en`` free, so that those registers are timed
+and counted, and the functional paths are timed at the shift period as
+well. On the release layouts the new check gives:
+
+.. code-block:: text
+
+   PASS shift FF hold        2.1 ps  core_clk -> core_clk  u_port7/u_port_out.skid_data[15]$_DFFE_PP_/SI
+   PASS flat shift: 0 of 42 worst paths with negative slack
+
+The same scan path thus meets hold by 2.1 ps on the release layouts once the
+mean counts every register, against -10.6 ps with the old check. The release
+record keeps the old check's figure, which is what was run then.
+
 The flow's figures moved little: ``core_clk`` setup +27.4 ps (from +29.6),
 hold +6.5 ps, hold cells 1.43% (from 1.33%), 135,915 placed cells at the top
 (from 135,651), 0 router violations, SLVT 0.7%. The flat check on the sign-off
