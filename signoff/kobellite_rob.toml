@@ -84,6 +84,16 @@ scheme = "qualified"
 from = ["*.config_data*", "*.corrected_hold*", "*.uncorrectable_hold*", "*.free_hold*"]
 reason = "held still from the request toggle until the acknowledge returns"
 
+# scan inputs into the partitions
+# the partition's views carry the scan arcs, and the functional mode cuts the scan inputs by
+# false paths, so each one reads as an asynchronous input into its partition there
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "scan data, which the scan muxes take only while scan_en is high; the functional mode holds scan_en low, so the scan inputs are never sampled there"
+
 # reset pins
 [[crossing]]
 scheme = "reset"
