@@ -27,6 +27,15 @@ layout (see Open). Commit 6eca61d, part of
 the release, fixed an order violation and a deadlock under credit
 back-pressure that the pipeline protocol model found.
 
+After the release, the top was rebuilt as run top-route-15 (commit e58d713):
+the partition's timing views now carry the scan arcs, which the release's
+lacked, so the top times the partitions' scan inputs, and repairs them with
+25 ps of hold margin in the shift mode (`runs/flat_shift_hold.rst`). Flat
+timing of both levels then passes in both modes, and the clock check, the
+layout checks, scan shift, reset-x and `make handoff` pass on the new layout.
+The top's whole sign-off run on top-route-15, which also records its figures,
+was still running at this commit.
+
 Layout figures come from runs port-route-11 and top-route-14, built by the
 committed flow from the RTL of commit 6eca61d (the partition's RTL is that of
 8a2c8d5), and repeated exactly by the release rebuild from a clean checkout
@@ -52,19 +61,20 @@ of commit 2069c7b. The run and commit behind each figure are in the table.
 | top die area | at most 150,600 um2 | 150,598 um2 (226.37 x 665.28 um) | top-route-14 |
 | top coverage | 90% of lines and branches | 100% of lines and branches | release run |
 | top mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | release run |
-| top hold cells | under 6% | 1.33% of cell area | `make targets-hold-top`, top-route-14 |
+| top hold cells | under 6% | 1.43% of cell area (1.33% on top-route-14) | `make targets-hold-top`, top-route-15 |
 | SLVT share | at most 28% | 0.7% top, 0.3% partition, 0.4% all levels | `make targets-slvt`, top-route-14 |
 | outline | about 3:1 | 226.37 x 665.28 um, 2.94:1 | `make targets-outline`, top-route-14 |
 | channels between partitions | under 10 um | 4.32 um | `make targets-channels`, top-route-14 |
-| clock insertion and skew, skew schedule | 640/120 ps core, 380/60 ps link, offsets within 100 ps | 536.2/66.8 ps core and 209.1/12.5 ps link at SS, 305.2/53.0 ps core at FF; macro offset -65.2 ps (SS), -38.8 ps (FF) | `make targets-clocks` of commit 2069c7b on the release runs (top-route-14) |
+| clock insertion and skew, skew schedule | 640/120 ps core, 380/60 ps link, offsets within 100 ps | 533.6/64.8 ps core and 209.0/12.5 ps link at SS, 305.5/54.2 ps core at FF; macro offset -65.4 ps (SS), -38.9 ps (FF) | `make targets-clocks` on the sign-off run of top-route-15 and the partition's release run (commit e58d713) |
+| flat timing, both levels, both modes, SS and FF | 0 | setup met; hold +5.3 ps at FF in both modes (inside `u_port0`) | `make targets-flat` on the same runs (commit 594ae82) |
 | bypass latency, no contention | 9 core cycles | 7.75 cycles | `make targets-latency`, commit 6eca61d |
 | held first beat, no contention | 13 core cycles | 10.88 cycles | `make targets-latency`, commit 6eca61d |
 | link stall cycles, workload run | 0 | 2,875 (open) | sign-off bench, release run |
 | synthesized top | about 35,000 cells | 104,659 (open; the size check's ceiling is 105,000) | top synthesis, commit 6eca61d |
-| placed cells, all levels | about 290,000 | 424,035 (open) | `make targets-cells`, top-route-14 and port-route-11 |
-| hand-off views | every view read back | 22 of 22 views of both levels read back | `make handoff` on the layouts of port-route-11 and top-route-14 (commit 2069c7b) |
-| scan shift, every chain | pass | pass, 8 chains in the partition and 72 at the top | `make scan-shift`, port-route-11 and top-route-13 (commit 4ebf39d) |
-| no control output unknown after reset | pass | pass, RTL and placed netlists of both levels | `make reset-x`, commit 4ebf39d |
+| placed cells, all levels | about 290,000 | 424,299 (open) | `make targets-cells`, top-route-15 and port-route-11 |
+| hand-off views | every view read back | 22 of 22 views of both levels read back | `make handoff` on the layouts of port-route-11 and top-route-15 (commit e58d713) |
+| scan shift, every chain | pass | pass, 8 chains in the partition and 72 at the top | `make scan-shift`, port-route-11 and top-route-15 (commit e58d713) |
+| no control output unknown after reset | pass | pass, RTL and placed netlists of both levels | `make reset-x`, commit e58d713 |
 
 ## Open
 
@@ -96,12 +106,13 @@ Every open item is listed with its figure in `signoff/pending`.
   message of its stream is still queued. A channel change that also checks
   the queued bypass entries passed the bench, but synthesized to 105,043 to
   105,384 cells, over the ceiling, so it is not in.
-- **Flat hold in the shift mode.** Timed flat across both levels at FF, one
-  scan path inside `u_port7` (to `u_port_out.skid_data[15]`, scan input)
-  misses hold by 10.6 ps, while the partition alone and the top with the
-  partition's timing views both pass; the functional mode passes flat
-  (`make targets-flat` on the release runs). The sign-off command times each
-  level alone, so this miss is the project's own check's.
+- **Scan inputs in the functional mode.** With the scan arcs in the
+  partition's views, the sign-off command's crossing search reads each scan
+  input into a partition as an asynchronous input in the functional mode.
+  They are listed as static crossings, which the command takes on their
+  reason without verifying them; the equivalence check, which compares the
+  netlist with the RTL at `scan_en` = 0, is what shows that they cannot
+  reach an output there.
 - **Review finding DR-22** stays open: a back-to-back stream after a run of
   three or more tickets sends its in-order arrivals through the pool.
 - **The top's recorded figures** in `runs/signoff.csv` are those of its whole
