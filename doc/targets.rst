@@ -194,10 +194,17 @@ asynchronous checks) it writes the worst setup and the worst hold path in
 full to ``TARGETS_OUT/flat_MODE.rpt``, prints one line for each, and fails
 on any negative slack or when no constrained path is found.
 
-Note that the top's constraints bound only the crossings of the top's own
-logic. The partition bounds its crossings in its own constraints, which the
-flat session does not read, so until the top's constraints name them for
-every copy they are timed as synchronous paths and fail.
+The top's constraints bound only the crossings of the top's own logic, so
+the flat session applies the crossing bounds of the partition's constraints
+of the same mode to every partition instance, with that port's link clock.
+
+In the shift mode the constraints are read with ``scan_en`` free. With
+``scan_en`` held at 1, the timing tool passes no rising edge through a clock
+gate whose test enable is held at 1, which left every register behind a clock
+gate untimed and out of the mean clock arrival that the scan ports' budgets
+count from. Free, it times the scan paths as in the mode, and the functional
+paths at the shift period as well. The session fails if the shift
+constraints do not hold ``scan_en`` by exactly one case analysis.
 
 Before the levels are routed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
