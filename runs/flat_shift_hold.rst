@@ -80,5 +80,24 @@ record keeps the old check's figure, which is what was run then.
 
 The flow's figures moved little: ``core_clk`` setup +27.4 ps (from +29.6),
 hold +6.5 ps, hold cells 1.43% (from 1.33%), 135,915 placed cells at the top
-(from 135,651), 0 router violations, SLVT 0.7%. The flat check on the sign-off
-run of this layout is in the README's status.
+(from 135,651), 0 router violations, SLVT 0.7%. Flat timing of top-route-15 (the netlist and parasitics of its sign-off run,
+with the partition's release run) passes in both modes with the new check,
+the worst hold being +5.3 ps at FF on a scan path inside ``u_port0``, the
+partition's own worst:
+
+.. code-block:: text
+
+   PASS shift FF hold        5.3 ps  core_clk -> core_clk  u_port0/u_port_out.skid_data[28]$_DFFE_PP_/SI
+   PASS flat shift: 0 of 42 worst paths with negative slack
+   PASS flat func: 0 of 42 worst paths with negative slack
+
+The clock check passed on the same runs (``core_clk`` 533.6 ps and 64.8 ps at
+SS, 305.5 ps and 54.2 ps at FF), and ``make handoff`` read back 22 of 22
+views, the top's timing models now with arcs on ``scan_in``.
+
+With the scan arcs in the views, the sign-off command's crossing search
+found the 64 scan inputs into the partitions as asynchronous inputs in the
+functional mode, where the constraints cut them by false paths, and the
+whole run's crossings check failed (6 of 7 items). They are listed as static
+crossings in the functional mode, and a run of the crossings check alone
+then passed (8 of 8 items).
