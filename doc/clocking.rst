@@ -135,7 +135,7 @@ One offset is applied, S1 at the clock pins of the 15 pool macros. The
 specification's S2, at the pointer-store macros of each partition, is given
 no offset and has no row in the schedule file (see "Partition trees"). The
 measured values are those of the routed layouts of runs port-route-11 and
-top-route-13 (rebuilt at commit 4ebf39d), from ``make targets-clocks`` (see
+top-route-15 (commit e58d713), from ``make targets-clocks`` (see
 "Measured figures").
 
 .. table:: Skew schedule
@@ -143,14 +143,14 @@ top-route-13 (rebuilt at commit 4ebf39d), from ``make targets-clocks`` (see
    ===  ================================  ======  ==============================  ===================  ===================
    id   pins                              offset  path served                     SS, mean (range)     FF, mean (range)
    ===  ================================  ======  ==============================  ===================  ===================
-   S1   ``g_bank[*].u_bank.u_*.u_macro``  -60 ps  ``g_bank[*].u_bank.op_*`` to    -63.4 ps (-82.2 to   -38.9 ps (-50.3 to
-        ``/clk``, the clock pins of the           the macro input pins, hold at   -44.9 ps)            -30.6 ps), against
-        15 pool macros, each driven by            FF; macro read data to                               -32.8 ps scaled
+   S1   ``g_bank[*].u_bank.u_*.u_macro``  -60 ps  ``g_bank[*].u_bank.op_*`` to    -65.4 ps (-81.6 to   -38.9 ps (-55.2 to
+        ``/clk``, the clock pins of the           the macro input pins, hold at   -41.7 ps)            -22.1 ps), against
+        15 pool macros, each driven by            FF; macro read data to                               -33.0 ps scaled
         a ``macro_clock`` buffer of its           ``g_bank[*].u_bank.raw_*``,
         own                                       setup at SS
    ===  ================================  ======  ==============================  ===================  ===================
 
-Every S1 pin lies within 83 ps of balanced arrival at SS and 51 ps at FF,
+Every S1 pin lies within 82 ps of balanced arrival at SS and 56 ps at FF,
 inside the 100 ps limit.
 
 S1 gives the macro inputs the margin of the specification's plan, with the
@@ -172,7 +172,7 @@ before repair on one tree (run top-clock-3).
    scan inputs (SI)             19,595, -181.3 ns   19,588, -192.8 ns   19,571, -183.0 ns
    ===========================  ==================  ==================  ==================
 
-In the routed layout of run top-route-13, hold cells take 1.38% of the top's
+In the routed layout of run top-route-15, hold cells take 1.43% of the top's
 cell area (``make targets-hold-top``), under the 6% limit.
 
 ``flow/kobellite_rob/skew_schedule.tsv`` holds the applied offsets, one row
@@ -197,7 +197,7 @@ name. The check fails in these cases:
   have a mean more than 50 ps from balanced arrival.
 
 The leaf groups catch an offset made without an offset buffer. The routed
-tree's 3,513 groups lie within 29 ps of balanced arrival, and a group offset
+tree's 3,437 groups lie within 33 ps of balanced arrival, and a group offset
 by half the 120 ps skew limit would still pass the skew limit, so the bound
 lies between the two. ``make targets-negative-clocks`` runs a bad schedule
 or a changed layout against every rule except the one on a row's mean (see
@@ -207,8 +207,9 @@ Measured figures
 ----------------
 
 The figures are those of ``make targets-clocks`` on the routed layouts of
-runs port-route-11 and top-route-13 (rebuilt at commit 4ebf39d), timed flat
-from the netlists and parasitics of their sign-off runs. An arrival is the
+runs port-route-11 and top-route-15 (commit e58d713), timed flat from the
+netlists and parasitics of their sign-off runs (the partition's release run
+and the top's whole run of that commit). An arrival is the
 late arrival of the rising clock edge, with the derates of the constraints,
 at each corner alone. Balanced arrival is the mean arrival of the sinks of
 both levels outside the schedule. Insertion delay is the latest arrival, and
@@ -221,15 +222,15 @@ corner, is removed.
    quantity                                        SS          FF
    ==============================================  ==========  ==========
    sinks, both levels                              71,434      71,434
-   balanced arrival                                531.1 ps    290.6 ps
-   insertion delay, limit 640 ps                   560.7 ps    312.3 ps
-   skew, limit 120 ps                              51.8 ps     42.7 ps
-   top sinks (37,066): insertion delay, skew       560.7 ps,   312.3 ps,
-                                                   51.8 ps     42.7 ps
-   partition sinks (34,368): insertion delay,      542.1 ps,   310.0 ps,
-   skew                                            26.6 ps     27.3 ps
-   leaf group means outside the schedule           -21.9 to    not judged
-   (3,513 groups), limit 50 ps                     +28.3 ps
+   balanced arrival                                499.8 ps    275.1 ps
+   insertion delay, limit 640 ps                   533.6 ps    305.5 ps
+   skew, limit 120 ps                              64.8 ps     54.2 ps
+   top sinks (37,066): insertion delay, skew       533.6 ps,   294.4 ps,
+                                                   64.8 ps     43.1 ps
+   partition sinks (34,368): insertion delay,      517.0 ps,   305.5 ps,
+   skew                                            32.1 ps     45.0 ps
+   leaf group means outside the schedule           -31.0 to    not judged
+   (3,437 groups), limit 50 ps                     +32.9 ps
    ==============================================  ==========  ==========
 
 .. table:: Pool macro clock offsets from balanced arrival (S1)
@@ -238,11 +239,11 @@ corner, is removed.
    bank   ``u_data_high``     ``u_data_low``      ``u_side``
           SS, FF              SS, FF              SS, FF
    =====  ==================  ==================  ==================
-   0      -65.9, -37.6 ps     -67.7, -38.2 ps     -82.2, -48.4 ps
-   1      -65.8, -40.5 ps     -58.0, -36.9 ps     -44.9, -30.6 ps
-   2      -77.0, -50.3 ps     -52.5, -31.2 ps     -58.0, -39.9 ps
-   3      -61.8, -37.3 ps     -63.9, -38.9 ps     -50.4, -34.6 ps
-   4      -73.1, -44.1 ps     -65.0, -38.9 ps     -64.4, -35.7 ps
+   0      -66.0, -25.7 ps     -72.9, -32.6 ps     -41.7, -22.1 ps
+   1      -46.8, -26.1 ps     -59.0, -32.7 ps     -56.7, -42.0 ps
+   2      -81.6, -49.6 ps     -72.9, -48.9 ps     -71.6, -48.7 ps
+   3      -67.0, -45.4 ps     -73.2, -55.2 ps     -48.2, -35.6 ps
+   4      -71.3, -40.4 ps     -74.8, -38.4 ps     -76.6, -40.2 ps
    =====  ==================  ==================  ==================
 
 The 15 pool macro clock pins are the only sinks on ``macro_clock`` buffers,
@@ -264,17 +265,17 @@ at both corners.
    ==========================================  ==================  ==================
    sinks, in one partition                     4,781               4,781
    balanced arrival                            202.1 to 202.2 ps   108.5 ps
-   insertion delay, limit 380 ps               208.9 to 209.1 ps   116.0 ps
+   insertion delay, limit 380 ps               209.0 ps            116.0 ps
    skew, limit 60 ps                           12.5 ps             12.6 ps
    ==========================================  ==================  ==================
 
 ``ring_clk`` has no limit in the requirements, and the check prints its
 figures without judging them: over the 2,164 sinks of both levels, insertion
-delay is 560.0 ps at SS and 330.7 ps at FF, and skew 33.4 ps and 22.5 ps.
+delay is 549.9 ps at SS and 336.7 ps at FF, and skew 45.1 ps and 40.4 ps.
 
 The leaf groups are judged only for ``core_clk`` at SS, where the tree is
 slowest. The check knows an offset buffer by its name alone, so a buffer of
-another name that makes an offset is caught only through its leaf group. The
-sign-off runs that supplied the netlists and parasitics ran only parasitics,
-slack, power and IR drop, so whether sign-off's own clock checks accept a
-link clock with no buffer at the top was not checked on these layouts.
+another name that makes an offset is caught only through its leaf group.
+The sign-off command's own clock checks passed in the top's release run on
+top-route-14 (16 of 16 items); their outcome on top-route-15 is in the
+README.
