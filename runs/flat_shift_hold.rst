@@ -101,3 +101,28 @@ functional mode, where the constraints cut them by false paths, and the
 whole run's crossings check failed (6 of 7 items). They are listed as static
 crossings in the functional mode, and a run of the crossings check alone
 then passed (8 of 8 items).
+
+Whole sign-off run of the top
+-----------------------------
+
+``make -f signoff/signoff.mk signoff-kobellite_rob RECORD=1`` on
+top-route-15 (15:51 to 20:31, 16,316 s, alone on the machine apart from the
+flat and clock checks above):
+
+.. code-block:: text
+
+   FAIL  crossings    6 of 7 items passed, 3589 s
+   PASS  slack        42 of 42 items passed, 4158 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rob_port: no run of its own has judged this GDS; see 'signoff help levels'
+   OPEN  goals        1 of 2 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=23576 wire_length_um=2.1209e+06 power_mw=148.64 setup_slack_ns=0.030767 hold_slack_ns=0.006357 ...
+   SIGNOFF FAIL kobellite_rob (not signed off): 26 passed; failed: crossings, levels; open: goals
+
+The crossings were listed during the run (see above). The levels check needs
+the partition's own whole run in the same build folder, which was not made;
+the partition's layout is the one that its release run signed off (same
+final DEF). Without that run the top's power (148.6 mW) leaves out the
+partitions' 8 x 29.5 mW, so the recorded power figure is low by that much.
+Mutants again 27 of 30 and 20 of 20, survivors 9, 22 and 26 not tried.

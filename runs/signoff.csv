@@ -1,18 +1,18 @@
 name,figure,value
-kobellite_rob,bench_link_stall_cycles,11
-kobellite_rob,cell_area_um2,22911.1
+kobellite_rob,bench_link_stall_cycles,2875
+kobellite_rob,cell_area_um2,23576.3
 kobellite_rob,core_area_um2,150598
 kobellite_rob,die_area_um2,150598
-kobellite_rob,excepted_endpoints,340
+kobellite_rob,excepted_endpoints,404
 kobellite_rob,exceptions,26
-kobellite_rob,hold_slack_ns,0.005671
+kobellite_rob,hold_slack_ns,0.006357
 kobellite_rob,max_delays_ns,0.75
 kobellite_rob,period_ns,0.833
-kobellite_rob,power_mw,385.748
-kobellite_rob,setup_slack_ns,0.033258
-kobellite_rob,synth_cells,99411
-kobellite_rob,timed_endpoints,153718
-kobellite_rob,wire_length_um,2.02982e+06
+kobellite_rob,power_mw,148.644
+kobellite_rob,setup_slack_ns,0.030767
+kobellite_rob,synth_cells,104636
+kobellite_rob,timed_endpoints,157814
+kobellite_rob,wire_length_um,2.12088e+06
 rob_port,bench_link_stall_cycles,2875
 rob_port,cell_area_um2,6060.83
 rob_port,core_area_um2,9741.77

@@ -33,8 +33,18 @@ lacked, so the top times the partitions' scan inputs, and repairs them with
 25 ps of hold margin in the shift mode (`runs/flat_shift_hold.rst`). Flat
 timing of both levels then passes in both modes, and the clock check, the
 layout checks, scan shift, reset-x and `make handoff` pass on the new layout.
-The top's whole sign-off run on top-route-15, which also records its figures,
-was still running at this commit.
+The top's whole sign-off run on top-route-15 (commit e58d713, with
+`RECORD=1`) gives SIGNOFF FAIL with 26 checks passing: setup +30.8 ps, hold
++6.4 ps, DRC, LVS, routing, IR drop, equivalence, clocks and the constraint
+audit pass, and the link stall goal is open. It failed on crossings, since
+the new scan arcs make the scan inputs read as asynchronous, which the static
+crossings listed after it mend (a run of that check alone then passed, 8 of
+8), and on levels, since no whole run of the partition was made in the same
+build folder. Its figures are now the top's rows of `runs/signoff.csv`; their
+power figure (148.6 mW) leaves out the partitions' share, because the
+levels check adds it only beside the partition's own run, so a release run
+with both levels will read about 385 mW and fail the record check on power
+until the top is recorded again beside the partition's run.
 
 Layout figures come from runs port-route-11 and top-route-14, built by the
 committed flow from the RTL of commit 6eca61d (the partition's RTL is that of
@@ -115,48 +125,10 @@ Every open item is listed with its figure in `signoff/pending`.
   reach an output there.
 - **Review finding DR-22** stays open: a back-to-back stream after a run of
   three or more tickets sends its in-order arrivals through the pool.
-- **The top's recorded figures** in `runs/signoff.csv` are those of its whole
-  run on the layout of top-route-12, so the release run's record check
-  compares against them; a run with `RECORD=1` on the released layout is
-  still to be made; the release run failed its record check for this reason.
-
-## Release 1.0
-
-Release 1.0 is commit 2069c7b, rebuilt from a clean checkout with an empty
-build folder and judged with `make signoff RELEASE=1`'s commands, one level
-at a time (`runs/release_1_0.rst`). The partition's run gives SIGNOFF PASS;
-the top's gives SIGNOFF FAIL on goals and record alone, and the top is not
-signed off. Of the project's checks on the release build, the layout, clock, latency,
-scan-shift and reset-x checks pass, placed cells is a listed miss, and flat
-timing fails in the shift mode by 10.6 ps of hold (see Open). An earlier release attempt on commit 4ebf39d is recorded there
-too: its top run was killed for memory beside a second top run.
-
-## Building
-
-`make flow` synthesizes both levels and routes both to their final stage (the
-partition first, since the top reads its views), writes the layout pictures
-and runs the floorplan check; `make check-route-port check-route-top` checks
-the routed levels and `make gds-top` merges the GDS of both. `make handoff`
-writes the hand-off views of both levels into `build/handoff` and reads each
-back (`doc/integration.rst`). `make signoff` rebuilds every level to GDS and
-runs the sign-off command at each level and then the project's own checks;
-`make signoff RELEASE=1` applies the command's release bars, under which an
-open item fails. A whole run of the top takes about four and a half hours.
-`make test` runs the unit benches and is the test command that CI calls.
-`make targets` runs the project's own checks of the targets that the sign-off
-command does not measure (`doc/targets.rst`), `make scan-shift` and
-`make reset-x` the scan and reset simulations, and `make model` the protocol
-models (not in CI). `bash .ci/run` runs everything that CI runs. Stages are
-redone only when the content of their inputs changes; `make BUILD=folder ...`
-builds in another folder.
-
-The project needs the machine's `signoff` command, which is its sign-off, and
-the installed synthesis, layout, simulation and equivalence tools; `tools/`
-holds everything that names them, with their versions and the steps each
-runs (`tools/README.rst`). The open tools used are Verilator, OpenROAD,
-OpenSTA, KLayout, Yosys, Rumur and ImageMagick.
-
-## Documents
+- **The top's record** in `runs/signoff.csv` is from its whole run on
+  top-route-15, but its power figure lacks the partitions' share (see
+  Status); a `RECORD=1` run of the top beside the partition's whole run in
+  one build folder is still to be made.
 
 - `doc/specification.rst`: the specification, with floorplan and clocking
 - `doc/interface.rst`: ports, formats, registers, resets and colliding requests
