@@ -49,7 +49,8 @@ until the top is recorded again beside the partition's run.
 Layout figures come from runs port-route-11 and top-route-14, built by the
 committed flow from the RTL of commit 6eca61d (the partition's RTL is that of
 8a2c8d5), and repeated exactly by the release rebuild from a clean checkout
-of commit 2069c7b. The run and commit behind each figure are in the table.
+of commit 2069c7b, unless a row names top-route-15, the layout of commit
+e58d713. The run and commit behind each figure are in the table.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -64,6 +65,7 @@ of commit 2069c7b. The run and commit behind each figure are in the table.
 | partition coverage | 90% of lines and branches | 100% (594 lines, 275 branches) | release run |
 | partition mutants | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 | release run |
 | top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL with the release bars: 28 checks pass; goals (link stall) and record (stale) fail | release run, commit 2069c7b |
+| top whole sign-off run on top-route-15 | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass (setup +30.8 ps, hold +6.4 ps); crossings (since listed), levels (no partition run beside it) fail; link stall goal open | whole run with `RECORD=1`, commit e58d713 (`runs/flat_shift_hold.rst`) |
 | top setup, all clocks, SS | 0 | +42.1 ps in the release run's reports; +29.6 ps core and +99.2 ps link in the flow | release run; top-route-14 |
 | top hold, both modes, FF and SS | 0 | +6.4 ps in the release run's reports; +6.5 ps in the flow | release run; top-route-14 |
 | top router DRC, overflow | 0 | 0 violations, no gcell edge short of tracks; DRC and LVS of the GDS pass | top-route-14, `make check-route-top`; release run |
@@ -129,6 +131,44 @@ Every open item is listed with its figure in `signoff/pending`.
   top-route-15, but its power figure lacks the partitions' share (see
   Status); a `RECORD=1` run of the top beside the partition's whole run in
   one build folder is still to be made.
+
+## Release 1.0
+
+Release 1.0 is commit 2069c7b, rebuilt from a clean checkout with an empty
+build folder and judged with `make signoff RELEASE=1`'s commands, one level
+at a time (`runs/release_1_0.rst`). The partition's run gives SIGNOFF PASS;
+the top's gives SIGNOFF FAIL on goals and record alone, and the top is not
+signed off. Of the project's checks on the release build, the layout, clock, latency,
+scan-shift and reset-x checks pass, placed cells is a listed miss, and flat
+timing fails in the shift mode by 10.6 ps of hold (see Open). An earlier release attempt on commit 4ebf39d is recorded there
+too: its top run was killed for memory beside a second top run.
+
+## Building
+
+`make flow` synthesizes both levels and routes both to their final stage (the
+partition first, since the top reads its views), writes the layout pictures
+and runs the floorplan check; `make check-route-port check-route-top` checks
+the routed levels and `make gds-top` merges the GDS of both. `make handoff`
+writes the hand-off views of both levels into `build/handoff` and reads each
+back (`doc/integration.rst`). `make signoff` rebuilds every level to GDS and
+runs the sign-off command at each level and then the project's own checks;
+`make signoff RELEASE=1` applies the command's release bars, under which an
+open item fails. A whole run of the top takes about four and a half hours.
+`make test` runs the unit benches and is the test command that CI calls.
+`make targets` runs the project's own checks of the targets that the sign-off
+command does not measure (`doc/targets.rst`), `make scan-shift` and
+`make reset-x` the scan and reset simulations, and `make model` the protocol
+models (not in CI). `bash .ci/run` runs everything that CI runs. Stages are
+redone only when the content of their inputs changes; `make BUILD=folder ...`
+builds in another folder.
+
+The project needs the machine's `signoff` command, which is its sign-off, and
+the installed synthesis, layout, simulation and equivalence tools; `tools/`
+holds everything that names them, with their versions and the steps each
+runs (`tools/README.rst`). The open tools used are Verilator, OpenROAD,
+OpenSTA, KLayout, Yosys, Rumur and ImageMagick.
+
+## Documents
 
 - `doc/specification.rst`: the specification, with floorplan and clocking
 - `doc/interface.rst`: ports, formats, registers, resets and colliding requests
