@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 70000
+# synthesis ceiling of 1.5 x 72,000 = 108,000 cells, under the 110,000 that sign-off takes in one level
+cells = 72000
 
 [limits]
 ir_drop_pct = 2.0
