@@ -184,7 +184,10 @@ only while it holds a credit, and each beat uses one.
    20      has_data            from the header
    21      from_pool           the message was held in the pool (0 for a deferred message)
    22      ecc_corrected       a single-bit pool error was corrected in this beat
-   23      ecc_uncorrectable   a double-bit pool error was found; the beat is not to be used
+   23      ecc_uncorrectable   a double-bit pool error was found; the beat is not to be used.
+                               A message whose header beat has this bit set is not to be
+                               used as a whole, since every beat carries the header's
+                               fields as read.
    39:24   tag                 from the header
    ======  ==================  ===========================================================
 
@@ -342,6 +345,8 @@ Counters are 16 bits wide and wrap.
                                                        to a port but not yet used
    =====  ==================  ======  ======  =======  ===============================================
 
+Bits outside a field read 0, and writes to them are ignored.
+
 Resets
 ------
 
@@ -367,7 +372,7 @@ clock runs for at least eight cycles.
                credit restarts from the free FIFO entries once the reset ends. Stream state
                and committed beats survive.
    ring        Ring registers return to their reset values, and the configuration is copied
-               to the core domain again. Traffic continues.
+               to the core domain again. Traffic continues. The counters keep their values.
    ==========  ==============================================================================
 
 Both FIFO pointers are set to zero only while both the core and that link are
@@ -389,8 +394,8 @@ from that edge on.
    reset pin       first access
    ==============  ====================================================================
    core_rst_n      channels count ``relN_credit`` from core edge 7; each link accepts
-                   beats from its second link edge after that, and returns its first
-                   new credit on the third
+                   beats from its second link edge after that, and ``lnkN_credit`` is
+                   first high after the third, so the sender sees it at the fourth
    lnkN_rst_n      ``lnkN_credit`` is first high after link edge 5
    ring_rst_n      the packet on ``ring_in_*`` at ring edge 7 is the first taken
    ==============  ====================================================================

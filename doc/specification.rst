@@ -280,7 +280,7 @@ once they have left.
 A deferred message has no latency limit of its own, since it waits behind
 its stream's pool messages, which is contention in the sense of requirement
 13. Without other traffic it leaves right after the last beat of its awaited
-ticket when that has data beats, and two cycles after a header-only one.
+ticket when that has data beats, and in the third cycle after a header-only one.
 
 Pointer reads
 ~~~~~~~~~~~~~
@@ -308,7 +308,9 @@ FIFO read of the arrival that fills its gap (Kobellite-ROB implementation
 requirements, item 13). Both limits apply without contention. In the table,
 cycle 0 is the FIFO read of the header into the head register, and a row
 names the register that holds the beat or request during that cycle. The
-table follows the RTL as it stands.
+table follows the RTL as it stands. Without contention, the header is read
+from the link FIFO at most 4 link cycles and 3 core cycles after the
+``lnkN_clk`` edge that samples the message's last beat.
 
 .. table:: Pipeline
 
@@ -823,8 +825,9 @@ after the pin rises, which is edge 1.
                    edge 7 is the first that the channel counts. The partition's link side sees the
                    core reset end at the second ``lnk_clk`` edge after core edge 7. A beat
                    registered at the link input from that edge on is accepted, and the first
-                   new ``lnkN_credit`` is high from the third, which is at most 7 core cycles
-                   plus 3 link cycles (about 12 core cycles) after the pin rises.
+                   new ``lnkN_credit`` is first high after the third, which is at most 7 core
+                   cycles plus 3 link cycles (about 12 core cycles) after the pin rises, so the
+                   sender sees it at the fourth.
    ``lnkN_rst_n``  ``lnkN_credit`` is first high after ``lnkN_clk`` edge 5, so the sender sees its
                    first credit at edge 6, provided that the core is not in reset.
    ``ring_rst_n``  A packet on ``ring_in_*`` at ``ring_clk`` edge 7 is the first that station 8
