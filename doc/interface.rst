@@ -142,9 +142,9 @@ arrival once for each expiry. Timers of one port that fall due together are
 decided one a cycle, lowest stream number first, so the ``n``-th of them is
 decided ``n - 1`` cycles later. A skip needs a free run queue entry and,
 while the queue is full, is decided in the first cycle that has one. The run
-that a skip opens then follows the pool path of a held message. An in-order arrival that
-leaves no present message clears the stream's far drop and resets its timer,
-while a skip keeps the far drop.
+that a skip opens then follows the pool path of a held message. Every in-order arrival
+resets its stream's timer, and one that leaves no present message also clears
+the far drop. A skip keeps the far drop.
 
 Release channels
 ----------------

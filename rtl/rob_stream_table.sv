@@ -316,8 +316,8 @@ module rob_stream_table
         arrival_next.in_sync = 1'b1;
         arrival_next.expected = base + 8'(arrival_jump);
         arrival_next.window = arrival_window;
+        arrival_next.timer = '0;
         if (arrival_empties) begin
-          arrival_next.timer = '0;
           arrival_next.far_armed = 1'b0;
         end
         if (own_run) begin

@@ -656,6 +656,7 @@ module rob_stream_path_tb;
     int resyncs_before;
     int no_slot_before;
     int stall_before;
+    int stale_before;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("spacing=%d", spacing)) spacing = 0;
 
@@ -877,6 +878,29 @@ module rob_stream_path_tb;
     send(6, 3);
     settle();
     expect_log("caught up", 6, '{0, 1, 2, 3, 4});
+
+    // a stream that always holds one message, each gap filled two arrivals after it opens, for
+    // far longer than GAP_LIMIT ticks: every in-order arrival restarts the timer, so none expires
+    gap_tick = 16'd15;
+    skips_before = count_skip;
+    stale_before = count_stale;
+    no_slot_before = count_no_slot;
+    beat_spacing = 2;
+    send(26, 1);
+    for (int k = 0; k < 60; k++) begin
+      send(26, 2 * k + 3);
+      send(26, 2 * k);
+    end
+    send(26, 120);
+    settle();
+    beat_spacing = 0;
+    expect_count("gap per arrival skips", count_skip - skips_before, 0);
+    expect_count("gap per arrival stale", count_stale - stale_before, 0);
+    expect_count("gap per arrival no slot", count_no_slot - no_slot_before, 0);
+    expected = {};
+    for (int q = 0; q <= 121; q++) expected.push_back(q);
+    expect_log("gap per arrival", 26, expected);
+    gap_tick = 16'd3;
     gap_limit = 6'd0;
 
     // responses and unsupported class
