@@ -130,9 +130,8 @@ and the decision of that cycle sees the draining bit of the previous cycle.
 
 The gap timer runs while the stream has a present message or its far flag is
 set, and while the channel is not held back by credit. The far flag is set by
-an arrival 16 to 127 ahead and is cleared only by a resynchronization or a
-core reset. A skip leaves it set, so the timer runs on and can resynchronize
-a sender that is still far ahead.
+an arrival 16 to 127 ahead. A skip leaves it set, so the timer runs on and
+can resynchronize a sender that is still far ahead.
 
 Expiries reach the decision through two registers. In the cycle after a tick
 the table shows the timer at ``GAP_LIMIT``, and the lowest-numbered stream
@@ -426,6 +425,13 @@ are shared (8 x 16 + 128 = 256). A port whose guaranteed slots are in use
 takes a shared slot while one is free. The top gives each port up to four
 slots ahead of need, and a slot is free again once the read of its last beat
 has been issued to its bank.
+
+The shared slots are searched in eight groups of 16, and each group gives at
+most one slot a cycle, so up to eight ports take a shared slot in the same
+cycle. The ports that need one and the groups that have one are paired in
+order from a start that moves on by one every cycle. This spreads the gifts
+over the groups and, when fewer groups than ports have a free slot, shares
+the slots among the ports in turn.
 
 The quotas cannot deadlock the ports. No early arrival waits for a slot, so a
 port that runs out of slots loses early arrivals, which are counted, and keeps

@@ -32,14 +32,16 @@ module rob_free_list #(
   logic [7:0][3:0] group_second;
   logic [7:0][3:0] group_index;
   logic [7:0]      group_usable;
-  logic            group_found;
-  logic [2:0]      group_pick;
-  logic            shared_used;
-  logic [2:0]      shared_group;
-  logic [3:0]      shared_index;
+  logic [7:0][2:0] group_rank;
+  logic [3:0]      group_count;
+  logic [7:0]      group_taken;
+  logic [7:0]      taken_last;
+  logic [7:0][3:0] taken_index;
+  logic [3:0]      request_count;
+  logic [7:0][2:0] request_rank;
+  logic [2:0]      shared_start;
   logic [7:0]      shared_grant;
-  logic [2:0]      shared_last;
-  logic [7:0]      shared_slot;
+  logic [7:0][6:0] shared_slot;
   logic [255:0]    reserve_mask;
   logic [255:0]    release_mask;
   logic [255:0]    read_mask;
@@ -98,41 +100,72 @@ module rob_free_list #(
     end
   end
 
-  // the slot given in the previous cycle still shows as free here and is skipped
+  // the slot that a group gave in the previous cycle still shows as free here and is skipped
   always_comb begin
     group_usable = group_any;
     for (int group = 0; group < 8; group++) begin
       group_index[group] = group_first[group];
-      if (shared_used && shared_group == 3'(group) && group_first[group] == shared_index) begin
+      if (taken_last[group] && group_first[group] == taken_index[group]) begin
         group_usable[group] = group_two[group];
         group_index[group] = group_second[group];
       end
     end
-    group_found = group_usable != 8'd0;
-    group_pick = '0;
-    for (int group = 7; group >= 0; group--) begin
-      if (group_usable[group]) begin
-        group_pick = 3'(group);
-      end
-    end
-    shared_slot = {1'b1, group_pick, group_index[group_pick]};
   end
 
-  // shared gift, round robin
+  // shared gifts
+  // the k-th requesting port takes the slot of the k-th usable group, both counted from a start
+  // that turns every cycle. Each group gives at most one slot a cycle, so up to eight ports are
+  // served, and the turning start spreads the gifts over the groups.
+  function automatic logic [7:0][2:0] turned_rank(logic [7:0] bits, logic [7:0] after);
+    logic [3:0] counted;
+    logic [3:0] counted_after;
+    logic [3:0] count_after;
+    count_after = '0;
+    for (int index = 0; index < 8; index++) begin
+      count_after = count_after + 4'(bits[index] && after[index]);
+    end
+    counted = '0;
+    counted_after = '0;
+    for (int index = 0; index < 8; index++) begin
+      turned_rank[index] = after[index] ? counted_after[2:0] : 3'(count_after + counted);
+      counted = counted + 4'(bits[index]);
+      counted_after = counted_after + 4'(bits[index] && after[index]);
+    end
+  endfunction
+
   always_comb begin
-    logic [7:0] above;
-    logic [7:0] upper;
-    logic [7:0] candidates;
-    candidates = group_found ? shared_request : 8'd0;
-    above = ~((8'd2 << shared_last) - 8'd1);
-    upper = candidates & above;
-    shared_grant = upper != 8'd0 ? upper & (~upper + 8'd1) : candidates & (~candidates + 8'd1);
+    logic [7:0] after;
+    for (int index = 0; index < 8; index++) begin
+      after[index] = 3'(index) >= shared_start;
+    end
+    group_count = '0;
+    request_count = '0;
+    for (int index = 0; index < 8; index++) begin
+      group_count = group_count + 4'(group_usable[index]);
+      request_count = request_count + 4'(shared_request[index]);
+    end
+    group_rank = turned_rank(group_usable, after);
+    request_rank = turned_rank(shared_request, after);
+
+    for (int index = 0; index < 8; index++) begin
+      group_taken[index] = group_usable[index] && {1'b0, group_rank[index]} < request_count;
+      shared_grant[index] = shared_request[index] && {1'b0, request_rank[index]} < group_count;
+    end
+
+    for (int port = 0; port < 8; port++) begin
+      shared_slot[port] = '0;
+      for (int group = 0; group < 8; group++) begin
+        if (group_usable[group] && group_rank[group] == request_rank[port]) begin
+          shared_slot[port] = shared_slot[port] | {3'(group), group_index[group]};
+        end
+      end
+    end
   end
 
   always_comb begin
     for (int port = 0; port < 8; port++) begin
-      give[port] = give_needed[port] && (own_found[port] || shared_grant[port]);
-      give_slot[port] = own_found[port] ? {1'b0, 3'(port), own_index[port]} : shared_slot;
+      give[port] = own_found[port] ? give_needed[port] : shared_grant[port];
+      give_slot[port] = own_found[port] ? {1'b0, 3'(port), own_index[port]} : {1'b1, shared_slot[port]};
     end
   end
 
@@ -141,10 +174,15 @@ module rob_free_list #(
     reserve_mask = '0;
     take_count = '0;
     for (int port = 0; port < 8; port++) begin
-      if (give[port]) begin
-        reserve_mask[give_slot[port]] = 1'b1;
+      if (give_needed[port] && own_found[port]) begin
+        reserve_mask[16 * port + own_index[port]] = 1'b1;
       end
       take_count = take_count + 4'(take[port]);
+    end
+    for (int group = 0; group < 8; group++) begin
+      if (group_taken[group]) begin
+        reserve_mask[128 + 16 * group + group_index[group]] = 1'b1;
+      end
     end
     release_mask = '0;
     read_mask = '0;
@@ -179,10 +217,8 @@ module rob_free_list #(
       take_total <= '0;
       release_total <= '0;
       free_change <= '0;
-      shared_used <= 1'b0;
-      shared_group <= '0;
-      shared_index <= '0;
-      shared_last <= 3'd7;
+      taken_last <= '0;
+      shared_start <= '0;
       held <= '0;
     end else begin
       available <= (available & ~reserve_mask) | release_mask;
@@ -195,14 +231,11 @@ module rob_free_list #(
       release_total <= release_count;
       free_change <= 5'(release_total) - 5'(take_total);
       free_slots <= free_slots + {{4{free_change[4]}}, free_change};
-      shared_used <= shared_grant != 8'd0;
-      shared_group <= group_pick;
-      shared_index <= group_index[group_pick];
+      taken_last <= group_taken;
+      shared_start <= shared_start + 3'd1;
+      // both counts are formed from registers, so that the gift only selects one
       for (int port = 0; port < 8; port++) begin
-        if (shared_grant[port]) begin
-          shared_last <= 3'(port);
-        end
-        held[port] <= held[port] + 3'(give[port]) - 3'(take[port]);
+        held[port] <= give[port] ? held[port] + 3'(!take[port]) : held[port] - 3'(take[port]);
       end
     end
   end
@@ -226,6 +259,7 @@ module rob_free_list #(
 
   always_ff @(posedge clk) begin
     slot_id <= give_slot;
+    taken_index <= group_index;
   end
 
   take_of_held: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
@@ -233,6 +267,8 @@ module rob_free_list #(
               held[3] != 3'd0, held[2] != 3'd0, held[1] != 3'd0, held[0] != 3'd0}) == 8'd0);
   reserve_free_only: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     (reserve_mask & ~available) == '0);
+  shared_taken_once: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    $countones(group_taken) == $countones(shared_grant));
   read_written_only: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     (read_mask & ~written) == '0);
 

@@ -25,6 +25,10 @@ module rob_top_free_list_tb;
   int              shared_taken [8];
   int              failures;
   int              idle_cycles;
+  int              first_take [8];
+  int              last_take [8];
+  int              gaps [8];
+  int              cycle;
 
   rob_free_list u_dut (
     .clk       (clk),
@@ -45,6 +49,24 @@ module rob_top_free_list_tb;
   initial begin
     clk = 1'b0;
     forever #5 clk = !clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // cycles of each port's takes while it wants a slot: a gap is a cycle without one between two
+  always @(posedge clk) begin
+    for (int port = 0; port < 8; port++) begin
+      if (srst_n && want[port] && slot_take[port]) begin
+        if (first_take[port] < 0) begin
+          first_take[port] = cycle;
+        end else if (cycle != last_take[port] + 1) begin
+          gaps[port] += cycle - last_take[port] - 1;
+        end
+        last_take[port] = cycle;
+      end
+    end
   end
 
   // each port as the partition does it: input register, a stock of four given slots used in order,
@@ -131,6 +153,54 @@ module rob_top_free_list_tb;
     end
   endtask
 
+  task automatic restart();
+    want = '0;
+    srst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    held = '0;
+    handed = '0;
+    for (int port = 0; port < 8; port++) begin
+      own_taken[port] = 0;
+      shared_taken[port] = 0;
+      first_take[port] = -1;
+      last_take[port] = -1;
+      gaps[port] = 0;
+    end
+    srst_n = 1'b1;
+    repeat (12) @(negedge clk);
+  endtask
+
+  // the given ports take a slot in every cycle until the pool is used up. Each must take its own
+  // sixteen and its share of the shared slots without a cycle's pause, and between them they must
+  // take every slot.
+  task automatic take_together(logic [7:0] ports);
+    int count;
+    int total;
+    count = $countones(ports);
+    restart();
+    want = ports;
+    repeat (16 + 128 / count + 40) @(negedge clk);
+    want = '0;
+    repeat (8) @(negedge clk);
+    total = 0;
+    for (int port = 0; port < 8; port++) begin
+      if (ports[port]) begin
+        total += own_taken[port] + shared_taken[port];
+        if (own_taken[port] != 16 || shared_taken[port] < 128 / count || shared_taken[port] > (127 + count) / count
+            || gaps[port] != 0) begin
+          $display("%0d ports together: port %0d took own %0d shared %0d with %0d cycles' pause", count, port,
+            own_taken[port], shared_taken[port], gaps[port]);
+          failures++;
+        end
+      end
+    end
+    if (total != 16 * count + 128) begin
+      $display("%0d ports together took %0d slots", count, total);
+      failures++;
+    end
+    check_free($sformatf("%0d ports together", count));
+  endtask
+
   task automatic check_free(string when);
     int expected;
     expected = 256;
@@ -211,6 +281,11 @@ module rob_top_free_list_tb;
       failures++;
     end
     check_free("end");
+
+    // several ports past their own slots each take a shared slot in every cycle
+    take_together(8'b0000_0011);
+    take_together(8'b1010_0100);
+    take_together(8'b1111_1111);
 
     if (failures == 0) begin
       $display("1 passed, 0 failed");
