@@ -84,13 +84,13 @@ proc bound_crossing {from to} {
     set_false_path -hold -from $from -to $to
 }
 
-# link to core synchronizers for the published write pointer and the link reset
-bound_crossing [get_clocks lnk_clk] [get_cells {*u_publish_sync.first_stage* *u_lnk_reset_sync.first_stage*}]
+# link to core synchronizers for the published write pointer and the reset acknowledge
+bound_crossing [get_clocks lnk_clk] [get_cells {*u_publish_sync.first_stage* *u_reset_acknowledge_sync.first_stage*}]
 # fifo words are read only behind the synchronized write pointer
 bound_crossing [get_cells *g_entry*.word*] [get_clocks core_clk]
 
-# core to link synchronizers for the read pointer and the core reset
-bound_crossing [get_clocks core_clk] [get_cells {*u_read_sync.first_stage* *u_core_reset_sync.first_stage*}]
+# core to link synchronizers for the read pointer, the core reset and the reset request
+bound_crossing [get_clocks core_clk] [get_cells {*u_read_sync.first_stage* *u_core_reset_sync.first_stage* *u_reset_request_sync.first_stage*}]
 
 # ring to core synchronizers for the configuration and counter requests
 bound_crossing [get_clocks ring_clk] [get_cells {*u_config_request_sync.first_stage* *u_core_counters.u_request_sync.first_stage*}]

@@ -76,13 +76,19 @@ output_ns = [0.0, 1.0]
 [[crossing]]
 scheme = "synchroniser"
 from = ["*.publish_gray*", "*.read_gray*"]
-reason = "Gray-coded fifo pointers that move one step per source cycle"
+reason = "Gray-coded fifo pointers that move one step per source cycle, except the read pointer's jump after a core reset, which the link side uses only once the reset handshake has closed"
+
+# fifo reset handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.reset_request", "*.reset_acknowledge"]
+reason = "four-phase request and acknowledge by which the read side takes the published fifo pointer after a core reset"
 
 # reset indications
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.srst_n", "*u_link_counters.srst_n_held"]
-reason = "the link reset, once synchronized, is passed to the core side of the fifo and to the link counters' ring side"
+from = ["*u_link_counters.srst_n_held"]
+reason = "the link reset, registered on lnk_clk, reaches the link counters' ring side through a synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

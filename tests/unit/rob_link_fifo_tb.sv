@@ -263,6 +263,19 @@ module rob_link_fifo_tb;
     end
   end
 
+  // the last core reset: when its pin rose, and whether it has taken effect. every message that
+  // reached the link input before the pin rose was committed before the reset or is discarded.
+  time core_pin_rise = 0;
+  bit  core_reset_taken = 1'b0;
+
+  always @(posedge core_rst_n) begin
+    core_pin_rise = $time;
+  end
+
+  always @(negedge core_srst_n) begin
+    core_reset_taken = 1'b1;
+  end
+
   // reader and checker
   int           reader_percent = 100;
   bit           reader_ready = 1'b1;
@@ -292,6 +305,10 @@ module rob_link_fifo_tb;
     end
     if (id <= last_id) begin
       fail($sformatf("message %0d delivered after %0d", id, last_id));
+    end
+    if (core_reset_taken && sample_time[id] < core_pin_rise) begin
+      fail($sformatf("message %0d reached the link before core_rst_n rose at %0t, and was delivered after the reset",
+                     id, core_pin_rise));
     end
     for (int k = 0; k < assembly.size(); k++) begin
       if (assembly[k] !== message.beats[k]) begin
@@ -584,13 +601,11 @@ module rob_link_fifo_tb;
       check_settled($sformatf("link reset at beat %0d", position));
     end
 
-    // core reset with the reader stalled, so that the head stops at every beat position
+    // core reset with the reader stalled, from one cycle up: every committed entry goes with it
     for (int trial = 1; trial <= 6; trial++) begin
-      int first_id;
       must_deliver = 1'b0;
       reader_percent = 0;
       lnk_cycles(4);
-      first_id = next_id;
       for (int n = 0; n < 5; n++) begin
         queue_message(0, 1'b1);
       end
@@ -601,11 +616,11 @@ module rob_link_fifo_tb;
       core_cycles(trial);
       core_rst_n <= 1'b1;
       @(posedge core_srst_n);
-      expected_first = first_id + (reset_cycles + 4) / 5;
       track_first = 1'b1;
       lnk_cycles(20);
       reader_percent = 100;
       must_deliver = 1'b1;
+      expected_first = next_id;
       for (int n = 0; n < 4; n++) begin
         queue_message(0, $urandom_range(0, 1) == 1);
       end
@@ -614,7 +629,42 @@ module rob_link_fifo_tb;
         fail($sformatf("after %0d reset cycles first message %0d, expected %0d", reset_cycles,
                        first_after_reset, expected_first));
       end
-      check_settled($sformatf("core reset of %0d cycles, head at beat %0d", reset_cycles, reset_cycles % 5));
+      check_settled($sformatf("core reset of %0d cycles on a stalled reader", reset_cycles));
+    end
+
+    // core reset of eight cycles on a full FIFO with the sender out of credit, then on a FIFO that
+    // is still committing and publishing when the reset starts
+    for (int trial = 0; trial < 16; trial++) begin
+      must_deliver = 1'b0;
+      if (trial == 0) begin
+        reader_percent = 0;
+        lnk_cycles(4);
+        for (int n = 0; n < 9; n++) begin
+          queue_message(0, n < 6);
+        end
+        wait_sent();
+        if (credits != 0 || u_fifo.write_ptr - u_fifo.read_ptr != 6'(FIFO_DEPTH) || !head_valid) begin
+          fail($sformatf("the FIFO is not full before the reset: %0d credits, %0d entries", credits,
+                         6'(u_fifo.write_ptr - u_fifo.read_ptr)));
+        end
+      end else begin
+        reader_percent = 30;
+        random_traffic(10, 0);
+        lnk_cycles(5 + 2 * trial);
+      end
+      @(posedge core_clk);
+      #(trial * 53);
+      core_rst_n = 1'b0;
+      core_cycles(8);
+      core_rst_n = 1'b1;
+      lnk_cycles(10);
+      reader_percent = 100;
+      must_deliver = 1'b1;
+      for (int n = 0; n < 20; n++) begin
+        queue_message(0, n % 3 == 0);
+      end
+      wait_idle();
+      check_settled($sformatf("core reset of eight cycles, %s", trial == 0 ? "full FIFO" : $sformatf("traffic %0d", trial)));
     end
 
     // core reset during full-rate traffic
@@ -638,6 +688,62 @@ module rob_link_fifo_tb;
       end
     end
 
+    // a core reset and a link reset that meet near their edges, in 50 ps steps: the link reset
+    // starts from 1 ns before to 5 ns after the core reset pin rises (a), or the core reset starts
+    // from 5 ns before to 4 ns after the link reset pin rises (b). both pointers are cleared or
+    // neither is, so nothing leaves again, and the link grants its 32 credits again.
+    for (int shape = 0; shape < 2; shape++) begin
+      int trials;
+      int cleared;
+      trials = 0;
+      cleared = 0;
+      for (int offset = shape == 0 ? -1000 : -5000; offset <= (shape == 0 ? 5000 : 4000); offset += 50) begin
+        int  delivered_before;
+        time core_fall;
+        time lnk_fall;
+        must_deliver = 1'b1;
+        queue_message(0, 1'b1);
+        queue_message(0, 1'b0);
+        queue_message(0, offset % 100 == 0);
+        wait_idle();
+        delivered_before = delivered;
+        core_fall = shape == 0 ? 0 : 20 * LNK_HALF + offset;
+        lnk_fall = shape == 0 ? 20 * CORE_HALF + offset : 0;
+        @(posedge core_clk);
+        #(100);
+        fork
+          begin
+            #(core_fall);
+            core_rst_n = 1'b0;
+            #(20 * CORE_HALF);
+            core_rst_n = 1'b1;
+          end
+          begin
+            #(lnk_fall);
+            lnk_rst_n = 1'b0;
+            #(20 * LNK_HALF);
+            lnk_rst_n = 1'b1;
+          end
+        join
+        lnk_cycles(150);
+        if (delivered != delivered_before) begin
+          fail($sformatf("case %s at %0d ps: %0d messages delivered again", shape == 0 ? "a" : "b", offset,
+                         delivered - delivered_before));
+        end
+        if (u_fifo.read_ptr != u_fifo.publish_ptr || u_fifo.publish_ptr != u_fifo.write_ptr) begin
+          fail($sformatf("case %s at %0d ps: read pointer %0d, published %0d, write %0d", shape == 0 ? "a" : "b",
+                         offset, u_fifo.read_ptr, u_fifo.publish_ptr, u_fifo.write_ptr));
+        end
+        trials++;
+        if (u_fifo.write_ptr == 0) begin
+          cleared++;
+        end
+        check_settled($sformatf("resets meeting, case %s at %0d ps", shape == 0 ? "a" : "b", offset));
+      end
+      $display("resets meeting, case %s: pointers cleared in %0d of %0d trials", shape == 0 ? "a" : "b", cleared,
+               trials);
+    end
+
     // both domains in reset
     must_deliver = 1'b0;
     random_traffic(30, 0);
@@ -645,14 +751,17 @@ module rob_link_fifo_tb;
     lnk_rst_n = 1'b0;
     core_rst_n = 1'b0;
     lnk_cycles(12);
-    if (u_fifo.write_ptr != 0 || u_fifo.publish_ptr != 0 || u_fifo.read_ptr != 0) begin
-      fail("pointers not cleared with both domains in reset");
+    if (u_fifo.write_ptr != 0 || u_fifo.publish_ptr != 0) begin
+      fail("write pointers not cleared with both domains in reset");
     end
     credit_pulses = 0;
     sender_hold = 1'b1;
     lnk_rst_n = 1'b1;
     core_rst_n = 1'b1;
     lnk_cycles(100);
+    if (u_fifo.read_ptr != 0) begin
+      fail("read pointer not cleared after both domains were in reset");
+    end
     if (credit_pulses != 32) begin
       fail($sformatf("%0d credits after both resets, expected 32", credit_pulses));
     end
@@ -674,7 +783,7 @@ module rob_link_fifo_tb;
   end
 
   initial begin
-    #(50_000_000);
+    #(200_000_000);
     $fatal(1, "FAIL rob_link_fifo_tb time-out");
   end
 
