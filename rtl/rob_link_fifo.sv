@@ -302,20 +302,19 @@ module rob_link_fifo
   // the published pointer is what the read side jumps to, so it must not move
   // while the acknowledge is up
   publish_held: assert property (@(posedge lnk_clk)
-    reset_acknowledge && !both_reset |=> $stable(publish_ptr));
+    reset_acknowledge === 1'b1 && both_reset === 1'b0 |=> $stable(publish_ptr));
 
-  no_overflow: assert property (@(posedge lnk_clk) disable iff (lnk_srst_n !== 1'b1 || reset_hold !== 1'b0)
-    write_valid |-> pointer_t'(write_base - read_ptr_lnk) < pointer_t'(FIFO_DEPTH));
+  no_overflow: assert property (@(posedge lnk_clk) disable iff (lnk_srst_n !== 1'b1)
+    write_valid && !reset_hold |-> pointer_t'(write_base - read_ptr_lnk) < pointer_t'(FIFO_DEPTH));
 
-  credit_bound: assert property (@(posedge lnk_clk)
-    disable iff (lnk_srst_n !== 1'b1 || core_srst_lnk !== 1'b1 || reset_hold !== 1'b0)
-    reserved <= (INDEX_W + 2)'(FIFO_DEPTH));
+  credit_bound: assert property (@(posedge lnk_clk) disable iff (lnk_srst_n !== 1'b1)
+    core_srst_lnk && !reset_hold |-> reserved <= (INDEX_W + 2)'(FIFO_DEPTH));
 
   pop_published: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1)
     head_pop |-> head_valid);
 
-  read_select_index: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1 || realign !== 1'b0)
-    read_select == FIFO_DEPTH'(1) << read_ptr[INDEX_W-1:0]);
+  read_select_index: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1)
+    !realign |-> read_select == FIFO_DEPTH'(1) << read_ptr[INDEX_W-1:0]);
 
   // an entry read in cycle 0 is at the head in cycle 1, unless cycle 0 begins a core reset
   head_load: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1)
@@ -324,7 +323,7 @@ module rob_link_fifo
   // the link-domain pointer is read directly here. it only moves ahead of the
   // value that the reader has seen, and it holds still while the read side jumps
   // to it, which makes both checks safe to sample.
-  take_published: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1 || realign !== 1'b0)
+  take_published: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1)
     read_take |-> pointer_t'(publish_ptr - read_ptr) != '0
                && pointer_t'(publish_ptr - read_ptr) <= pointer_t'(FIFO_DEPTH));
 
