@@ -356,13 +356,14 @@ clock runs for at least eight cycles.
    ==========  ==============================================================================
    reset       effect
    ==========  ==============================================================================
-   core        Stream, pool, channel and counter state is cleared. The link FIFO keeps both
-               pointers; its read side discards committed entries one per cycle during the
-               reset, and after it until an entry that starts a message is at the head.
-               Beats that arrive while the link side sees the core in reset are discarded
-               and counted in RESET_DISCARDS, one count a beat. Entries discarded by the
-               read side are not counted. No credit is returned while the core is in
-               reset, and credits granted before it stay valid after it.
+   core        Stream, pool, channel and counter state is cleared. No entry that the link
+               FIFO committed before the reset is delivered after it, whatever the reset's
+               length. The read side drops every entry committed before the link side
+               acknowledges the end of the reset, and these entries are not counted. Beats
+               that arrive while the link side sees the core in reset, and after it until
+               that acknowledge, are discarded and counted in RESET_DISCARDS, one count a
+               beat. No credit is returned from then until the handshake below has closed,
+               and credits granted before the reset stay valid after it.
    lnkN        The port's uncommitted beats are dropped and its link counters cleared. Its
                credit restarts from the free FIFO entries once the reset ends. Stream state
                and committed beats survive.
@@ -370,14 +371,24 @@ clock runs for at least eight cycles.
                to the core domain again. Traffic continues.
    ==========  ==============================================================================
 
-Both FIFO pointers are set to zero only while both the core and that link are
-in reset, and each side learns of the other's reset through a synchronizer, so
-the two resets must overlap by at least eight cycles of the slower clock for
-the pointers to be cleared. After a core reset alone, GAP_TICK and GAP_LIMIT
-hold their reset values in the core for up to eight ring cycles, until the
-ring's values are copied again. A message that a core reset cut short is not
-counted in CRC_ERRORS itself, but each of its data beats that arrives after
-the reset ends is counted there as a stray beat.
+When a core reset ends, the read side of each link FIFO requests the write
+side's committed pointer. The link side acknowledges once it has seen the reset
+end and has published every committed entry, and holds the published pointer
+still until the request falls. The read side takes that pointer as its read
+pointer and then withdraws the request, which closes the handshake.
+
+The link side clears its FIFO pointers while its own reset is asserted and it
+sees the core in reset. The read side never clears its pointer itself but takes
+the published pointer after every core reset, so both pointers are cleared
+together, or neither is, however the two resets meet. At power-up the two
+resets must overlap by at least eight cycles of the slower clock, so that the
+pointers are cleared once.
+
+After a core reset alone, GAP_TICK and GAP_LIMIT hold their reset values in
+the core for up to eight ring cycles, until the ring's values are copied again.
+A message that a core reset cut short is not counted in CRC_ERRORS itself, but
+each of its data beats that arrives after the reset ends is counted there as a
+stray beat.
 
 A reset ends for a port a fixed number of its clock's edges after the pin
 rises, counted from the first edge after the rise. The port accepts an access
@@ -389,8 +400,8 @@ from that edge on.
    reset pin       first access
    ==============  ====================================================================
    core_rst_n      channels count ``relN_credit`` from core edge 7; each link accepts
-                   beats from its second link edge after that, and returns its first
-                   new credit on the third
+                   beats from its third link edge after that, and returns its first new
+                   credit at most 11 core and 7 link cycles after the pin rises
    lnkN_rst_n      ``lnkN_credit`` is first high after link edge 5
    ring_rst_n      the packet on ``ring_in_*`` at ring edge 7 is the first taken
    ==============  ====================================================================

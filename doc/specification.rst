@@ -821,10 +821,13 @@ after the pin rises, which is edge 1.
    ==============  ==================================================================================
    ``core_rst_n``  Every core register leaves reset after edge 6. A ``relN_credit`` sampled at
                    edge 7 is the first that the channel counts. The partition's link side sees the
-                   core reset end at the second ``lnk_clk`` edge after core edge 7. A beat
-                   registered at the link input from that edge on is accepted, and the first
-                   new ``lnkN_credit`` is high from the third, which is at most 7 core cycles
-                   plus 3 link cycles (about 12 core cycles) after the pin rises.
+                   core reset end at the second ``lnk_clk`` edge after core edge 7 and, with every
+                   committed entry published, acknowledges it at the third. A beat registered
+                   at the link input from that edge on is accepted. The read side takes the new
+                   read pointer at the third core edge after the acknowledge and withdraws its
+                   request at the fourth. The first new ``lnkN_credit`` is high from the fourth
+                   ``lnk_clk`` edge after that, which is at most 11 core cycles plus 7 link
+                   cycles (about 20 core cycles) after the pin rises.
    ``lnkN_rst_n``  ``lnkN_credit`` is first high after ``lnkN_clk`` edge 5, so the sender sees its
                    first credit at edge 6, provided that the core is not in reset.
    ``ring_rst_n``  A packet on ``ring_in_*`` at ``ring_clk`` edge 7 is the first that station 8
@@ -834,19 +837,29 @@ after the pin rises, which is edge 1.
 What a reset of one domain alone does is given in Kobellite-ROB interface,
 section "Resets". The points below depend on it.
 
-* Neither FIFO pointer is reset by one domain alone. Both are set to zero only
-  while the core and that link are both in reset.
-* During a core reset the reader discards committed entries one per cycle. A
-  short core reset can end in the middle of a message, leaving its data beats
-  at the head. Each FIFO entry carries a start-of-message bit, and after the
-  reset the reader discards entries until one with that bit set is at the
-  head, so a data beat is never taken as a header. The entries discarded by
-  the reader are not counted.
+* No entry committed before a core reset is delivered after it. Once the
+  reset ends, the read side raises a request to the link side. The link side
+  acknowledges once it has seen the reset end, the beats left in its receive
+  pipeline have committed or dropped, and every committed entry is published.
+  From the acknowledge until the request falls it holds the published pointer
+  still.
+  The read side jumps to that pointer, which drops every entry committed
+  before the acknowledge, and withdraws the request a cycle later, so that the
+  new read pointer reaches the link side's synchronizer first. The dropped
+  entries are not counted.
+* The link side drops an open message when it sees the core reset, so the
+  first entry read after the jump always starts a message.
+* Neither FIFO pointer is reset by one domain alone. The link side clears its
+  pointers while its own reset is asserted and it sees the core in reset, and
+  the read side follows through the handshake, so the two pointers are cleared
+  together, or neither is, however the two resets meet. At power-up the two
+  resets must overlap, so that the link side clears its pointers once.
 * After a core reset every stream expects sequence number 0, and the senders
   restart at 0. Messages that arrive out of order straight after the reset
   are held and released as usual. A sender that did not restart is recovered
   by its stream's gap timer.
-* No credit is returned while the link or the core is in reset.
+* No credit is returned while the link is in reset, nor from the link side's
+  view of a core reset until the handshake has closed.
 
 Link errors and discards
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -854,11 +867,12 @@ Link errors and discards
 The link side judges a core reset by its own synchronized copy. The copy
 ends at the second ``lnk_clk`` edge after core edge 7, as above, and starts
 about 5 core cycles and 2 link cycles after the pin falls.
-While that copy is set, every beat that arrives is discarded and counted in
+While that copy is set, and after it until the link side acknowledges the read
+side's request, every beat that arrives is discarded and counted in
 ``RESET_DISCARDS``, one count for each beat, and an open message is dropped
 without a count in ``CRC_ERRORS``. Credits granted before the core reset stay
 valid. A beat sent on such a credit that reaches the input register after the
-link side has seen the reset end is accepted like any other.
+acknowledge is accepted like any other.
 
 ``CRC_ERRORS`` counts a message with a bad CRC once, and a message cut by a
 later header once. A data beat that arrives with no message open is counted
@@ -884,7 +898,7 @@ one capture period of each other.
    core           lnk            FIFO read pointer (Gray)              ``rob_sync``, one bit change per core cycle
    lnk            core           FIFO entries                          qualified by the synchronized write pointer
    core           lnk            core reset state                      registered, then ``rob_sync``
-   lnk            core           link reset state                      ``rob_sync``
+   core, lnk      lnk, core      FIFO reset request and acknowledge    four-phase handshake through ``rob_sync``
    ring           core           ``GAP_TICK``, ``GAP_LIMIT``,          request through ``rob_sync``, data held
                                  ``ECC_INJECT``                        stable and qualified by it
    core, lnk      ring           counters                              request and acknowledge through
@@ -895,6 +909,12 @@ one capture period of each other.
 The published write pointer moves toward the committed pointer by at most one
 entry per link cycle. A committed five-beat message would otherwise move the
 pointer by five entries in one edge and change three Gray bits at once.
+
+The read pointer changes in more than one bit only when the read side jumps to
+the published pointer after a core reset. The link side returns no credit and
+checks no read pointer until the request has fallen, a core cycle after the
+jump, and the 750 ps bound brings the new pointer to its synchronizer before
+the falling request.
 
 Floorplan
 ---------
