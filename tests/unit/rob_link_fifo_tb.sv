@@ -276,6 +276,25 @@ module rob_link_fifo_tb;
     core_reset_taken = 1'b1;
   end
 
+  // when each message was committed, and when the link side last acknowledged the end of a core
+  // reset. no entry committed up to that acknowledge may be delivered after it.
+  time commit_time [int];
+  int  writing_id = 0;
+  time acknowledge_time = 0;
+
+  always @(posedge lnk_clk) begin
+    if (write_valid && write_sop) begin
+      writing_id = int'(write_data[63:32]);
+    end
+    if (write_commit && lnk_srst_n) begin
+      commit_time[writing_id] = $time;
+    end
+  end
+
+  always @(posedge u_fifo.reset_acknowledge) begin
+    acknowledge_time = $time;
+  end
+
   // reader and checker
   int           reader_percent = 100;
   bit           reader_ready = 1'b1;
@@ -305,6 +324,10 @@ module rob_link_fifo_tb;
     end
     if (id <= last_id) begin
       fail($sformatf("message %0d delivered after %0d", id, last_id));
+    end
+    if (commit_time.exists(id) && commit_time[id] <= acknowledge_time) begin
+      fail($sformatf("message %0d was committed at %0t, before the acknowledge at %0t, and was delivered after it",
+                     id, commit_time[id], acknowledge_time));
     end
     if (core_reset_taken && sample_time[id] < core_pin_rise) begin
       fail($sformatf("message %0d reached the link before core_rst_n rose at %0t, and was delivered after the reset",
@@ -665,6 +688,39 @@ module rob_link_fifo_tb;
       end
       wait_idle();
       check_settled($sformatf("core reset of eight cycles, %s", trial == 0 ? "full FIFO" : $sformatf("traffic %0d", trial)));
+    end
+
+    // one-cycle core reset pulses forced on the FIFO's reset input during full-rate traffic, alone
+    // and a few cycles after the last handshake has closed. the link side's copy of the reset can
+    // miss such a pulse, and the request alone must then stop it.
+    for (int trial = 0; trial < 24; trial++) begin
+      must_deliver = 1'b0;
+      reader_percent = 50;
+      random_traffic(12, 0);
+      lnk_cycles(6 + trial % 7);
+      @(posedge core_clk);
+      #(trial * 17);
+      force core_srst_n = 1'b0;
+      @(posedge core_clk);
+      #(trial * 17);
+      release core_srst_n;
+      core_pin_rise = $time;
+      if (trial >= 12) begin
+        @(negedge u_fifo.reset_request);
+        core_cycles(trial % 6);
+        #(trial * 17);
+        force core_srst_n = 1'b0;
+        @(posedge core_clk);
+        #(trial * 17);
+        release core_srst_n;
+        core_pin_rise = $time;
+      end
+      lnk_cycles(10);
+      reader_percent = 100;
+      must_deliver = 1'b1;
+      random_traffic(12, 0);
+      wait_idle();
+      check_settled($sformatf("one-cycle core reset %0d", trial));
     end
 
     // core reset during full-rate traffic
