@@ -278,8 +278,9 @@ least eight cycles of its clock with the clock running.
 * ``ring_rst_n`` returns the ring registers to their reset values and copies
   the configuration to the core again. Traffic continues.
 
-The two FIFO pointers of a link are cleared only when the core reset and that
-link's reset overlap by at least eight cycles of the slower clock. The first
+The two FIFO pointers of a link are cleared together, or neither is, however
+the core reset and that link's reset meet. At power-up the two resets must
+overlap by at least eight cycles of the slower clock. The first
 access taken after each reset is given in Kobellite-ROB specification,
 section "Resets", and the full effect of each reset in Kobellite-ROB
 interface, section "Resets".

@@ -368,7 +368,9 @@ clock runs for at least eight cycles.
                that arrive while the link side sees the core in reset, and after it until
                that acknowledge, are discarded and counted in RESET_DISCARDS, one count a
                beat. No credit is returned from then until the handshake below has closed,
-               and credits granted before the reset stay valid after it.
+               and credits granted before the reset stay valid after it. A message on a
+               release channel is cut, and the receiver discards a message whose last beat
+               has not arrived.
    lnkN        The port's uncommitted beats are dropped and its link counters cleared. Its
                credit restarts from the free FIFO entries once the reset ends. Stream state
                and committed beats survive.
