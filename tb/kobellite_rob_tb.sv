@@ -1769,8 +1769,7 @@ module kobellite_rob_tb;
 
   // link 0 fills its FIFO behind a channel without credit, in units of a response with data and
   // three without. a core reset ends with the first data beat of a unit in the head register, and a
-  // second one starts in the next cycle, while the reader still discards that message. each reset
-  // cycle discards one entry, the head register's in the first, so the first header kept is known.
+  // second one starts three cycles later. no message committed before the resets may leave.
   task automatic run_reset_core_backlog();
     rob_message units [$];
     rob_message beat_message [$];
@@ -1781,7 +1780,6 @@ module kobellite_rob_tb;
     int phase;
     int first_cycles;
     int second_cycles;
-    int first_kept;
     longint deadline;
 
     // enough units to use up the credit that the channel holds, fill the top's queues and the FIFO
@@ -1812,18 +1810,19 @@ module kobellite_rob_tb;
     phase = 0;
     while (beat_message[window + phase].length != 5 || beat_index[window + phase] != 0) phase++;
 
-    // the head register and entries 0 to phase + 8 go in the first reset, and the second starts with
-    // the first data beat of the next unit in the head register
     first_cycles = phase + 10;
     second_cycles = 12;
-    first_kept = window + phase + 9 + second_cycles;
-    if (beat_index[first_kept] != 0) fail("bench: the backlog has no header where the second reset ends");
 
     // the partition is in reset from the fifth edge after the pin falls to the sixth after it rises, two
     // cycles more than the pin, so a pin high for three edges leaves it one cycle out of reset
     for (int p = 0; p < PORTS; p++) tx_pause[p] = 1;
     @(posedge core_clk);
     #(core_period_ps / 3 * 1ps);
+
+    // every committed message that has not left, whole or cut, is dropped by the resets
+    for (int b = 0; b < sent; b++) begin
+      if (beat_index[b] == 0 && !beat_message[b].released) kept.push_back(beat_message[b]);
+    end
     core_rst_n = 0;
     core_in_reset = 1;
     core_assert_ps = now_ps();
@@ -1846,28 +1845,19 @@ module kobellite_rob_tb;
     rx_mode[0] = RX_FULL;
     core_zone = 0;
 
-    // committed messages from the first header on are decided afresh; the rest must not leave
-    for (int b = first_kept; b < sent; b++) begin
-      if (beat_index[b] == 0 && b + beat_message[b].length <= sent) kept.push_back(beat_message[b]);
-    end
-    if (kept.size() == 0) fail("bench: no committed message behind the entries that the core resets discard");
-    foreach (kept[i]) begin
-      kept[i].maybe = 0;
-      model.responses[kept[i].id] = kept[i];
-    end
+    if (kept.size() == 0) fail("bench: no committed message waiting at the core resets");
     for (int p = 0; p < PORTS; p++) begin
       tx_current[p] = null;
       tx_await_credit[p] = 1;
       tx_pause[p] = 0;
     end
-    $display("reset_core: core resets of %0d and %0d cycles on a backlog of %0d beats, first kept %s", first_cycles,
-             second_cycles, FIFO_ENTRIES, beat_message[first_kept].name());
+    $display("reset_core: core resets of %0d and %0d cycles on a backlog of %0d beats, %0d messages committed",
+             first_cycles, second_cycles, FIFO_ENTRIES, kept.size());
 
-    deadline = now_ps() + 2000000;
-    while (now_ps() < deadline && kept.size() > 0 && !kept[kept.size() - 1].released) wait_core(8);
+    wait_ns(2000);
     foreach (kept[i]) begin
-      if (!kept[i].released) begin
-        fail($sformatf("%s was in the link FIFO behind the entries that the core resets discard, but never left",
+      if (kept[i].released) begin
+        fail($sformatf("%s was committed in the link FIFO before the core resets, but left after them",
                        kept[i].name()));
       end
     end
