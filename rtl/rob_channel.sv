@@ -46,9 +46,9 @@ module rob_channel #(
   logic                        take_bypass;
   logic                        take_pool;
   logic                        pool_blocked;
-  logic                        pool_checked;
-  logic                        pool_start_late;
+  logic                        pool_settled;
   logic                        pool_free;
+  logic                        pool_behind;
   logic                        waiting;
   logic                        send;
   logic [6:0]                  credits;
@@ -79,24 +79,30 @@ module rob_channel #(
   // bypass lane checked for the pool head's stream
   // The check is registered, so it is known for a head that stood in the previous cycle. A
   // deferred message's eligible flag rises two cycles after its ticket's header has left, so
-  // after a header-only pool message the check waits one more cycle. A new head may start at
-  // once while the bypass lane is empty and no deferred message is eligible, unless a deferred
-  // message waits and a pool message started in the previous cycle. A bypass message that came in during the last
-  // cycles is later than the pool head in its stream, so the check may lag it.
+  // after a header-only pool message the check waits one more cycle. A head is settled once
+  // both hold. Before that it may start while the bypass head register is empty, no deferred
+  // message is eligible and the queue's check of its stream is clear, unless a deferred message
+  // waits and a pool message started in the previous cycle. A bypass message that came in
+  // during the last cycles is later than the pool head in its stream, so the registered check
+  // may lag it.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       pool_blocked <= 1'b1;
-      pool_checked <= 1'b0;
-      pool_start_late <= 1'b0;
+      pool_settled <= 1'b0;
     end else begin
       pool_blocked <= bypass_blocked;
-      pool_checked <= pool_valid && !lane_pop;
-      pool_start_late <= pool_start;
+      pool_settled <= pool_valid && !lane_pop && !pool_start;
     end
   end
 
-  assign pool_free = pool_checked && !pool_start_late ? !pool_blocked
+  assign pool_free = pool_settled ? !pool_blocked
                    : !bypass_valid && !deferred_eligible && !(deferred_queued && pool_start);
+
+  // The queue loads a bypass message a cycle late behind a deferred message of its stream, so
+  // the head register can be empty while that message waits. The check of a new head therefore
+  // also takes the queue's unregistered check, which stops only the pops, since nothing else
+  // can leave while it holds, and so stays off the output muxes.
+  assign pool_behind = !in_pool && !pool_settled && bypass_blocked;
 
   // merge at message boundaries
   // The bypass lane goes first, because its backlog fills the input queue and then stops the
@@ -130,10 +136,10 @@ module rob_channel #(
     end
   end
 
-  assign waiting = take_bypass || take_pool;
+  assign waiting = take_bypass || take_pool && !pool_behind;
   assign send = waiting && credits != 7'd0;
-  assign bypass_pop = send && take_bypass;
-  assign lane_pop = send && take_pool;
+  assign bypass_pop = take_bypass && credits != 7'd0;
+  assign lane_pop = take_pool && !pool_behind && credits != 7'd0;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin

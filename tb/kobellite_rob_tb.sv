@@ -1632,6 +1632,96 @@ module kobellite_rob_tb;
     end
   endtask
 
+  // A pool head against queued in-order messages of its stream, on every port at once. Each
+  // sequence takes a fresh stream with E its expected number and sends E+1 early with data, its
+  // filler E, E+2 and E+3 with data, E+4 and E+5, then E+7 early, its filler E+6, and E+8 to
+  // E+11, with 0 to 6 idle link cycles before each. In every cycle each receiver draws a limit
+  // of 1 to 4 credits held and a chance of 30% to 90%, and returns a credit with that chance
+  // while it holds fewer than the limit. The channel then often empties its bypass head register
+  // behind a deferred message of a stream just as that stream's next pool message arrives.
+  task automatic run_pool_order();
+    localparam int SEQUENCES = 15;
+    rob_message sequence_messages [PORTS][SEQUENCES][12];
+    int passed;
+    bit driving;
+    bit busy;
+    longint deadline;
+
+    spend_channel_credit();
+    for (int p = 0; p < PORTS; p++) begin
+      rx_budget[p] = 0;
+      rx_mode[p] = RX_COUNT;
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < SEQUENCES; i++) begin
+        bit [1:0] message_class;
+        message_class = 2'((i + p) % 2);
+        for (int k = 0; k < 12; k++) begin
+          bit has_data;
+          has_data = k == 1 || k == 2 || k == 3 || (k >= 8 && gen_random[p].chance(50));
+          sequence_messages[p][i][k] = stream_message(p, message_class, i, has_data);
+        end
+        foreach (sequence_messages[p][i][k]) begin
+          int order;
+          order = k == 0 ? 1 : k == 1 ? 0 : k == 6 ? 7 : k == 7 ? 6 : k;
+          send(sequence_messages[p][i][order], gen_random[p].below(7));
+        end
+      end
+    end
+
+    // sparse credit
+    driving = 1;
+    fork
+      while (driving) begin
+        for (int p = 0; p < PORTS; p++) begin
+          int limit;
+          int percent;
+          limit = 1 + gen_random[p].below(4);
+          percent = 30 + gen_random[p].below(61);
+          if (rx_budget[p] == 0 && rx_outstanding[p] < limit && gen_random[p].chance(percent)) rx_budget[p] = 1;
+        end
+        @(negedge core_clk);
+      end
+    join_none
+
+    deadline = now_ps() + 8000000;
+    do begin
+      wait_core(16);
+      busy = model.outstanding() > 0;
+      for (int p = 0; p < PORTS; p++) if (!sender_idle(p)) busy = 1;
+    end while (busy && now_ps() < deadline);
+    driving = 0;
+    wait_core(2);
+    for (int p = 0; p < PORTS; p++) rx_mode[p] = RX_FULL;
+    wait_quiet(2000);
+
+    passed = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < SEQUENCES; i++) begin
+        rob_message filler;
+        rob_message early;
+        filler = sequence_messages[p][i][6];
+        early = sequence_messages[p][i][7];
+        if (filler.released && early.released && early.release_ps[0] < filler.release_ps[0]) begin
+          fail($sformatf("pool_order: %s%s left before %s", early.name(), early.from_pool ? " from the pool" : "", filler.name()));
+        end else begin
+          passed++;
+        end
+      end
+    end
+    $display("pool_order: %0d of %0d sequences released E+6 before E+7", passed, PORTS * SEQUENCES);
+    check_counters();
+  endtask
+
+  initial begin
+    wait (run_started);
+    if (test_name == "pool_order") begin
+      run_pool_order();
+      run_finished = 1;
+    end
+  end
+
   function automatic bit [31:0] inject_value(int kind, int bit_index);
     bit [31:0] value;
     value = 32'(bit_index & 63);
@@ -2596,7 +2686,8 @@ module kobellite_rob_tb;
         && test_name != "reset_core" && test_name != "reset_link" && test_name != "reset_ring" && test_name != "pool_race"
         && test_name != "window_reuse" && test_name != "exhaustion" && test_name != "credit_stall" && test_name != "resync"
         && test_name != "expiry_full_rate" && test_name != "busy_stream" && test_name != "workload_mix"
-        && test_name != "deferred_room") begin
+        && test_name != "deferred_room"
+        && test_name != "pool_order") begin
       fail($sformatf("unknown test %s", test_name));
       run_finished = 1;
     end

@@ -6,6 +6,7 @@ module rob_top_channel_tb;
   logic         srst_n;
   logic         beat_valid;
   logic         beat_pool;
+  logic         beat_defer;
   logic         beat_sop;
   logic         beat_eop;
   logic [2:0]   beat_index;
@@ -58,7 +59,7 @@ module rob_top_channel_tb;
     .scan_en      (1'b0),
     .beat_valid   (beat_valid),
     .beat_pool    (beat_pool),
-    .beat_defer   (1'b0),
+    .beat_defer   (beat_defer),
     .beat_sop     (beat_sop),
     .beat_eop     (beat_eop),
     .beat_index   (beat_index),
@@ -160,6 +161,32 @@ module rob_top_channel_tb;
     beat_valid = 1'b0;
   endtask
 
+  // one deferred beat from the port, awaiting the pool message that is started as the ticket
+  task automatic deferred_beat(int index, bit eop, int stream, int ticket, logic [127:0] data);
+    beat_valid = 1'b1;
+    beat_pool = 1'b0;
+    beat_defer = 1'b1;
+    beat_sop = index == 0;
+    beat_eop = eop;
+    beat_index = 3'(index);
+    beat_stream = 6'(stream);
+    beat_slot = 8'(ticket);
+    beat_data = data;
+    @(negedge clk);
+    beat_valid = 1'b0;
+    beat_defer = 1'b0;
+  endtask
+
+  // one credit in every third cycle
+  task automatic sparse_credits(int count);
+    repeat (count) begin
+      rel_credit = 1'b1;
+      @(negedge clk);
+      rel_credit = 1'b0;
+      repeat (2) @(negedge clk);
+    end
+  endtask
+
   // one beat from the read crossbar
   task automatic lane_push(int beat, bit last, int stream, logic [127:0] data, bit corrected);
     lane_valid = 1'b1;
@@ -200,6 +227,11 @@ module rob_top_channel_tb;
   int           pool_start;
   int           push_cycle;
   int           overdue_position;
+  int           ticket;
+  logic [127:0] deferred_beats [5];
+  logic [127:0] later_header;
+  logic [127:0] order_data [$];
+  bit           order_pool [$];
 
   initial begin
     failures = 0;
@@ -207,6 +239,7 @@ module rob_top_channel_tb;
     done_count = 0;
     beat_valid = 1'b0;
     beat_pool = 1'b0;
+    beat_defer = 1'b0;
     beat_sop = 1'b0;
     beat_eop = 1'b0;
     beat_index = '0;
@@ -363,6 +396,58 @@ module rob_top_channel_tb;
       failures++;
     end
     repeat (2) @(negedge clk);
+
+    // A pool head that reaches the lane as the bypass head register empties behind a deferred
+    // message of its stream waits for the bypass message of its stream queued behind that one.
+    // The registered check of the queued message's stream still holds the deferred entry in that
+    // cycle, so the queue loads the bypass message a cycle late. The receiver returns a credit
+    // in every third cycle, and the last beat of the deferred message is sent when two credits
+    // have gathered.
+    while (u_channel.credits != 7'd0) begin
+      port_beat(1'b0, 0, 1'b1, 13, header(2, 1, 0, 1'b0, 0));
+      repeat (2) @(negedge clk);
+    end
+    repeat (4) @(negedge clk);
+    first = sent_data.size();
+    ticket = int'(u_queue.started) + 1;
+    pool_header = header(0, 10, 40, 1'b0, 'h4040);
+    deferred_beats[0] = header(0, 10, 41, 1'b1, 'h4141);
+    for (int beat = 1; beat < 5; beat++) begin
+      deferred_beats[beat] = {$urandom, $urandom, $urandom, $urandom};
+    end
+    bypass_header = header(0, 10, 42, 1'b0, 'h4242);
+    later_header = header(0, 10, 43, 1'b0, 'h4343);
+    lane_push(0, 1'b1, 20, pool_header, 1'b0);
+    for (int beat = 0; beat < 4; beat++) begin
+      deferred_beat(beat, 1'b0, 20, ticket, deferred_beats[beat]);
+    end
+    sparse_credits(1);
+    repeat (4) @(negedge clk);
+    if (!bypass_valid || bypass_data != deferred_beats[0]) begin
+      $display("deferred message not in the bypass head register after its ticket started");
+      failures++;
+    end
+    port_beat(1'b0, 0, 1'b1, 20, bypass_header);
+    sparse_credits(6);
+    deferred_beat(4, 1'b1, 20, ticket, deferred_beats[4]);
+    @(negedge clk);
+    if (!bypass_valid || !bypass_eop || !bypass_pop || u_channel.credits < 7'd2) begin
+      $display("last deferred beat not leaving on the first of two gathered credits");
+      failures++;
+    end
+    lane_push(0, 1'b1, 20, later_header, 1'b0);
+    sparse_credits(3);
+    repeat (4) @(negedge clk);
+    order_data = '{pool_header, deferred_beats[0], deferred_beats[1], deferred_beats[2], deferred_beats[3], deferred_beats[4],
+                   bypass_header, later_header};
+    order_pool = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1};
+    if (sent_data.size() - first != 8) begin
+      $display("pool head after a deferred message: %0d beats left, expected 8", sent_data.size() - first);
+      failures++;
+    end
+    foreach (order_data[position]) begin
+      expect_beat(first + position, order_data[position], order_pool[position], "pool head after a deferred message");
+    end
 
     // credit saturates at 127: with 200 returned and beats offered for 300 cycles, 127 leave
     repeat (4) @(negedge clk);
