@@ -324,7 +324,7 @@ table follows the RTL as it stands.
    5         top register beside the input queue         top register beside the partition
    6         bypass head register of the input queue,    top register beside the banks
              channel merge
-   7         channel output register, beat leaves        read scheduler head, written flag, bank grant
+   7         channel output register, beat leaves        read scheduler head, bank grant
    8                                                     bank input registers
    9                                                     macro read (218 ps access)
    10                                                    read data register
@@ -350,15 +350,31 @@ register in the next cycle, the channel that a bypass head with credit and
 no pool turn is at the pins in the cycle after, and the top that a pool read
 reaches the pool lane four cycles after its grant.
 
-The pool write path is not part of either limit, because a drain read waits
-for the written flag of its slot. A pool beat is stored in an entry of the
-input queue, moves into the queue's write head register and crosses to one of
-the port's two write registers beside the banks. The bank's write stage of
-two entries takes it on a round-robin grant, and the bank input registers
-form its check bits as they take it. A beat reaches the bank input registers
-at the earliest five cycles after the register beside the input queue, and a
-read of its slot is granted only after its message's last beat has been
-written.
+A pool beat is stored in an entry of the input queue, moves into the queue's
+write head register and crosses to one of the port's two write registers
+beside the banks. The bank's write stage of two entries takes it on a
+round-robin grant, at the earliest three cycles after the register beside the
+input queue, and the bank input registers form its check bits as they take it
+two cycles later. The last data beat of a held message is read from the link
+FIFO up to a cycle before its filler's header, so it can still be on this path
+in cycle 7, and a drain read does not wait for the written flag of its slot.
+
+The top counts for each port the pool beats that have left the partition and
+have not yet entered a write stage, and a drain request takes that count as it
+reaches the register beside the partition. The count covers every beat of the
+request's message, because a drain request leaves the partition no earlier
+than the last beat of its message, and the port's beats enter the write stages
+in the order in which they left. The read scheduler lowers the count of its
+head with every later entry, and a beat ``k`` of a five-beat message has
+entered its stage once the count is at most 4 - ``k``. The read of that beat
+is granted while the bank's write stage holds no write of the same port, and
+such a write goes ahead of the bank's other reads, so the bank takes the read
+after the write. The first beat of a held five-beat message therefore leaves
+at cycle 13 without contention, however closely its filler follows it, and its
+later beats follow in consecutive cycles. A header-only message, and a request that waited in the
+read scheduler behind another, is read once its slot's written flag is set.
+The has-data flag of a slot is set by the first of its beats with data to
+reach a bank, which for a message held before its filler is the header.
 
 Sizes and margins
 -----------------

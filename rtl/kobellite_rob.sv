@@ -169,6 +169,7 @@ module kobellite_rob (
   logic [PORTS-1:0][4:0]                  read_request_bank;
   logic [PORTS-1:0][15:0]                 read_request_meta;
   logic [PORTS-1:0][5:0]                  read_request_stream;
+  logic [PORTS-1:0]                       read_request_early;
   logic [PORTS-1:0]                       read_grant;
 
   logic [BANKS-1:0][PORTS-1:0]            bank_read_request;
@@ -176,6 +177,7 @@ module kobellite_rob (
   logic [BANKS-1:0][PORTS-1:0]            bank_read_grant;
   logic [BANKS-1:0][PORTS-1:0]            bank_write_grant;
   logic [BANKS-1:0]                       bank_stage_load;
+  logic [BANKS-1:0][PORTS-1:0]            bank_read_behind;
   logic [BANKS-1:0]                       bank_request_valid;
   logic [BANKS-1:0]                       bank_request_write;
   logic [BANKS-1:0][15:0]                 bank_request_meta;
@@ -725,6 +727,8 @@ module kobellite_rob (
     logic [13:0]  read_edge_word;
     logic         read_near_valid;
     logic [13:0]  read_near_word;
+    logic [4:0]   read_near_ahead;
+    logic [4:0]   pool_ahead;
     logic         write_send;
     logic [4:0]   write_send_bank;
     logic [2:0]   write_send_index;
@@ -770,7 +774,22 @@ module kobellite_rob (
     always_ff @(posedge core_clk) begin
       read_edge_word <= {read_stream[port], read_slot[port]};
       read_near_word <= read_edge_word;
+      read_near_ahead <= pool_ahead - 5'(write_pop[port] && pool_ahead != '0);
     end
+
+    // pool beats that have left the partition and are not yet in a bank's write stage
+    // The count as a drain request reaches the edge register covers every beat that left before
+    // it, and the beats leave the queue's write order oldest first.
+    always_ff @(posedge core_clk) begin
+      if (!unit_srst_n[port]) begin
+        pool_ahead <= '0;
+      end else begin
+        pool_ahead <= pool_ahead + 5'(beat_valid[port] && beat_pool[port]) - 5'(write_pop[port]);
+      end
+    end
+
+    pool_ahead_bound: assert property (@(posedge core_clk) disable iff (unit_srst_n[port] !== 1'b1)
+      pool_ahead <= 5'd15 && !(write_pop[port] && pool_ahead == '0));
 
     rob_top_input_queue u_input_queue (
       .clk           (core_clk),
@@ -911,6 +930,8 @@ module kobellite_rob (
       .read_valid    (read_near_valid),
       .read_slot     (read_near_word[7:0]),
       .read_stream   (read_near_word[13:8]),
+      .read_ahead    (read_near_ahead),
+      .write_taken   (write_pop[port]),
       .read_hold     (read_hold[port]),
       .lookup_slot   (lookup_slot[port]),
       .lookup_written(lookup_written[port]),
@@ -922,6 +943,7 @@ module kobellite_rob (
       .request_bank  (read_request_bank[port]),
       .request_meta  (read_request_meta[port]),
       .request_stream(read_request_stream[port]),
+      .request_early (read_request_early[port]),
       .grant         (read_grant[port]),
       .lane_pop      (lane_credit)
     );
@@ -936,9 +958,10 @@ module kobellite_rob (
       end
     end
 
-    // no read of a slot before its last beat is written
+    // no read of a slot before its last beat is written, unless the bank orders it behind the
+    // port's staged writes
     written_before_read: assert property (@(posedge core_clk) disable iff (unit_srst_n[port] !== 1'b1)
-      read_grant[port] |-> written[read_request_meta[port][15:8]]);
+      read_grant[port] && !read_request_early[port] |-> written[read_request_meta[port][15:8]]);
   end
 
   // bank requests and grants
@@ -947,6 +970,7 @@ module kobellite_rob (
     write_pop = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int port = 0; port < PORTS; port++) begin
+        bank_read_behind[bank][port] = read_request[port] && read_request_bank[port][bank] && read_request_early[port];
         bank_read_request[bank][port] = read_request[port] && read_request_bank[port][bank];
         bank_write_request[bank][port] = write_valid[port] && write_bank[port][bank];
       end
@@ -986,6 +1010,7 @@ module kobellite_rob (
       .srst_n        (unit_srst_n[PORTS]),
       .scan_en       (scan_en),
       .read_request  (bank_read_request[bank]),
+      .read_behind   (bank_read_behind[bank]),
       .read_meta     (read_request_meta),
       .read_stream   (read_request_stream),
       .write_request (bank_write_request[bank]),
@@ -1031,6 +1056,22 @@ module kobellite_rob (
       .result_corrected    (bank_result_corrected[bank]),
       .result_uncorrectable(bank_result_uncorrectable[bank])
     );
+
+`ifndef SYNTHESIS
+    // every read of a slot in a bank follows a write of that slot in the same bank
+    logic [255:0] slot_stored;
+
+    always_ff @(posedge core_clk) begin
+      if (!unit_srst_n[PORTS]) begin
+        slot_stored <= '0;
+      end else if (bank_request_valid[bank]) begin
+        slot_stored[bank_request_meta[bank][15:8]] <= bank_request_write[bank];
+      end
+    end
+
+    read_after_write: assert property (@(posedge core_clk) disable iff (unit_srst_n[PORTS] !== 1'b1)
+      bank_request_valid[bank] && !bank_request_write[bank] |-> slot_stored[bank_request_meta[bank][15:8]]);
+`endif
   end
 
   rob_free_list u_free_list (

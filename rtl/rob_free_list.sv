@@ -151,13 +151,15 @@ module rob_free_list #(
     written_set = '0;
     written_data = '0;
     release_count = '0;
-    // a message's beats can reach different banks out of order, so the has-data flag is
-    // taken from the last beat, together with the written flag
+    // a message's beats can reach different banks out of order, so the has-data flag is set by
+    // any beat that shows data and cleared with the slot's release
     for (int bank = 0; bank < 5; bank++) begin
       if (op_valid[bank] && op_write[bank]) begin
         if (op_meta[bank][5:3] == 3'd4 || (op_meta[bank][5:3] == 3'd0 && !op_meta[bank][6])) begin
           written_set[op_meta[bank][15:8]] = 1'b1;
-          written_data[op_meta[bank][15:8]] = op_meta[bank][5:3] == 3'd4;
+        end
+        if (op_meta[bank][5:3] != 3'd0 || op_meta[bank][6]) begin
+          written_data[op_meta[bank][15:8]] = 1'b1;
         end
       end
       if (op_valid[bank] && !op_write[bank]) begin
@@ -187,7 +189,7 @@ module rob_free_list #(
     end else begin
       available <= (available & ~reserve_mask) | release_mask;
       written <= (written | written_set) & ~release_mask;
-      has_data <= (has_data & ~written_set) | written_data;
+      has_data <= (has_data | written_data) & ~release_mask;
       // A given slot holds no message yet and still counts as free. The counts and their
       // difference are registered before the sum, to keep the wires from the take registers
       // and the banks out of the adder.
@@ -234,6 +236,6 @@ module rob_free_list #(
   reserve_free_only: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     (reserve_mask & ~available) == '0);
   read_written_only: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
-    (read_mask & ~written) == '0);
+    (read_mask & ~(written | has_data)) == '0);
 
 endmodule

@@ -3,6 +3,7 @@ module rob_pool_arbiter (
   input  logic                srst_n,
   input  logic                scan_en,
   input  logic [7:0]          read_request,
+  input  logic [7:0]          read_behind,
   input  logic [7:0][15:0]    read_meta,
   input  logic [7:0][5:0]     read_stream,
   input  logic [7:0]          write_request,
@@ -44,6 +45,7 @@ module rob_pool_arbiter (
   logic [1:0]        stage_inject_double;
   logic [1:0][5:0]   stage_inject_bit;
   logic [7:0][15:0]  source_meta;
+  logic [7:0]        stage_ports;
   logic [15:0]       write_meta;
   logic [127:0]      write_word;
   logic [15:0]       read_word;
@@ -125,11 +127,23 @@ module rob_pool_arbiter (
     assign stage_inject_bit[entry] = entry_inject_bit;
   end
 
+  // ports with a staged write
+  always_comb begin
+    stage_ports = '0;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (stage_count == 2'd2 || stage_count == 2'd1 && stage_front == 1'(entry)) begin
+        stage_ports = stage_ports | 8'(1) << stage_meta[entry][2:0];
+      end
+    end
+  end
+
   // reads win, but a staged write that has waited three cycles takes the fourth, and a full
-  // stage goes first, because it stops the ports' write registers and then their input queues
+  // stage goes first, because it stops the ports' write registers and then their input queues.
+  // A staged write also goes first while a port's read waits behind it.
   assign read_pending = read_request != 8'd0;
   assign read_pick = round_robin(read_request, last_read);
-  assign write_wins = stage_valid && (!read_pending || stage_wait == 2'd3 || stage_count == 2'd2);
+  assign write_wins = stage_valid && (!read_pending || stage_wait == 2'd3 || stage_count == 2'd2
+                                      || (read_behind & stage_ports) != 8'd0);
   assign read_grant = write_wins ? 8'd0 : read_pick;
 
   always_ff @(posedge clk) begin

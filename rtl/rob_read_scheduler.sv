@@ -9,6 +9,8 @@ module rob_read_scheduler #(
   input  logic           read_valid,
   input  logic [7:0]     read_slot,
   input  logic [5:0]     read_stream,
+  input  logic [4:0]     read_ahead,
+  input  logic           write_taken,
   output logic           read_hold,
   output logic [7:0]     lookup_slot,
   input  logic           lookup_written,
@@ -20,6 +22,7 @@ module rob_read_scheduler #(
   output logic [4:0]     request_bank,
   output logic [15:0]    request_meta,
   output logic [5:0]     request_stream,
+  output logic           request_early,
   input  logic           grant,
   input  logic           lane_pop
 );
@@ -35,6 +38,8 @@ module rob_read_scheduler #(
   logic                      head_valid;
   logic [7:0]                head_slot;
   logic [5:0]                head_stream;
+  logic [4:0]                head_ahead;
+  logic                      head_tracked;
   logic                      head_written;
   logic                      head_has_data;
   logic                      head_free;
@@ -53,13 +58,14 @@ module rob_read_scheduler #(
   logic [6:0]                meta_low;
   logic [CREDIT_WIDTH-1:0]   credit;
   logic [4:0]                last_write;
-  logic [4:0]                last_data;
+  logic [4:0]                data_write;
   logic                      next_written;
   logic                      next_has_data;
   logic                      next_event;
   logic                      next_event_data;
   logic                      head_event;
   logic                      head_event_data;
+  logic                      beat_in;
 
   // request queue
   // The store shifts toward entry 0 as the head takes its oldest request, so the head's next
@@ -135,10 +141,10 @@ module rob_read_scheduler #(
   end
 
   // slot flags
-  // A slot is written once its last beat is in the bank, and that write also carries the
-  // has-data flag. The free list looks the flags up for the request that becomes the head, and
-  // writes that land later are caught from the banks' write events, so the lookup needs no
-  // address that depends on the grant.
+  // A slot is written once its last beat is in the bank, and its has-data flag is set by the
+  // first write that shows data. The free list looks the flags up for the request that becomes
+  // the head, and writes that land later are caught from the banks' write events, so the lookup
+  // needs no address that depends on the grant.
   function automatic logic slot_event(logic [7:0] slot, logic [4:0] events, logic [4:0][15:0] meta);
     logic found;
     found = 1'b0;
@@ -152,14 +158,15 @@ module rob_read_scheduler #(
     for (int bank_index = 0; bank_index < 5; bank_index++) begin
       last_write[bank_index] = op_valid[bank_index] && op_write[bank_index]
                                && (op_meta[bank_index][5:3] == 3'd4 || (op_meta[bank_index][5:3] == 3'd0 && !op_meta[bank_index][6]));
-      last_data[bank_index] = last_write[bank_index] && op_meta[bank_index][5:3] == 3'd4;
+      data_write[bank_index] = op_valid[bank_index] && op_write[bank_index]
+                               && (op_meta[bank_index][5:3] != 3'd0 || op_meta[bank_index][6]);
     end
     next_event = slot_event(next_head[7:0], last_write, op_meta);
-    next_event_data = slot_event(next_head[7:0], last_data, op_meta);
+    next_event_data = slot_event(next_head[7:0], data_write, op_meta);
     head_event = slot_event(head_slot, last_write, op_meta);
-    head_event_data = slot_event(head_slot, last_data, op_meta);
+    head_event_data = slot_event(head_slot, data_write, op_meta);
     next_written = lookup_written || next_event;
-    next_has_data = next_event ? next_event_data : lookup_has_data;
+    next_has_data = lookup_has_data || next_event_data;
   end
 
   assign lookup_slot = next_head[7:0];
@@ -168,17 +175,37 @@ module rob_read_scheduler #(
     if (head_free) begin
       head_written <= next_written;
       head_has_data <= next_has_data;
-    end else if (!head_written && head_event) begin
-      head_written <= 1'b1;
-      head_has_data <= head_event_data;
+    end else begin
+      head_written <= head_written || head_event;
+      head_has_data <= head_has_data || head_event_data;
     end
   end
+
+  // pool beats still ahead of the head's last beat on the way into the banks
+  // The port's pool beats enter the banks' write stages in the order in which they left the
+  // partition, and a drain request leaves no earlier than the last beat of its message. The
+  // count of beats that left before the request and are not yet in a write stage therefore
+  // includes the message's own beats, and beat k of a five-beat message is in its bank or staged
+  // ahead of the read once the count is at most 4 - k. Only a request that becomes the head as
+  // it arrives is tracked, since one that waited in the store is mostly written.
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      head_tracked <= head_from_push;
+      head_ahead <= read_ahead - 5'(write_taken && read_ahead != '0);
+    end else begin
+      head_ahead <= head_ahead - 5'(write_taken && head_ahead != '0);
+    end
+  end
+
+  assign beat_in = head_tracked && 5'(beat) + head_ahead <= 5'd4;
 
   // beat reads in bank order
   assign last = head_has_data ? beat == 3'd4 : 1'b1;
 
   assign meta_low = {head_has_data, beat, 3'(CHANNEL)};
-  assign request = head_valid && head_written && credit != '0;
+  // a read before the written flag makes the bank take the port's staged writes first
+  assign request = head_valid && (head_written || head_has_data && beat_in) && credit != '0;
+  assign request_early = !head_written;
   assign request_bank = bank;
   assign request_meta = {head_slot, ^meta_low, meta_low};
   assign request_stream = head_stream;

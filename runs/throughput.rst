@@ -156,3 +156,62 @@ Open
   arrivals behind a run of more than two tickets go through the pool (see
   the specification, "Deferred messages"). The banks, not the channel, are
   the limit of this mix.
+
+Early drain reads
+-----------------
+
+A held five-beat message whose filler followed it within five idle link cycles
+left its first beat 13 to 17 core cycles after the filler's FIFO read. Its last
+data beat, read from the link FIFO a cycle before the filler's header, was
+still on the pool write path when the drain request reached the read
+scheduler, and the read waited for the slot's written flag. The deferred
+messages behind each held message of a busy stream waited the same extra
+cycles in the input queue and held the partition.
+
+A drain read now waits only until the beat it reads has entered its bank's
+write stage, which the top tracks with a count of each port's pool beats
+between the partition and the write stages. A staged write of the port goes
+ahead of the bank's reads while such a read waits, and the slot's has-data
+flag is set by the first beat with data to land. The ``latency`` run now
+includes the close filler (36 pairs, filler header-only or five beats, 0 to
+5 idle link cycles), measured from the filler's FIFO read.
+
+.. code-block:: text
+
+   before: BENCH FAIL 1292340 #28 p0 snp src5 seq3 +data left its first beat 17 core cycles after the FIFO read of #27 p0 snp src5 seq2 +data, limit 13
+   after:  latency: 36 held messages behind a close filler, 0 gaps between their beats
+           PASS latency held: 13.00 core cycles (0 ps inside the bound at 833 ps) in build/sim/latency.log, limit 13
+
+The ``busy_stream`` run now sends one five-beat stream a link in three orders,
+each measured over 10,000 link cycles after 1,000 of the same traffic. Every
+link stalled the same number of cycles at its phase, within one cycle.
+
+.. table:: ``busy_stream``, stall cycles on each of the eight links and channel idle cycles a group of four
+
+   ==========  ===============  ==============  ===============  ==============
+   order       stalls before    idle before     stalls after     idle after
+   ==========  ===============  ==============  ===============  ==============
+   0,2,1,3     2,062 to 2,068   10.0 (2.0)      479 to 480       5.0 (0.0)
+   1,0,2,3     2,789 to 2,790   13.0 (5.0)      479              5.0 (0.2)
+   0,1,3,2     2,062 to 2,068   10.0 (2.0)      479              5.0 (0.1)
+   ==========  ===============  ==============  ===============  ==============
+
+The idle figure counts the core cycles of the window without a beat on the
+channel, per group released, with the part while the input queue held its
+partition in parentheses. The simulator's time step makes the core period
+840 ps, so the link brings a group in 23.8 core cycles and leaves 3.8 idle.
+With the stream on one link alone (a scratch copy of the bench) all three
+orders ran with no stall. With all eight links, bank reads of the ports
+collide, the held message's first beat leaves a cycle late in most groups,
+and its deferred messages then hold the partition long enough to delay the
+next filler, so each group takes 25 cycles. The goal stays missed at 4.8% of
+the link cycles.
+
+The ``workload`` run gives 1,681 stall cycles for its three windows on seed 1
+(0, 1,198 and 483), against 3,164 on the RTL before, and 1,697, 1,606 and
+1,406 on seeds 2 to 4. A first version of the change lost one message to
+``DROP_NO_SLOT`` in the mixed window of seeds 1 and 3, while shared slots were
+free. On the RTL before, the ``workload_mix`` run with seed 1 leaves eight
+messages of one stream unreleased, which was not traced further. On the new
+RTL it stalls 1,110 cycles and still fails, and ``expiry_full_rate`` fails on
+both RTLs with the same figures.

@@ -583,6 +583,56 @@ module kobellite_rob_tb;
   rob_message latency_worst [2];
   longint pool_left_ps [PORTS][STREAM_COUNT];
 
+  // Headers read from link FIFO 0 and beats released on channel 0, by message id, in core
+  // clock edges, for bounds counted in cycles from the read. A header seen first in the head
+  // register in cycle 1 was read in cycle 0. The edges are counted, since the simulator's time
+  // steps can make the clock period differ from core_period_ps.
+  longint core_edge;
+  longint fifo_read_edge [int unsigned];
+  longint release_edge [int unsigned][$];
+  int unsigned release_id;
+
+  always @(posedge core_clk) begin
+    core_edge++;
+    if (test_name == "latency") begin
+      if (dut.u_port0.head_valid === 1'b1 && dut.u_port0.head_sop === 1'b1
+          && !fifo_read_edge.exists(dut.u_port0.head_data[95:64])) begin
+        fifo_read_edge[dut.u_port0.head_data[95:64]] = core_edge - 1;
+      end
+      if (rel_valid[0] === 1'b1) begin
+        if (rel_sideband[0][0]) release_id = rel_data[0][95:64];
+        release_edge[release_id].push_back(core_edge);
+      end
+    end
+  end
+
+  // 3: header on the bypass lane, 4: first beat of a held message, from its filler's read
+  function automatic void check_latency_from_read(rob_message message);
+    rob_message trigger;
+    int limit;
+    int figure;
+    longint cycles;
+    longint over;
+    trigger = message.check_latency == 3 ? message : message.filler;
+    limit = message.check_latency == 3 ? BYPASS_CYCLES : HELD_CYCLES;
+    figure = message.check_latency == 3 ? 0 : 1;
+    if (trigger == null || !fifo_read_edge.exists(trigger.id) || !release_edge.exists(message.id)) begin
+      fail($sformatf("%s has no FIFO read or release to measure from", message.name()));
+      return;
+    end
+    cycles = release_edge[message.id][0] - fifo_read_edge[trigger.id];
+    over = (cycles - limit) * core_period_ps;
+    $display("latency: %s first beat at cycle %0d after the FIFO read of %s", message.name(), cycles, trigger.name());
+    if (over > latency_worst_ps[figure] || latency_worst[figure] == null) begin
+      latency_worst_ps[figure] = over;
+      latency_worst[figure] = message;
+    end
+    if (over > 0) begin
+      fail($sformatf("%s left its first beat %0d core cycles after the FIFO read of %s, limit %0d", message.name(),
+                     cycles, trigger.name(), limit));
+    end
+  endfunction
+
   function automatic void check_latency(rob_message message);
     longint bound;
     longint over;
@@ -603,6 +653,7 @@ module kobellite_rob_tb;
         end
       end
     end
+    if (message.check_latency == 3 || message.check_latency == 4) check_latency_from_read(message);
     if (message.check_latency == 2) begin
       if (message.filler == null) begin
         fail($sformatf("%s has no filler to measure from", message.name()));
@@ -1245,11 +1296,106 @@ module kobellite_rob_tb;
     if (total > 0) fail($sformatf("links stalled %0d cycles in the mixed workload", total));
   endtask
 
+  // beats on each channel while the links are measured
+  // and idle cycles while the input queue holds back the partition
+  int channel_window_beats [PORTS];
+  int channel_window_held [PORTS];
+  int channel_window_cycles;
+
+  always @(posedge core_clk) begin
+    if (measuring) begin
+      channel_window_cycles++;
+      for (int p = 0; p < PORTS; p++) begin
+        if (rel_valid[p] === 1'b1) channel_window_beats[p]++;
+        else if (dut.beat_hold[p] === 1'b1) channel_window_held[p]++;
+      end
+    end
+  end
+
+  // One stream a port in five-beat messages at the full link rate, every channel with credit.
+  // Each group of four is sent in the given order, so one message of the four is held. The
+  // links are measured over 10,000 link cycles after 1,000 cycles of the same traffic.
+  task automatic window_busy_order(int order [4], output int total);
+    rob_message group [4];
+    string label;
+    real groups;
+    label = $sformatf("%0d,%0d,%0d,%0d", order[0], order[1], order[2], order[3]);
+    share_mark();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 580; k++) begin
+        foreach (group[i]) group[i] = stream_message(p, 2'(p % 2), 2 * p + 1, 1);
+        foreach (order[i]) send(group[order[i]]);
+      end
+    end
+    wait_ns(1000 * LINK_PERIOD_PS / 1000.0);
+    channel_window_cycles = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      channel_window_beats[p] = 0;
+      channel_window_held[p] = 0;
+    end
+    measure_stalls(10000 * LINK_PERIOD_PS / 1000.0, total);
+    for (int p = 0; p < PORTS; p++) begin
+      groups = real'(channel_window_beats[p]) / 20.0;
+      $display("busy_stream: order %s link %0d phase %0.0f ps stalled %0d of %0d link cycles; channel idle %0d of %0d core cycles, %0.2f a group, %0.2f of them while held",
+               label, p, link_phase_ps[p], stall_cycles[p], window_cycles[p], channel_window_cycles - channel_window_beats[p],
+               channel_window_cycles, real'(channel_window_cycles - channel_window_beats[p]) / groups,
+               real'(channel_window_held[p]) / groups);
+    end
+    $display("busy_stream: order %s stalled %0d link cycles", label, total);
+    wait_quiet(8000);
+    share_report($sformatf("busy_stream order %s", label));
+    check_counters();
+  endtask
+
   task automatic run_busy_stream();
+    int orders [3][4] = '{'{0, 2, 1, 3}, '{1, 0, 2, 3}, '{0, 1, 3, 2}};
+    int stalls;
     int total;
-    window_busy(total);
+    total = 0;
+    foreach (orders[i]) begin
+      window_busy_order(orders[i], stalls);
+      total += stalls;
+    end
     $display("FIGURE link_stall_cycles %0d", total);
     if (total > 0) fail($sformatf("links stalled %0d cycles with one busy stream a port", total));
+  endtask
+
+  // A five-beat early message followed by its filler after 0 to 5 idle link cycles, with the
+  // filler header-only or five beats, three times each at drifting link phases. The held message
+  // must leave within the held bound and send its five beats in consecutive core cycles.
+  task automatic run_latency_close_filler();
+    rob_message early;
+    rob_message filler;
+    rob_message held [$];
+    int gaps;
+
+    for (int round = 0; round < 3; round++) begin
+      for (int idle = 0; idle <= 5; idle++) begin
+        for (int filler_data = 0; filler_data < 2; filler_data++) begin
+          filler = stream_message(0, SNOOP, 5, filler_data);
+          early = stream_message(0, SNOOP, 5, 1);
+          early.check_latency = 4;
+          filler.check_latency = 3;
+          send(early, 30 + round);
+          send(filler, idle);
+          held.push_back(early);
+        end
+      end
+    end
+    wait_quiet(2500);
+
+    gaps = 0;
+    foreach (held[i]) begin
+      if (!release_edge.exists(held[i].id)) continue;
+      for (int k = 1; k < release_edge[held[i].id].size(); k++) begin
+        if (release_edge[held[i].id][k] != release_edge[held[i].id][k - 1] + 1) begin
+          if (gaps == 0) fail($sformatf("held %s left beat %0d %0d core cycles after beat %0d", held[i].name(), k,
+                                        release_edge[held[i].id][k] - release_edge[held[i].id][k - 1], k - 1));
+          gaps++;
+        end
+      end
+    end
+    $display("latency: %0d held messages behind a close filler, %0d gaps between their beats", held.size(), gaps);
   endtask
 
   task automatic run_latency();
@@ -1280,6 +1426,9 @@ module kobellite_rob_tb;
       send(filler, 30);
     end
     wait_quiet(2500);
+
+    // held five-beat message whose last beats are still on their way into the banks
+    run_latency_close_filler();
 
     // other streams and responses during a long drain
     filler = stream_message(0, REQUEST, 3, 0);
@@ -2751,11 +2900,13 @@ module kobellite_rob_tb;
     if (crc_beat(32'hffff_ffff, beat) != crc_bytes(bytes)) fail("bench: CRC of a beat differs from its bytes' CRC");
   endfunction
 
-  // watchdog
+  // watchdog, longer for the three long windows of the busy stream run
   initial begin
+    int limit_us;
     wait (clocks_go);
-    #(12000 * 1ns);
-    fail("watchdog: the run did not finish within 12 us of simulated time");
+    limit_us = test_name == "busy_stream" ? 60 : 12;
+    #(limit_us * 1us);
+    fail($sformatf("watchdog: the run did not finish within %0d us of simulated time", limit_us));
     finish_run();
   end
 

@@ -3,6 +3,7 @@ module rob_top_arbiter_tb;
   logic              clk;
   logic              srst_n;
   logic [7:0]        read_request;
+  logic [7:0]        read_behind;
   logic [7:0][15:0]  read_meta;
   logic [7:0][5:0]   read_stream;
   logic [7:0]        write_request;
@@ -43,6 +44,7 @@ module rob_top_arbiter_tb;
     .srst_n        (srst_n),
     .scan_en       (1'b0),
     .read_request  (read_request),
+    .read_behind   (read_behind),
     .read_meta     (read_meta),
     .read_stream   (read_stream),
     .write_request (write_request),
@@ -76,6 +78,7 @@ module rob_top_arbiter_tb;
   // stage's writes into the bank, and the wait is that of the oldest staged write.
   task automatic run(int cycles);
     bit staged;
+    logic [7:0] expected_ports;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       #4;
       staged = staged_source.size() != 0;
@@ -101,6 +104,12 @@ module rob_top_arbiter_tb;
       end
       if (stage_load != (write_grant != 8'd0)) begin
         $display("stage_load wrong");
+        failures++;
+      end
+      expected_ports = '0;
+      foreach (staged_source[i]) expected_ports[staged_source[i]] = 1'b1;
+      if (staged && (read_behind & expected_ports) != 8'd0 && !request_write) begin
+        $display("staged write of port %0d did not go ahead of its port's waiting read", staged_source[0]);
         failures++;
       end
       for (int source = 0; source < 8; source++) begin
@@ -190,6 +199,7 @@ module rob_top_arbiter_tb;
       write_data[source] = {4{32'(source * 1001)}};
     end
     read_request = '0;
+    read_behind = '0;
     write_request = '0;
     inject = 1'b0;
     inject_double = 1'b0;
@@ -277,6 +287,27 @@ module rob_top_arbiter_tb;
       $display("%0d injections, expected 1", injections);
       failures++;
     end
+
+    // a staged write goes ahead of the reads at once while a read of its own port waits behind
+    // it, and a waiting read of another port changes nothing
+    for (int behind = 3; behind <= 5; behind += 2) begin
+      settle();
+      read_request = '1;
+      read_behind = 8'(1 << behind);
+      clear();
+      for (int write = 0; write < 20; write++) begin
+        write_request = 8'b0000_1000;
+        run(1);
+        write_request = '0;
+        run(4);
+      end
+      writes = total(write_count);
+      if (writes != 20 || longest_wait != (behind == 3 ? 0 : 3)) begin
+        $display("writes of port 3 with a read of port %0d behind: %0d writes, longest wait %0d", behind, writes, longest_wait);
+        failures++;
+      end
+    end
+    read_behind = '0;
 
     // a lone read is granted at once
     read_request = 8'b0001_0000;
