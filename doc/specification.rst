@@ -190,8 +190,8 @@ deferred beats fill the queue in the workload runs and stalled the links
 (see "Link stalls in the workload runs"). Note that a stream whose own
 in-order arrivals have gone to the pool stays there while it keeps receiving
 back to back. Each such pool message needs at least 25 cycles from its
-decision until the stream table sees its ticket return (its last data beat
-is written before its read is granted), so about four of the stream's
+decision until the stream table sees its ticket return (its beats must
+reach the banks before they are read), so about four of the stream's
 tickets are always outstanding. A back-to-back stream after a run of three
 or more held messages therefore passes through the pool until it pauses,
 and only a run of one or two keeps it deferred.
@@ -251,9 +251,12 @@ drain request decided later needs at least five more cycles to reach the
 pool lane. The check of a pool head is registered, so it covers a head that
 stood in the previous cycle, and after a header-only pool message it waits a
 further cycle for the eligible flags that the message's start has set. A new
-pool head may start at once while the bypass lane is empty and no deferred
-message is eligible, unless a deferred message is queued and a pool message
-started in the previous cycle.
+pool head may start at once while the bypass head register is empty, no
+deferred message is eligible and the queue's unregistered check of its stream
+is clear, unless a deferred message is queued and a pool message started in
+the previous cycle. The queue loads a bypass message a cycle late behind a
+deferred message of its stream, so the register can be empty while that
+message waits.
 
 No wait is circular. A deferred message waits only for tickets that were
 given out before its decision, and a pool message waits only for bypass and
