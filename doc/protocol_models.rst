@@ -111,27 +111,35 @@ pool message is header only, so ``pool_done`` is set together with
 The bypass head register goes first at a message boundary unless the pool
 head has its turn. The turn stands for the overdue flag, which the RTL
 raises for a head that has waited 15 cycles. In the model it may be given
-in any cycle in which the head is checked, that is, it stood in the
-previous cycle and no pool message started two cycles before, which covers
-every cycle in which the flag can be set. A pool head is let through as
-follows.
+in any cycle in which the head is settled (``pool_settled``), that is, it
+stood in the previous cycle and no pool message started two cycles before,
+which covers every cycle in which the flag can be set. A pool head is let
+through as follows.
 
 .. table:: Pool head check
 
-   ==========  ============================================================
-   pool head   starts when
-   ==========  ============================================================
-   checked     the check registered in the previous cycle found no bypass
-               message and no eligible deferred message
-   unchecked   the bypass head register is empty, no deferred message is
-               eligible, and ``pool_start`` is low or no deferred message
-               is queued
-   ==========  ============================================================
+   ===========  ============================================================
+   pool head    starts when
+   ===========  ============================================================
+   settled      the input queue's check of its stream, registered in the
+                previous cycle, found no bypass message and no eligible
+                deferred message
+   not settled  the bypass head register is empty, no deferred message is
+                eligible, the queue's check of its stream in this cycle
+                (``bypass_blocked``) is clear, and ``pool_start`` is low or
+                no deferred message is queued
+   ===========  ============================================================
 
-The registered check covers the top input register, the bypass list, the
-bypass head register and the eligible deferred entries. A bypass message in
-its list has all its beats queued, since every message is header only, and
-is loaded at any deferred count. Straight from the input register it is
+The queue's check covers the top input register, the bypass list, the
+bypass head register and the eligible deferred entries. The head of the
+bypass list is loaded on a stream check of its own, which is also
+registered. A head that stood in the previous cycle waits while a deferred
+message was eligible in that cycle, and a new head while one is eligible in
+this cycle. A bypass message queued behind an eligible deferred message
+therefore loads one cycle after the deferred message has left the bypass
+head register, and in that cycle it is seen only by ``bypass_blocked``. A
+bypass message in its list has all its beats queued, since every message is
+header only, and is loaded at any deferred count. Straight from the input register it is
 loaded only while fewer deferred messages than the limit ``DEFER_LIMIT``
 are queued, because the RTL cannot tell whether the input beat is a whole
 message. The RTL's limit is six deferred beats in a queue of ten entries,
@@ -181,33 +189,40 @@ Results
 -------
 
 The figures below come from the model runs of this change, made with ``make
-model-messages model-pipeline`` and four verifier threads, and from copies
-of the pipeline model run with the same commands. Times are those that the
-verifier reports. Most of the pipeline model's time is the final liveness
-pass, which runs on one thread.
+model`` and four verifier threads, and from copies of the pipeline model
+run with the same commands. Times are those that the verifier reports. Most
+of the pipeline model's time is the final liveness pass, which runs on one
+thread. With four threads the number of states explored before an error and
+the length of the trace vary from run to run, so a row with an error gives
+the range of the runs made.
 
-The row "earlier load rule" is a copy of the pipeline model in which a
+The row "earlier head check" is a copy of the present pipeline model in
+which a pool head that is not settled ignores ``bypass_blocked``, as the RTL
+did before the change described in "Pool head ahead of a late bypass load"
+below (four runs). The row "earlier load rule" is a copy of an earlier
+pipeline model, without the bypass list's registered check, in which a
 listed bypass message also waits for ``DEFER_LIMIT``, as the RTL did before
-the change described in "Bypass message held by the deferred count" below.
-With four threads the number of states explored before an error and the
-length of the trace vary from run to run, and the row gives the range of
-three runs.
+the change described in "Bypass message held by the deferred count" (three
+runs, not repeated on the present model).
 
 .. table:: Model runs
 
-   =======================  =================  =============  ========  =======================
-   model                    states             rules fired    time      result
-   =======================  =================  =============  ========  =======================
-   messages                 5,933,690          28,860,045     132 s     no error
-   pipeline                 989,798            11,133,250     133 s     no error
-   pipeline, earlier rule   339,920 to         2,790,470 to   6 to      order, 16 to 18 cycles
-                            448,733            4,011,190      10 s
-   =======================  =================  =============  ========  =======================
+   ============================  ===========  =============  ======  ======================
+   model                         states       rules fired    time    result
+   ============================  ===========  =============  ======  ======================
+   messages                      5,933,690    28,860,045     132 s   no error
+   pipeline                      965,304      10,766,938     143 s   no error
+   pipeline, earlier head check  130,153 to   904,556 to     2 to    order, 19 to 20 cycles
+                                 665,871      6,529,310      17 s
+   pipeline, earlier load rule   339,920 to   2,790,470 to   6 to    order, 16 to 18 cycles
+                                 448,733      4,011,190      10 s
+   ============================  ===========  =============  ======  ======================
 
-The pipeline model explores the same states as an earlier copy with
-``DEFER_LIMIT`` set to 3, above the size of the deferred list. The limit
-that remains, on loads straight from the input register, therefore never
-decides a load in the model (see "Limits").
+The pipeline model, with and without the bypass list's registered check,
+explores the same states as a copy with ``DEFER_LIMIT`` set to 3, above the
+size of the deferred list. The limit that remains, on loads
+straight from the input register, therefore never decides a load in the
+model (see "Limits").
 
 A copy of the pipeline model in which a pool message may carry one data beat
 behind its header, chosen at the bank read, found no error with the limit
@@ -215,12 +230,12 @@ out, in 2,601,965 states and 856 s. That is beyond the five-minute limit of
 ``make model``, so the model keeps header-only pool messages.
 
 Each check was seen to fail on a changed copy of a model. The last pipeline
-row comes from the runs of this change. The others come from earlier runs,
-each on the copy with ``DEFER_LIMIT`` set to 3 with one rule changed, and
-were not repeated, since that copy explores the same states as the present
-model. The first rows break the release rule and its timing, the next ones
-the checks of loss and tickets, and the last rows earlier rules that the
-model still carries.
+row comes from the runs of this change, and the one before it is the row
+"earlier load rule" above. The others come from earlier runs, each on a copy of the model before the bypass list's registered check with
+``DEFER_LIMIT`` set to 3 and one rule changed, and were not repeated on the
+present model. The first rows break the release rule and its timing, the
+next ones the checks of loss and tickets, and the last rows earlier rules
+that the model still carries.
 
 .. table:: Checks seen to fail in the pipeline model
 
@@ -239,6 +254,7 @@ model still carries.
    pool read granted without the written flag                       read of undefined data, 7 cycles
    pool message sent with a bypass message queued                   order, 12 cycles
    listed bypass message held by ``DEFER_LIMIT``                    order, 16 to 18 cycles
+   pool head that is not settled ignores ``bypass_blocked``         order, 19 to 20 cycles
    ===============================================================  ===================================
 
 The message model is not changed by this change, and its rows are those of
@@ -337,6 +353,30 @@ that the write it forwards is that of the previous decision. The testbench
 run ``window_reuse`` covers the case with 1, then 0, then 17 on
 back-to-back FIFO reads, and checks that 1 leaves in order and 17 leaves
 after 16.
+
+Pool head ahead of a late bypass load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pool head that had just reached the lane used to start while the bypass
+head register was empty and no deferred message was eligible. A case in the
+channel's unit bench showed that this lets a pool message pass a bypass
+message of its stream that the input queue loads a cycle late. The pipeline
+model reaches the case once the bypass list's registered check is modelled,
+and not before. In the trace, 1 is held and drained behind 0 (ticket 1),
+and 2 and 3 are deferred on ticket 1. Once 1 has started, 2 waits in the
+bypass head register for a credit while 3 is eligible in its list. 5 is
+held, and once ``pool_done`` has reached the stream table 4 fills the gap on
+the bypass path, so 4 waits in the bypass list and 5 takes ticket 2. 2
+leaves and 3 is loaded, and when 3 leaves, the registered check of 4 still
+sees 3 eligible. In the next cycle the head register is empty and no
+deferred message is eligible, so 5, which has just reached the lane, starts
+in the cycle in which 4 is loaded.
+
+A pool head that is not settled now also waits while ``bypass_blocked`` is
+set, and the model with that rule finds no error. A settled head keeps the
+registered check alone, since the bypass message that loads late was
+already queued in the cycle of that check. The testbench run
+``pool_order`` covers the case.
 
 Deferred count stored with a pool_done
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -451,12 +491,8 @@ always whole, so neither the limit for a bypass message whose beats are
 still to come nor the test of its last beat is checked. The limit on loads
 straight from the input register never decides a load, because the model
 reads the FIFO only while the deferred list has room for every beat in
-flight. The registered stream check of the bypass head register is not
-modelled, and the model's bypass list waits for an eligible deferred message
-in every cycle, so it allows fewer orders than the RTL there. The overdue
-flag of the pool head is a free input rather than a count of 15 cycles. The
-attribution of
-``pool_done`` to streams in request order is checked only in the message
+flight. The overdue flag of the pool head is a free input rather than a
+count of 15 cycles. The attribution of ``pool_done`` to streams in request order is checked only in the message
 model, with two streams. In both models a gap timer may expire while a
 header of its own stream waits at the FIFO head, which the design decides
 first, so the models allow more orders than the design. The scaled sequence

@@ -102,9 +102,10 @@ var
   started: ticket_t;
   pool_lane: array [0..POOL_DEPTH - 1] of id_t;
   pool_count: 0..POOL_DEPTH;
+  head_checked: boolean;
+  head_blocked_q: boolean;
   pool_start: boolean;
-  pool_start_late: boolean;
-  pool_checked: boolean;
+  pool_settled: boolean;
   pool_blocked: boolean;
   credit: 0..CREDITS;
 
@@ -169,9 +170,8 @@ begin
   return false;
 end;
 
--- what the registered check of the pool head looks for: a bypass message of
--- its stream from the input register to the bypass head register, or an
--- eligible deferred one
+-- the queue's check of the pool head's stream: a bypass message from the
+-- input register to the bypass head register, or an eligible deferred one
 function pool_head_blocked(): boolean;
 begin
   return !isundefined(bypass_head) | bypass_count > 0
@@ -217,17 +217,20 @@ rule "core cycle"
   & !(read_grant & isundefined(top_read))
   & !(done_in & done_pending = 0)
   & !(pool_turn & (pool_count = 0 | isundefined(bypass_head) | credit = 0
-                   | !pool_checked | pool_start_late))
+                   | !pool_settled))
 ==>
 var expire: boolean;
 var draining: boolean;
 var defers: boolean;
 var check_now: boolean;
+var head_now: boolean;
+var head_standing: boolean;
+var head_popped: boolean;
 var lane_standing: boolean;
 var pool_free: boolean;
+var pool_behind: boolean;
 var freed: array [slot_t] of boolean;
 var sent_start: boolean;
-var checked: boolean;
 var waits: ticket_t;
 var slot: slot_t;
 var beat: beat_t;
@@ -246,6 +249,9 @@ begin
   draining := enqueued != done_seen;
   defers := draining & enqueued - done_seen <= DEFER_BACKLOG;
   check_now := pool_head_blocked();
+  head_now := eligible_deferred();
+  head_standing := bypass_count > 0;
+  head_popped := false;
   lane_standing := pool_count > 0;
   request := run_request;
   undefine run_request;
@@ -253,17 +259,19 @@ begin
   undefine this_write;
 
   -- channel
-  -- A pool head that stood in the previous cycle goes on the registered
-  -- check, except in the second cycle after a pool message started, when the
-  -- eligible flags that its start sets are not yet in that check. Otherwise it
-  -- starts only while the bypass head register is empty and no deferred
-  -- message is eligible, and not in the cycle after a pool message started
-  -- while a deferred message is queued.
-  pool_free := (pool_checked & !pool_start_late) ? !pool_blocked
+  -- A pool head is settled once it stood in the previous cycle and no pool
+  -- message started two cycles before, since the eligible flags that a start
+  -- sets are not in the registered check until then. A settled head goes on
+  -- that check. Any other head starts only while the bypass head register is
+  -- empty, no deferred message is eligible and the queue's unregistered check
+  -- of its stream is clear, and not in the cycle after a pool message
+  -- started while a deferred message is queued.
+  pool_free := pool_settled ? !pool_blocked
     : isundefined(bypass_head) & !eligible_deferred() & !(defer_count > 0 & pool_start);
+  pool_behind := !pool_settled & check_now;
   sent_start := false;
   if credit > 0 then
-    if pool_count > 0 & pool_free & (isundefined(bypass_head) | pool_turn) then
+    if pool_count > 0 & pool_free & !pool_behind & (isundefined(bypass_head) | pool_turn) then
       if started + (pool_start ? 1 : 0) = enqueued then
         error "pool message left with no ticket outstanding";
       endif;
@@ -332,17 +340,24 @@ begin
   -- A listed bypass message has all its beats queued and loads at any
   -- deferred count. The input register's beat is treated as the first of a
   -- longer message, as the queue cannot tell.
+  -- The list head's stream check is registered, so a head that stood in the
+  -- previous cycle waits on the eligible flags of that cycle. Behind a
+  -- deferred message that has just left the list it can therefore load a
+  -- cycle late, while the head register stands empty.
   if isundefined(bypass_head) then
     if defer_count > 0 & deferred[0].wait = 0 then
       bypass_head := deferred[0].id;
       if defer_count > 1 then deferred[0] := deferred[1]; endif;
       defer_count := defer_count - 1;
       undefine deferred[defer_count];
-    elsif bypass_count > 0 & !eligible_deferred() then
-      bypass_head := bypass_lane[0];
-      if bypass_count > 1 then bypass_lane[0] := bypass_lane[1]; endif;
-      bypass_count := bypass_count - 1;
-      undefine bypass_lane[bypass_count];
+    elsif bypass_count > 0 then
+      if !(head_checked ? head_blocked_q : eligible_deferred()) then
+        bypass_head := bypass_lane[0];
+        if bypass_count > 1 then bypass_lane[0] := bypass_lane[1]; endif;
+        bypass_count := bypass_count - 1;
+        undefine bypass_lane[bypass_count];
+        head_popped := true;
+      endif;
     elsif !isundefined(top_beat.id) & !top_beat.pool & !top_beat.defer
           & !eligible_deferred() & defer_count < DEFER_LIMIT then
       bypass_head := top_beat.id;
@@ -530,14 +545,14 @@ begin
     end;
   endif;
 
-  -- channel registers
-  -- pool_start_late and pool_blocked are read only while pool_checked is
-  -- set, so they take fixed values while it is clear to keep the state
-  -- count down
-  checked := lane_standing & !sent_start;
-  pool_start_late := checked & pool_start;
-  pool_blocked := checked & !pool_start ? check_now : true;
-  pool_checked := checked;
+  -- registered checks
+  -- head_blocked_q and pool_blocked are read only while their head is
+  -- checked or settled, so they take fixed values otherwise to keep the
+  -- state count down
+  head_checked := head_standing & !head_popped;
+  head_blocked_q := head_checked ? head_now : true;
+  pool_settled := lane_standing & !sent_start & !pool_start;
+  pool_blocked := pool_settled ? check_now : true;
   pool_start := sent_start;
 end;
 end;
@@ -588,9 +603,10 @@ begin
   started := 0;
   undefine pool_lane;
   pool_count := 0;
+  head_checked := false;
+  head_blocked_q := true;
   pool_start := false;
-  pool_start_late := false;
-  pool_checked := false;
+  pool_settled := false;
   pool_blocked := true;
   credit := 0;
 end;
