@@ -53,6 +53,7 @@ module rob_top_ring (
   logic        status_request_core;
   logic        status_ack;
   logic        status_ack_ring;
+  logic        status_primed;
   logic [15:0] corrected_count;
   logic [15:0] uncorrectable_count;
   logic [15:0] corrected_hold;
@@ -193,14 +194,11 @@ module rob_top_ring (
     .q  (status_request_core)
   );
 
+  // the acknowledge and the holds have no reset, so that a core reset cannot reload the holds
+  // while the ring copies them. in reset they take the cleared counters on the next request.
   always_ff @(posedge core_clk) begin
-    if (!core_srst_n) begin
-      status_ack <= status_request_core;
-      corrected_hold <= 16'd0;
-      uncorrectable_hold <= 16'd0;
-      free_hold <= 9'd256;
-    end else if (status_request_core != status_ack) begin
-      status_ack <= status_request_core;
+    status_ack <= status_request_core;
+    if (status_request_core != status_ack) begin
       corrected_hold <= corrected_count;
       uncorrectable_hold <= uncorrectable_count;
       free_hold <= free_slots;
@@ -213,17 +211,23 @@ module rob_top_ring (
     .q  (status_ack_ring)
   );
 
+  // the first acknowledge after a ring reset may answer a request from before it, or none at
+  // power-up, so the holds are copied from the second round on
   always_ff @(posedge ring_clk) begin
     if (!ring_srst_n) begin
       status_request <= 1'b0;
+      status_primed <= 1'b0;
       corrected_shadow <= 16'd0;
       uncorrectable_shadow <= 16'd0;
       free_shadow <= 9'd256;
     end else if (status_ack_ring == status_request) begin
       status_request <= !status_request;
-      corrected_shadow <= corrected_hold;
-      uncorrectable_shadow <= uncorrectable_hold;
-      free_shadow <= free_hold;
+      status_primed <= 1'b1;
+      if (status_primed) begin
+        corrected_shadow <= corrected_hold;
+        uncorrectable_shadow <= uncorrectable_hold;
+        free_shadow <= free_hold;
+      end
     end
   end
 
@@ -233,16 +237,17 @@ module rob_top_ring (
     else $error("config_data changed between its request toggle and the returned acknowledge");
 
   // the core answers a ring request by loading the holds and toggling status_ack, and the ring
-  // takes them as it sends its next request, so until then the two toggles agree
-  corrected_hold_stable: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1)
+  // takes them as it sends its next request, so until then the two toggles agree. the checks
+  // stay on through a core reset.
+  corrected_hold_stable: assert property (@(posedge core_clk) disable iff ($isunknown({status_request_core, status_ack}))
     status_request_core == status_ack |=> $stable(corrected_hold))
     else $error("corrected_hold changed before the ring took it");
 
-  uncorrectable_hold_stable: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1)
+  uncorrectable_hold_stable: assert property (@(posedge core_clk) disable iff ($isunknown({status_request_core, status_ack}))
     status_request_core == status_ack |=> $stable(uncorrectable_hold))
     else $error("uncorrectable_hold changed before the ring took it");
 
-  free_hold_stable: assert property (@(posedge core_clk) disable iff (core_srst_n !== 1'b1)
+  free_hold_stable: assert property (@(posedge core_clk) disable iff ($isunknown({status_request_core, status_ack}))
     status_request_core == status_ack |=> $stable(free_hold))
     else $error("free_hold changed before the ring took it");
 
