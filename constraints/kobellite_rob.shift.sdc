@@ -18,9 +18,13 @@ set_clock_uncertainty -setup 100 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
 # test controls
-# scan_en and test_mode are held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# test_mode and scan_en are high while the chains shift. scan_en is held only at the scan flops'
+# own enables, found by their scan input: held at the port, it would reach the test enable of
+# every clock gate, through which the timing tool passes no rising edge, and leave every
+# register behind a gate without a clock.
 set_case_analysis 1 [get_ports test_mode]
+set scan_flops [get_cells -of_objects [get_pins -hierarchical */SI]]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 
 # variation
 set_timing_derate -early 0.95
@@ -57,6 +61,12 @@ set_input_delay {*}$ring_reference -max 2000 [get_ports ring_in_*]
 set_input_delay {*}$ring_reference -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_reference -max 2000 [get_ports ring_out_*]
 set_output_delay {*}$ring_reference -min 0 [get_ports ring_out_*]
+
+# scan enable
+# scan_en reaches the test enables of the clock gates in every domain, and is timed against the
+# core clock as the scan inputs of the core chains are
+set_input_delay {*}$core_reference -max 250 [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 
 # scan chains
 # chain 8N+c is chain c of u_portN, chains 64 to 70 are the top's own on core_clk and 71 is on ring_clk.

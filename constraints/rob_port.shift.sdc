@@ -16,9 +16,13 @@ set_clock_uncertainty -setup 100 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
 # test controls
-# scan_en and test_mode are held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# test_mode and scan_en are high while the chains shift. scan_en is held only at the scan flops'
+# own enables, found by their scan input: held at the port, it would reach the test enable of
+# every clock gate, through which the timing tool passes no rising edge, and leave every
+# register behind a gate without a clock.
 set_case_analysis 1 [get_ports test_mode]
+set scan_flops [get_cells -of_objects [get_pins -hierarchical */SI]]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 
 # variation
 set_timing_derate -early 0.95
@@ -59,6 +63,12 @@ set_input_delay {*}$ring_reference -max 2000 $ring_inputs
 set_input_delay {*}$ring_reference -min 0 $ring_inputs
 set_output_delay {*}$ring_reference -max 2500 [get_ports ring_out_*]
 set_output_delay {*}$ring_reference -min 0 [get_ports ring_out_*]
+
+# scan enable
+# scan_en reaches the test enables of the clock gates in every domain, and is timed against the
+# core clock as the scan inputs of the core chains are
+set_input_delay {*}$core_reference -max 1000 [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 
 # scan chains
 # chains 0 to 3 shift on core_clk, 4 to 6 on lnk_clk and 7 on ring_clk.

@@ -29,6 +29,8 @@ zero exit status, a ``PASS`` line and no ``FAIL`` line.
    targets-clocks       ``clock_tree.tcl``             sign-off runs of both levels, skew  see "Clock trees"                 9, 10
                                                        schedule
    targets-flat         ``flat_timing.tcl``            sign-off runs of both levels        no negative setup or hold slack   6, 11
+   targets-clocked      ``check_clocked.tcl``          last DEF of both levels, with       every register gets an active     6, 11
+                                                       each mode's constraints             clock edge
    ===================  =============================  ==================================  ================================  =====
 
 The last stage of a level is the latest of ``placed``, ``clock``, ``route``
@@ -89,6 +91,17 @@ partitions that the top places times the partition's count, and it must lie
 within 15% of the 290,000 cells that the requirements estimate (35,000 at the
 top and 32,000 in each partition). A component without a placement status
 fails the check.
+
+Clocked registers
+~~~~~~~~~~~~~~~~~
+
+``check_clocked.tcl`` reads the last DEF of one level with the constraints of
+one mode and fails when no clock's active edge reaches the clock pin of a
+register. The active edge is taken from the register's clock-to-output arcs.
+``make targets-clocked`` runs it for both levels in both modes, the top with
+the partitions as their timing views, so each run covers the registers of its
+own level. The failure lists the registers without a clock by name, with the
+bit indices left out.
 
 Latency
 -------
@@ -198,13 +211,14 @@ The top's constraints bound only the crossings of the top's own logic, so
 the flat session applies the crossing bounds of the partition's constraints
 of the same mode to every partition instance, with that port's link clock.
 
-In the shift mode the constraints are read with ``scan_en`` free. With
-``scan_en`` held at 1, the timing tool passes no rising edge through a clock
-gate whose test enable is held at 1, which left every register behind a clock
-gate untimed and out of the mean clock arrival that the scan ports' budgets
-count from. Free, it times the scan paths as in the mode, and the functional
-paths at the shift period as well. The session fails if the shift
-constraints do not hold ``scan_en`` by exactly one case analysis.
+In the shift mode ``scan_en`` is held at 1 only at the ``SE`` pins of the
+scan flops, which the constraints find by their scan input, and has a budget
+at its port like the scan inputs. Held at the port, it would reach the test
+enable of every clock gate, and the timing tool passes no rising edge through
+a gate whose test enable is held at 1. Every register behind a clock gate
+would then be untimed and left out of the mean clock arrival that the scan
+ports' budgets count from. The session fails if the shift constraints hold the
+``scan_en`` port by case analysis.
 
 Before the levels are routed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -241,6 +255,8 @@ unless every check fails on its case with a ``FAIL`` line.
    latency      a bench log with a bypass beat 400 ps past its bound
    clocks       a skew schedule with an offset of 150 ps
    flat timing  a sign-off folder without parasitics
+   clocked      the partition's shift constraints with ``scan_en`` held at 1
+                at the port
    ===========  ==============================================================
 
 ``make targets-negative-clocks`` holds the clock check to the layout. Its

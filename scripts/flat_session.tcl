@@ -39,23 +39,17 @@ if {[llength $partitions] != 8} {
   exit 1
 }
 
-# the shift mode holds scan_en high, and a clock gate whose test enable is held at 1 passes
-# no rising edge in the timing tool, which leaves every register behind a clock gate untimed
-# there. the shift constraints are therefore read with scan_en free: the scan paths are timed
-# as in the mode, and the functional paths at the shift period as well.
+# the shift mode holds scan_en at the scan flops' own enables. held at the port, it would reach
+# the test enable of every clock gate, through which the timing tool passes no rising edge, and
+# leave every register behind a gate untimed, so such constraints are refused.
 if {$mode eq "shift"} {
   set file [open $sdc]
-  set lines [split [read $file] \n]
+  set held [lsearch -all -regexp [split [read $file] \n] {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?scan_en}]
   close $file
-  set held [lsearch -all -regexp $lines {^set_case_analysis 1 \[get_ports scan_en\]}]
-  if {[llength $held] != 1} {
-    puts "FAIL constraints: [llength $held] case analyses on scan_en in $sdc, 1 expected"
+  if {[llength $held] > 0} {
+    puts "FAIL constraints: $sdc holds the scan_en port by case analysis, which stops the clock at every clock gate"
     exit 1
   }
-  set free_sdc [file tempfile free_path .sdc]
-  puts $free_sdc [join [lreplace $lines $held $held] \n]
-  close $free_sdc
-  set sdc $free_path
 }
 
 # the constraints come first, because a load set on a net with parasitics is not applied to

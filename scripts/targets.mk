@@ -41,12 +41,13 @@ clock_check = env BUILD=$(TARGETS_LEVELS) SCHEDULE=$(1) TOP_OUT=$(2) PORT_OUT=$(
 
 .PHONY: targets targets-rob_port targets-kobellite_rob targets-hold-port targets-hold-top targets-utilization \
 	targets-channels targets-outline targets-slvt targets-cells targets-latency targets-clocks targets-flat \
-	targets-flat-func targets-flat-shift targets-stub targets-negative targets-negative-clocks
+	targets-flat-func targets-flat-shift targets-clocked targets-clocked-port targets-clocked-top targets-stub \
+	targets-negative targets-negative-clocks
 
 targets: targets-rob_port targets-kobellite_rob
-targets-rob_port: targets-hold-port targets-utilization
+targets-rob_port: targets-hold-port targets-utilization targets-clocked-port
 targets-kobellite_rob: targets-hold-top targets-channels targets-outline targets-slvt targets-cells targets-latency \
-	targets-clocks targets-flat
+	targets-clocks targets-flat targets-clocked-top
 
 # layout
 targets-hold-port:
@@ -72,6 +73,20 @@ targets-slvt:
 
 targets-cells:
 	@$(call check,cells,scripts/placed_cells.sh $(TOP_LAYOUT).def $(PORT_LAYOUT).def)
+
+# every register gets its clock's active edge in each mode, on the last layout of each level
+CLOCKED_MODES := func shift
+# $(call clocked,LEVEL,DEF,MODE[,SDC])
+clocked = $(call check,clocked_$(1)_$(3),env BUILD=$(TARGETS_LEVELS) LEVEL=$(1) MODE=$(3) DEF=$(2) $(if $(4),SDC=$(4)) \
+  $(LAYOUT_SESSION) scripts/check_clocked.tcl)
+
+targets-clocked: targets-clocked-port targets-clocked-top
+
+targets-clocked-port:
+	@failed=0; $(foreach mode,$(CLOCKED_MODES),$(call clocked,rob_port,$(PORT_LAYOUT).def,$(mode)) || failed=1;) exit $$failed
+
+targets-clocked-top:
+	@failed=0; $(foreach mode,$(CLOCKED_MODES),$(call clocked,kobellite_rob,$(TOP_LAYOUT).def,$(mode)) || failed=1;) exit $$failed
 
 # latency run of the top-level bench; its own failure shows in the log, which the check reads
 targets-latency:
@@ -123,6 +138,9 @@ targets-negative:
 	  $(LAYOUT_SESSION) scripts/check_route.tcl)
 	@$(call must_fail,flat,env BUILD=$(TARGETS_LEVELS) MODE=func TOP_OUT=$(CASES)/no_parasitics PORT_OUT=$(CASES)/no_parasitics \
 	  $(TIMING_SESSION) scripts/flat_timing.tcl)
+	@{ cat constraints/rob_port.shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(CASES)/scan_en_held.sdc
+	@$(call must_fail,clocked,env BUILD=$(TARGETS_LEVELS) LEVEL=rob_port MODE=shift DEF=$(PORT_LAYOUT).def \
+	  SDC=$(CASES)/scan_en_held.sdc $(LAYOUT_SESSION) scripts/check_clocked.tcl,clocked)
 
 # the clock check's cases, timed on the sign-off runs that the check reads
 # the case with moved clock buffers has parasitics of its own, which it merges into its own folder

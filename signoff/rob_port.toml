@@ -120,6 +120,13 @@ from = ["lnk_rst_n"]
 modes = ["shift"]
 reason = "the same synchronizer in shift, whose first two stages are no scan cells"
 
+# scan enable in shift
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "high for the whole shift and changed only between shift and capture. Its budget counts from core_clk, and it also reaches the test enables of the link domain's clock gates"
+
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]

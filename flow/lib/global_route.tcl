@@ -47,9 +47,9 @@ report_clock_slack $build/global.slack
 global_route -start_incremental
 
 # scan enable
-# both modes hold scan_en by case analysis, so design repair would pass by its net, which
-# reaches every scan flop. the case analysis is lifted while the design is repaired, with 10%
-# of each slew limit in hand for extraction, and restored by reading the constraints again.
+# the functional mode holds scan_en by case analysis, so design repair would pass by its net,
+# which reaches every scan flop. the case analysis is lifted while the design is repaired, with
+# 10% of each slew limit in hand for extraction, and restored by reading the constraints again.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 read_sdc $::env(SDC)
