@@ -583,54 +583,37 @@ module kobellite_rob_tb;
   rob_message latency_worst [2];
   longint pool_left_ps [PORTS][STREAM_COUNT];
 
-  // Headers read from link FIFO 0 and beats released on channel 0, by message id, in core
-  // clock edges, for bounds counted in cycles from the read. A header seen first in the head
-  // register in cycle 1 was read in cycle 0. The edges are counted, since the simulator's time
-  // steps can make the clock period differ from core_period_ps.
+  // beats released on channel 0 by message id, in counted core clock edges, since the
+  // simulator's time steps can make the clock period differ from core_period_ps
   longint core_edge;
-  longint fifo_read_edge [int unsigned];
   longint release_edge [int unsigned][$];
   int unsigned release_id;
 
   always @(posedge core_clk) begin
     core_edge++;
-    if (test_name == "latency") begin
-      if (dut.u_port0.head_valid === 1'b1 && dut.u_port0.head_sop === 1'b1
-          && !fifo_read_edge.exists(dut.u_port0.head_data[95:64])) begin
-        fifo_read_edge[dut.u_port0.head_data[95:64]] = core_edge - 1;
-      end
-      if (rel_valid[0] === 1'b1) begin
-        if (rel_sideband[0][0]) release_id = rel_data[0][95:64];
-        release_edge[release_id].push_back(core_edge);
-      end
+    if (test_name == "latency" && rel_valid[0] === 1'b1) begin
+      if (rel_sideband[0][0]) release_id = rel_data[0][95:64];
+      release_edge[release_id].push_back(core_edge);
     end
   end
 
-  // 3: header on the bypass lane, 4: first beat of a held message, from its filler's read
-  function automatic void check_latency_from_read(rob_message message);
-    rob_message trigger;
-    int limit;
-    int figure;
-    longint cycles;
-    longint over;
-    trigger = message.check_latency == 3 ? message : message.filler;
-    limit = message.check_latency == 3 ? BYPASS_CYCLES : HELD_CYCLES;
-    figure = message.check_latency == 3 ? 0 : 1;
-    if (trigger == null || !fifo_read_edge.exists(trigger.id) || !release_edge.exists(message.id)) begin
-      fail($sformatf("%s has no FIFO read or release to measure from", message.name()));
-      return;
-    end
-    cycles = release_edge[message.id][0] - fifo_read_edge[trigger.id];
-    over = (cycles - limit) * core_period_ps;
-    $display("latency: %s first beat at cycle %0d after the FIFO read of %s", message.name(), cycles, trigger.name());
-    if (over > latency_worst_ps[figure] || latency_worst[figure] == null) begin
-      latency_worst_ps[figure] = over;
-      latency_worst[figure] = message;
-    end
-    if (over > 0) begin
-      fail($sformatf("%s left its first beat %0d core cycles after the FIFO read of %s, limit %0d", message.name(),
-                     cycles, trigger.name(), limit));
-    end
+  // Every message measured for latency, with the message whose FIFO read starts its count
+  // (itself on the bypass lane, its filler when held), its limit in core cycles, and whether
+  // it was sent into contention. A monitor that sees inside the design reads these to count
+  // the cycles from the read exactly.
+  int latency_port [$];
+  int unsigned latency_id [$];
+  int unsigned latency_trigger [$];
+  int latency_limit [$];
+  bit latency_contended [$];
+  bit contended_message [int unsigned];
+
+  function automatic void publish_latency(rob_message message, rob_message trigger, int limit);
+    latency_port.push_back(message.port);
+    latency_id.push_back(message.id);
+    latency_trigger.push_back(trigger.id);
+    latency_limit.push_back(limit);
+    latency_contended.push_back(contended_message.exists(message.id));
   endfunction
 
   function automatic void check_latency(rob_message message);
@@ -639,6 +622,7 @@ module kobellite_rob_tb;
     longint link_ps;
     link_ps = longint'(LINK_PERIOD_PS + 0.5);
     if (message.check_latency == 1) begin
+      publish_latency(message, message, BYPASS_CYCLES);
       for (int k = 0; k < message.length; k++) begin
         bound = message.pin_ps[message.length - 1] + (LINK_PIPE_EDGES + k) * link_ps
               + (SYNC_READ_EDGES + BYPASS_CYCLES) * core_period_ps;
@@ -653,12 +637,12 @@ module kobellite_rob_tb;
         end
       end
     end
-    if (message.check_latency == 3 || message.check_latency == 4) check_latency_from_read(message);
     if (message.check_latency == 2) begin
       if (message.filler == null) begin
         fail($sformatf("%s has no filler to measure from", message.name()));
         return;
       end
+      publish_latency(message, message.filler, HELD_CYCLES);
       bound = message.filler.pin_ps[message.filler.length - 1] + LINK_PIPE_EDGES * link_ps
             + (SYNC_READ_EDGES + HELD_CYCLES) * core_period_ps;
       over = message.release_ps[0] - bound;
@@ -1297,9 +1281,7 @@ module kobellite_rob_tb;
   endtask
 
   // beats on each channel while the links are measured
-  // and idle cycles while the input queue holds back the partition
   int channel_window_beats [PORTS];
-  int channel_window_held [PORTS];
   int channel_window_cycles;
 
   always @(posedge core_clk) begin
@@ -1307,7 +1289,6 @@ module kobellite_rob_tb;
       channel_window_cycles++;
       for (int p = 0; p < PORTS; p++) begin
         if (rel_valid[p] === 1'b1) channel_window_beats[p]++;
-        else if (dut.beat_hold[p] === 1'b1) channel_window_held[p]++;
       end
     end
   end
@@ -1329,17 +1310,13 @@ module kobellite_rob_tb;
     end
     wait_ns(1000 * LINK_PERIOD_PS / 1000.0);
     channel_window_cycles = 0;
-    for (int p = 0; p < PORTS; p++) begin
-      channel_window_beats[p] = 0;
-      channel_window_held[p] = 0;
-    end
+    for (int p = 0; p < PORTS; p++) channel_window_beats[p] = 0;
     measure_stalls(10000 * LINK_PERIOD_PS / 1000.0, total);
     for (int p = 0; p < PORTS; p++) begin
       groups = real'(channel_window_beats[p]) / 20.0;
-      $display("busy_stream: order %s link %0d phase %0.0f ps stalled %0d of %0d link cycles; channel idle %0d of %0d core cycles, %0.2f a group, %0.2f of them while held",
+      $display("busy_stream: order %s link %0d phase %0.0f ps stalled %0d of %0d link cycles; channel idle %0d of %0d core cycles, %0.2f a group",
                label, p, link_phase_ps[p], stall_cycles[p], window_cycles[p], channel_window_cycles - channel_window_beats[p],
-               channel_window_cycles, real'(channel_window_cycles - channel_window_beats[p]) / groups,
-               real'(channel_window_held[p]) / groups);
+               channel_window_cycles, real'(channel_window_cycles - channel_window_beats[p]) / groups);
     end
     $display("busy_stream: order %s stalled %0d link cycles", label, total);
     wait_quiet(8000);
@@ -1362,7 +1339,10 @@ module kobellite_rob_tb;
 
   // A five-beat early message followed by its filler after 0 to 5 idle link cycles, with the
   // filler header-only or five beats, three times each at drifting link phases. The held message
-  // must leave within the held bound and send its five beats in consecutive core cycles.
+  // must send its five beats in consecutive core cycles.
+  // The filler's FIFO read comes up to 2.3 core cycles later here than the pin-edge bounds allow
+  // for, so those bounds are not applied. Both messages are published, and the latency monitor
+  // counts their cycles from the read.
   task automatic run_latency_close_filler();
     rob_message early;
     rob_message filler;
@@ -1374,8 +1354,6 @@ module kobellite_rob_tb;
         for (int filler_data = 0; filler_data < 2; filler_data++) begin
           filler = stream_message(0, SNOOP, 5, filler_data);
           early = stream_message(0, SNOOP, 5, 1);
-          early.check_latency = 4;
-          filler.check_latency = 3;
           send(early, 30 + round);
           send(filler, idle);
           held.push_back(early);
@@ -1383,6 +1361,15 @@ module kobellite_rob_tb;
       end
     end
     wait_quiet(2500);
+
+    foreach (held[i]) begin
+      if (held[i].filler == null) begin
+        fail($sformatf("held %s has no filler to measure from", held[i].name()));
+        continue;
+      end
+      publish_latency(held[i].filler, held[i].filler, BYPASS_CYCLES);
+      publish_latency(held[i], held[i].filler, HELD_CYCLES);
+    end
 
     gaps = 0;
     foreach (held[i]) begin
@@ -1441,6 +1428,7 @@ module kobellite_rob_tb;
       if (i % 3 == 2) message = response_message(0, i % 2, bench_random);
       else message = stream_message(0, 2'(i % 2), 4, i % 4 == 1);
       message.check_latency = 1;
+      contended_message[message.id] = 1;
       send(message, 7);
     end
     wait_quiet(2500);
