@@ -43,6 +43,15 @@ probe-hold:
 	  +test=$(TEST) +seed=$(SEED) +period_ns=0.833 > $(BUILD)/sim/probe_hold.log 2>&1; status=$$?; \
 	  grep -E '^(HOLD|FIGURE)' $(BUILD)/sim/probe_hold.log; test $$status -eq 0 && grep -q '^HOLD port 7' $(BUILD)/sim/probe_hold.log
 
+# the latency run with a monitor that counts core cycles from each header's read out of link FIFO 0
+.PHONY: sim-latency
+sim-latency:
+	@mkdir -p $(BUILD)/sim
+	poppy sim --timescale 1ns/1ps -nospecify --top kobellite_rob_tb --top rob_latency_monitor $(BENCH_FILES) tb/rob_latency_monitor.sv \
+	  +test=latency +seed=$(SEED) +period_ns=0.833 > $(BUILD)/sim/latency_monitor.log 2>&1; status=$$?; \
+	  grep -E '^(latency from read: worst|BENCH)' $(BUILD)/sim/latency_monitor.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/sim/latency_monitor.log
+
 # scan shift through every chain of the placed netlists, in the four-state simulator:
 # make scan-shift runs both levels, and scan-shift-broken must fail on a netlist with a chain broken
 SCAN = $(BUILD)/scan_shift
