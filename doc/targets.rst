@@ -25,7 +25,7 @@ zero exit status, a ``PASS`` line and no ``FAIL`` line.
    targets-channels     ``partition_channels.tcl``     top, last DEF                       every channel under 10 um         7
    targets-outline      ``outline_ratio.tcl``          top, last DEF                       3:1, held to 2.7 to 3.3           7
    targets-cells        ``placed_cells.sh``            last DEF of both levels             290,000 cells, held to 15%        5
-   targets-latency      ``latency.sh``                 log of the bench's latency run      9 and 13 core cycles              13
+   targets-latency      ``latency.sh``                 log of the monitored latency run    9 and 13 core cycles              13
    targets-clocks       ``clock_tree.tcl``             sign-off runs of both levels, skew  see "Clock trees"                 9, 10
                                                        schedule
    targets-flat         ``flat_timing.tcl``            sign-off runs of both levels        no negative setup or hold slack   6, 11
@@ -106,23 +106,32 @@ bit indices left out.
 Latency
 -------
 
-The top-level bench's latency run (``make sim-bench TEST=latency``, or
-``run.test=latency.log`` under a sign-off run's ``bench`` folder) prints the
-margin of its worst bypass beat and of its worst first beat of a held message:
+The latency run of the top-level bench is made with a monitor beside it
+(``make sim-latency``). The bench lists every message that it measures, with
+the message whose FIFO read starts the count (the message itself on the bypass
+lane, its filler when it is held) and its limit. The monitor counts core clock
+edges from the header's read into the head register of link FIFO 0 (cycle 0)
+to the first beat on channel 0, and prints the worst count of each kind:
 
 .. code-block:: text
 
-   latency: worst bypass beat 1042 ps inside its bound (...)
-   latency: worst held first beat 1768 ps inside its bound (...)
+   latency from read: worst bypass 7 cycles (...)
+   latency from read: worst held 13 cycles (...)
 
-The bench places each bound 9 or 13 core cycles after the FIFO read, which it
-takes as 4 link cycles and 3 core cycles after the pin edge of the message's
-last beat. A margin of ``M`` ps is therefore a latency of ``9 - M / T`` or
-``13 - M / T`` core cycles, where ``T`` is the core period that the log states.
-The check fails when either latency is over its limit, when a figure is
-missing, or when the run did not end with ``BENCH PASS``.
+Messages that the run sends during a long drain are printed too, but are held
+to no limit, because both limits apply without contention. The monitor raises
+an error for a message over its limit and for one without a read or a release
+to count. The check fails when either figure is over its limit or missing,
+when the log holds an error, or when the run did not end with ``BENCH PASS``.
 ``make targets-latency`` runs the simulator first and reads
-``$(BUILD)/sim/latency.log``, and ``LATENCY_LOG`` selects another log.
+``$(BUILD)/sim/latency_monitor.log``, and ``LATENCY_LOG`` selects another log.
+
+The bench's own latency checks, which the sign-off run also makes, see only
+the pins. They place each bound 4 link cycles and 3 core cycles after the pin
+edge of the message's last beat, before the 9 or 13 core cycles. A filler that
+follows a five-beat held message closely is read up to 2.3 core cycles later
+than that, so the bench checks only the gaps between such a held message's
+beats and leaves its latency and its filler's to the monitor.
 
 Flat timing
 -----------
@@ -252,7 +261,7 @@ unless every check fails on its case with a ``FAIL`` line.
    outline      the top's DEF with a square die
    SLVT         a threshold report with 30% SLVT cells
    cells        the top's DEF given as the partition's
-   latency      a bench log with a bypass beat 400 ps past its bound
+   latency      a latency log with a held first beat at cycle 14
    clocks       a skew schedule with an offset of 150 ps
    flat timing  a sign-off folder without parasitics
    clocked      the partition's shift constraints with ``scan_en`` held at 1

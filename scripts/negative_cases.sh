@@ -49,12 +49,12 @@ awk '/^DIEAREA/ { $7 = $8 } { print }' "$top_placed" > "$out/outline_square.def"
 # a partition with 30% of its cells in SLVT
 printf 'R 6000 60.0%%\nL 1000 10.0%%\nSL 3000 30.0%%\n' > "$out/slvt_over.threshold"
 
-# a bypass beat 400 ps past its bound
+# a held first beat one core cycle past its limit
 cat > "$out/latency_over.log" <<LOG
 test latency seed 1 core period 0.833 ns
-latency: worst bypass beat -400 ps inside its bound (#3 p0 req src1 seq2)
-latency: worst held first beat 1768 ps inside its bound (#24 p0 req src2 seq11 +data)
 BENCH PASS
+latency from read: worst bypass 7 cycles (#1 from the read of #1)
+latency from read: worst held 14 cycles (#14 from the read of #13)
 LOG
 
 # the routed partition with the wires of its first signal net taken out, and a router report

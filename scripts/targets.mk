@@ -10,7 +10,7 @@ FLAT_PORT ?= $(SIGNOFF_OUT)/rob_port
 SKEW_SCHEDULE ?= flow/kobellite_rob/skew_schedule.tsv
 # the two levels' parasitics merged into one file a corner, which the flat checks share
 FLAT_PARASITICS ?= $(TARGETS_OUT)/flat_parasitics
-LATENCY_LOG ?= $(BUILD)/sim/latency.log
+LATENCY_LOG ?= $(BUILD)/sim/latency_monitor.log
 
 LAYOUT_SESSION = openroad -threads $(TARGETS_THREADS) -no_splash -exit
 TIMING_SESSION = sta -no_splash -threads $(TARGETS_THREADS) -exit
@@ -88,9 +88,9 @@ targets-clocked-port:
 targets-clocked-top:
 	@failed=0; $(foreach mode,$(CLOCKED_MODES),$(call clocked,kobellite_rob,$(TOP_LAYOUT).def,$(mode)) || failed=1;) exit $$failed
 
-# latency run of the top-level bench; its own failure shows in the log, which the check reads
+# latency run of the top-level bench with its monitor; a failure shows in the log, which the check reads
 targets-latency:
-	@$(MAKE) --no-print-directory -f Makefile sim-bench TEST=latency BUILD=$(BUILD) || true
+	@$(MAKE) --no-print-directory -f Makefile sim-latency BUILD=$(BUILD) || true
 	@$(call check,latency,scripts/latency.sh $(LATENCY_LOG))
 
 # flat timing of the whole hierarchy from sign-off runs of both levels
