@@ -312,7 +312,10 @@ cycle 0 is the FIFO read of the header into the head register, and a row
 names the register that holds the beat or request during that cycle. The
 table follows the RTL as it stands. Without contention, the header is read
 from the link FIFO at most 4 link cycles and 3 core cycles after the
-``lnkN_clk`` edge that samples the message's last beat.
+``lnkN_clk`` edge that samples the message's last beat. The beats of an
+earlier message that still wait in the FIFO are contention here, since they
+are read first: a filler that follows a five-beat message within a link cycle
+is read up to 2.3 core cycles later.
 
 .. table:: Pipeline
 
