@@ -315,7 +315,7 @@ from the link FIFO at most 4 link cycles and 3 core cycles after the
 ``lnkN_clk`` edge that samples the message's last beat. The beats of an
 earlier message that still wait in the FIFO are contention here, since they
 are read first: a filler that follows a five-beat message within a link cycle
-is read up to 2.3 core cycles later.
+is read up to 2.3 core cycles after that bound (latency run, close-filler part).
 
 .. table:: Pipeline
 
