@@ -20,30 +20,36 @@ module rob_free_list #(
   logic [255:0]    has_data;
   logic [7:0]      take;
   logic [7:0][2:0] held;
+  logic [7:0][2:0] held_next;
   logic [7:0]      give_needed;
   logic [7:0]      own_found;
+  logic [7:0]      own_next;
   logic [7:0][3:0] own_index;
   logic [7:0]      shared_request;
+  logic [7:0]      request_next;
   logic [7:0]      give;
   logic [7:0][7:0] give_slot;
-  logic [7:0]      group_any;
-  logic [7:0]      group_two;
-  logic [7:0][3:0] group_first;
-  logic [7:0][3:0] group_second;
-  logic [7:0][3:0] group_index;
   logic [7:0]      group_usable;
-  logic [7:0][2:0] group_rank;
-  logic [3:0]      group_count;
+  logic [7:0][3:0] group_index;
+  logic [7:0]      group_next;
+  logic [7:0][3:0] group_next_index;
+  logic [7:0][7:0] group_rank;
   logic [7:0]      group_taken;
-  logic [7:0]      taken_last;
-  logic [7:0][3:0] taken_index;
-  logic [3:0]      request_count;
-  logic [7:0][2:0] request_rank;
-  logic [2:0]      shared_start;
+  logic [7:0][7:0] request_rank;
+  logic [7:0]      request_more;
+  logic [7:0]      group_more;
+  logic [27:0]     order;
+  logic [27:0]     order_next;
+  logic [7:0][7:0] ahead;
+  logic [7:0][7:0] ahead_next;
+  logic [7:0][7:0] usable_ahead;
+  logic [7:0][7:0] request_ahead;
+  logic [7:0][6:0] rank_slot;
   logic [7:0]      shared_grant;
   logic [7:0][6:0] shared_slot;
   logic [255:0]    reserve_mask;
   logic [255:0]    release_mask;
+  logic [15:0]     release_block;
   logic [255:0]    read_mask;
   logic [255:0]    written_set;
   logic [255:0]    written_data;
@@ -52,6 +58,51 @@ module rob_free_list #(
   logic [3:0]      take_total;
   logic [2:0]      release_total;
   logic [4:0]      free_change;
+
+  function automatic logic [3:0] lowest(logic [15:0] bits);
+    lowest = '0;
+    for (int position = 15; position >= 0; position--) begin
+      if (bits[position]) begin
+        lowest = 4'(position);
+      end
+    end
+  endfunction
+
+  // count as a thermometer: bit k is set when more than k bits are set
+  function automatic logic [7:0] more_than(logic [7:0] bits);
+    logic [7:0] sorted;
+    sorted = bits;
+    {sorted[0], sorted[2]} = {sorted[0] | sorted[2], sorted[0] & sorted[2]};
+    {sorted[1], sorted[3]} = {sorted[1] | sorted[3], sorted[1] & sorted[3]};
+    {sorted[4], sorted[6]} = {sorted[4] | sorted[6], sorted[4] & sorted[6]};
+    {sorted[5], sorted[7]} = {sorted[5] | sorted[7], sorted[5] & sorted[7]};
+
+    {sorted[0], sorted[4]} = {sorted[0] | sorted[4], sorted[0] & sorted[4]};
+    {sorted[1], sorted[5]} = {sorted[1] | sorted[5], sorted[1] & sorted[5]};
+    {sorted[2], sorted[6]} = {sorted[2] | sorted[6], sorted[2] & sorted[6]};
+    {sorted[3], sorted[7]} = {sorted[3] | sorted[7], sorted[3] & sorted[7]};
+
+    {sorted[0], sorted[1]} = {sorted[0] | sorted[1], sorted[0] & sorted[1]};
+    {sorted[2], sorted[3]} = {sorted[2] | sorted[3], sorted[2] & sorted[3]};
+    {sorted[4], sorted[5]} = {sorted[4] | sorted[5], sorted[4] & sorted[5]};
+    {sorted[6], sorted[7]} = {sorted[6] | sorted[7], sorted[6] & sorted[7]};
+
+    {sorted[2], sorted[4]} = {sorted[2] | sorted[4], sorted[2] & sorted[4]};
+    {sorted[3], sorted[5]} = {sorted[3] | sorted[5], sorted[3] & sorted[5]};
+
+    {sorted[1], sorted[4]} = {sorted[1] | sorted[4], sorted[1] & sorted[4]};
+    {sorted[3], sorted[6]} = {sorted[3] | sorted[6], sorted[3] & sorted[6]};
+
+    {sorted[1], sorted[2]} = {sorted[1] | sorted[2], sorted[1] & sorted[2]};
+    {sorted[3], sorted[4]} = {sorted[3] | sorted[4], sorted[3] & sorted[4]};
+    {sorted[5], sorted[6]} = {sorted[5] | sorted[6], sorted[5] & sorted[6]};
+    more_than = sorted;
+  endfunction
+
+  // bit k of a thermometer rank: the position is exactly the k-th
+  function automatic logic rank_is(logic [7:0] rank, int k);
+    rank_is = !rank[k] && (k == 0 || rank[k - 1]);
+  endfunction
 
   // boundary register
   always_ff @(posedge clk) begin
@@ -62,52 +113,56 @@ module rob_free_list #(
     end
   end
 
-  // gifts, own slots first
+  // own slots
   always_comb begin
     for (int port = 0; port < 8; port++) begin
+      logic [15:0] free;
+      logic        two;
+      free = available[16 * port +: 16];
+      two = (free & (free - 16'd1)) != 16'd0;
       give_needed[port] = held[port] < 3'(HELD) || take[port];
-      own_found[port] = 1'b0;
-      own_index[port] = '0;
-      for (int position = 15; position >= 0; position--) begin
-        if (available[16 * port + position]) begin
-          own_found[port] = 1'b1;
-          own_index[port] = 4'(position);
-        end
-      end
-      shared_request[port] = give_needed[port] && !own_found[port];
+      own_index[port] = lowest(free);
+      own_next[port] = (give_needed[port] ? two : own_found[port]) || release_block[port];
     end
   end
 
-  // shared search, first stage
-  always_ff @(posedge clk) begin
+  // shared offers for the next cycle
+  // a group offers its lowest free slot less the one it gives now, and a slot freed now is
+  // offered from the cycle after next
+  always_comb begin
     for (int group = 0; group < 8; group++) begin
       logic [15:0] free;
       logic [15:0] rest;
       free = available[128 + 16 * group +: 16];
-      rest = free & (free - 16'd1);
-      group_any[group] <= free != 16'd0;
-      group_two[group] <= rest != 16'd0;
-      group_first[group] <= 4'd0;
-      group_second[group] <= 4'd0;
-      for (int position = 15; position >= 0; position--) begin
-        if (free[position]) begin
-          group_first[group] <= 4'(position);
-        end
-        if (rest[position]) begin
-          group_second[group] <= 4'(position);
-        end
-      end
+      rest = free & ~(16'd1 << group_index[group]);
+      group_next[group] = group_taken[group] ? rest != 16'd0 : free != 16'd0;
+      group_next_index[group] = group_taken[group] ? lowest(rest) : lowest(free);
     end
   end
 
-  // the slot that a group gave in the previous cycle still shows as free here and is skipped
+  // order of the positions from the start
+  // one bit for each pair of positions, set when the lower one comes first. A turn of the start
+  // moves every pair on by one position.
   always_comb begin
-    group_usable = group_any;
-    for (int group = 0; group < 8; group++) begin
-      group_index[group] = group_first[group];
-      if (taken_last[group] && group_first[group] == taken_index[group]) begin
-        group_usable[group] = group_two[group];
-        group_index[group] = group_second[group];
+    for (int index = 0; index < 8; index++) begin
+      for (int other = 0; other < 8; other++) begin
+        if (other < index) begin
+          ahead[index][other] = order[index * (index - 1) / 2 + other];
+        end else if (other > index) begin
+          ahead[index][other] = !order[other * (other - 1) / 2 + index];
+        end else begin
+          ahead[index][other] = 1'b0;
+        end
+      end
+    end
+    for (int index = 0; index < 8; index++) begin
+      for (int other = 0; other < 8; other++) begin
+        ahead_next[index][other] = ahead[(index + 7) % 8][(other + 7) % 8];
+      end
+    end
+    for (int index = 1; index < 8; index++) begin
+      for (int other = 0; other < index; other++) begin
+        order_next[index * (index - 1) / 2 + other] = ahead_next[index][other];
       end
     end
   end
@@ -116,47 +171,32 @@ module rob_free_list #(
   // the k-th requesting port takes the slot of the k-th usable group, both counted from a start
   // that turns every cycle. Each group gives at most one slot a cycle, so up to eight ports are
   // served, and the turning start spreads the gifts over the groups.
-  function automatic logic [7:0][2:0] turned_rank(logic [7:0] bits, logic [7:0] after);
-    logic [3:0] counted;
-    logic [3:0] counted_after;
-    logic [3:0] count_after;
-    count_after = '0;
-    for (int index = 0; index < 8; index++) begin
-      count_after = count_after + 4'(bits[index] && after[index]);
-    end
-    counted = '0;
-    counted_after = '0;
-    for (int index = 0; index < 8; index++) begin
-      turned_rank[index] = after[index] ? counted_after[2:0] : 3'(count_after + counted);
-      counted = counted + 4'(bits[index]);
-      counted_after = counted_after + 4'(bits[index] && after[index]);
-    end
-  endfunction
-
   always_comb begin
-    logic [7:0] after;
+    request_more = more_than(shared_request);
+    group_more = more_than(group_usable);
     for (int index = 0; index < 8; index++) begin
-      after[index] = 3'(index) >= shared_start;
-    end
-    group_count = '0;
-    request_count = '0;
-    for (int index = 0; index < 8; index++) begin
-      group_count = group_count + 4'(group_usable[index]);
-      request_count = request_count + 4'(shared_request[index]);
-    end
-    group_rank = turned_rank(group_usable, after);
-    request_rank = turned_rank(shared_request, after);
-
-    for (int index = 0; index < 8; index++) begin
-      group_taken[index] = group_usable[index] && {1'b0, group_rank[index]} < request_count;
-      shared_grant[index] = shared_request[index] && {1'b0, request_rank[index]} < group_count;
+      group_rank[index] = more_than(usable_ahead[index]);
+      request_rank[index] = more_than(request_ahead[index]);
     end
 
-    for (int port = 0; port < 8; port++) begin
-      shared_slot[port] = '0;
+    // slot of the k-th usable group
+    for (int rank = 0; rank < 8; rank++) begin
+      rank_slot[rank] = '0;
       for (int group = 0; group < 8; group++) begin
-        if (group_usable[group] && group_rank[group] == request_rank[port]) begin
-          shared_slot[port] = shared_slot[port] | {3'(group), group_index[group]};
+        if (group_usable[group] && rank_is(group_rank[group], rank)) begin
+          rank_slot[rank] = rank_slot[rank] | {3'(group), group_index[group]};
+        end
+      end
+    end
+
+    // a rank is below a count when some k is at least the rank and below the count
+    for (int index = 0; index < 8; index++) begin
+      group_taken[index] = group_usable[index] && (request_more & ~group_rank[index]) != 8'd0;
+      shared_grant[index] = shared_request[index] && (group_more & ~request_rank[index]) != 8'd0;
+      shared_slot[index] = '0;
+      for (int rank = 0; rank < 8; rank++) begin
+        if (rank_is(request_rank[index], rank)) begin
+          shared_slot[index] = shared_slot[index] | rank_slot[rank];
         end
       end
     end
@@ -166,6 +206,8 @@ module rob_free_list #(
     for (int port = 0; port < 8; port++) begin
       give[port] = own_found[port] ? give_needed[port] : shared_grant[port];
       give_slot[port] = own_found[port] ? {1'b0, 3'(port), own_index[port]} : {1'b1, shared_slot[port]};
+      held_next[port] = give[port] ? held[port] + 3'(!take[port]) : held[port] - 3'(take[port]);
+      request_next[port] = (held_next[port] < 3'(HELD) || slot_take[port]) && !own_next[port];
     end
   end
 
@@ -175,16 +217,17 @@ module rob_free_list #(
     take_count = '0;
     for (int port = 0; port < 8; port++) begin
       if (give_needed[port] && own_found[port]) begin
-        reserve_mask[16 * port + own_index[port]] = 1'b1;
+        reserve_mask[16 * port + 32'(own_index[port])] = 1'b1;
       end
       take_count = take_count + 4'(take[port]);
     end
     for (int group = 0; group < 8; group++) begin
       if (group_taken[group]) begin
-        reserve_mask[128 + 16 * group + group_index[group]] = 1'b1;
+        reserve_mask[128 + 16 * group + 32'(group_index[group])] = 1'b1;
       end
     end
     release_mask = '0;
+    release_block = '0;
     read_mask = '0;
     written_set = '0;
     written_data = '0;
@@ -204,6 +247,7 @@ module rob_free_list #(
         read_mask[op_meta[bank][15:8]] = 1'b1;
         if (op_meta[bank][5:3] == 3'd4 || (op_meta[bank][5:3] == 3'd0 && !op_meta[bank][6])) begin
           release_mask[op_meta[bank][15:8]] = 1'b1;
+          release_block[op_meta[bank][15:12]] = 1'b1;
           release_count = release_count + 3'd1;
         end
       end
@@ -219,9 +263,16 @@ module rob_free_list #(
       take_total <= '0;
       release_total <= '0;
       free_change <= '0;
-      taken_last <= '0;
-      shared_start <= '0;
       held <= '0;
+      own_found <= '1;
+      shared_request <= '0;
+      group_usable <= '1;
+      group_index <= '0;
+      for (int index = 0; index < 8; index++) begin
+        usable_ahead[index] <= 8'((1 << index) - 1);
+      end
+      request_ahead <= '0;
+      order <= '1;
     end else begin
       available <= (available & ~reserve_mask) | release_mask;
       written <= (written | written_set) & ~release_mask;
@@ -233,12 +284,19 @@ module rob_free_list #(
       release_total <= release_count;
       free_change <= 5'(release_total) - 5'(take_total);
       free_slots <= free_slots + {{4{free_change[4]}}, free_change};
-      taken_last <= group_taken;
-      shared_start <= shared_start + 3'd1;
-      // both counts are formed from registers, so that the gift only selects one
-      for (int port = 0; port < 8; port++) begin
-        held[port] <= give[port] ? held[port] + 3'(!take[port]) : held[port] - 3'(take[port]);
+      // the ranking starts from registers only: the requests, the offers, the start and the
+      // requests and usable groups ahead of each position are formed a cycle ahead, and
+      // own_found is the OR of the port's free own slots
+      held <= held_next;
+      own_found <= own_next;
+      shared_request <= request_next;
+      group_usable <= group_next;
+      group_index <= group_next_index;
+      for (int index = 0; index < 8; index++) begin
+        usable_ahead[index] <= group_next & ahead_next[index];
+        request_ahead[index] <= request_next & ahead_next[index];
       end
+      order <= order_next;
     end
   end
 
@@ -261,7 +319,6 @@ module rob_free_list #(
 
   always_ff @(posedge clk) begin
     slot_id <= give_slot;
-    taken_index <= group_index;
   end
 
   take_of_held: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
@@ -273,5 +330,17 @@ module rob_free_list #(
     $countones(group_taken) == $countones(shared_grant));
   read_written_only: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     (read_mask & ~(written | has_data)) == '0);
+  own_found_kept: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    own_found == {available[127:112] != '0, available[111:96] != '0, available[95:80] != '0, available[79:64] != '0,
+                  available[63:48] != '0, available[47:32] != '0, available[31:16] != '0, available[15:0] != '0});
+  usable_ahead_kept: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    usable_ahead == {group_usable & ahead[7], group_usable & ahead[6], group_usable & ahead[5], group_usable & ahead[4],
+                     group_usable & ahead[3], group_usable & ahead[2], group_usable & ahead[1], group_usable & ahead[0]});
+  request_ahead_kept: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    request_ahead == {shared_request & ahead[7], shared_request & ahead[6], shared_request & ahead[5],
+                      shared_request & ahead[4], shared_request & ahead[3], shared_request & ahead[2],
+                      shared_request & ahead[1], shared_request & ahead[0]});
+  request_kept: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    shared_request == (give_needed & ~own_found));
 
 endmodule

@@ -29,6 +29,9 @@ module rob_top_free_list_tb;
   int              last_take [8];
   int              gaps [8];
   int              cycle;
+  int              turn;
+  bit              pairing_check;
+  int              group_given [8];
 
   rob_free_list u_dut (
     .clk       (clk),
@@ -65,6 +68,41 @@ module rob_top_free_list_tb;
           gaps[port] += cycle - last_take[port] - 1;
         end
         last_take[port] = cycle;
+      end
+    end
+  end
+
+  // the start of the pairing turns on every clock edge out of reset, and a gift shows a cycle
+  // after it is paired
+  always @(posedge clk) begin
+    turn <= srst_n ? turn + 1 : 0;
+  end
+
+  // the ports that take a shared slot in a cycle and the groups with a free one are paired in
+  // order from the start, and with no slot freed a group gives its slots from the lowest
+  always @(negedge clk) begin
+    if (pairing_check && srst_n) begin
+      automatic int start = (turn + 7) % 8;
+      automatic int ports [$];
+      automatic int groups [$];
+      for (int step = 0; step < 8; step++) begin
+        automatic int position = (start + step) % 8;
+        if (slot_valid[position] && slot_id[position][7]) begin
+          ports.push_back(position);
+        end
+        if (group_given[position] < 16) begin
+          groups.push_back(position);
+        end
+      end
+      foreach (ports[rank]) begin
+        automatic int slot = int'(slot_id[ports[rank]]);
+        if (rank >= groups.size() || slot != 128 + 16 * groups[rank] + group_given[groups[rank]]) begin
+          $display("start %0d: port %0d, shared rank %0d, given slot %0d", start, ports[rank], rank, slot);
+          failures++;
+        end
+      end
+      foreach (ports[rank]) begin
+        group_given[slot_id[ports[rank]][6:4]]++;
       end
     end
   end
@@ -165,6 +203,7 @@ module rob_top_free_list_tb;
       first_take[port] = -1;
       last_take[port] = -1;
       gaps[port] = 0;
+      group_given[port] = 0;
     end
     srst_n = 1'b1;
     repeat (12) @(negedge clk);
@@ -172,16 +211,18 @@ module rob_top_free_list_tb;
 
   // the given ports take a slot in every cycle until the pool is used up. Each must take its own
   // sixteen and its share of the shared slots without a cycle's pause, and between them they must
-  // take every slot.
+  // take every slot, paired with the groups in order.
   task automatic take_together(logic [7:0] ports);
     int count;
     int total;
     count = $countones(ports);
     restart();
+    pairing_check = 1'b1;
     want = ports;
     repeat (16 + 128 / count + 40) @(negedge clk);
     want = '0;
     repeat (8) @(negedge clk);
+    pairing_check = 1'b0;
     total = 0;
     for (int port = 0; port < 8; port++) begin
       if (ports[port]) begin
@@ -196,6 +237,10 @@ module rob_top_free_list_tb;
     end
     if (total != 16 * count + 128) begin
       $display("%0d ports together took %0d slots", count, total);
+      failures++;
+    end
+    if (group_given.sum() != 128) begin
+      $display("%0d ports together: %0d shared gifts checked", count, group_given.sum());
       failures++;
     end
     check_free($sformatf("%0d ports together", count));
@@ -215,6 +260,7 @@ module rob_top_free_list_tb;
 
   initial begin
     failures = 0;
+    pairing_check = 1'b0;
     held = '0;
     handed = '0;
     want = '0;
