@@ -155,6 +155,7 @@ module kobellite_rob (
   logic [PORTS-1:0]                       bypass_pop;
   logic [PORTS-1:0]                       write_valid;
   logic [PORTS-1:0][BANKS-1:0]            write_bank;
+  logic [PORTS-1:0][BANKS-1:0]            write_request;
   logic [PORTS-1:0][2:0]                  write_index;
   logic [PORTS-1:0][7:0]                  write_slot;
   logic [PORTS-1:0]                       write_has_data;
@@ -738,6 +739,9 @@ module kobellite_rob (
     logic         write_room;
     logic [1:0]   write_held;
     logic [1:0]   write_held_next;
+    logic [BANKS-1:0] write_request_stay;
+    logic [BANKS-1:0] write_request_move;
+    logic [BANKS-1:0] write_request_held;
     logic         write_front;
     logic         write_back;
     logic [1:0][144:0] write_word;
@@ -884,6 +888,30 @@ module kobellite_rob (
     assign {write_bank[port], write_index[port], write_slot[port], write_has_data[port], write_data[port]}
       = write_word[write_front];
 
+    // bank requests of the next front register
+    // They are registered, to keep the front select and the bank decode out of the banks' write
+    // picks. A register that is empty now is loaded by this cycle's send, if any, because the
+    // back register is the front one whenever the front one is empty.
+    always_comb begin
+      write_request_stay = write_held[write_front] ? write_word[write_front][144:140]
+                         : write_send ? write_send_bank : '0;
+      write_request_move = write_held[!write_front] ? write_word[!write_front][144:140]
+                         : write_send ? write_send_bank : '0;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!unit_srst_n[port]) begin
+        write_request_held <= '0;
+      end else begin
+        write_request_held <= write_pop[port] ? write_request_move : write_request_stay;
+      end
+    end
+
+    assign write_request[port] = write_request_held;
+
+    write_request_match: assert property (@(posedge core_clk) disable iff (unit_srst_n[port] !== 1'b1)
+      write_request[port] == (write_valid[port] ? write_bank[port] : '0));
+
     write_register_free: assert property (@(posedge core_clk) disable iff (unit_srst_n[port] !== 1'b1)
       write_send |-> !write_held[write_back]);
 
@@ -930,6 +958,7 @@ module kobellite_rob (
       .read_valid    (read_near_valid),
       .read_slot     (read_near_word[7:0]),
       .read_stream   (read_near_word[13:8]),
+      .read_slot_next(read_edge_word[7:0]),
       .read_ahead    (read_near_ahead),
       .write_taken   (write_pop[port]),
       .read_hold     (read_hold[port]),
@@ -972,7 +1001,7 @@ module kobellite_rob (
       for (int port = 0; port < PORTS; port++) begin
         bank_read_behind[bank][port] = read_request[port] && read_request_bank[port][bank] && read_request_early[port];
         bank_read_request[bank][port] = read_request[port] && read_request_bank[port][bank];
-        bank_write_request[bank][port] = write_valid[port] && write_bank[port][bank];
+        bank_write_request[bank][port] = write_request[port][bank];
       end
       read_grant = read_grant | bank_read_grant[bank];
       write_pop = write_pop | bank_write_grant[bank];

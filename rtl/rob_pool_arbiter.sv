@@ -46,6 +46,8 @@ module rob_pool_arbiter (
   logic [1:0][5:0]   stage_inject_bit;
   logic [7:0][15:0]  source_meta;
   logic [7:0]        stage_ports;
+  logic [1:0]        stage_held;
+  logic              stage_rear;
   logic [15:0]       write_meta;
   logic [127:0]      write_word;
   logic [15:0]       read_word;
@@ -80,7 +82,7 @@ module rob_pool_arbiter (
   assign stage_free = stage_count != 2'd2;
   assign write_pick = round_robin(write_request, last_write);
   assign write_grant = stage_free ? write_pick : 8'd0;
-  assign stage_load = write_grant != 8'd0;
+  assign stage_load = stage_free && write_request != 8'd0;
 
   // each port's metadata is formed before the pick, so the pick only selects it
   always_comb begin
@@ -128,10 +130,11 @@ module rob_pool_arbiter (
   end
 
   // ports with a staged write
+  // Each entry has its own full flag, to keep the count and the front pointer out of this mask.
   always_comb begin
     stage_ports = '0;
     for (int entry = 0; entry < 2; entry++) begin
-      if (stage_count == 2'd2 || stage_count == 2'd1 && stage_front == 1'(entry)) begin
+      if (stage_held[entry]) begin
         stage_ports = stage_ports | 8'(1) << stage_meta[entry][2:0];
       end
     end
@@ -155,8 +158,14 @@ module rob_pool_arbiter (
       stage_back <= 1'b0;
       stage_wait <= 2'd0;
       stage_inject <= '0;
+      stage_held <= '0;
+      stage_rear <= 1'b1;
     end else begin
+      if (write_wins) begin
+        stage_held[stage_front] <= 1'b0;
+      end
       if (stage_load) begin
+        stage_held[stage_back] <= 1'b1;
         stage_inject[stage_back] <= inject;
         stage_back <= !stage_back;
         last_write <= encode(write_pick);
@@ -167,6 +176,7 @@ module rob_pool_arbiter (
       stage_count <= stage_count + 2'(stage_load) - 2'(write_wins);
       if (write_wins) begin
         stage_front <= !stage_front;
+        stage_rear <= !stage_rear;
         stage_wait <= 2'd0;
       end else if (stage_valid) begin
         stage_wait <= stage_wait + 2'd1;
@@ -190,10 +200,12 @@ module rob_pool_arbiter (
   assign request_write = write_wins;
   assign request_meta = write_wins ? stage_meta[stage_front] : read_word;
   assign request_stream = read_word_stream;
-  assign request_data = stage_data[stage_front];
+  // The front entry's data is chosen by an inverted copy of stage_front, which can be placed
+  // beside the stage rather than beside the grant logic, and which synthesis keeps apart.
+  assign request_data = stage_rear ? stage_data[0] : stage_data[1];
   assign request_inject = write_wins && stage_inject[stage_front];
-  assign request_inject_double = stage_inject_double[stage_front];
-  assign request_inject_bit = stage_inject_bit[stage_front];
+  assign request_inject_double = stage_rear ? stage_inject_double[0] : stage_inject_double[1];
+  assign request_inject_bit = stage_rear ? stage_inject_bit[0] : stage_inject_bit[1];
 
   no_double_grant: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     !(read_grant != 8'd0 && write_wins));
@@ -201,5 +213,9 @@ module rob_pool_arbiter (
     stage_valid && stage_wait == 2'd3 |-> write_wins);
   stage_bound: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     stage_count <= 2'd2);
+  stage_rear_front: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    stage_rear == !stage_front);
+  stage_held_count: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    stage_held == (stage_count == 2'd2 ? 2'b11 : stage_count == 2'd1 ? 2'(1) << stage_front : 2'b00));
 
 endmodule

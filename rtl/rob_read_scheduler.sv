@@ -9,6 +9,7 @@ module rob_read_scheduler #(
   input  logic           read_valid,
   input  logic [7:0]     read_slot,
   input  logic [5:0]     read_stream,
+  input  logic [7:0]     read_slot_next,
   input  logic [4:0]     read_ahead,
   input  logic           write_taken,
   output logic           read_hold,
@@ -40,6 +41,10 @@ module rob_read_scheduler #(
   logic [5:0]                head_stream;
   logic [4:0]                head_ahead;
   logic                      head_tracked;
+  logic [5:0]                beat_reach;
+  logic                      beat_stay;
+  logic                      beat_step;
+  logic                      beat_first;
   logic                      head_written;
   logic                      head_has_data;
   logic                      head_free;
@@ -49,6 +54,9 @@ module rob_read_scheduler #(
   logic                      head_from_push;
   logic                      store_push;
   logic [13:0]               next_head;
+  logic [7:0]                next_slot;
+  logic [7:0]                next_slot_held;
+  logic [7:0]                next_slot_free;
   logic                      head_clk;
   logic                      pop;
   logic [2:0]                beat;
@@ -122,6 +130,28 @@ module rob_read_scheduler #(
 
   assign next_head = store_empty ? {read_stream, read_slot} : store_data[0];
 
+  // slot of the next head, one cycle ahead
+  // The flag lookup, the event compares and the bank map start from this register rather than
+  // from the store's select. Both choices are formed from registers, and the head's release,
+  // which follows the grants, only picks one.
+  always_comb begin
+    if (store_count == '0) begin
+      next_slot_held = read_valid ? read_slot : read_slot_next;
+      next_slot_free = read_slot_next;
+    end else begin
+      next_slot_held = store_data[0][7:0];
+      if (store_count == COUNT_WIDTH'(1)) begin
+        next_slot_free = read_valid ? read_slot : read_slot_next;
+      end else begin
+        next_slot_free = store_data[1][7:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_slot <= head_free ? next_slot_free : next_slot_held;
+  end
+
   rob_clock_gate u_head_gate (
     .clk        (clk),
     .enable     (head_load),
@@ -131,7 +161,7 @@ module rob_read_scheduler #(
 
   // first bank found as the head loads
   rob_pool_bank_map u_bank_map (
-    .slot(next_head[7:0]),
+    .slot(next_slot),
     .beat(3'd0),
     .bank(first_bank)
   );
@@ -161,15 +191,15 @@ module rob_read_scheduler #(
       data_write[bank_index] = op_valid[bank_index] && op_write[bank_index]
                                && (op_meta[bank_index][5:3] != 3'd0 || op_meta[bank_index][6]);
     end
-    next_event = slot_event(next_head[7:0], last_write, op_meta);
-    next_event_data = slot_event(next_head[7:0], data_write, op_meta);
+    next_event = slot_event(next_slot, last_write, op_meta);
+    next_event_data = slot_event(next_slot, data_write, op_meta);
     head_event = slot_event(head_slot, last_write, op_meta);
     head_event_data = slot_event(head_slot, data_write, op_meta);
     next_written = lookup_written || next_event;
     next_has_data = lookup_has_data || next_event_data;
   end
 
-  assign lookup_slot = next_head[7:0];
+  assign lookup_slot = next_slot;
 
   always_ff @(posedge clk) begin
     if (head_free) begin
@@ -188,16 +218,25 @@ module rob_read_scheduler #(
   // includes the message's own beats, and beat k of a five-beat message is in its bank or staged
   // ahead of the read once the count is at most 4 - k. Only a request that becomes the head as
   // it arrives is tracked, since one that waited in the store is mostly written.
+  // The grants arrive late, so the next beat's check is formed for every case before them. A
+  // beat read or a write taken moves the limit on the sum of beat and count by one.
+  always_comb begin
+    beat_reach = 6'(beat) + 6'(head_ahead);
+    beat_stay = write_taken ? beat_reach <= 6'd5 : beat_reach <= 6'd4;
+    beat_step = write_taken ? beat_reach <= 6'd4 : beat_reach <= 6'd3;
+    beat_first = write_taken ? read_ahead <= 5'd5 : read_ahead <= 5'd4;
+  end
+
   always_ff @(posedge clk) begin
     if (head_free) begin
       head_tracked <= head_from_push;
       head_ahead <= read_ahead - 5'(write_taken && read_ahead != '0);
+      beat_in <= head_from_push && beat_first;
     end else begin
       head_ahead <= head_ahead - 5'(write_taken && head_ahead != '0);
+      beat_in <= head_tracked && (grant ? beat_step : beat_stay);
     end
   end
-
-  assign beat_in = head_tracked && 5'(beat) + head_ahead <= 5'd4;
 
   // beat reads in bank order
   assign last = head_has_data ? beat == 3'd4 : 1'b1;
@@ -251,5 +290,9 @@ module rob_read_scheduler #(
     head_valid |-> bank == 5'(1) << ((32'(head_slot) + 32'(beat)) % 5));
   credit_bound: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     credit <= CREDIT_WIDTH'(LANE_DEPTH));
+  next_slot_ahead: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    head_load |-> next_slot == next_head[7:0]);
+  beat_in_count: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    head_valid && beat <= 3'd4 |-> beat_in == (head_tracked && 5'(beat) + head_ahead <= 5'd4));
 
 endmodule
