@@ -125,9 +125,10 @@ through as follows.
                 previous cycle, found no bypass message and no eligible
                 deferred message
    not settled  the bypass head register is empty, no deferred message is
-                eligible, the queue's check of its stream in this cycle
-                (``bypass_blocked``) is clear, and ``pool_start`` is low or
-                no deferred message is queued
+                eligible, no in-order message of any stream is in the
+                bypass list or the input register in this cycle
+                (``in_order_queued``), and ``pool_start`` is low or no
+                deferred message is queued
    ===========  ============================================================
 
 The queue's check covers the top input register, the bypass list, the
@@ -137,7 +138,7 @@ registered. A head that stood in the previous cycle waits while a deferred
 message was eligible in that cycle, and a new head while one is eligible in
 this cycle. A bypass message queued behind an eligible deferred message
 therefore loads one cycle after the deferred message has left the bypass
-head register, and in that cycle it is seen only by ``bypass_blocked``. A
+head register, and in that cycle it is seen only by ``in_order_queued``. A
 bypass message in its list has all its beats queued, since every message is
 header only, and is loaded at any deferred count. Straight from the input register it is
 loaded only while fewer deferred messages than the limit ``DEFER_LIMIT``
@@ -372,8 +373,10 @@ sees 3 eligible. In the next cycle the head register is empty and no
 deferred message is eligible, so 5, which has just reached the lane, starts
 in the cycle in which 4 is loaded.
 
-A pool head that is not settled now also waits while ``bypass_blocked`` is
-set, and the model with that rule finds no error. A settled head keeps the
+A pool head that is not settled now also waits while the queue holds an
+in-order message, and the model with that rule finds no error. The RTL
+takes this check over every stream (``in_order_queued``). The model has a
+single stream, so the two rules are the same in it. A settled head keeps the
 registered check alone, since the bypass message that loads late was
 already queued in the cycle of that check. The testbench run
 ``pool_order`` covers the case.

@@ -223,6 +223,7 @@ var expire: boolean;
 var draining: boolean;
 var defers: boolean;
 var check_now: boolean;
+var in_order_now: boolean;
 var head_now: boolean;
 var head_standing: boolean;
 var head_popped: boolean;
@@ -249,6 +250,8 @@ begin
   draining := enqueued != done_seen;
   defers := draining & enqueued - done_seen <= DEFER_BACKLOG;
   check_now := pool_head_blocked();
+  in_order_now := bypass_count > 0
+    | (!isundefined(top_beat.id) & !top_beat.pool & !top_beat.defer);
   head_now := eligible_deferred();
   head_standing := bypass_count > 0;
   head_popped := false;
@@ -263,12 +266,13 @@ begin
   -- message started two cycles before, since the eligible flags that a start
   -- sets are not in the registered check until then. A settled head goes on
   -- that check. Any other head starts only while the bypass head register is
-  -- empty, no deferred message is eligible and the queue's unregistered check
-  -- of its stream is clear, and not in the cycle after a pool message
-  -- started while a deferred message is queued.
+  -- empty, no deferred message is eligible and no in-order message is in the
+  -- bypass list or the input register, and not in the cycle after a pool
+  -- message started while a deferred message is queued. The RTL checks the
+  -- list and the input register for every stream, and the model has one.
   pool_free := pool_settled ? !pool_blocked
     : isundefined(bypass_head) & !eligible_deferred() & !(defer_count > 0 & pool_start);
-  pool_behind := !pool_settled & check_now;
+  pool_behind := !pool_settled & in_order_now;
   sent_start := false;
   if credit > 0 then
     if pool_count > 0 & pool_free & !pool_behind & (isundefined(bypass_head) | pool_turn) then

@@ -160,6 +160,7 @@ module kobellite_rob (
   logic [PORTS-1:0]                       write_has_data;
   logic [PORTS-1:0][127:0]                write_data;
   logic [PORTS-1:0]                       bypass_blocked;
+  logic [PORTS-1:0]                       in_order_queued;
   logic [PORTS-1:0]                       deferred_queued;
   logic [PORTS-1:0]                       deferred_eligible;
   logic [PORTS-1:0][5:0]                  pool_stream;
@@ -822,7 +823,8 @@ module kobellite_rob (
       .deferred_queued(deferred_queued[port]),
       .deferred_eligible(deferred_eligible[port]),
       .query_stream  (pool_stream[port]),
-      .query_hit     (bypass_blocked[port])
+      .query_hit     (bypass_blocked[port]),
+      .in_order_queued(in_order_queued[port])
     );
 
     // two pool write registers beside the banks, fed by the queue's write head without logic
@@ -899,6 +901,7 @@ module kobellite_rob (
       .bypass_index      (bypass_index[port]),
       .bypass_data       (bypass_data[port]),
       .bypass_blocked    (bypass_blocked[port]),
+      .in_order_queued   (in_order_queued[port]),
       .deferred_queued   (deferred_queued[port]),
       .deferred_eligible (deferred_eligible[port]),
       .bypass_pop        (bypass_pop[port]),

@@ -10,6 +10,7 @@ module rob_channel #(
   input  logic [2:0]   bypass_index,
   input  logic [127:0] bypass_data,
   input  logic         bypass_blocked,
+  input  logic         in_order_queued,
   input  logic         deferred_queued,
   input  logic         deferred_eligible,
   output logic         bypass_pop,
@@ -49,6 +50,9 @@ module rob_channel #(
   logic                        pool_settled;
   logic                        pool_free;
   logic                        pool_behind;
+  logic                        pool_ready;
+  logic                        pool_go;
+  logic                        pool_go_new;
   logic                        waiting;
   logic                        send;
   logic [6:0]                  credits;
@@ -81,7 +85,7 @@ module rob_channel #(
   // deferred message's eligible flag rises two cycles after its ticket's header has left, so
   // after a header-only pool message the check waits one more cycle. A head is settled once
   // both hold. Before that it may start while the bypass head register is empty, no deferred
-  // message is eligible and the queue's check of its stream is clear, unless a deferred message
+  // message is eligible and the queue holds no in-order message, unless a deferred message
   // waits and a pool message started in the previous cycle. A bypass message that came in
   // during the last cycles is later than the pool head in its stream, so the registered check
   // may lag it.
@@ -99,10 +103,12 @@ module rob_channel #(
                    : !bypass_valid && !deferred_eligible && !(deferred_queued && pool_start);
 
   // The queue loads a bypass message a cycle late behind a deferred message of its stream, so
-  // the head register can be empty while that message waits. The check of a new head therefore
-  // also takes the queue's unregistered check, which stops only the pops, since nothing else
-  // can leave while it holds, and so stays off the output muxes.
-  assign pool_behind = !in_pool && !pool_settled && bypass_blocked;
+  // the head register can be empty while that message waits. A head that is not settled
+  // therefore also waits for any in-order message in the queue. The check ignores the stream,
+  // because the head register's clock is gated and late, and a stream compare here would reach
+  // the lane's clock gates through the pops. It stops only the pops, since nothing else can
+  // leave while it holds, and so stays off the output muxes.
+  assign pool_behind = !in_pool && !pool_settled && in_order_queued;
 
   // merge at message boundaries
   // The bypass lane goes first, because its backlog fills the input queue and then stops the
@@ -139,7 +145,13 @@ module rob_channel #(
   assign waiting = take_bypass || take_pool && !pool_behind;
   assign send = waiting && credits != 7'd0;
   assign bypass_pop = take_bypass && credits != 7'd0;
-  assign lane_pop = take_pool && !pool_behind && credits != 7'd0;
+
+  // The pool pop drives the lane's clock gates, so it is written out with the queue's flags,
+  // which come from a clock branch late against those gates, in its last gate.
+  assign pool_ready = !in_bypass && pool_valid && credits != 7'd0;
+  assign pool_go = in_pool || pool_settled && !pool_blocked && (!bypass_valid || pool_overdue);
+  assign pool_go_new = !in_pool && !pool_settled && !bypass_valid && !(deferred_queued && pool_start);
+  assign lane_pop = pool_ready && (pool_go || pool_go_new && !deferred_eligible && !in_order_queued);
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -226,6 +238,8 @@ module rob_channel #(
     !in_bypass && !in_pool && bypass_valid |-> bypass_sop);
   boundary_pool: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     !in_bypass && !in_pool && pool_valid |-> pool_beat == 3'd0);
+  pool_pop_form: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    lane_pop == (take_pool && !pool_behind && credits != 7'd0));
   credit_used: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     send |-> credits != 7'd0);
 

@@ -31,7 +31,8 @@ module rob_top_input_queue #(
   output logic         deferred_queued,
   output logic         deferred_eligible,
   input  logic [5:0]   query_stream,
-  output logic         query_hit
+  output logic         query_hit,
+  output logic         in_order_queued
 );
 
   import rob_pkg::*;
@@ -45,6 +46,9 @@ module rob_top_input_queue #(
   logic                        message_response;
   logic                        has_data;
   logic [DEPTH-1:0]            entry_valid;
+  logic [DEPTH-1:0]            entry_valid_next;
+  logic [DEPTH-1:0]            entry_in_order;
+  logic                        in_order_stored;
   logic [DEPTH-1:0]            entry_bypass;
   logic [DEPTH-1:0]            entry_defer;
   logic [DEPTH-1:0][1:0]       entry_waits;
@@ -78,6 +82,9 @@ module rob_top_input_queue #(
   logic                        plain_room;
   logic                        plain_whole;
   logic [COUNT_WIDTH-1:0]      defer_count;
+  logic [COUNT_WIDTH-1:0]      defer_count_next;
+  logic                        defer_many;
+  logic                        defer_few;
   logic                        take_defer;
   logic                        take_plain;
   logic                        in_message;
@@ -306,9 +313,9 @@ module rob_top_input_queue #(
   // newest bypass message can be incomplete, so any queued bypass end beat means the order
   // head is whole.
   assign direct_candidate = beat_valid && !beat_pool && !beat_defer;
-  assign defer_whole = defer_word_eop || defer_count >= COUNT_WIDTH'(5) || !beat_hold;
+  assign defer_whole = defer_word_eop || defer_many || !beat_hold;
   assign defer_ready = next_defer_valid && (entry_eligible & defer_select) != '0 && defer_whole;
-  assign plain_room = plain_whole || defer_count < COUNT_WIDTH'(DEPTH - 4);
+  assign plain_room = plain_whole || defer_few;
 
   // The stream check of the bypass head entry is registered, so it is known for a head that
   // stood in the previous cycle. A new head, or the input beat, waits while any deferred message
@@ -419,15 +426,28 @@ module rob_top_input_queue #(
   assign count_next = count + COUNT_WIDTH'(stored) - COUNT_WIDTH'(next_bypass_pop) - COUNT_WIDTH'(next_defer_pop)
                       - COUNT_WIDTH'(order_pop);
 
+  assign defer_count_next = defer_count + COUNT_WIDTH'(beat_valid && beat_defer) - COUNT_WIDTH'(next_defer_pop);
+  assign entry_valid_next = (entry_valid & ~(next_bypass_pop ? bypass_select : '0) & ~(next_defer_pop ? defer_select : '0)
+                            & ~(order_pop ? order_select : '0)) | (stored ? free_select : '0);
+
+  // The deferred count's thresholds are registered, so they stay off the head register's load select.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       entry_valid <= '0;
+      entry_in_order <= '0;
+      in_order_stored <= 1'b0;
       count <= '0;
       defer_count <= '0;
+      defer_many <= 1'b0;
+      defer_few <= 1'b1;
     end else begin
-      defer_count <= defer_count + COUNT_WIDTH'(beat_valid && beat_defer) - COUNT_WIDTH'(next_defer_pop);
-      entry_valid <= (entry_valid & ~(next_bypass_pop ? bypass_select : '0) & ~(next_defer_pop ? defer_select : '0)
-                      & ~(order_pop ? order_select : '0)) | (stored ? free_select : '0);
+      defer_count <= defer_count_next;
+      defer_many <= defer_count_next >= COUNT_WIDTH'(5);
+      defer_few <= defer_count_next < COUNT_WIDTH'(DEPTH - 4);
+      entry_valid <= entry_valid_next;
+      entry_in_order <= entry_valid_next & (entry_in_order | (stored && direct_candidate && !response ? free_select : '0));
+      in_order_stored <= (entry_in_order & ~bypass_select) != '0 || (entry_in_order & bypass_select) != '0 && !next_bypass_pop
+                         || stored && direct_candidate && !response;
       count <= count_next;
     end
   end
@@ -459,6 +479,12 @@ module rob_top_input_queue #(
     end
   end
 
+  // queued or arriving in-order message of any stream
+  // The flags are on the ungated clock and carry no stream, so the channel's check of a new
+  // pool head does not wait for the head's stream from its gated register. Their OR is
+  // registered as well, since it goes on to the lane's clock gates.
+  assign in_order_queued = in_order_stored || direct_candidate && !response;
+
   overflow: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     stored |-> (entry_valid & free_select) == '0 && free_select != '0);
   count_matches: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
@@ -482,6 +508,10 @@ module rob_top_input_queue #(
     else $error("deferred beat awaits ticket %0d, more than two after the %0d started", $sampled(beat_slot), $sampled(started));
   defer_boundary: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     next_defer_pop && !in_message |-> defer_word_sop && (entry_eligible & defer_select) != '0);
+  in_order_matches: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    entry_in_order == (entry_valid & entry_bypass & ~entry_response) && in_order_stored == (entry_in_order != '0));
+  defer_flags_match: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    defer_many == (defer_count >= COUNT_WIDTH'(5)) && defer_few == (defer_count < COUNT_WIDTH'(DEPTH - 4)));
   defer_count_matches: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     32'(defer_count) == $countones(entry_valid & entry_defer));
 

@@ -28,6 +28,7 @@ module rob_top_channel_tb;
   logic [127:0] write_data;
   logic [5:0]   pool_stream;
   logic         bypass_blocked;
+  logic         in_order_queued;
   logic         lane_valid;
   logic [2:0]   lane_beat;
   logic         lane_last;
@@ -84,7 +85,8 @@ module rob_top_channel_tb;
     .deferred_queued(deferred_queued),
     .deferred_eligible(deferred_eligible),
     .query_stream (pool_stream),
-    .query_hit    (bypass_blocked)
+    .query_hit    (bypass_blocked),
+    .in_order_queued(in_order_queued)
   );
 
   rob_channel u_channel (
@@ -97,6 +99,7 @@ module rob_top_channel_tb;
     .bypass_index      (bypass_index),
     .bypass_data       (bypass_data),
     .bypass_blocked    (bypass_blocked),
+    .in_order_queued   (in_order_queued),
     .deferred_queued   (deferred_queued),
     .deferred_eligible (deferred_eligible),
     .bypass_pop        (bypass_pop),
