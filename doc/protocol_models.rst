@@ -126,9 +126,8 @@ through as follows.
                 deferred message
    not settled  the bypass head register is empty, no deferred message is
                 eligible, no in-order message of any stream is in the
-                bypass list or the input register in this cycle
-                (``in_order_queued``), and ``pool_start`` is low or no
-                deferred message is queued
+                bypass list (``in_order_queued``), and ``pool_start`` is
+                low or no deferred message is queued
    ===========  ============================================================
 
 The queue's check covers the top input register, the bypass list, the
@@ -373,8 +372,9 @@ sees 3 eligible. In the next cycle the head register is empty and no
 deferred message is eligible, so 5, which has just reached the lane, starts
 in the cycle in which 4 is loaded.
 
-A pool head that is not settled now also waits while the queue holds an
-in-order message, and the model with that rule finds no error. The RTL
+A pool head that is not settled now also waits while the bypass list holds
+an in-order message, and the model with that rule finds no error. A copy
+that also checks the input register explores the same states. The RTL
 takes this check over every stream (``in_order_queued``). The model has a
 single stream, so the two rules are the same in it. A settled head keeps the
 registered check alone, since the bypass message that loads late was

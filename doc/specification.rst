@@ -252,13 +252,15 @@ pool lane. The check of a pool head is registered, so it covers a head that
 stood in the previous cycle, and after a header-only pool message it waits a
 further cycle for the eligible flags that the message's start has set. A new
 pool head may start at once while the bypass head register is empty, no
-deferred message is eligible and the queue holds no in-order bypass message
-of any stream, in its entries or its input register, unless a deferred
-message is queued and a pool message started in the previous cycle. The
+deferred message is eligible and the queue's entries hold no in-order bypass
+message of any stream, unless a deferred message is queued and a pool
+message started in the previous cycle. The
 queue loads a bypass message a cycle late behind a deferred message of its
 stream, so the register can be empty while that message waits. The check of
 a new head ignores the stream, because the head's stream comes from a
 register on a gated clock and is known too late in the cycle for a compare.
+It also leaves out a beat in the queue's input register, which is later than
+the pool head in its stream.
 
 No wait is circular. A deferred message waits only for tickets that were
 given out before its decision, and a pool message waits only for bypass and

@@ -250,8 +250,7 @@ begin
   draining := enqueued != done_seen;
   defers := draining & enqueued - done_seen <= DEFER_BACKLOG;
   check_now := pool_head_blocked();
-  in_order_now := bypass_count > 0
-    | (!isundefined(top_beat.id) & !top_beat.pool & !top_beat.defer);
+  in_order_now := bypass_count > 0;
   head_now := eligible_deferred();
   head_standing := bypass_count > 0;
   head_popped := false;
@@ -267,9 +266,9 @@ begin
   -- sets are not in the registered check until then. A settled head goes on
   -- that check. Any other head starts only while the bypass head register is
   -- empty, no deferred message is eligible and no in-order message is in the
-  -- bypass list or the input register, and not in the cycle after a pool
-  -- message started while a deferred message is queued. The RTL checks the
-  -- list and the input register for every stream, and the model has one.
+  -- bypass list, and not in the cycle after a pool message started while a
+  -- deferred message is queued. The RTL checks the list for every stream, and
+  -- the model has one.
   pool_free := pool_settled ? !pool_blocked
     : isundefined(bypass_head) & !eligible_deferred() & !(defer_count > 0 & pool_start);
   pool_behind := !pool_settled & in_order_now;

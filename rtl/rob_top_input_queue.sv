@@ -479,11 +479,12 @@ module rob_top_input_queue #(
     end
   end
 
-  // queued or arriving in-order message of any stream
+  // queued in-order message of any stream
   // The flags are on the ungated clock and carry no stream, so the channel's check of a new
   // pool head does not wait for the head's stream from its gated register. Their OR is
-  // registered as well, since it goes on to the lane's clock gates.
-  assign in_order_queued = in_order_stored || direct_candidate && !response;
+  // registered as well, since it goes on to the lane's clock gates. A beat in the input
+  // register is later than the pool head in its stream, so it is left out.
+  assign in_order_queued = in_order_stored;
 
   overflow: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     stored |-> (entry_valid & free_select) == '0 && free_select != '0);
