@@ -13,17 +13,17 @@ kobellite_rob,setup_slack_ns,0.030767
 kobellite_rob,synth_cells,104636
 kobellite_rob,timed_endpoints,157814
 kobellite_rob,wire_length_um,2.12088e+06
-rob_port,bench_link_stall_cycles,2875
-rob_port,cell_area_um2,6060.83
+rob_port,bench_link_stall_cycles,1113
+rob_port,cell_area_um2,6162.31
 rob_port,core_area_um2,9741.77
 rob_port,die_area_um2,9741.77
-rob_port,excepted_endpoints,1292
+rob_port,excepted_endpoints,1296
 rob_port,exceptions,50
-rob_port,hold_slack_ns,0.005327
+rob_port,hold_slack_ns,0.005559
 rob_port,max_delays_ns,0.75
 rob_port,period_ns,0.833
-rob_port,power_mw,29.5443
-rob_port,setup_slack_ns,0.018577
-rob_port,synth_cells,29967
-rob_port,timed_endpoints,38344
-rob_port,wire_length_um,238262
+rob_port,power_mw,30.0425
+rob_port,setup_slack_ns,0.067046
+rob_port,synth_cells,30161
+rob_port,timed_endpoints,38405
+rob_port,wire_length_um,243655
