@@ -2879,6 +2879,8 @@ module kobellite_rob_tb;
   initial begin
     wait (run_started);
     if (test_name == "pool_race") begin
+      run_pool_order();
+      wait_quiet(2500);
       run_pool_race();
       run_finished = 1;
     end
