@@ -91,3 +91,6 @@ port-route-11,rob_port,final,36048,10.5,0.0,78.7,0.0,met,5.5,none short (35 gcel
 top-route-13,kobellite_rob,final,134953,11.7,0.0,99.1,0.0,met,6.2,none short (1631 gcell edges over the adjusted capacity),0,110698,0.8,RTL of 8a2c8d5 and flow of cda3bd4; hold cells 1.38%; GDS,throughput.rst
 top-route-14,kobellite_rob,final,135651,29.6,0.0,99.2,0.0,met,6.5,none short (3847 gcell edges over the adjusted capacity),0,110759,0.7,RTL of 6eca61d (a whole bypass message loads at any deferred count) and flow of cda3bd4 with the partition of port-route-11; hold cells 1.33%; GDS,release_1_0.rst
 top-route-15,kobellite_rob,final,135915,27.4,0.0,99.1,0.0,met,6.5,none short (3754 gcell edges over the adjusted capacity),0,110801,0.7,RTL of 6eca61d with partition views that carry the scan arcs and a 25 ps hold margin on the scan inputs in the shift mode; scan inputs into u_port7 at FF +41.3 ps with the partition views; hold cells 1.43%; GDS,flat_shift_hold.rst
+top-route-16,kobellite_rob,final,,-96.7,-7062.4,74.7,0.0,met,6.7,none short (1897 gcell edges over the adjusted capacity),0,111330,,RTL of c7ccd61 (repairs from verification) with the partition of the same commit (core +16.3 ps); 396 failing endpoints in three groups of new logic,top_route_16.rst
+port-route-12,rob_port,final,37359,53.6,0.0,70.0,0.0,met,6.4,none short (24 gcell edges over the adjusted capacity),0,6162.3,0.7,RTL of acced00 with the shift mode timed through the clock gates; hold cells 3.44%; sign-off SIGNOFF PASS,top_route_16.rst
+top-route-17,kobellite_rob,final,140629,25.6,0.0,80.4,0.0,met,4.6,one gcell edge short of free tracks (1713 over the adjusted capacity); detailed routing clean,0,111398,0.5,RTL of acced00 with the partition of port-route-12; hold cells 1.90%; GDS,top_route_16.rst
