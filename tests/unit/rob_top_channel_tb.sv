@@ -452,6 +452,40 @@ module rob_top_channel_tb;
       expect_beat(first + position, order_data[position], order_pool[position], "pool head after a deferred message");
     end
 
+    // A new pool head behind a header-only pool message waits while a deferred message is queued.
+    // The deferred message awaits the first pool message as its ticket and becomes eligible two
+    // cycles after that header leaves, so the second pool message of its stream must not start in
+    // the cycle between.
+    while (u_channel.credits != 7'd0) begin
+      port_beat(1'b0, 0, 1'b1, 13, header(2, 1, 0, 1'b0, 0));
+      repeat (2) @(negedge clk);
+    end
+    repeat (4) @(negedge clk);
+    first = sent_data.size();
+    ticket = int'(u_queue.started) + 1;
+    pool_header = header(0, 11, 50, 1'b0, 'h5050);
+    deferred_beats[0] = header(0, 11, 51, 1'b0, 'h5151);
+    later_header = header(0, 11, 52, 1'b0, 'h5252);
+    deferred_beat(0, 1'b1, 22, ticket, deferred_beats[0]);
+    lane_push(0, 1'b1, 22, pool_header, 1'b0);
+    lane_push(0, 1'b1, 22, later_header, 1'b0);
+    repeat (2) @(negedge clk);
+    if (!deferred_queued || deferred_eligible || bypass_valid || in_order_queued) begin
+      $display("deferred message not waiting alone for its ticket");
+      failures++;
+    end
+    credits(4);
+    repeat (8) @(negedge clk);
+    order_data = '{pool_header, deferred_beats[0], later_header};
+    order_pool = '{1'b1, 1'b0, 1'b1};
+    if (sent_data.size() - first != 3) begin
+      $display("new pool head after its ticket: %0d beats left, expected 3", sent_data.size() - first);
+      failures++;
+    end
+    foreach (order_data[position]) begin
+      expect_beat(first + position, order_data[position], order_pool[position], "new pool head after its ticket");
+    end
+
     // credit saturates at 127: with 200 returned and beats offered for 300 cycles, 127 leave
     repeat (4) @(negedge clk);
     credits(200);
