@@ -53,8 +53,11 @@ Weak points found while mending
 * A new pool head that has not settled waits while the input queue holds an
   in-order message of any stream, not only of its own, which costs it at most
   two cycles. The term that stops a new head while a deferred message is
-  queued and a pool message started in the previous cycle is not caught by any
-  test when removed.
+  queued and a pool message started in the previous cycle was caught by no
+  test when removed. The channel's unit bench now has a case for it (a new
+  pool head behind a header-only pool message that a queued deferred message
+  awaits), which fails without the term (``new pool head after its ticket:
+  beat 85 is not the expected one``).
 * The latency of the close-filler messages is measured exactly from the FIFO
   read only by the latency monitor (``make targets-latency``); the sign-off
   bench checks their beats for gaps but not their latency, since its bounds

@@ -94,8 +94,7 @@ Every open item is listed with its figure in `signoff/pending`.
   three protections of the link FIFO's reset handshake act only under
   synchronizer skew and would survive as mutants; the shared slot search
   gives one slot from each group of 16 a cycle; a new pool head waits on an
-  in-order message of any stream, and one older term of its check is caught by
-  no test; the close-filler latency is measured from the FIFO read only by
+  in-order message of any stream; the close-filler latency is measured from the FIFO read only by
   `make targets-latency`, not by the sign-off bench.
 - **Scan inputs in the functional mode** are listed as static crossings, which
   the command takes on their reason; the equivalence check at `scan_en` = 0
