@@ -10,7 +10,7 @@ hardened port partition (`rob_port`), with 31 SRAM macros.
 
 <img src="doc/images/kobellite_rob_routed.png" width="160" alt="routed top level">
 
-The routed top level from its GDS (run top-route-14, `make picture-top`): the eight partitions in
+The routed top level from its GDS (run top-route-17, `make picture-top`): the eight partitions in
 a column off the west edge, the fifteen pool macros in one column in the east
 region, and the write side of the pool between them.
 
@@ -51,19 +51,28 @@ unless a row names another run.
 | partition coverage | 90% of lines and branches | 100% (591 lines, 270 branches) | same run |
 | partition mutants | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 | same run |
 | top whole sign-off run | SIGNOFF PASS | not made on this layout (SIGNOFF FAIL on goals and record at release 1.0) | release run, commit 2069c7b |
-TOPROWS
+| top checks run in groups | SIGNOFF PASS | every check run passes but mutants (25 of 30, listed) and the link stall goal (listed); record not run | groups with `--only` on top-route-17, commit acced00 (`runs/top_signoff_6.rst`) |
+| top setup, all clocks, SS | 0 | +27.8 ps at sign-off (func SS); +25.6 ps core and +80.4 ps link in the flow | group top_timing; top-route-17 |
+| top hold, both modes, FF and SS | 0 | +4.5 ps at sign-off in both modes; +4.6 ps in the flow | group top_timing; top-route-17 |
+| top router DRC, overflow | 0 | 0 violations, one gcell edge short of free tracks at global route; DRC and LVS of the GDS pass | top-route-17, `make check-route-top`; group top_layout |
+| top power, IR drop | 2% drop | 393.2 mW with the partitions; 1.07% | group top_function |
+| top crossings | every crossing listed and built as listed | 8 of 8 items | group top_crossings |
+| top equivalence, RTL match | pass | equiv 6 of 6, rtl 7 of 7 | group top_logic |
+| top coverage | 90% of lines and branches | 100% of lines and branches | group top_function |
+| top mutants | 85% of 30, 70% of 20 control | 25 of 30 (open), 19 of 20 | group top_function |
 | top die area | at most 150,600 um2 | 150,598 um2 (226.37 x 665.28 um) | top-route-17 |
 | top hold cells | under 6% | 1.90% of cell area | `make targets-hold-top`, top-route-17 |
 | SLVT share | at most 28% | 0.5% top, 0.7% partition, 0.6% all levels | `make targets-slvt`, top-route-17 |
 | outline | about 3:1 | 226.37 x 665.28 um, 2.94:1 | `make targets-outline`, top-route-17 |
 | channels between partitions | under 10 um | 4.32 um | `make targets-channels`, top-route-17 |
-CLOCKROWS
+| clock insertion and skew, skew schedule | 640/120 ps core, 380/60 ps link, offsets within 100 ps | 557.6/85.6 ps core and 218.5/12.0 ps link at SS, 311.4/51.5 ps core at FF; macro offset -42.9 ps (SS), -25.8 ps (FF) | `make targets-clocks` on group top_timing and the partition's whole run (commit acced00) |
+| flat timing, both levels, both modes, SS and FF | 0 | setup met (+27.8 ps); hold +4.4 ps at FF in both modes (top ring) | `make targets-flat` on the same runs |
 | bypass latency, no contention | 9 core cycles | 7 cycles from the FIFO read | `make targets-latency`, commit acced00 |
 | held first beat, no contention | 13 core cycles | 13 cycles from the filler's FIFO read, with the close filler | `make targets-latency`, commit acced00 |
 | link stall cycles, workload run | 0 | 1,113 (open) | sign-off bench in the partition's whole run, commit acced00 |
 | synthesized top | about 35,000 cells | 105,623 (open; the size check's ceiling is 108,000) | top synthesis, commit acced00 |
 | placed cells, all levels | about 290,000 | 439,501 (open) | `make targets-cells`, top-route-17 |
-HANDOFFROW
+| hand-off views | every view read back | 22 of 22 views of both levels read back | `make handoff` on top-route-17 |
 | scan shift, every chain | pass | pass, 8 chains in the partition and 72 at the top | `make scan-shift`, top-route-17 |
 | no control output unknown after reset | pass | pass, RTL and placed netlists of both levels | `make reset-x`, commit acced00 |
 | every register clocked in each mode | pass | 9,330 partition and 37,743 top registers in both modes | `make targets-clocked`, top-route-17 |
