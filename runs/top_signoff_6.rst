@@ -38,7 +38,9 @@ and the record check was not run.
    top_logic     design, bench, equiv, rtl, goals                     design 14 of 14 and bench 24 of 24 with twelve runs;
                                                                       equiv and rtl pass; goals cannot judge the die area
                                                                       without the layout checks (it passed in top_layout)
-   top_audit     clocks, sdc, constrained, exceptions                 RESULT_AUDIT
+   top_audit     clocks, sdc, constrained, exceptions                 not finished: the functional mode's audit ran 84
+                                                                      minutes and the shift mode's was stopped at the
+                                                                      session's end, so these four checks have no verdict
    ============  ===================================================  ===========================================================
 
 The five surviving mutants at the top are listed in ``signoff/pending`` with

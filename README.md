@@ -51,7 +51,7 @@ unless a row names another run.
 | partition coverage | 90% of lines and branches | 100% (591 lines, 270 branches) | same run |
 | partition mutants | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 | same run |
 | top whole sign-off run | SIGNOFF PASS | not made on this layout (SIGNOFF FAIL on goals and record at release 1.0) | release run, commit 2069c7b |
-| top checks run in groups | SIGNOFF PASS | every check run passes but mutants (25 of 30, listed) and the link stall goal (listed); record not run | groups with `--only` on top-route-17, commit acced00 (`runs/top_signoff_6.rst`) |
+| top checks run in groups | SIGNOFF PASS | every check run passes but mutants (25 of 30, listed) and the link stall goal (listed); the timing audit (clocks, sdc, constrained, exceptions) did not finish, and record was not run | groups with `--only` on top-route-17, commit acced00 (`runs/top_signoff_6.rst`) |
 | top setup, all clocks, SS | 0 | +27.8 ps at sign-off (func SS); +25.6 ps core and +80.4 ps link in the flow | group top_timing; top-route-17 |
 | top hold, both modes, FF and SS | 0 | +4.5 ps at sign-off in both modes; +4.6 ps in the flow | group top_timing; top-route-17 |
 | top router DRC, overflow | 0 | 0 violations, one gcell edge short of free tracks at global route; DRC and LVS of the GDS pass | top-route-17, `make check-route-top`; group top_layout |
@@ -84,6 +84,8 @@ Every open item is listed with its figure in `signoff/pending`.
 - **The top's whole sign-off run** on this layout is still to be made, and
   with it the top's record in `runs/signoff.csv`, which is from top-route-15
   and lacks the partitions' power (see the table for the groups that were run).
+  The top's timing audit (clocks, sdc, constrained, exceptions) has no verdict
+  on this layout: its run, about an hour and a half a mode, did not finish.
 - **Link stall goal.** The sign-off bench's workload run stalls its links for
   1,113 cycles against a goal of 0 (2,875 before the repairs). With one busy
   five-beat stream a link, sent in groups of four with one message early, every
