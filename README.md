@@ -17,7 +17,8 @@ region, and the write side of the pool between them.
 ## Status
 
 **Release 1.0 is commit 2069c7b. The design of commit acced00 and later is
-not signed off at the top.** After the release, nine faults reported from
+signed off at the partition and not at the top, whose whole sign-off run
+gives SIGNOFF OPEN on two listed items.** After the release, nine faults reported from
 verification at the ports were mended in the RTL and the shift-mode
 constraints (`runs/verification_repairs.rst`): the gap timer, the shared slot
 grant, the link FIFO's behaviour under core resets and resets that meet, the
@@ -27,20 +28,21 @@ registers behind clock gates that the shift mode left unclocked. Both levels
 were laid out again (runs port-route-12 and top-route-17, commit acced00,
 `runs/top_route_16.rst`).
 
-The partition (`rob_port`) is signed off on that layout: its whole run with
-`RECORD=1` gives SIGNOFF PASS with 28 checks. The top (`kobellite_rob`) is
-not: a whole run of the top takes about four and a half hours and was not made
-on this layout. Its checks were run in groups with `--only` instead, each in a
-folder of its own, and the table gives what each group found. The link stall
-goal stays open at 1,113 cycles.
+Both levels were then judged by whole sign-off runs with `RECORD=1` on commit
+48004a3, whose RTL, constraints and flow are those of acced00
+(`runs/top_signoff_7.rst`). The partition (`rob_port`) gives SIGNOFF PASS
+with 28 checks. The top (`kobellite_rob`) gives SIGNOFF OPEN: 27 checks pass,
+the timing audit among them, and two items stay open, both listed in
+`signoff/pending`: the mutant bar (25 of 30 caught against 26, each survivor
+listed with its reason) and the link stall goal (1,113 cycles against 0).
 
 Figures come from runs port-route-12 and top-route-17, the layouts of commit
-acced00, built by the committed flow, and from the sign-off runs on them,
-unless a row names another run.
+acced00, built by the committed flow, and from the whole sign-off runs on them
+(commit 48004a3), unless a row names another run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | whole run with `RECORD=1`, port-route-12, commit acced00 |
+| partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | whole runs with `RECORD=1`, port-route-12, commits acced00 and 48004a3 |
 | partition setup, all clocks, SS | 0 | +67.0 ps at sign-off; +53.6 ps core and +70.0 ps link in the flow | same run; port-route-12 |
 | partition hold, both modes, FF and SS | 0 | +5.6 ps at sign-off; +6.4 ps in the flow | same run; port-route-12 |
 | partition router DRC, overflow | 0 | 0 violations; DRC and LVS of the GDS pass | `make check-route-port`; same run |
@@ -50,16 +52,15 @@ unless a row names another run.
 | partition utilization | 64% | 64.2% placed | `make targets-utilization`, port-route-12 |
 | partition coverage | 90% of lines and branches | 100% (591 lines, 270 branches) | same run |
 | partition mutants | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 | same run |
-| top whole sign-off run | SIGNOFF PASS | not made on this layout (SIGNOFF FAIL on goals and record at release 1.0) | release run, commit 2069c7b |
-| top checks run in groups | SIGNOFF PASS | every check run passes but mutants (25 of 30, listed) and the link stall goal (listed); the timing audit (clocks, sdc, constrained, exceptions) did not finish, and record was not run | groups with `--only` on top-route-17, commit acced00 (`runs/top_signoff_6.rst`) |
-| top setup, all clocks, SS | 0 | +27.8 ps at sign-off (func SS); +25.6 ps core and +80.4 ps link in the flow | group top_timing; top-route-17 |
-| top hold, both modes, FF and SS | 0 | +4.5 ps at sign-off in both modes; +4.6 ps in the flow | group top_timing; top-route-17 |
-| top router DRC, overflow | 0 | 0 violations, one gcell edge short of free tracks at global route; DRC and LVS of the GDS pass | top-route-17, `make check-route-top`; group top_layout |
-| top power, IR drop | 2% drop | 393.2 mW with the partitions; 1.07% | group top_function |
-| top crossings | every crossing listed and built as listed | 8 of 8 items | group top_crossings |
-| top equivalence, RTL match | pass | equiv 6 of 6, rtl 7 of 7 | group top_logic |
-| top coverage | 90% of lines and branches | 100% of lines and branches | group top_function |
-| top mutants | 85% of 30, 70% of 20 control | 25 of 30 (open), 19 of 20 | group top_function |
+| top whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, the timing audit (clocks, sdc, constrained, exceptions) among them; open: mutants and the link stall goal, both listed | whole run with `RECORD=1` on top-route-17, commit 48004a3 (`runs/top_signoff_7.rst`) |
+| top setup, all clocks, SS | 0 | +27.8 ps at sign-off (func SS); +25.6 ps core and +80.4 ps link in the flow | top's whole run; top-route-17 |
+| top hold, both modes, FF and SS | 0 | +4.5 ps at sign-off in both modes; +4.6 ps in the flow | top's whole run; top-route-17 |
+| top router DRC, overflow | 0 | 0 violations, one gcell edge short of free tracks at global route; DRC and LVS of the GDS pass | top-route-17, `make check-route-top`; top's whole run |
+| top power, IR drop | 2% drop | 393.2 mW with the partitions; 0.96% (VDD), 1.07% (VSS) | top's whole run |
+| top crossings | every crossing listed and built as listed | 8 of 8 items | top's whole run |
+| top equivalence, RTL match | pass | equiv 6 of 6, rtl 7 of 7 | top's whole run |
+| top coverage | 90% of lines and branches | 100% of lines and branches | top's whole run |
+| top mutants | 85% of 30, 70% of 20 control | 25 of 30 (open), 19 of 20 | top's whole run |
 | top die area | at most 150,600 um2 | 150,598 um2 (226.37 x 665.28 um) | top-route-17 |
 | top hold cells | under 6% | 1.90% of cell area | `make targets-hold-top`, top-route-17 |
 | SLVT share | at most 28% | 0.5% top, 0.7% partition, 0.6% all levels | `make targets-slvt`, top-route-17 |
@@ -69,7 +70,7 @@ unless a row names another run.
 | flat timing, both levels, both modes, SS and FF | 0 | setup met (+27.8 ps); hold +4.4 ps at FF in both modes (top ring) | `make targets-flat` on the same runs |
 | bypass latency, no contention | 9 core cycles | 7 cycles from the FIFO read | `make targets-latency`, commit acced00 |
 | held first beat, no contention | 13 core cycles | 13 cycles from the filler's FIFO read, with the close filler | `make targets-latency`, commit acced00 |
-| link stall cycles, workload run | 0 | 1,113 (open) | sign-off bench in the partition's whole run, commit acced00 |
+| link stall cycles, workload run | 0 | 1,113 (open) | sign-off bench in the whole runs of both levels, commit 48004a3 |
 | synthesized top | about 35,000 cells | 105,623 (open; the size check's ceiling is 108,000) | top synthesis, commit acced00 |
 | placed cells, all levels | about 290,000 | 439,501 (open) | `make targets-cells`, top-route-17 |
 | hand-off views | every view read back | 22 of 22 views of both levels read back | `make handoff` on top-route-17 |
@@ -81,11 +82,9 @@ unless a row names another run.
 
 Every open item is listed with its figure in `signoff/pending`.
 
-- **The top's whole sign-off run** on this layout is still to be made, and
-  with it the top's record in `runs/signoff.csv`, which is from top-route-15
-  and lacks the partitions' power (see the table for the groups that were run).
-  The top's timing audit (clocks, sdc, constrained, exceptions) has no verdict
-  on this layout: its run, about an hour and a half a mode, did not finish.
+- **Mutant bar at the top.** 25 of 30 mutants are caught against 26 (control
+  19 of 20 against 14). Each survivor is listed in `signoff/pending` with its
+  reason; the command's proof does not try them at this size.
 - **Link stall goal.** The sign-off bench's workload run stalls its links for
   1,113 cycles against a goal of 0 (2,875 before the repairs). With one busy
   five-beat stream a link, sent in groups of four with one message early, every
@@ -135,7 +134,7 @@ writes the hand-off views of both levels into `build/handoff` and reads each
 back (`doc/integration.rst`). `make signoff` rebuilds every level to GDS and
 runs the sign-off command at each level and then the project's own checks;
 `make signoff RELEASE=1` applies the command's release bars, under which an
-open item fails. A whole run of the top takes about four and a half hours.
+open item fails. A whole run of the top took 4 hours 45 minutes on commit 48004a3.
 `make test` runs the unit benches and is the test command that CI calls.
 `make targets` runs the project's own checks of the targets that the sign-off
 command does not measure (`doc/targets.rst`), `make scan-shift` and
