@@ -102,8 +102,8 @@ bound_crossing [get_clocks ring_clk] [get_cells {*u_config_request_sync.first_st
 # ECC_INJECT value stays still from the request toggle until the acknowledge returns
 bound_crossing [get_cells *config_data*] [get_clocks core_clk]
 
-# core to ring synchronizers for the acknowledges
-bound_crossing [get_clocks core_clk] [get_cells {*u_config_ack_sync.first_stage* *u_status_ack_sync.first_stage*}]
+# core to ring synchronizers for the acknowledges and the core reset
+bound_crossing [get_clocks core_clk] [get_cells {*u_config_ack_sync.first_stage* *u_status_ack_sync.first_stage* *u_status_reset_sync.first_stage*}]
 # status counters stay still in their hold registers until the ring has sampled them
 bound_crossing [get_cells {*corrected_hold* *uncorrectable_hold* *free_hold*}] [get_clocks ring_clk]
 

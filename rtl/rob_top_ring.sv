@@ -54,6 +54,8 @@ module rob_top_ring (
   logic        status_ack;
   logic        status_ack_ring;
   logic        status_primed;
+  logic        core_srst_n_held;
+  logic        core_srst_n_ring;
   logic [15:0] corrected_count;
   logic [15:0] uncorrectable_count;
   logic [15:0] corrected_hold;
@@ -217,17 +219,35 @@ module rob_top_ring (
     if (!ring_srst_n) begin
       status_request <= 1'b0;
       status_primed <= 1'b0;
-      corrected_shadow <= 16'd0;
-      uncorrectable_shadow <= 16'd0;
-      free_shadow <= 9'd256;
     end else if (status_ack_ring == status_request) begin
       status_request <= !status_request;
       status_primed <= 1'b1;
-      if (status_primed) begin
-        corrected_shadow <= corrected_hold;
-        uncorrectable_shadow <= uncorrectable_hold;
-        free_shadow <= free_hold;
-      end
+    end
+  end
+
+  // the core reset, registered before it crosses
+  always_ff @(posedge core_clk) begin
+    core_srst_n_held <= core_srst_n;
+  end
+
+  rob_sync u_status_reset_sync (
+    .clk(ring_clk),
+    .d  (core_srst_n_held),
+    .q  (core_srst_n_ring)
+  );
+
+  // the ring copies of the counters are counter state, so a ring reset leaves them alone. they
+  // take the counters' reset values while the core is in reset, which also gives them a known
+  // value at power-up, before the first copy.
+  always_ff @(posedge ring_clk) begin
+    if (!core_srst_n_ring) begin
+      corrected_shadow <= 16'd0;
+      uncorrectable_shadow <= 16'd0;
+      free_shadow <= 9'd256;
+    end else if (status_ack_ring == status_request && status_primed) begin
+      corrected_shadow <= corrected_hold;
+      uncorrectable_shadow <= uncorrectable_hold;
+      free_shadow <= free_hold;
     end
   end
 

@@ -78,6 +78,11 @@ scheme = "synchroniser"
 from = ["*.config_request", "*.config_ack", "*.status_request", "*.status_ack"]
 reason = "request and acknowledge toggles of the ECC_INJECT copy and the status counters"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.core_srst_n_held"]
+reason = "the core reset, registered on core_clk, reaches the ring copies of the status counters through a synchronizer"
+
 # held copies
 [[crossing]]
 scheme = "qualified"

@@ -104,6 +104,7 @@ module rob_top_ring_tb;
 
   // core side: events, and a free count that wanders while the core runs and is full in reset
   int event_rate = 30;
+  bit still = 1'b0;
 
   always @(posedge core_clk) begin
     for (int bank = 0; bank < 5; bank++) begin
@@ -112,6 +113,8 @@ module rob_top_ring_tb;
     end
     if (!core_srst_n) begin
       free_slots <= 9'd256;
+    end else if (still) begin
+      free_slots <= 9'd250;
     end else if ($urandom_range(1, 4) == 1) begin
       free_slots <= 9'($urandom_range(16, 255));
     end
@@ -184,6 +187,41 @@ module rob_top_ring_tb;
     end
   end
 
+  // with the counters still, a read right after a ring reset returns their values, since a ring
+  // reset leaves the counters and their ring copies alone
+  bit checking_still = 1'b0;
+  int unsigned ring_cycles_out = 0;
+  int unsigned still_reads = 0;
+  int unsigned still_reads_early = 0;
+  int unsigned still_misses = 0;
+
+  always @(posedge ring_clk) begin
+    ring_cycles_out <= !ring_srst_n ? 0 : ring_cycles_out + 1;
+  end
+
+  always @(negedge ring_clk) begin
+    if (checking_still && stop_valid === 1'b1 && stop_ack === 1'b1 && stop_write === 1'b0
+        && stop_addr[11:8] == TOP_STATION) begin
+      logic [31:0] expected;
+      case (stop_addr[7:0])
+        8'h02: expected = {16'd0, dut.corrected_count};
+        8'h03: expected = {16'd0, dut.uncorrectable_count};
+        default: expected = 32'd250;
+      endcase
+      still_reads++;
+      if (ring_cycles_out < 8) begin
+        still_reads_early++;
+      end
+      if (stop_data !== expected) begin
+        still_misses++;
+        if (still_misses <= 4) begin
+          fail($sformatf("register %h read %h in ring cycle %0d after a ring reset, its counter holds %h",
+                         stop_addr[7:0], stop_data, ring_cycles_out, expected));
+        end
+      end
+    end
+  end
+
   // resets
   task automatic core_reset(input int cycles);
     @(negedge core_clk);
@@ -239,6 +277,26 @@ module rob_top_ring_tb;
     end
     repeat (40) @(negedge ring_clk);
 
+    // the counters held still, then ring resets of 8 to 20 cycles with reads from the first
+    // packet taken after each
+    event_rate = 0;
+    still = 1'b1;
+    repeat (40) @(negedge ring_clk);
+    if (dut.corrected_count == 0 || dut.uncorrectable_count == 0) begin
+      fail("the counters are still at their reset values before the ring resets");
+    end
+    checking_still = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      ring_reset($urandom_range(8, 20));
+      repeat ($urandom_range(12, 30)) @(negedge ring_clk);
+    end
+    checking_still = 1'b0;
+    $display("%0d reads with the counters still, %0d of them in the first 8 ring cycles after a ring reset, %0d wrong",
+             still_reads, still_reads_early, still_misses);
+    if (still_reads_early < 60) begin
+      fail("too few reads right after the ring resets");
+    end
+
     $display("%0d core resets, %0d ring resets, %0d reads (%0d in a core reset), %0d reads unknown to the counter, %0d hold changes in the window",
              core_resets, ring_resets, reads, reads_in_reset, read_misses, hold_misses);
     if (reads < 3000 || reads_in_reset < 300) begin
@@ -253,7 +311,7 @@ module rob_top_ring_tb;
   end
 
   initial begin
-    #20ms;
+    #40ms;
     fail("watchdog");
     $finish;
   end
