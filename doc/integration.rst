@@ -456,6 +456,6 @@ The following was not measured or checked on these layouts.
   instances and the chip's grid over them have not been tried.
 
 The partition is signed off. The top is not: the goal of no link stall cycles
-in the workload run is open at 2,875 cycles, and the sign-off pending list
-gives the state of each open item. The README gives the verdict of the top's
+in the workload run is open, at the figure that the README gives with its run
+and commit, and the sign-off pending list gives the state of each open item. The README gives the verdict of the top's
 release run.

@@ -239,10 +239,9 @@ message, which is at most two tickets after the last one that the port has
 seen returned, and the top holds it until that ticket has left the
 channel.
 
-A message's pool write beats go to the top no later than its drain request
-(the written flag holds the read back), and a drain request of a stream is
-sent no earlier than the header of every earlier bypass message of that
-stream. The top takes every beat into its
+A message's pool write beats go to the top no later than its drain request,
+and a drain request of a stream is sent no earlier than the header of every
+earlier bypass message of that stream. The top takes every beat into its
 bypass lane within two cycles, while a drain request needs at least five more
 to reach the pool lane, so the bypass message is always in the lane first and
 the channel's merge rule keeps the order.
@@ -453,7 +452,7 @@ Requests that meet
    a pointer written and its word read in one      a write of an earlier decision is forwarded
    cycle                                           to the read; a write of a later decision is
                                                    not
-   a read of a slot whose beats are not all        not granted until the last beat is written
+   a read of a slot whose beats are not all        each beat is read after its own write
    written
    a deferred message whose pool messages have     the deferred message leaves first
    left and a later bypass message of its stream
