@@ -8,6 +8,8 @@ module kobellite_rob_tb;
   // The pins do not show when a domain leaves reset, so every access that must be taken in the
   // first cycle after a reset is made this many cycles after the pin rises.
   localparam int RESET_RELEASE_CYCLES = 16;
+  // interface, "First access after a reset": the packet at ring edge 7 is the first taken
+  localparam int FIRST_RING_EDGE = 7;
 
   // Link pin to FIFO read: input register, CRC check, FIFO write with commit and the published
   // pointer (four link edges, one more per data beat behind the header), then two synchronizer
@@ -2162,6 +2164,44 @@ module kobellite_rob_tb;
     expect_register(8, REG_ECC_INJECT, 32'hff, 32'h0);
     check_registers();
     wait_ns(300);
+    wait_quiet(2500);
+    check_counters();
+
+    // a ring reset leaves the counters and their ring copies alone: with one early message held
+    // on each of six streams, FREE_SLOTS stays at 250, and the reads from the first packet taken
+    // after each ring reset return it
+    for (int p = 0; p < PORTS; p++) gen_enable[p] = 0;
+    begin
+      rob_message held_filler [6];
+      int tickets [$];
+      for (int i = 0; i < 6; i++) begin
+        held_filler[i] = stream_message(i, REQUEST, 3, 0);
+        send(stream_message(i, REQUEST, 3, 1));
+      end
+      for (int i = 0; i < 6; i++) wait_sent(i);
+      wait_ns(300);
+      expect_register(8, REG_FREE_SLOTS, 32'h1ff, 32'd250);
+      check_registers();
+      for (int round = 0; round < 3; round++) begin
+        // a packet posted after a ring edge is driven at the next edge and taken at the one
+        // after, so the first is taken at ring edge 7 after the pin rises
+        ring_reset(8 + bench_random.below(13));
+        wait_ring(FIRST_RING_EDGE - 2);
+        #(1000 * 1ps);
+        tickets.delete();
+        tickets.push_back(ring_post(0, 8, REG_FREE_SLOTS, 0));
+        for (int p = 0; p < PORTS; p++) tickets.push_back(ring_post(0, p, REG_FIRST_COUNTER + 8'(RX_MESSAGES), 0));
+        tickets.push_back(ring_post(0, 8, REG_FREE_SLOTS, 0));
+        foreach (tickets[i]) begin
+          ring_wait(tickets[i], data);
+          if ((i == 0 || i == PORTS + 1) && data !== 32'd250) begin
+            fail($sformatf("FREE_SLOTS read %0d in packet %0d after ring reset %0d, with 250 slots free throughout",
+                           data, i, round));
+          end
+        end
+      end
+      for (int i = 0; i < 6; i++) send(held_filler[i]);
+    end
     wait_quiet(2500);
     check_counters();
   endtask
