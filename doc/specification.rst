@@ -18,7 +18,7 @@ given in the Kobellite-ROB interface and are not repeated here.
    =========  =================  ===============  ===========  ==============  ==========================================
    level      module             instances        cells, plan  cells, latest   macros
    =========  =================  ===============  ===========  ==============  ==========================================
-   top        ``kobellite_rob``  1                105,000      105,623         10 ``fakeram_256x64``, 5 ``fakeram7_256x32``
+   top        ``kobellite_rob``  1                105,000      106,079         10 ``fakeram_256x64``, 5 ``fakeram7_256x32``
    partition  ``rob_port``       ``u_port0`` to   30,000 each  30,163          2 ``fakeregfile_64x64``
                                  ``u_port7``
    =========  =================  ===============  ===========  ==============  ==========================================
@@ -582,7 +582,7 @@ the top (runs port-synth-1 and top-synth-1). The partition now synthesizes to
 30,163 cells with ``STREAMS`` = 64, the top of the accepted range and the
 value nearest the requirements' 32,000 cells, so ``STREAMS`` stays at 64.
 
-The top synthesizes to 105,623 cells and 37,704 registers (commit acced00),
+The top synthesizes to 106,079 cells and 37,707 registers (commit f9b2aec),
 against the 35,000 cells of the requirements and the plan's 10,800
 registers. That register count left out the beats in flight. The planned
 size of the top is therefore about 105,000 synthesized cells, and the size
@@ -650,7 +650,7 @@ stand in the row of the register stages.
                                                         four keep one early arrival in every cycle
    ===========================  ======================  ====================================================
 
-Counted flat, the synthesized design is 8 x 30,163 + 105,623 = 346,927
+Counted flat, the synthesized design is 8 x 30,163 + 106,079 = 347,383
 cells. The flow adds clock tree, repair, hold and port buffer cells at both
 levels.
 
