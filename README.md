@@ -10,13 +10,13 @@ hardened port partition (`rob_port`), with 31 SRAM macros.
 
 <img src="doc/images/kobellite_rob_routed.png" width="160" alt="routed top level">
 
-The routed top level from its GDS (run top-route-17, `make picture-top`): the eight partitions in
+The routed top level from its GDS (run top-route-18, `make picture-top`): the eight partitions in
 a column off the west edge, the fifteen pool macros in one column in the east
 region, and the write side of the pool between them.
 
 ## Status
 
-**Release 1.0 is commit 2069c7b. The design of commit acced00 and later is
+**Release 1.0 is commit 2069c7b. The design of commit f9b2aec and later is
 signed off at the partition and not at the top, whose whole sign-off run
 gives SIGNOFF OPEN on two listed items.** After the release, nine faults reported from
 verification at the ports were mended in the RTL and the shift-mode
@@ -26,23 +26,27 @@ order of pool and queued messages, the latency of a held message that is still
 being written, the top ring's status holds under a core reset, and the
 registers behind clock gates that the shift mode left unclocked. Both levels
 were laid out again (runs port-route-12 and top-route-17, commit acced00,
-`runs/top_route_16.rst`).
+`runs/top_route_16.rst`). Reads of the top's status counters right after a
+ring reset then returned the registers' reset values; the ring copies of
+those counters now keep their values through a ring reset (commit f9b2aec,
+`runs/ring_copies.rst`), and the top was laid out again (run top-route-18).
+The partition is unchanged, and its layout is that of port-route-12.
 
 Both levels were then judged by whole sign-off runs with `RECORD=1` on commit
-48004a3, whose RTL, constraints and flow are those of acced00
-(`runs/top_signoff_7.rst`). The partition (`rob_port`) gives SIGNOFF PASS
+4052e76, whose RTL, constraints and flow are those of f9b2aec
+(`runs/top_signoff_8.rst`). The partition (`rob_port`) gives SIGNOFF PASS
 with 28 checks. The top (`kobellite_rob`) gives SIGNOFF OPEN: 27 checks pass,
 the timing audit among them, and two items stay open, both listed in
 `signoff/pending`: the mutant bar (25 of 30 caught against 26, each survivor
 listed with its reason) and the link stall goal (1,113 cycles against 0).
 
-Figures come from runs port-route-12 and top-route-17, the layouts of commit
-acced00, built by the committed flow, and from the whole sign-off runs on them
-(commit 48004a3), unless a row names another run.
+Figures come from runs port-route-12 and top-route-18, built by the committed
+flow, and from the whole sign-off runs on them (commit 4052e76), unless a row
+names another run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | whole runs with `RECORD=1`, port-route-12, commits acced00 and 48004a3 |
+| partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | whole runs with `RECORD=1`, port-route-12, commits acced00, 48004a3 and 4052e76 |
 | partition setup, all clocks, SS | 0 | +67.0 ps at sign-off; +53.6 ps core and +70.0 ps link in the flow | same run; port-route-12 |
 | partition hold, both modes, FF and SS | 0 | +5.6 ps at sign-off; +6.4 ps in the flow | same run; port-route-12 |
 | partition router DRC, overflow | 0 | 0 violations; DRC and LVS of the GDS pass | `make check-route-port`; same run |
@@ -52,31 +56,31 @@ acced00, built by the committed flow, and from the whole sign-off runs on them
 | partition utilization | 64% | 64.2% placed | `make targets-utilization`, port-route-12 |
 | partition coverage | 90% of lines and branches | 100% (591 lines, 270 branches) | same run |
 | partition mutants | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 | same run |
-| top whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, the timing audit (clocks, sdc, constrained, exceptions) among them; open: mutants and the link stall goal, both listed | whole run with `RECORD=1` on top-route-17, commit 48004a3 (`runs/top_signoff_7.rst`) |
-| top setup, all clocks, SS | 0 | +27.8 ps at sign-off (func SS); +25.6 ps core and +80.4 ps link in the flow | top's whole run; top-route-17 |
-| top hold, both modes, FF and SS | 0 | +4.5 ps at sign-off in both modes; +4.6 ps in the flow | top's whole run; top-route-17 |
-| top router DRC, overflow | 0 | 0 violations, one gcell edge short of free tracks at global route; DRC and LVS of the GDS pass | top-route-17, `make check-route-top`; top's whole run |
-| top power, IR drop | 2% drop | 393.2 mW with the partitions; 0.96% (VDD), 1.07% (VSS) | top's whole run |
-| top crossings | every crossing listed and built as listed | 8 of 8 items | top's whole run |
+| top whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, the timing audit (clocks, sdc, constrained, exceptions) among them; open: mutants and the link stall goal, both listed | whole run with `RECORD=1` on top-route-18, commit 4052e76 (`runs/top_signoff_8.rst`) |
+| top setup, all clocks, SS | 0 | +20.7 ps at sign-off (func SS); +2.7 ps core and +79.7 ps link in the flow | top's whole run; top-route-18 |
+| top hold, both modes, FF and SS | 0 | +6.8 ps at sign-off in both modes; +7.1 ps in the flow | top's whole run; top-route-18 |
+| top router DRC, overflow | 0 | 0 violations, no gcell edge short of free tracks at global route; DRC and LVS of the GDS pass | top-route-18; top's whole run |
+| top power, IR drop | 2% drop | 400.0 mW with the partitions; 0.96% (VDD), 1.07% (VSS) | top's whole run |
+| top crossings | every crossing listed and built as listed | 9 of 9 items | top's whole run |
 | top equivalence, RTL match | pass | equiv 6 of 6, rtl 7 of 7 | top's whole run |
 | top coverage | 90% of lines and branches | 100% of lines and branches | top's whole run |
 | top mutants | 85% of 30, 70% of 20 control | 25 of 30 (open), 19 of 20 | top's whole run |
-| top die area | at most 150,600 um2 | 150,598 um2 (226.37 x 665.28 um) | top-route-17 |
-| top hold cells | under 6% | 1.90% of cell area | `make targets-hold-top`, top-route-17 |
-| SLVT share | at most 28% | 0.5% top, 0.7% partition, 0.6% all levels | `make targets-slvt`, top-route-17 |
-| outline | about 3:1 | 226.37 x 665.28 um, 2.94:1 | `make targets-outline`, top-route-17 |
-| channels between partitions | under 10 um | 4.32 um | `make targets-channels`, top-route-17 |
-| clock insertion and skew, skew schedule | 640/120 ps core, 380/60 ps link, offsets within 100 ps | 557.6/85.6 ps core and 218.5/12.0 ps link at SS, 311.4/51.5 ps core at FF; macro offset -42.9 ps (SS), -25.8 ps (FF) | `make targets-clocks` on group top_timing and the partition's whole run (commit acced00) |
-| flat timing, both levels, both modes, SS and FF | 0 | setup met (+27.8 ps); hold +4.4 ps at FF in both modes (top ring) | `make targets-flat` on the same runs |
-| bypass latency, no contention | 9 core cycles | 7 cycles from the FIFO read | `make targets-latency`, commit acced00 |
-| held first beat, no contention | 13 core cycles | 13 cycles from the filler's FIFO read, with the close filler | `make targets-latency`, commit acced00 |
-| link stall cycles, workload run | 0 | 1,113 (open) | sign-off bench in the whole runs of both levels, commit 48004a3 |
-| synthesized top | about 35,000 cells | 105,623 (open; the size check's ceiling is 108,000) | top synthesis, commit acced00 |
-| placed cells, all levels | about 290,000 | 439,501 (open) | `make targets-cells`, top-route-17 |
-| hand-off views | every view read back | 22 of 22 views of both levels read back | `make handoff` on top-route-17 |
-| scan shift, every chain | pass | pass, 8 chains in the partition and 72 at the top | `make scan-shift`, top-route-17 |
-| no control output unknown after reset | pass | pass, RTL and placed netlists of both levels | `make reset-x`, commit acced00 |
-| every register clocked in each mode | pass | 9,330 partition and 37,743 top registers in both modes | `make targets-clocked`, top-route-17 |
+| top die area | at most 150,600 um2 | 150,598 um2 (226.37 x 665.28 um) | top-route-18 |
+| top hold cells | under 6% | 2.19% of cell area | `make targets-hold-top`, top-route-18 |
+| SLVT share | at most 28% | 0.7% top, 0.7% partition, 0.7% all levels | `make targets-slvt`, top-route-18 |
+| outline | about 3:1 | 226.37 x 665.28 um, 2.94:1 | `make targets-outline`, top-route-18 |
+| channels between partitions | under 10 um | 4.32 um | `make targets-channels`, top-route-18 |
+| clock insertion and skew, skew schedule | 640/120 ps core, 380/60 ps link, offsets within 100 ps | 554.2/60.9 ps core and 218.5/12.0 ps link at SS, 322.8/59.6 ps core at FF; macro offset -68.5 ps (SS), -39.4 ps (FF) | `make targets-clocks` on the whole runs of both levels, commit 4052e76 |
+| flat timing, both levels, both modes, SS and FF | 0 | setup met (+20.7 ps); hold +5.6 ps at FF in both modes (the partitions' link FIFO scan inputs) | `make targets-flat` on the same runs |
+| bypass latency, no contention | 9 core cycles | 7 cycles from the FIFO read | `make targets-latency`, commit f9b2aec |
+| held first beat, no contention | 13 core cycles | 13 cycles from the filler's FIFO read, with the close filler | `make targets-latency`, commit f9b2aec |
+| link stall cycles, workload run | 0 | 1,113 (open) | sign-off bench in the whole runs of both levels, commit 4052e76 |
+| synthesized top | about 35,000 cells | 106,079 (open; the size check's ceiling is 108,000) | top synthesis, commit f9b2aec |
+| placed cells, all levels | about 290,000 | 443,072 (open) | `make targets-cells`, top-route-18 |
+| hand-off views | every view read back | 22 of 22 views of both levels read back | `make handoff` on top-route-18 |
+| scan shift, every chain | pass | pass, 8 chains in the partition and 72 at the top | `make scan-shift`, top-route-18 |
+| no control output unknown after reset | pass | pass, RTL and placed netlists of both levels | `make reset-x`, commit f9b2aec |
+| every register clocked in each mode | pass | 9,330 partition and 37,746 top registers in both modes | `make targets-clocked`, port-route-12 and top-route-18 |
 
 ## Open
 
@@ -95,8 +99,8 @@ Every open item is listed with its figure in `signoff/pending`.
   outside the sign-off list, fail on their stall counts.
 - **`expiry_full_rate`**, a bench run outside the sign-off list, fails: one
   gap of 16 expires 380 ps after its bound, as it did before the repairs.
-- **Size.** The top synthesizes to 105,623 cells against the requirements'
-  estimate of 35,000, and all levels hold 439,501 placed cells against about
+- **Size.** The top synthesizes to 106,079 cells against the requirements'
+  estimate of 35,000, and all levels hold 443,072 placed cells against about
   290,000. The specification's Size section gives the cells by unit.
 - **Mutant survivors.** Control mutants 92 and 97 survive at the partition,
   each listed with its reason.
@@ -106,6 +110,10 @@ Every open item is listed with its figure in `signoff/pending`.
   gives one slot from each group of 16 a cycle; a new pool head waits on an
   in-order message of any stream; the close-filler latency is measured from the FIFO read only by
   `make targets-latency`, not by the sign-off bench.
+- **Counter reads right after a ring reset** return the ring copy made before
+  the reset, at both levels, until the first copy after it, so a counter that
+  moved during the reset is read older than the interface's 16 ring cycles;
+  no test checks the age of such a read (`runs/ring_copies.rst`).
 - **Scan inputs in the functional mode** are listed as static crossings, which
   the command takes on their reason; the equivalence check at `scan_en` = 0
   shows that they cannot reach an output there. `scan_en` in the shift mode is
@@ -134,7 +142,7 @@ writes the hand-off views of both levels into `build/handoff` and reads each
 back (`doc/integration.rst`). `make signoff` rebuilds every level to GDS and
 runs the sign-off command at each level and then the project's own checks;
 `make signoff RELEASE=1` applies the command's release bars, under which an
-open item fails. A whole run of the top took 4 hours 45 minutes on commit 48004a3.
+open item fails. A whole run of the top took 5 hours 22 minutes on commit 4052e76.
 `make test` runs the unit benches and is the test command that CI calls.
 `make targets` runs the project's own checks of the targets that the sign-off
 command does not measure (`doc/targets.rst`), `make scan-shift` and
