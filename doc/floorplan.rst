@@ -12,7 +12,8 @@ the pool, whose five banks form a column centred on the boundary between ports
 .. figure:: images/kobellite_rob_placed.png
    :width: 30%
 
-   The placed top level. Partitions are drawn as their abstracts.
+   The placed top level of run top-route-18 (``make pictures``). Partitions
+   are drawn as their abstracts.
 
 The sizes below are computed by the floorplan scripts from the synthesized
 netlists (``flow/rob_port/floorplan.tcl`` and
