@@ -91,3 +91,47 @@ parasitics; ``make scan-shift reset-x handoff`` ran on the same build.
    reset-x                     RTL and placed netlists of both levels                             pass
    hand-off views              22 of 22 views read back                                           pass
    ==========================  =================================================================  =======
+
+Repeat on a new machine
+-----------------------
+
+The machine was replaced after these runs, and the build folder with it.
+On commit 2b3fd26, whose RTL, constraints and flow are those of f9b2aec,
+``bash .ci/run`` with an empty build folder and an empty ``HOME`` rebuilt
+both layouts in 36 minutes (the flow alone 1,088 s). The final stages read
+the same slacks as before (top +2.7 ps core setup and +7.1 ps hold,
+partition as in port-route-12). One step, the partition's sign-off on the
+sources, failed because a first start of the script that was stopped at
+once had left files in its output folder; run again alone, it passes. All
+other steps pass or are open on their listed rows.
+
+Both levels were then judged again without ``RECORD=1``. The first whole
+runs were started before ``make gds-top`` had written the GDS, which
+``make flow`` does not build, so their drc and lvs checks stopped on the
+missing file. The GDS was then built, and drc and lvs were run alone at
+both levels (``--only drc,lvs``, commit 6beab45).
+
+.. table:: Sign-off runs on the new machine
+
+   ===========================  ============================================================  ==========================
+   run                          result                                                        time
+   ===========================  ============================================================  ==========================
+   partition, whole run         SIGNOFF PASS, 29 checks; setup +67.0 ps, hold +5.6 ps,        2,277 s (-j 3)
+   (commit 6beab45)             30.04 mW, mutants 30 of 30 and 18 of 20 control
+   partition, drc and lvs       both pass                                                     758 s
+   top, drc and lvs             both pass (drc 3 of 3, lvs 7 of 7)                            3,126 s
+   top, whole run               SIGNOFF FAIL: 24 checks pass, the timing audit among them;    16,753 s (-j 10)
+                                setup +20.7 ps, hold +6.8 ps; failed: drc, lvs, levels,
+                                record; open: mutants (25 of 30), goals (1,113)
+   (commit 2b3fd26, -j 10)
+   ===========================  ============================================================  ==========================
+
+The top's whole run does not repeat the verdict of the run on 4052e76, for
+causes in how the runs were started, not in the design. Its drc and lvs
+found no GDS. Its levels check read the partition's report in
+``build/signoff/rob_port.layout``, that of the drc and lvs run alone, which
+says PARTIAL, and its power figure, 159.61 mW, leaves out the partitions'
+240.3 mW (8 x 30.04), so record failed on power against the 399.95 mW
+recorded. The top's verdict stays that of the run on 4052e76 above. A whole
+run of the top with the GDS built first and no other partition report beside
+the partition's whole run was not repeated in this session.

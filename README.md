@@ -40,6 +40,13 @@ the timing audit among them, and two items stay open, both listed in
 `signoff/pending`: the mutant bar (25 of 30 caught against 26, each survivor
 listed with its reason) and the link stall goal (1,113 cycles against 0).
 
+On a new machine, the layouts of both levels were rebuilt from commit
+2b3fd26 by `bash .ci/run` with the same final slacks. Judged again without
+`RECORD=1`, the partition gives SIGNOFF PASS with the same figures; the top's
+run gives the same timing figures but no verdict to compare, since it was
+started before its GDS was built and read the partition's partial report
+(`runs/top_signoff_8.rst`, section "Repeat on a new machine").
+
 Figures come from runs port-route-12 and top-route-18, built by the committed
 flow, and from the whole sign-off runs on them (commit 4052e76), unless a row
 names another run.
