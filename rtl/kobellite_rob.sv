@@ -1109,6 +1109,7 @@ module kobellite_rob (
   rob_free_list u_free_list (
     .clk       (core_clk),
     .srst_n    (unit_srst_n[PORTS]),
+    .scan_en   (scan_en),
     .slot_valid(slot_valid),
     .slot_id   (slot_id),
     .slot_take (slot_take),

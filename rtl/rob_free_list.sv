@@ -3,6 +3,7 @@ module rob_free_list #(
 ) (
   input  logic             clk,
   input  logic             srst_n,
+  input  logic             scan_en,
   output logic [7:0]       slot_valid,
   output logic [7:0][7:0]  slot_id,
   input  logic [7:0]       slot_take,
@@ -16,7 +17,7 @@ module rob_free_list #(
   output logic [8:0]       free_slots
 );
 
-  logic [255:0]    available;
+  logic [127:0]    available;
   logic [255:0]    has_data;
   logic [7:0]      take;
   logic [7:0][2:0] held;
@@ -29,25 +30,31 @@ module rob_free_list #(
   logic [7:0]      request_next;
   logic [7:0]      give;
   logic [7:0][7:0] give_slot;
-  logic [7:0]      group_usable;
-  logic [7:0][3:0] group_index;
-  logic [7:0]      group_next;
-  logic [7:0][3:0] group_next_index;
-  logic [7:0][7:0] group_rank;
-  logic [7:0]      group_taken;
   logic [7:0][7:0] request_rank;
   logic [7:0]      request_more;
-  logic [7:0]      group_more;
   logic [27:0]     order;
   logic [27:0]     order_next;
   logic [7:0][7:0] ahead;
   logic [7:0][7:0] ahead_next;
-  logic [7:0][7:0] usable_ahead;
   logic [7:0][7:0] request_ahead;
-  logic [7:0][6:0] rank_slot;
   logic [7:0]      shared_grant;
   logic [7:0][6:0] shared_slot;
-  logic [255:0]    reserve_mask;
+  logic [15:0][7:0][6:0] queue;
+  logic [6:0]      queue_head;
+  logic [7:0]      queue_count;
+  logic [7:0]      queue_more;
+  logic [7:0][6:0] bank_slot;
+  logic [3:0]      pop_count;
+  logic [6:0]      queue_tail;
+  logic [4:0]      freed_valid;
+  logic [4:0][6:0] freed_slot;
+  logic [4:0]      freed_next;
+  logic [4:0][6:0] freed_next_slot;
+  logic [2:0]      push_count;
+  logic [7:0]      write_valid;
+  logic [7:0][3:0] write_row;
+  logic [7:0][6:0] write_slot;
+  logic [127:0]    reserve_mask;
   logic [255:0]    release_mask;
   logic [15:0]     release_block;
   logic [255:0]    read_mask;
@@ -126,20 +133,6 @@ module rob_free_list #(
     end
   end
 
-  // shared offers for the next cycle
-  // a group offers its lowest free slot less the one it gives now, and a slot freed now is
-  // offered from the cycle after next
-  always_comb begin
-    for (int group = 0; group < 8; group++) begin
-      logic [15:0] free;
-      logic [15:0] rest;
-      free = available[128 + 16 * group +: 16];
-      rest = free & ~(16'd1 << group_index[group]);
-      group_next[group] = group_taken[group] ? rest != 16'd0 : free != 16'd0;
-      group_next_index[group] = group_taken[group] ? lowest(rest) : lowest(free);
-    end
-  end
-
   // order of the positions from the start
   // one bit for each pair of positions, set when the lower one comes first. A turn of the start
   // moves every pair on by one position.
@@ -168,36 +161,54 @@ module rob_free_list #(
   end
 
   // shared gifts
-  // the k-th requesting port takes the slot of the k-th usable group, both counted from a start
-  // that turns every cycle. Each group gives at most one slot a cycle, so up to eight ports are
-  // served, and the turning start spreads the gifts over the groups.
+  // Free shared slots wait in a queue in the order in which they were freed. The k-th port that
+  // needs one, counted from a start that turns every cycle, takes the k-th slot of the queue, so
+  // every such port is served while the queue holds enough.
   always_comb begin
     request_more = more_than(shared_request);
-    group_more = more_than(group_usable);
     for (int index = 0; index < 8; index++) begin
-      group_rank[index] = more_than(usable_ahead[index]);
       request_rank[index] = more_than(request_ahead[index]);
+      queue_more[index] = queue_count > 8'(index);
     end
 
-    // slot of the k-th usable group
-    for (int rank = 0; rank < 8; rank++) begin
-      rank_slot[rank] = '0;
-      for (int group = 0; group < 8; group++) begin
-        if (group_usable[group] && rank_is(group_rank[group], rank)) begin
-          rank_slot[rank] = rank_slot[rank] | {3'(group), group_index[group]};
-        end
-      end
+    // the eight entries from the head lie one in each bank
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [3:0] row;
+      row = queue_head[6:3] + 4'(bank < int'(queue_head[2:0]));
+      bank_slot[bank] = queue[row][bank] ^ {row, 3'(bank)};
     end
 
-    // a rank is below a count when some k is at least the rank and below the count
     for (int index = 0; index < 8; index++) begin
-      group_taken[index] = group_usable[index] && (request_more & ~group_rank[index]) != 8'd0;
-      shared_grant[index] = shared_request[index] && (group_more & ~request_rank[index]) != 8'd0;
-      shared_slot[index] = '0;
-      for (int rank = 0; rank < 8; rank++) begin
-        if (rank_is(request_rank[index], rank)) begin
-          shared_slot[index] = shared_slot[index] | rank_slot[rank];
-        end
+      logic [2:0] rank;
+      rank = '0;
+      for (int k = 0; k < 7; k++) begin
+        rank = rank + 3'(request_rank[index][k]);
+      end
+      shared_grant[index] = shared_request[index] && (queue_more & ~request_rank[index]) != 8'd0;
+      shared_slot[index] = bank_slot[queue_head[2:0] + rank];
+    end
+
+    pop_count = '0;
+    for (int k = 0; k < 8; k++) begin
+      pop_count = pop_count + 4'(request_more[k] && queue_more[k]);
+    end
+  end
+
+  // slots freed in the previous cycle join the queue at its tail
+  always_comb begin
+    logic [6:0] position;
+    position = queue_tail;
+    push_count = '0;
+    write_valid = '0;
+    write_row = '0;
+    write_slot = '0;
+    for (int source = 0; source < 5; source++) begin
+      if (freed_valid[source]) begin
+        write_valid[position[2:0]] = 1'b1;
+        write_row[position[2:0]] = position[6:3];
+        write_slot[position[2:0]] = freed_slot[source];
+        position = position + 7'd1;
+        push_count = push_count + 3'd1;
       end
     end
   end
@@ -221,13 +232,10 @@ module rob_free_list #(
       end
       take_count = take_count + 4'(take[port]);
     end
-    for (int group = 0; group < 8; group++) begin
-      if (group_taken[group]) begin
-        reserve_mask[128 + 16 * group + 32'(group_index[group])] = 1'b1;
-      end
-    end
     release_mask = '0;
     release_block = '0;
+    freed_next = '0;
+    freed_next_slot = '0;
     read_mask = '0;
     written_set = '0;
     written_data = '0;
@@ -248,6 +256,8 @@ module rob_free_list #(
         if (op_meta[bank][5:3] == 3'd4 || (op_meta[bank][5:3] == 3'd0 && !op_meta[bank][6])) begin
           release_mask[op_meta[bank][15:8]] = 1'b1;
           release_block[op_meta[bank][15:12]] = 1'b1;
+          freed_next[bank] = op_meta[bank][15];
+          freed_next_slot[bank] = op_meta[bank][14:8];
           release_count = release_count + 3'd1;
         end
       end
@@ -266,15 +276,14 @@ module rob_free_list #(
       held <= '0;
       own_found <= '1;
       shared_request <= '0;
-      group_usable <= '1;
-      group_index <= '0;
-      for (int index = 0; index < 8; index++) begin
-        usable_ahead[index] <= 8'((1 << index) - 1);
-      end
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= 8'd128;
+      freed_valid <= '0;
       request_ahead <= '0;
       order <= '1;
     end else begin
-      available <= (available & ~reserve_mask) | release_mask;
+      available <= (available & ~reserve_mask) | release_mask[127:0];
       written <= (written | written_set) & ~release_mask;
       has_data <= (has_data | written_data) & ~release_mask;
       // A given slot holds no message yet and still counts as free. The counts and their
@@ -284,20 +293,45 @@ module rob_free_list #(
       release_total <= release_count;
       free_change <= 5'(release_total) - 5'(take_total);
       free_slots <= free_slots + {{4{free_change[4]}}, free_change};
-      // the ranking starts from registers only: the requests, the offers, the start and the
-      // requests and usable groups ahead of each position are formed a cycle ahead, and
-      // own_found is the OR of the port's free own slots
+      // the ranking starts from registers only: the requests, the start and the requests ahead
+      // of each position are formed a cycle ahead, and own_found is the OR of the port's free
+      // own slots
       held <= held_next;
       own_found <= own_next;
       shared_request <= request_next;
-      group_usable <= group_next;
-      group_index <= group_next_index;
+      queue_head <= queue_head + 7'(pop_count);
+      queue_tail <= queue_tail + 7'(push_count);
+      queue_count <= queue_count - 8'(pop_count) + 8'(push_count);
+      freed_valid <= freed_next;
       for (int index = 0; index < 8; index++) begin
-        usable_ahead[index] <= group_next & ahead_next[index];
         request_ahead[index] <= request_next & ahead_next[index];
       end
       order <= order_next;
     end
+  end
+
+  // queue entries
+  // An entry holds its slot XOR its own place, so that the reset, which writes zero to every
+  // entry at once, leaves the queue in slot order.
+  for (genvar row = 0; row < 16; row++) begin : g_row
+    for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+      logic entry_clk;
+
+      rob_clock_gate u_clock_gate (
+        .clk        (clk),
+        .enable     (!srst_n || (write_valid[bank] && write_row[bank] == 4'(row))),
+        .test_enable(scan_en),
+        .gclk       (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        queue[row][bank] <= srst_n ? write_slot[bank] ^ {4'(row), 3'(bank)} : '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    freed_slot <= freed_next_slot;
   end
 
   // flag lookups for the read schedulers
@@ -326,16 +360,13 @@ module rob_free_list #(
               held[3] != 3'd0, held[2] != 3'd0, held[1] != 3'd0, held[0] != 3'd0}) == 8'd0);
   reserve_free_only: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     (reserve_mask & ~available) == '0);
-  shared_taken_once: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
-    $countones(group_taken) == $countones(shared_grant));
+  queue_within_pool: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
+    queue_count + 8'(push_count) <= 8'd128 && queue_tail == queue_head + queue_count[6:0]);
   read_written_only: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     (read_mask & ~(written | has_data)) == '0);
   own_found_kept: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     own_found == {available[127:112] != '0, available[111:96] != '0, available[95:80] != '0, available[79:64] != '0,
                   available[63:48] != '0, available[47:32] != '0, available[31:16] != '0, available[15:0] != '0});
-  usable_ahead_kept: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
-    usable_ahead == {group_usable & ahead[7], group_usable & ahead[6], group_usable & ahead[5], group_usable & ahead[4],
-                     group_usable & ahead[3], group_usable & ahead[2], group_usable & ahead[1], group_usable & ahead[0]});
   request_ahead_kept: assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
     request_ahead == {shared_request & ahead[7], shared_request & ahead[6], shared_request & ahead[5],
                       shared_request & ahead[4], shared_request & ahead[3], shared_request & ahead[2],

@@ -31,11 +31,13 @@ module rob_top_free_list_tb;
   int              cycle;
   int              turn;
   bit              pairing_check;
-  int              group_given [8];
+  int              shared_queue [$];
+  int              shared_checked;
 
   rob_free_list u_dut (
     .clk       (clk),
     .srst_n    (srst_n),
+    .scan_en   (1'b0),
     .slot_valid(slot_valid),
     .slot_id   (slot_id),
     .slot_take (slot_take),
@@ -78,31 +80,22 @@ module rob_top_free_list_tb;
     turn <= srst_n ? turn + 1 : 0;
   end
 
-  // the ports that take a shared slot in a cycle and the groups with a free one are paired in
-  // order from the start, and with no slot freed a group gives its slots from the lowest
+  // free shared slots queue up in the order in which they are freed, in slot order after reset,
+  // and the ports that take one in a cycle are given them in order from the start
   always @(negedge clk) begin
     if (pairing_check && srst_n) begin
       automatic int start = (turn + 7) % 8;
-      automatic int ports [$];
-      automatic int groups [$];
       for (int step = 0; step < 8; step++) begin
-        automatic int position = (start + step) % 8;
-        if (slot_valid[position] && slot_id[position][7]) begin
-          ports.push_back(position);
+        automatic int port = (start + step) % 8;
+        if (slot_valid[port] && slot_id[port][7]) begin
+          automatic int slot = int'(slot_id[port]);
+          automatic int expected = shared_queue.size() > 0 ? shared_queue.pop_front() : -1;
+          if (slot != expected) begin
+            $display("start %0d: port %0d given slot %0d, expected %0d", start, port, slot, expected);
+            failures++;
+          end
+          shared_checked++;
         end
-        if (group_given[position] < 16) begin
-          groups.push_back(position);
-        end
-      end
-      foreach (ports[rank]) begin
-        automatic int slot = int'(slot_id[ports[rank]]);
-        if (rank >= groups.size() || slot != 128 + 16 * groups[rank] + group_given[groups[rank]]) begin
-          $display("start %0d: port %0d, shared rank %0d, given slot %0d", start, ports[rank], rank, slot);
-          failures++;
-        end
-      end
-      foreach (ports[rank]) begin
-        group_given[slot_id[ports[rank]][6:4]]++;
       end
     end
   end
@@ -180,6 +173,9 @@ module rob_top_free_list_tb;
     end
     op_valid = 5'b00001;
     op_write = 5'b00000;
+    if (slot >= 128) begin
+      shared_queue.push_back(slot);
+    end
     @(negedge clk);
     op_valid = '0;
     held[slot] = 1'b0;
@@ -203,15 +199,19 @@ module rob_top_free_list_tb;
       first_take[port] = -1;
       last_take[port] = -1;
       gaps[port] = 0;
-      group_given[port] = 0;
     end
+    shared_queue.delete();
+    for (int slot = 128; slot < 256; slot++) begin
+      shared_queue.push_back(slot);
+    end
+    shared_checked = 0;
     srst_n = 1'b1;
     repeat (12) @(negedge clk);
   endtask
 
   // the given ports take a slot in every cycle until the pool is used up. Each must take its own
   // sixteen and its share of the shared slots without a cycle's pause, and between them they must
-  // take every slot, paired with the groups in order.
+  // take every slot, in the order of the free queue.
   task automatic take_together(logic [7:0] ports);
     int count;
     int total;
@@ -239,11 +239,59 @@ module rob_top_free_list_tb;
       $display("%0d ports together took %0d slots", count, total);
       failures++;
     end
-    if (group_given.sum() != 128) begin
-      $display("%0d ports together: %0d shared gifts checked", count, group_given.sum());
+    if (shared_checked != 128) begin
+      $display("%0d ports together: %0d shared gifts checked", count, shared_checked);
       failures++;
     end
     check_free($sformatf("%0d ports together", count));
+  endtask
+
+  // the free shared slots lie in two groups of sixteen while all eight ports take one in every
+  // cycle: each port must still be given a slot in every cycle until the pool is used up
+  task automatic take_from_few_groups();
+    int total;
+    restart();
+    want = 8'b0000_0001;
+    repeat (16 + 128 + 20) @(negedge clk);
+    want = '0;
+    for (int slot = 128; slot < 132; slot++) begin
+      complete(slot);
+    end
+    for (int index = 0; index < 16; index++) begin
+      complete(144 + index);
+      complete(224 + index);
+    end
+    repeat (4) @(negedge clk);
+    check_free("two groups freed");
+    for (int port = 0; port < 8; port++) begin
+      own_taken[port] = port == 0 ? 16 : 0;
+      shared_taken[port] = 0;
+      first_take[port] = -1;
+      last_take[port] = -1;
+      gaps[port] = 0;
+    end
+    want = 8'hff;
+    repeat (60) @(negedge clk);
+    want = '0;
+    repeat (8) @(negedge clk);
+    total = 0;
+    for (int port = 0; port < 8; port++) begin
+      total += shared_taken[port];
+      if (own_taken[port] != 16 || gaps[port] != 0) begin
+        $display("two groups: port %0d took own %0d shared %0d with %0d cycles' pause", port, own_taken[port],
+          shared_taken[port], gaps[port]);
+        failures++;
+      end
+    end
+    if (total != 36) begin
+      $display("two groups: %0d shared slots taken, expected 36", total);
+      failures++;
+    end
+    check_free("two groups used up");
+    if (free_slots != 9'd0) begin
+      $display("two groups: FREE_SLOTS %0d after the pool is used up", free_slots);
+      failures++;
+    end
   endtask
 
   task automatic check_free(string when);
@@ -332,6 +380,7 @@ module rob_top_free_list_tb;
     take_together(8'b0000_0011);
     take_together(8'b1010_0100);
     take_together(8'b1111_1111);
+    take_from_few_groups();
 
     if (failures == 0) begin
       $display("1 passed, 0 failed");
