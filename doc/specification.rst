@@ -454,12 +454,13 @@ takes a shared slot while one is free. The top gives each port up to four
 slots ahead of need, and a slot is free again once the read of its last beat
 has been issued to its bank.
 
-The shared slots are searched in eight groups of 16, and each group gives at
-most one slot a cycle, so up to eight ports take a shared slot in the same
-cycle. The ports that need one and the groups that have one are paired in
-order from a start that moves on by one every cycle. This spreads the gifts
-over the groups and, when fewer groups than ports have a free slot, shares
-the slots among the ports in turn.
+Free shared slots wait in a queue in the order in which they were freed,
+which after reset is slot order. In each cycle the ports that need a shared
+slot are counted from a start that moves on by one every cycle, and the k-th
+of them takes the k-th slot of the queue. Every port that needs a shared slot
+is therefore given one while the queue holds enough, and when it holds fewer
+the slots go to the ports in turn. A shared slot freed in one cycle joins the
+queue in the next and can be given in the cycle after.
 
 The quotas cannot deadlock the ports. No early arrival waits for a slot, so a
 port that runs out of slots loses early arrivals, which are counted, and keeps
@@ -647,7 +648,8 @@ stand in the row of the register stages.
    slots given ahead            4 a port                a slot used by a decision in cycle ``d`` is
                                                         replaced at the partition in ``d + 4`` (edge,
                                                         free list, gift register, partition register), so
-                                                        four keep one early arrival in every cycle
+                                                        four keep one early arrival in every cycle while
+                                                        a slot is free
    ===========================  ======================  ====================================================
 
 Counted flat, the synthesized design is 8 x 30,163 + 106,079 = 347,383

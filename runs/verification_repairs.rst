@@ -47,9 +47,6 @@ Weak points found while mending
   the link side's copy of the core reset in the acknowledge) matter only
   under synchronizer skew, which RTL simulation does not have. Removing any
   one still passes every bench, so each would survive as a mutant.
-* The shared slot search gives at most one slot from each group of 16 a
-  cycle. While free shared slots lie in fewer groups than the ports that need
-  one, the others wait a cycle; this is seen only near exhaustion.
 * A new pool head that has not settled waits while the input queue holds an
   in-order message of any stream, not only of its own, which costs it at most
   two cycles. The term that stops a new head while a deferred message is

@@ -115,8 +115,7 @@ Every open item is listed with its figure in `signoff/pending`.
   each listed with its reason.
 - **Weak points** found while mending, each in `runs/verification_repairs.rst`:
   three protections of the link FIFO's reset handshake act only under
-  synchronizer skew and would survive as mutants; the shared slot search
-  gives one slot from each group of 16 a cycle; a new pool head waits on an
+  synchronizer skew and would survive as mutants; a new pool head waits on an
   in-order message of any stream; the close-filler latency is measured from the FIFO read only by
   `make targets-latency`, not by the sign-off bench.
 - **Scan inputs in the functional mode** are listed as static crossings, which
