@@ -13,7 +13,7 @@ kobellite_rob,setup_slack_ns,0.006799
 kobellite_rob,synth_cells,105407
 kobellite_rob,timed_endpoints,160192
 kobellite_rob,wire_length_um,2.15695e+06
-rob_port,bench_link_stall_cycles,1113
+rob_port,bench_link_stall_cycles,1274
 rob_port,cell_area_um2,6164.82
 rob_port,core_area_um2,9741.77
 rob_port,die_area_um2,9741.77
@@ -22,7 +22,7 @@ rob_port,exceptions,50
 rob_port,hold_slack_ns,0.005099
 rob_port,max_delays_ns,0.75
 rob_port,period_ns,0.833
-rob_port,power_mw,30.0932
+rob_port,power_mw,30.0867
 rob_port,setup_slack_ns,0.035512
 rob_port,synth_cells,30127
 rob_port,timed_endpoints,38437
