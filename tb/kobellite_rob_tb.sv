@@ -2309,24 +2309,29 @@ module kobellite_rob_tb;
   task automatic run_pool_race();
     rob_message early;
     rob_message filler;
-    for (int p = 1; p < PORTS; p++) begin
-      traffic(p, 100, 0, 100, 0);
-      gen_group_min[p] = 9;
-      gen_group_max[p] = 9;
-      gen_defer_max[p] = 0;
-      gen_enable[p] = 1;
+    // each port in turn races while the others send held messages with data at the full rate
+    for (int racer = 0; racer < PORTS; racer++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (p != racer) begin
+          traffic(p, 100, 0, 100, 0);
+          gen_group_min[p] = 9;
+          gen_group_max[p] = 9;
+          gen_defer_max[p] = 0;
+          gen_enable[p] = 1;
+        end
+      end
+      wait_ns(300);
+      for (int i = 0; i < 64; i++) begin
+        int source;
+        source = i % 8;
+        filler = stream_message(racer, REQUEST, source, i % 4 >= 2);
+        early = stream_message(racer, REQUEST, source, i % 3 == 2);
+        send(early, bench_random.below(12));
+        send(filler);
+      end
+      wait_sent(racer);
+      wait_quiet(2500);
     end
-    wait_ns(300);
-    for (int i = 0; i < 32; i++) begin
-      int source;
-      source = i % 8;
-      filler = stream_message(0, REQUEST, source, i % 4 >= 2);
-      early = stream_message(0, REQUEST, source, i % 3 == 2);
-      send(early, bench_random.below(12));
-      send(filler);
-    end
-    wait_sent(0);
-    wait_quiet(2500);
     check_counters();
 
     // the same race on every port at once, with a held run on another stream that takes the
@@ -3120,11 +3125,12 @@ module kobellite_rob_tb;
     if (crc_beat(32'hffff_ffff, beat) != crc_bytes(bytes)) fail("bench: CRC of a beat differs from its bytes' CRC");
   endfunction
 
-  // watchdog, longer for the three long windows of the busy stream run
+  // watchdog, longer for the three long windows of the busy stream run and for the races of
+  // every port in turn
   initial begin
     int limit_us;
     wait (clocks_go);
-    limit_us = test_name == "busy_stream" ? 60 : 12;
+    limit_us = test_name == "busy_stream" ? 60 : test_name == "pool_race" ? 24 : 12;
     #(limit_us * 1us);
     fail($sformatf("watchdog: the run did not finish within %0d us of simulated time", limit_us));
     finish_run();
