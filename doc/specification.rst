@@ -18,13 +18,12 @@ given in the Kobellite-ROB interface and are not repeated here.
    =========  =================  ===============  ===========  ==============  ==========================================
    level      module             instances        cells, plan  cells, latest   macros
    =========  =================  ===============  ===========  ==============  ==========================================
-   top        ``kobellite_rob``  1                105,000      106,079         10 ``fakeram_256x64``, 5 ``fakeram7_256x32``
-   partition  ``rob_port``       ``u_port0`` to   30,000 each  30,163          2 ``fakeregfile_64x64``
+   top        ``kobellite_rob``  1                105,000      106,113         10 ``fakeram_256x64``, 5 ``fakeram7_256x32``
+   partition  ``rob_port``       ``u_port0`` to   30,000 each  30,129          2 ``fakeregfile_64x64``
                                  ``u_port7``
    =========  =================  ===============  ===========  ==============  ==========================================
 
-The latest counts are those of the synthesis of commit 6eca61d, whose
-partition equals that of commit 8a2c8d5. The plan
+The latest counts are those of the synthesis of commit 2609665. The plan
 figures replace the 35,000 and 32,000 cells of the Kobellite-ROB
 implementation requirements (item 5), as derived in "Size" below.
 
@@ -580,10 +579,10 @@ Size
 
 The first synthesis gave 27,569 cells for the partition and 135,680 cells for
 the top (runs port-synth-1 and top-synth-1). The partition now synthesizes to
-30,163 cells with ``STREAMS`` = 64, the top of the accepted range and the
+30,129 cells with ``STREAMS`` = 64, the top of the accepted range and the
 value nearest the requirements' 32,000 cells, so ``STREAMS`` stays at 64.
 
-The top synthesizes to 106,079 cells and 37,707 registers (commit f9b2aec),
+The top synthesizes to 106,113 cells and 38,437 registers (commit 2609665),
 against the 35,000 cells of the requirements and the plan's 10,800
 registers. That register count left out the beats in flight. The planned
 size of the top is therefore about 105,000 synthesized cells, and the size
@@ -591,30 +590,31 @@ check holds it to 108,000, below the 110,000 that sign-off handles in one
 level. Most of the registers hold beats in flight, and the buffers that
 hold them are sized in the table after the next.
 
-.. table:: Top cells and registers by unit (``make size-units``, commit 8a2c8d5)
+.. table:: Top cells and registers by unit (``make size-units``, commit 2609665)
 
    =================================  =========  =======  =========  ====================================
    unit                               instances  cells    registers  register groups
    =================================  =========  =======  =========  ====================================
-   input queues                       8          40,272   15,944     ten beat entries, bypass and write
+   input queues                       8          40,352   16,048     ten beat entries, bypass and write
                                                                      head registers, three order lists
-   write crossbar, bank arbiters      5          4,659    1,580      write stage of two entries a bank
-   bank logic and ECC                 5          10,124   2,605      bank input, read data, syndrome and
+   write crossbar, bank arbiters      5          4,683    1,595      write stage of two entries a bank
+   bank logic and ECC                 5          9,510    2,605      bank input, read data, syndrome and
                                                                      result registers
-   free list                          1          10,085   984        slot flags, slots given ahead
-   read schedulers                    8          7,601    1,080      request queue of eight a channel
-   release channels                   8          21,790   9,712      seven-beat pool lane, output
+   free list                          1          9,663    1,831      slot flags, slots given ahead, queue
+                                                                     of free shared slots
+   read schedulers                    8          8,056    1,200      request queue of eight a channel
+   release channels                   8          21,817   9,704      seven-beat pool lane, output
                                                                      registers, credit counter
-   ring (station 8)                   1          761      255
-   register stages, read crossbar     1          11,983   5,009      beat bus and drain requests, two
+   ring (station 8)                   1          792      263
+   register stages, read crossbar     16         12,419   5,129      beat bus and drain requests, two
                                                                      stages each, two write registers a
                                                                      port beside the banks
    reset synchronizers and pipelines  4          97       62
-   total                                         107,372  37,231
+   total                                         107,389  38,437
    =================================  =========  =======  =========  ====================================
 
 The count comes from a synthesis that keeps every module's borders and
-therefore gives 2.3% more cells than the flat one. The read crossbar has no
+therefore gives 1.2% more cells than the flat one. The read crossbar has no
 registers and comes out merged into the top level's own logic, so its cells
 stand in the row of the register stages.
 
@@ -652,7 +652,7 @@ stand in the row of the register stages.
                                                         a slot is free
    ===========================  ======================  ====================================================
 
-Counted flat, the synthesized design is 8 x 30,163 + 106,079 = 347,383
+Counted flat, the synthesized design is 8 x 30,129 + 106,113 = 347,145
 cells. The flow adds clock tree, repair, hold and port buffer cells at both
 levels.
 
