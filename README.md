@@ -10,14 +10,14 @@ hardened port partition (`rob_port`), with 31 SRAM macros.
 
 <img src="doc/images/kobellite_rob_routed.png" width="160" alt="routed top level">
 
-The routed top level from its GDS (run top-eco-1, `make picture-top`): the eight partitions in
+The routed top level from its GDS (run top-eco-2, `make picture-top`): the eight partitions in
 a column off the west edge, the fifteen pool macros in one column in the east
 region, and the write side of the pool between them.
 
 ## Status
 
-**Release 1.0 is commit 2069c7b. The design of commit e535d60 and later is
-signed off at the partition and not at the top, whose whole sign-off run on its current layout gives SIGNOFF OPEN on two listed items.** After the release, nine faults reported from
+**Release 1.0 is commit 2069c7b. The design of commit 2609665 and later is
+signed off at the partition and not at the top, whose whole sign-off run on its current layout was still going at this commit.** After the release, nine faults reported from
 verification at the ports were mended in the RTL and the shift-mode
 constraints (`runs/verification_repairs.rst`): the gap timer, the shared slot
 grant, the link FIFO's behaviour under core resets and resets that meet, the
@@ -25,81 +25,81 @@ order of pool and queued messages, the latency of a held message that is still
 being written, the top ring's status holds under a core reset, and the
 registers behind clock gates that the shift mode left unclocked
 (`runs/top_route_16.rst`). The ring copies of the top's status counters were
-then kept through a ring reset (commit f9b2aec, `runs/ring_copies.rst`).
+then kept through a ring reset (commits f9b2aec and e535d60,
+`runs/ring_copies.rst`, `runs/ring_restart.rst`).
 
-Reads of counters in the first ring cycles after a ring reset still returned
-the copy made before it, at both levels, since the handshake that refreshes
-the copies was held in reset with the ring. The handshakes now run through a
-ring reset and restart with their counters' own reset (commit e535d60), and
-the top-level bench's `reset_ring` run reads counters that moved early in
-long ring resets from the first packet taken (`runs/ring_restart.rst`). Both
-levels were laid out again by the committed flow (runs port-route-13 and
-top-route-19). The sign-off read the top 7.9 ps short of setup on 8 endpoints
-and one partition output's net 2.5 ps over its slew limit, so the top now has
-an ECO stage on its routed database (`make eco-top`, commit 0228a6a), whose
-result is run top-eco-1; the partition's layout is that of port-route-13.
+The free list gives shared slots from a queue of free slots, and every port
+that needs one is served in the same cycle while enough are free, so no early
+arrival is dropped while a shared slot is free (commit 2609665,
+`runs/shared_slot_queue.rst`); a case of the free list's unit bench checks
+it. The top synthesizes to 106,113 cells
+(105,430 before). Both levels were laid out again by the committed flow: the
+partition's layout is that of port-route-13, and the top's is run top-eco-2,
+its route and ECO stages. The top's mutant check then drew a survivor in the
+pool arbiter, which a longer `pool_race` run now catches (commit f5f93b2).
 
-The partition (`rob_port`) was judged by a whole sign-off run with `RECORD=1` on commit e439590: SIGNOFF PASS with 28 checks. The top's whole run with `RECORD=1` on top-eco-1 (commit 0228a6a), started
-after its GDS was built, gives SIGNOFF OPEN: 27 checks pass, the timing audit
-among them (setup +6.8 ps, hold +8.0 ps, 395.8 mW, IR 0.96%/1.07%), and two
-items stay open, both listed in `signoff/pending`: the mutant bar (25 of 30
-caught against 26, the same six survivors) and the link stall goal (1,113
-cycles against 0) (`runs/ring_restart.rst`).
+The partition (`rob_port`) was judged by a whole sign-off run with `RECORD=1` on commit e250b4e: SIGNOFF PASS with 28 checks. The top's whole run with `RECORD=1` on top-eco-2 (commit e250b4e), started
+after its GDS was built, had passed 17 checks after four and a half hours,
+slack and electrical among them (setup +14.8 ps, hold +5.1 ps, slew 294 ps
+against 320), with the mutant check open (24 of 30 on the bench of e250b4e,
+25 with that of f5f93b2, against 26). The timing audit of the shift mode,
+power, IR drop, crossings, macros, routing and the levels check had not
+reported at this commit (`runs/shared_slot_queue.rst`).
 
-Figures come from runs port-route-13 and top-eco-1, built by the committed
-flow, and from the whole sign-off runs on them (commits e439590 and
-0228a6a), unless a row names another run.
+Figures come from runs port-route-13 and top-eco-2, built by the committed
+flow, and from the whole sign-off runs on them (commit e250b4e), unless a row
+names another run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | whole run with `RECORD=1` on port-route-13, commit e439590 (`runs/ring_restart.rst`) |
+| partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | whole run with `RECORD=1` on port-route-13, commit e250b4e (`runs/shared_slot_queue.rst`) |
 | partition setup, all clocks, SS | 0 | +35.5 ps at sign-off; +27.2 ps core and +86.6 ps link in the flow | same run; port-route-13 |
 | partition hold, both modes, FF and SS | 0 | +5.1 ps at sign-off; +5.1 ps in the flow | same run; port-route-13 |
-| partition router DRC, overflow | 0 | 0 violations; DRC and LVS of the GDS pass | `make check-route-port`; same run |
+| partition router DRC, overflow | 0 | 0 violations; DRC and LVS of the GDS pass | flow log of port-route-13; same run |
 | partition power, IR drop | 1% drop | 30.1 mW, 0.71% (VDD), 0.69% (VSS) | same run |
 | partition die area | at most 9,750 um2 | 9,741.8 um2 (125.28 x 77.76 um) | same run |
 | partition hold cells | under 6% | 3.58% of cell area | `make targets-hold-port`, port-route-13 |
 | partition utilization | 64% | 64.1% placed | `make targets-utilization`, port-route-13 |
-| partition coverage | 90% of lines and branches | 100% (593 lines, 270 branches) | same run |
-| partition mutants | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 | same run |
-| top whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, the timing audit (clocks, sdc, constrained, exceptions) among them; open: mutants and the link stall goal, both listed | whole run with `RECORD=1` on top-eco-1, commit 0228a6a (`runs/ring_restart.rst`) |
-| top setup, all clocks, SS | 0 | +6.8 ps at sign-off (func SS); +18.0 ps core and +106.8 ps link in the flow | top's whole run; top-eco-1 |
-| top hold, both modes, FF and SS | 0 | +8.0 ps at sign-off (FF, both modes); +8.3 ps in the flow | top's whole run; top-eco-1 |
-| top router DRC, overflow | 0 | 0 violations after routing and after the ECO, no gcell edge short of free tracks at global route; DRC and LVS of the GDS pass | `make check-route-top` on top-eco-1; top's whole run |
-| top power, IR drop | 2% drop | 395.8 mW with the partitions; 0.96% (VDD), 1.07% (VSS) | top's whole run |
-| top crossings | every crossing listed and built as listed | 9 of 9 items | top's whole run |
+| partition coverage | 90% of lines and branches | 100% (593 lines, 270 branches) | same run; the same with the bench of f5f93b2 (`--only bench,coverage,mutants,gatesim`) |
+| partition mutants | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 | same run; the same with the bench of f5f93b2 |
+| top whole sign-off run | SIGNOFF PASS | not yet judged: 17 checks passed and mutants open after four and a half hours, the rest still running at this commit | whole run with `RECORD=1` on top-eco-2, commit e250b4e (`runs/shared_slot_queue.rst`) |
+| top setup, all clocks, SS | 0 | +14.8 ps at sign-off (func SS); +15.7 ps core and +106.9 ps link in the flow | top's whole run; top-eco-2 |
+| top hold, both modes, FF and SS | 0 | +5.1 ps at sign-off (FF, both modes); +5.2 ps in the flow | top's whole run; top-eco-2 |
+| top slew | 320 ps | 294 ps at sign-off (SS), 0 pins over | top's whole run |
+| top router DRC, overflow | 0 | 0 violations after routing and after the ECO, no gcell edge short of free tracks at global route; DRC and LVS of the GDS pass | flow logs of top-eco-2; top's whole run |
+| top power, IR drop | 2% drop | not yet reported on top-eco-2; 395.8 mW and 0.96% (VDD), 1.07% (VSS) on top-eco-1 (commit 0228a6a) | top's whole run |
+| top crossings | every crossing listed and built as listed | not yet reported on top-eco-2; 9 of 9 items on top-eco-1 | top's whole run |
 | top equivalence, RTL match | pass | equiv 6 of 6, rtl 7 of 7 | top's whole run |
-| top coverage | 90% of lines and branches | 100% of lines and branches | top's whole run |
-| top mutants | 85% of 30, 70% of 20 control | 25 of 30 (open), 19 of 20 | top's whole run |
-| top die area | at most 150,600 um2 | 150,598 um2 (226.37 x 665.28 um) | top-eco-1 |
-| top hold cells | under 6% | 2.16% of cell area | `make targets-hold-top`, top-eco-1 |
-| SLVT share | at most 28% | 0.7% top, 0.4% partition, 0.5% all levels | `make targets-slvt`, top-eco-1 and port-route-13 |
-| outline | about 3:1 | 226.37 x 665.28 um, 2.94:1 | `make targets-outline`, top-eco-1 |
-| channels between partitions | under 10 um | 4.32 um | `make targets-channels`, top-eco-1 |
-| clock insertion and skew, skew schedule | 640/120 ps core, 380/60 ps link, offsets within 100 ps | 554.2/60.9 ps core and 218.5/12.0 ps link at SS, 322.8/59.6 ps core at FF; macro offset -68.5 ps (SS), -39.4 ps (FF); not run on top-eco-1 (its whole run ended at the end of the session) | `make targets-clocks` on the whole runs of both levels, commit 4052e76 (top-route-18, port-route-12) |
-| flat timing, both levels, both modes, SS and FF | 0 | setup met (+20.7 ps); hold +5.6 ps at FF in both modes (the partitions' link FIFO scan inputs); not yet run on top-eco-1, for the same reason | `make targets-flat` on the same runs |
-| bypass latency, no contention | 9 core cycles | 7 cycles from the FIFO read | `make targets-latency`, commit e535d60 |
-| held first beat, no contention | 13 core cycles | 13 cycles from the filler's FIFO read, with the close filler | `make targets-latency`, commit e535d60 |
-| link stall cycles, workload run | 0 | 1,113 (open) | sign-off bench in the whole runs of both levels, commits e439590 and 0228a6a |
-| synthesized top | about 35,000 cells | 105,430 (open; the size check's ceiling is 108,000) | top synthesis, commit e535d60 |
-| placed cells, all levels | about 290,000 | 439,435 (open) | `make targets-cells`, top-eco-1 and port-route-13 |
-| hand-off views | every view read back | 22 of 22 views of both levels read back | `make handoff` on top-eco-1 and port-route-13 |
-| scan shift, every chain | pass | pass, 8 chains in the partition and 72 at the top | `make scan-shift`, port-route-13 and top-eco-1 (the placed netlists) |
-| no control output unknown after reset | pass | pass, RTL and placed netlists of both levels | `make reset-x`, commit e535d60 (port-route-13, top-route-19) |
-| every register clocked in each mode | pass | 9,338 partition and 37,750 top registers in both modes | `make targets-clocked`, port-route-13 and top-eco-1 |
+| top coverage | 90% of lines and branches | 100% of lines and branches | top's whole run; the same with the bench of f5f93b2 |
+| top mutants | 85% of 30, 70% of 20 control | 25 of 30 (open), 19 of 20, with the bench of f5f93b2; 24 of 30 in the whole run | `--only bench,coverage,mutants,gatesim` on f5f93b2; top's whole run |
+| top die area | at most 150,600 um2 | 150,598 um2 (226.37 x 665.28 um) | top-eco-2 |
+| top hold cells | under 6% | 1.65% of cell area | `make targets-hold-top`, top-eco-2 |
+| SLVT share | at most 28% | 0.8% top, 0.4% partition, 0.5% all levels | `make targets-slvt`, top-eco-2 and port-route-13 |
+| outline | about 3:1 | 226.37 x 665.28 um, 2.94:1 | `make targets-outline`, top-eco-2 |
+| channels between partitions | under 10 um | 4.32 um | `make targets-channels`, top-eco-2 |
+| clock insertion and skew, skew schedule | 640/120 ps core, 380/60 ps link, offsets within 100 ps | 583.9/64.6 ps core and 229.6/14.9 ps link at SS, 327.6/42.1 ps core at FF; macro offset -52.3 ps (SS), -31.6 ps (FF) | `make targets-clocks` on the top's `--only slack,electrical` run on top-eco-2 (same GDS as the whole run) and the partition's whole run |
+| flat timing, both levels, both modes, SS and FF | 0 | setup met (+14.8 ps, func SS); hold +5.1 ps at FF in both modes (the partitions' link FIFO scan inputs and port 7's input queue) | `make targets-flat` on the same runs |
+| bypass latency, no contention | 9 core cycles | 7 cycles from the FIFO read | `make targets-latency`, commit 2609665 |
+| held first beat, no contention | 13 core cycles | 13 cycles from the filler's FIFO read, with the close filler | `make targets-latency`, commit 2609665 |
+| link stall cycles, workload run | 0 | 1,274 (open) | sign-off bench in the whole runs of both levels, commit e250b4e |
+| synthesized top | about 35,000 cells | 106,113 (open; the size check's ceiling is 108,000) | top synthesis, commit 2609665 |
+| placed cells, all levels | about 290,000 | 439,576 (open) | `make targets-cells`, top-eco-2 and port-route-13 |
+| hand-off views | every view read back | 22 of 22 views of both levels read back | `make handoff` on top-eco-2 and port-route-13 |
+| scan shift, every chain | pass | pass, 8 chains in the partition and 72 at the top | `make scan-shift`, port-route-13 and top-eco-2 (the placed netlists) |
+| no control output unknown after reset | pass | pass, RTL and placed netlists of both levels | `make reset-x`, commit 2609665 (port-route-13, top-eco-2) |
+| every register clocked in each mode | pass | 9,338 partition and 38,476 top registers in both modes | `make targets-clocked`, port-route-13 and top-eco-2 |
 
 ## Open
 
 Every open item is listed with its figure in `signoff/pending`.
 
-- **Flat timing and clock checks** of the project, which read the top's whole
-  run, were not run on top-eco-1, since that run ended at the end of the
-  session; their rows name the runs of 4052e76.
 - **Mutant bar at the top.** 25 of 30 mutants are caught against 26 (control
-  19 of 20 against 14). Each survivor is listed in `signoff/pending` with its
-  reason; the command's proof does not try them at this size.
+  19 of 20 against 14) with the bench of commit f5f93b2; the whole run, on the
+  bench before it, caught 24. Each survivor is listed in `signoff/pending`
+  with its reason; the command's proof does not try them at this size.
 - **Link stall goal.** The sign-off bench's workload run stalls its links for
-  1,113 cycles against a goal of 0 (2,875 before the repairs). With one busy
+  1,274 cycles against a goal of 0 (1,113 before the shared slots were given
+  from a queue, 2,875 before the repairs). With one busy
   five-beat stream a link, sent in groups of four with one message early, every
   link stalls 479 of 10,000 link cycles (4.8%): the channel is idle 5.0 core
   cycles a group against 3.8 spare, because the ports' reads of the banks
@@ -108,8 +108,8 @@ Every open item is listed with its figure in `signoff/pending`.
   outside the sign-off list, fail on their stall counts.
 - **`expiry_full_rate`**, a bench run outside the sign-off list, fails: one
   gap of 16 expires 380 ps after its bound, as it did before the repairs.
-- **Size.** The top synthesizes to 105,430 cells against the requirements'
-  estimate of 35,000, and all levels hold 439,435 placed cells against about
+- **Size.** The top synthesizes to 106,113 cells against the requirements'
+  estimate of 35,000, and all levels hold 439,576 placed cells against about
   290,000. The specification's Size section gives the cells by unit.
 - **Mutant survivors.** Control mutants 92 and 97 survive at the partition,
   each listed with its reason.
@@ -147,7 +147,7 @@ writes the hand-off views of both levels into `build/handoff` and reads each
 back (`doc/integration.rst`). `make signoff` rebuilds every level to GDS and
 runs the sign-off command at each level and then the project's own checks;
 `make signoff RELEASE=1` applies the command's release bars, under which an
-open item fails. A whole run of the top took 5 hours 15 minutes on commit 0228a6a.
+open item fails. A whole run of the top took 5 hours 15 minutes on commit 0228a6a, and over four and a half hours on e250b4e.
 `make test` runs the unit benches and is the test command that CI calls.
 `make targets` runs the project's own checks of the targets that the sign-off
 command does not measure (`doc/targets.rst`), `make scan-shift` and
