@@ -98,4 +98,4 @@ top-route-18,kobellite_rob,final,144200,2.7,0.0,79.7,0.0,met,7.1,none short (118
 port-route-13,rob_port,final,37393,27.2,0.0,86.6,0.0,met,5.1,none short (495 gcell edges over the adjusted capacity),0,6164.8,0.4,RTL of e535d60 (counter copies kept current through a ring reset); hold cells 3.58%; sign-off SIGNOFF PASS (setup +35.5 ps; hold +5.1 ps),ring_restart.rst
 top-route-19,kobellite_rob,final,140271,-2.3,-9.4,106.8,0.0,met,8.3,none short (3287 gcell edges over the adjusted capacity),0,111395,0.7,RTL of e535d60 with the partition of port-route-13; hold cells 2.16%; sign-off slack and electrical alone FAIL (setup -7.9 ps on 8 endpoints; slew 322.5 and 323.5 ps against 320 on one net),ring_restart.rst
 top-eco-1,kobellite_rob,eco,140291,18.0,0.0,106.8,0.0,met,8.3,ECO routing of the changed nets only; 0 router violations,0,111398,0.7,ECO stage of commit 0228a6a on top-route-19: one partition output net routed again with twice the spacing and setup repaired to 15 ps in hand; hold cells 2.16%; sign-off SIGNOFF OPEN (setup +6.8 ps; hold +8.0 ps; mutants and stall goal open),ring_restart.rst
-top-eco-2,kobellite_rob,eco,140432,15.7,0.0,106.9,0.0,met,5.2,ECO routing of the changed nets only; 0 router violations,0,111641,0.8,RTL of 2609665 (shared slots given from a queue of free slots) with the partition of port-route-13; committed flow and ECO stage (one partition output net routed again with twice the spacing and setup repaired to 15 ps in hand); 0 router violations after routing and after the ECO; hold cells 1.65%,shared_slot_queue.rst
+top-eco-2,kobellite_rob,eco,140432,15.7,0.0,106.9,0.0,met,5.2,ECO routing of the changed nets only; 0 router violations,0,111641,0.8,RTL of 2609665 (shared slots given from a queue of free slots) with the partition of port-route-13; committed flow and ECO stage (one partition output net routed again with twice the spacing and setup repaired to 15 ps in hand); 0 router violations after routing and after the ECO; hold cells 1.65%; sign-off SIGNOFF OPEN (setup +14.8 ps; hold +5.1 ps; mutants and stall goal open),shared_slot_queue.rst

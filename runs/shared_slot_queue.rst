@@ -167,26 +167,37 @@ slack,electrical``, 70 minutes) pass:
 
 The top's whole run with ``RECORD=1`` on top-eco-2 (``make -f
 signoff/signoff.mk signoff-kobellite_rob RECORD=1 SIGNOFF_FLAGS="-j 10"``,
-started at 01:09 UTC after the GDS was built, from a checkout of e250b4e so
-that later commits could not change its inputs) had reported these by 05:40
-UTC, with the timing audit of the shift mode still running:
+01:09 to 07:17 UTC, 368 minutes, started after the GDS was built, from a
+checkout of e250b4e so that later commits could not change its inputs):
 
 .. code-block:: text
 
-   PASS  lock  size  design  structure  bench  coverage  equiv  rtl  placement
-         gatesim  grid  drc  electrical  parasitics  slack (42 of 42)  corners  lvs
+   PASS  slack        42 of 42 items passed, 4869 s
+   PASS  lvs          7 of 7 items passed, 12540 s
+   PASS  clocks       16 of 16 items passed, 19100 s
+   PASS  sdc          31 of 31 items passed, 19104 s
+   PASS  crossings    9 of 9 items passed, 19354 s
+   PASS  power        12 of 12 items passed, 20197 s
+   PASS  ir           2 of 2 items passed, 21078 s
+   PASS  levels       1 of 1 items passed, 0 s
    OPEN  mutants      1 of 2 items passed
            fail all: 80 % (at least 85), 24 of 30 caught
+   OPEN  goals        1 of 2 items passed
+           bench_link_stall_cycles 1274 (at most 0)
+   figures: setup_slack_ns=0.014794 hold_slack_ns=0.005137 power_mw=393.3 ir_drop_pct=1.072 synth_cells=106090
+   SIGNOFF OPEN kobellite_rob (not signed off): 27 passed; open: mutants, goals
 
 Its mutant check used the bench of e250b4e, before ``pool_race`` caught
-mutant 14.
+mutant 14. The timing audit of each mode ran single-threaded for about two
+hours (func 126 minutes, shift about 110). The figures are in
+``runs/signoff.csv``.
 
 The project's own checks on top-eco-2 and port-route-13 pass, apart from the
 listed placed-cell count: flat timing in both modes (setup +14.8 ps, hold
 +5.1 ps at FF) and the clock trees against the skew schedule (core 583.9 ps
 insertion and 64.6 ps skew at SS), both read from the top's ``--only
 slack,electrical`` run, whose netlist and parasitics are those of the same
-GDS, since the whole run had not ended; every register clocked in both modes
+GDS, since the whole run had not yet ended when they were run; every register clocked in both modes
 (38,476 at the top), the hand-off views (22 of 22 read back), scan shift
 (72 chains at the top), the four-state reset check and the latency run
 (bypass 7 cycles, held first beat 13). ``make targets-cells`` fails as

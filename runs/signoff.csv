@@ -1,18 +1,18 @@
 name,figure,value
-kobellite_rob,bench_link_stall_cycles,1113
-kobellite_rob,cell_area_um2,24172.9
+kobellite_rob,bench_link_stall_cycles,1274
+kobellite_rob,cell_area_um2,24416
 kobellite_rob,core_area_um2,150598
 kobellite_rob,die_area_um2,150598
 kobellite_rob,excepted_endpoints,408
 kobellite_rob,exceptions,26
-kobellite_rob,hold_slack_ns,0.007985
+kobellite_rob,hold_slack_ns,0.005137
 kobellite_rob,max_delays_ns,0.75
 kobellite_rob,period_ns,0.833
-kobellite_rob,power_mw,395.826
-kobellite_rob,setup_slack_ns,0.006799
-kobellite_rob,synth_cells,105407
-kobellite_rob,timed_endpoints,160192
-kobellite_rob,wire_length_um,2.15695e+06
+kobellite_rob,power_mw,393.316
+kobellite_rob,setup_slack_ns,0.014794
+kobellite_rob,synth_cells,106090
+kobellite_rob,timed_endpoints,163496
+kobellite_rob,wire_length_um,2.22046e+06
 rob_port,bench_link_stall_cycles,1274
 rob_port,cell_area_um2,6164.82
 rob_port,core_area_um2,9741.77

@@ -17,7 +17,7 @@ region, and the write side of the pool between them.
 ## Status
 
 **Release 1.0 is commit 2069c7b. The design of commit 2609665 and later is
-signed off at the partition and not at the top, whose whole sign-off run on its current layout was still going at this commit.** After the release, nine faults reported from
+signed off at the partition and not at the top, whose whole sign-off run on its current layout gives SIGNOFF OPEN on two listed items.** After the release, nine faults reported from
 verification at the ports were mended in the RTL and the shift-mode
 constraints (`runs/verification_repairs.rst`): the gap timer, the shared slot
 grant, the link FIFO's behaviour under core resets and resets that meet, the
@@ -39,12 +39,12 @@ its route and ECO stages. The top's mutant check then drew a survivor in the
 pool arbiter, which a longer `pool_race` run now catches (commit f5f93b2).
 
 The partition (`rob_port`) was judged by a whole sign-off run with `RECORD=1` on commit e250b4e: SIGNOFF PASS with 28 checks. The top's whole run with `RECORD=1` on top-eco-2 (commit e250b4e), started
-after its GDS was built, had passed 17 checks after four and a half hours,
-slack and electrical among them (setup +14.8 ps, hold +5.1 ps, slew 294 ps
-against 320), with the mutant check open (24 of 30 on the bench of e250b4e,
-25 with that of f5f93b2, against 26). The timing audit of the shift mode,
-power, IR drop, crossings, macros, routing and the levels check had not
-reported at this commit (`runs/shared_slot_queue.rst`).
+after its GDS was built, gives SIGNOFF OPEN: 27 checks pass, the timing audit
+among them (setup +14.8 ps, hold +5.1 ps, 393.3 mW, IR 0.96%/1.07%, DRC, LVS,
+levels), and two items stay open, both listed in `signoff/pending`: the
+mutant bar (24 of 30 on the bench of e250b4e, 25 with that of f5f93b2,
+against 26) and the link stall goal (1,274 cycles against 0)
+(`runs/shared_slot_queue.rst`).
 
 Figures come from runs port-route-13 and top-eco-2, built by the committed
 flow, and from the whole sign-off runs on them (commit e250b4e), unless a row
@@ -62,13 +62,13 @@ names another run.
 | partition utilization | 64% | 64.1% placed | `make targets-utilization`, port-route-13 |
 | partition coverage | 90% of lines and branches | 100% (593 lines, 270 branches) | same run; the same with the bench of f5f93b2 (`--only bench,coverage,mutants,gatesim`) |
 | partition mutants | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 | same run; the same with the bench of f5f93b2 |
-| top whole sign-off run | SIGNOFF PASS | not yet judged: 17 checks passed and mutants open after four and a half hours, the rest still running at this commit | whole run with `RECORD=1` on top-eco-2, commit e250b4e (`runs/shared_slot_queue.rst`) |
+| top whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, the timing audit (clocks, sdc, constrained, exceptions) among them; open: mutants and the link stall goal, both listed | whole run with `RECORD=1` on top-eco-2, commit e250b4e (`runs/shared_slot_queue.rst`) |
 | top setup, all clocks, SS | 0 | +14.8 ps at sign-off (func SS); +15.7 ps core and +106.9 ps link in the flow | top's whole run; top-eco-2 |
 | top hold, both modes, FF and SS | 0 | +5.1 ps at sign-off (FF, both modes); +5.2 ps in the flow | top's whole run; top-eco-2 |
 | top slew | 320 ps | 294 ps at sign-off (SS), 0 pins over | top's whole run |
 | top router DRC, overflow | 0 | 0 violations after routing and after the ECO, no gcell edge short of free tracks at global route; DRC and LVS of the GDS pass | flow logs of top-eco-2; top's whole run |
-| top power, IR drop | 2% drop | not yet reported on top-eco-2; 395.8 mW and 0.96% (VDD), 1.07% (VSS) on top-eco-1 (commit 0228a6a) | top's whole run |
-| top crossings | every crossing listed and built as listed | not yet reported on top-eco-2; 9 of 9 items on top-eco-1 | top's whole run |
+| top power, IR drop | 2% drop | 393.3 mW with the partitions; 0.96% (VDD), 1.07% (VSS) | top's whole run |
+| top crossings | every crossing listed and built as listed | 9 of 9 items | top's whole run |
 | top equivalence, RTL match | pass | equiv 6 of 6, rtl 7 of 7 | top's whole run |
 | top coverage | 90% of lines and branches | 100% of lines and branches | top's whole run; the same with the bench of f5f93b2 |
 | top mutants | 85% of 30, 70% of 20 control | 25 of 30 (open), 19 of 20, with the bench of f5f93b2; 24 of 30 in the whole run | `--only bench,coverage,mutants,gatesim` on f5f93b2; top's whole run |
@@ -147,7 +147,7 @@ writes the hand-off views of both levels into `build/handoff` and reads each
 back (`doc/integration.rst`). `make signoff` rebuilds every level to GDS and
 runs the sign-off command at each level and then the project's own checks;
 `make signoff RELEASE=1` applies the command's release bars, under which an
-open item fails. A whole run of the top took 5 hours 15 minutes on commit 0228a6a, and over four and a half hours on e250b4e.
+open item fails. A whole run of the top took 5 hours 15 minutes on commit 0228a6a, and 6 hours 8 minutes on e250b4e.
 `make test` runs the unit benches and is the test command that CI calls.
 `make targets` runs the project's own checks of the targets that the sign-off
 command does not measure (`doc/targets.rst`), `make scan-shift` and
